@@ -1,0 +1,2 @@
+include = "signoff/bombarral.limits.toml"
+design = "designs/bombarral.json"

@@ -1,0 +1,2 @@
+include = "signoff/swcore.limits.toml"
+design = "designs/swcore.json"
