@@ -114,7 +114,7 @@ module mbist
             row <= descending ? row - 1'b1 : row + 1'b1;
           end else if (element != 3'd5) begin
             element <= element + 1'b1;
-            row <= (element == 3'd2) ? last_row : 9'd0;
+            row <= ((element == 3'd2) || (element == 3'd3)) ? last_row : 9'd0;
           end else if (memory != 3'd6) begin
             memory <= memory + 1'b1;
             element <= '0;
