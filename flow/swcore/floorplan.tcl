@@ -1,0 +1,101 @@
+source flow/swcore/setup.tcl
+
+kit_read_lef $macros
+kit_read_liberty $macros
+read_verilog $build/synth.v
+link_design swcore
+kit_parasitics
+set core_period 8.51
+stage_read_constraints constraints/swcore_common.sdc
+
+set block [ord::get_db_block]
+set banks [macros_of $bank_master]
+set ways [macros_of $way_master]
+set link [macros_of $link_master]
+if {[llength $banks] != 4 || [llength $ways] != 2 || [llength $link] != 1} {
+    error "expected 4 banks, 2 filter ways and 1 link RAM, found [llength $banks], [llength $ways] and [llength $link]"
+}
+
+set mouth_width {}
+set mouth_ports {}
+puts [format "%-6s %-8s %6s %9s %9s" mouth edge wires tracks/um width_um]
+foreach {mouth spec} $mouths {
+    lassign $spec edge direction patterns
+    set groups {}
+    foreach pattern $patterns {
+        set names [lsort -dictionary [lmap bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            $bterm getName
+        }]]
+        if {![llength $names]} {
+            error "mouth $mouth: no port matches $pattern"
+        }
+        lappend groups $names
+    }
+    set wires [llength [concat {*}$groups]]
+    set tracks [expr {$direction eq "vertical" ? $vertical_tracks_per_um : $horizontal_tracks_per_um}]
+    set width [expr {$wires / ($tracks * $track_share)}]
+    dict set mouth_width $mouth $width
+    dict set mouth_ports $mouth $groups
+    puts [format "%-6s %-8s %6d %9.2f %9.1f" $mouth $edge $wires $tracks $width]
+}
+
+lassign [macro_size [lindex $banks 0] R0] bank_length bank_width
+set mouth [expr {ceil([tcl::mathfunc::max {*}[dict values $mouth_width]])}]
+set side [expr {$grid_step * ceil((2 * $edge_margin + $bank_width + $bank_length + $mouth) / $grid_step)}]
+puts "mouth $mouth um, partition side $side um"
+
+initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list $rail_inset 0 [expr {$side - $rail_inset}] $side] -site CoreSite
+kit_tracks
+
+set inner_near [expr {$edge_margin + $bank_width}]
+set inner_far [expr {$side - $edge_margin - $bank_width}]
+set outer_far [expr {$side - $edge_margin}]
+macro_place [macro_by_index $banks bank 0] $edge_margin $inner_far R0
+macro_place [macro_by_index $banks bank 1] $inner_far [expr {$outer_far - $bank_length}] R270
+macro_place [macro_by_index $banks bank 2] [expr {$outer_far - $bank_length}] $edge_margin MX
+macro_place [macro_by_index $banks bank 3] $edge_margin $edge_margin R90
+
+lassign [macro_size [lindex $ways 0] R0] way_length way_width
+lassign [macro_size $link R270] link_width link_length
+set centre [expr {$side / 2.0}]
+set group_width [expr {$way_length + $bufmgr_channel + $link_width}]
+set group_height [expr {2 * $way_width + $filter_channel}]
+set group_x [expr {$centre - $group_width / 2}]
+set group_y [expr {$centre - $group_height / 2}]
+macro_place [macro_by_index $ways way 0] $group_x $group_y MX
+macro_place [macro_by_index $ways way 1] $group_x [expr {$group_y + $way_width + $filter_channel}] R0
+macro_place $link [expr {$group_x + $way_length + $bufmgr_channel}] [expr {$centre - $link_length / 2}] R270
+
+set mouth_span [dict create \
+    west [list [expr {$edge_margin + $bank_length}] $inner_far] \
+    south [list $inner_near [expr {$outer_far - $bank_length}]] \
+    east [list $inner_near [expr {$outer_far - $bank_length}]] \
+    north [list [expr {$edge_margin + $bank_length}] $inner_far]]
+foreach {mouth spec} $mouths {
+    lassign $spec edge
+    lassign [dict get $mouth_span $mouth] begin end
+    set groups [dict get $mouth_ports $mouth]
+    set wires [llength [concat {*}$groups]]
+    set at $begin
+    foreach names $groups {
+        set share [expr {($end - $begin) * [llength $names] / $wires}]
+        set low [expr {max($begin, $at - $pin_slack)}]
+        set high [expr {min($end, $at + $share + $pin_slack)}]
+        set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $low]-[format %.2f $high]
+        set at [expr {$at + $share}]
+    }
+}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+set all_macros [concat $banks $ways $link]
+cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+macro_keepouts $all_macros $macro_keepout
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+scan_swap $scan_twins scan_en
+
+source flow/swcore/pdn.tcl
+stage_check_supplies
+
+stage_save $build floorplan

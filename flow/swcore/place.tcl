@@ -1,0 +1,26 @@
+source flow/swcore/setup.tcl
+
+kit_read_liberty $macros
+read_db $build/floorplan.odb
+kit_parasitics
+set core_period 8.51
+stage_read_constraints constraints/swcore_common.sdc
+
+global_placement -timing_driven -density $place_density
+
+scan_stitch $scan_twins $scan_chains $scan_band scan_in scan_out
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+stage_check_constraints $build/place_constraints.rpt
+stage_check_supplies
+
+estimate_parasitics -placement
+stage_worst_slack $build/place_timing.rpt
+report_design_area
+
+stage_save $build place
+write_def $build/placed.def

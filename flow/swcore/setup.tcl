@@ -1,0 +1,40 @@
+set build $::env(SWCORE_BUILD)
+set_thread_count $::env(SWCORE_THREADS)
+
+foreach part {kit stage macros scan} {
+    source flow/common/$part.tcl
+}
+
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set way_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set link_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set macros [list $bank_master $way_master $link_master]
+
+# floorplan
+set grid_step 30.24
+set edge_margin 7.56
+set rail_inset 0.96
+set track_share 0.6
+set vertical_tracks_per_um [expr {2 / 0.48}]
+set horizontal_tracks_per_um [expr {2 / 0.42}]
+set filter_channel 60.0
+set bufmgr_channel 60.0
+set macro_keepout 5.0
+set pin_slack 5.0
+set signal_layers Metal2-Metal5
+set mouths {
+    west  {left   horizontal {igr0_* egr0_* igr1_* egr1_* scan_in* scan_out*}}
+    south {bottom vertical   {igr2_* egr2_* igr3_* egr3_* rst_core_n rst_switch_n test_mode scan_en igr_ready}}
+    east  {right  horizontal {igr4_* egr4_* igr5_* egr5_*}}
+    north {top    vertical   {igr6_* egr6_* igr7_* egr7_* clk_core reg_* bist_*}}
+}
+
+# power
+set rail_pitch 75.6
+set sram_strap_pitch 20.0
+
+# placement
+set place_density 0.6
+set scan_chains 2
+set scan_band 40.0
+set scan_twins $kit_flop_twins
