@@ -1,0 +1,6 @@
+# equivalence of the placed switch core with its RTL, in the build folder's real path
+.PHONY: swcore-eqcheck
+swcore-eqcheck: $(SWCORE_BUILD)/placed.def ## prove the placed switch core netlist equal to the RTL
+	cd $(ROOT) && EQ_RTL='$(SWCORE_RTL)' EQ_LIBERTY='$(SWCORE_LIBERTY)' EQ_THREADS=$(TOOL_THREADS) EQ_WALL_S=1200 \
+	  EQ_CLOCKS=clk_core EQ_CONSTANTS='scan_en=0' EQ_REMOVE='scan_out' \
+	  $(EQUIV_RUN) swcore $(SWCORE_BUILD)/placed.v $(SWCORE_BUILD)/stages $$(realpath $(SWCORE_BUILD))/eqcheck
