@@ -1,0 +1,90 @@
+include $(ROOT)/tools/tools.mk
+
+SWCORE_FILELIST ?= rtl/swcore.f
+SWCORE_BUILD := $(BUILD)/swcore
+SWCORE_RTL = $(shell grep -vE '^[[:space:]]*($$|#|//|[-+])' $(SWCORE_FILELIST) 2>/dev/null)
+
+SWCORE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SWCORE_SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SWCORE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+swcore_view = $(firstword $(wildcard $(SWCORE_PLATFORM)/$(2)/$(1)$(3) $(SWCORE_SRAM_KIT)/$(2)/$(1)$(3)))
+SWCORE_LIBERTY := $(SWCORE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SWCORE_MACROS),$(call swcore_view,$(m),lib,_slow_1p08V_125C.lib))
+SWCORE_LEF := $(SWCORE_PLATFORM)/lef/sg13g2_tech.lef $(SWCORE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(SWCORE_MACROS),$(call swcore_view,$(m),lef,.lef))
+SWCORE_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
+	sg13g2_dfrbp_2 sg13g2_sdf*
+
+SWCORE_FLOW := $(wildcard $(ROOT)/flow/common/*.tcl)
+SWCORE_SDC := $(ROOT)/constraints/swcore_common.sdc $(ROOT)/constraints/swcore_func.sdc \
+	$(ROOT)/constraints/swcore_shift.sdc $(ROOT)/constraints/swcore_bist.sdc
+
+# content stamp: the file changes only when the listed files or words change
+define swcore_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(SWCORE_BUILD)/synth.key: FORCE
+	$(call swcore_stamp,$(SWCORE_FILELIST) $(SWCORE_RTL) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(SWCORE_SDC),$(SWCORE_LIBERTY) $(SWCORE_LEF) $(SWCORE_DONT_USE))
+
+$(SWCORE_BUILD)/synth.v: $(SWCORE_BUILD)/synth.key
+	@echo "swcore: synthesis"
+	@rm -rf $(SWCORE_BUILD)/stages
+	cd $(ROOT) && SYNTH_TOP=swcore SYNTH_RTL='$(SWCORE_RTL)' SYNTH_SDC=constraints/swcore_func.sdc \
+	  SYNTH_OUT=$(SWCORE_BUILD) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBERTY='$(SWCORE_LIBERTY)' \
+	  SYNTH_LEF='$(SWCORE_LEF)' SYNTH_DONT_USE='$(SWCORE_DONT_USE)' \
+	  $(SYNTH_RUN) > $(SWCORE_BUILD)/synth.log 2>&1 || { tail -30 $(SWCORE_BUILD)/synth.log; exit 1; }
+	@cat $(SWCORE_BUILD)/cell_count.rpt
+
+.PHONY: swcore-synth
+swcore-synth: $(SWCORE_BUILD)/synth.v ## synthesize the switch core partition
+
+SWCORE_PNR_ENV = cd $(ROOT) && SWCORE_BUILD=$(SWCORE_BUILD) SWCORE_THREADS=$(TOOL_THREADS)
+SWCORE_FLOORPLAN_INPUTS = $(SWCORE_BUILD)/synth.v $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl \
+	$(ROOT)/flow/swcore/floorplan.tcl $(ROOT)/flow/swcore/pdn.tcl $(SWCORE_SDC)
+SWCORE_PLACE_INPUTS = $(SWCORE_BUILD)/floorplan.odb $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl \
+	$(ROOT)/flow/swcore/place.tcl $(ROOT)/flow/swcore/constraints.tcl $(SWCORE_SDC)
+
+$(SWCORE_BUILD)/floorplan.key: $(SWCORE_BUILD)/synth.v FORCE
+	$(call swcore_stamp,$(SWCORE_FLOORPLAN_INPUTS) $(ROOT)/tools/tools.mk,$(SWCORE_MACROS))
+
+$(SWCORE_BUILD)/floorplan.odb: $(SWCORE_BUILD)/floorplan.key
+	@echo "swcore: floorplan, scan flops and power grid"
+	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/floorplan.log flow/swcore/floorplan.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SWCORE_BUILD)/floorplan.log; rm -f $@; exit 1; }
+
+$(SWCORE_BUILD)/place.key: $(SWCORE_BUILD)/floorplan.odb FORCE
+	$(call swcore_stamp,$(SWCORE_PLACE_INPUTS) $(ROOT)/tools/tools.mk,)
+
+$(SWCORE_BUILD)/placed.def: $(SWCORE_BUILD)/place.key
+	@echo "swcore: timing-driven placement and scan chains"
+	@rm -f $@
+	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/place.log flow/swcore/place.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SWCORE_BUILD)/place.log; rm -f $@; exit 1; }
+	@for mode in func shift bist; do \
+	  $(SWCORE_PNR_ENV) SWCORE_MODE=$$mode $(PNR_RUN) -log $(SWCORE_BUILD)/constraints_$$mode.log flow/swcore/constraints.tcl \
+	    > /dev/null 2>&1 || { echo "swcore: constraints of mode $$mode"; tail -20 $(SWCORE_BUILD)/constraints_$$mode.log; rm -f $@; exit 1; }; \
+	done
+	@head -2 $(SWCORE_BUILD)/place_timing.rpt
+
+.PHONY: swcore-floorplan swcore-place swcore-check-floorplan swcore-check-floorplan-fault
+swcore-floorplan: $(SWCORE_BUILD)/floorplan.odb ## floorplan, scan flops and power grid of the switch core
+
+swcore-place: $(SWCORE_BUILD)/placed.def swcore-check-floorplan ## place the switch core and check it against its floorplan
+
+swcore-check-floorplan: $(SWCORE_BUILD)/placed.def ## hold the placed switch core to its floorplan and scan targets
+	$(SWCORE_PNR_ENV) SWCORE_CHECKED=$(SWCORE_BUILD)/place.odb $(PNR_RUN) -log $(SWCORE_BUILD)/check_floorplan.log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1 || { grep -E '^(FAIL|ERROR|Error)' $(SWCORE_BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(SWCORE_BUILD)/check_floorplan.log | tail -1
+
+swcore-check-floorplan-fault: $(SWCORE_BUILD)/placed.def ## the floorplan check must fail on a turned bank
+	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/fault.log tests/cases/swcore_turned_bank.tcl > /dev/null 2>&1
+	$(SWCORE_PNR_ENV) SWCORE_CHECKED=$(SWCORE_BUILD)/turned_bank.odb $(PNR_RUN) -log $(SWCORE_BUILD)/check_fault.log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1; test $$? -ne 0
+	@grep -E '^FAIL' $(SWCORE_BUILD)/check_fault.log
+include $(ROOT)/tools/eqcheck.mk
