@@ -1,0 +1,90 @@
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/bombarral.mk
+
+BOMBARRAL_FILELIST ?= rtl/bombarral.f
+BOMBARRAL_PARTITION_FILELIST ?= rtl/swcore.f
+BOMBARRAL_BUILD := $(BUILD)/bombarral
+bombarral_files = $(shell grep -vE '^[[:space:]]*($$|#|//|[-+])' $(1) 2>/dev/null)
+
+# the partition is a macro at this level: its own sources stay out of the chip's synthesis
+BOMBARRAL_RTL = $(filter-out rtl/swcore/%,$(call bombarral_files,$(BOMBARRAL_FILELIST)))
+BOMBARRAL_PARTITION_RTL = $(call bombarral_files,$(BOMBARRAL_PARTITION_FILELIST))
+
+# stand-in views of the partition until its own flow writes them
+BOMBARRAL_PARTITION_SIZE ?= 1200
+BOMBARRAL_PARTITION_LEF ?= $(BOMBARRAL_BUILD)/swcore.lef
+BOMBARRAL_PARTITION_LIB ?= $(BOMBARRAL_BUILD)/swcore.lib
+
+BOMBARRAL_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+BOMBARRAL_LIBERTY := $(BOMBARRAL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(BOMBARRAL_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+BOMBARRAL_LEF := $(BOMBARRAL_PLATFORM)/lef/sg13g2_tech.lef $(BOMBARRAL_PLATFORM)/lef/sg13g2_stdcell.lef
+BOMBARRAL_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+BOMBARRAL_SDC := $(wildcard $(ROOT)/constraints/bombarral_*.sdc)
+BOMBARRAL_COMMON_FLOW := $(wildcard $(ROOT)/flow/common/*.tcl) $(ROOT)/tools/tools.mk
+BOMBARRAL_ENV = BOMBARRAL_BUILD=$(BOMBARRAL_BUILD) BOMBARRAL_PARTITION_LEF=$(BOMBARRAL_PARTITION_LEF) \
+	BOMBARRAL_PARTITION_LIB=$(BOMBARRAL_PARTITION_LIB)
+
+# content stamp: the file changes only when the listed files or words change
+define bombarral_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(BOMBARRAL_BUILD)/partition.key: FORCE
+	$(call bombarral_stamp,$(BOMBARRAL_PARTITION_FILELIST) $(BOMBARRAL_PARTITION_RTL) \
+	  $(ROOT)/flow/bombarral/partition_abstract.py $(ROOT)/tools/bombarral.mk,$(BOMBARRAL_PARTITION_SIZE))
+
+$(BOMBARRAL_BUILD)/swcore.lef: $(BOMBARRAL_BUILD)/partition.key
+	@echo "bombarral: stand-in views of swcore"
+	cd $(ROOT) && $(call bombarral_ports,swcore,$(BOMBARRAL_BUILD)/swcore_ports.json,$(BOMBARRAL_PARTITION_RTL)) \
+	  > $(BOMBARRAL_BUILD)/swcore_ports.log 2>&1 || { tail -20 $(BOMBARRAL_BUILD)/swcore_ports.log; exit 1; }
+	python3 $(ROOT)/flow/bombarral/partition_abstract.py --ports $(BOMBARRAL_BUILD)/swcore_ports.json \
+	  --size $(BOMBARRAL_PARTITION_SIZE) --lef $(BOMBARRAL_BUILD)/swcore.lef --lib $(BOMBARRAL_BUILD)/swcore.lib
+
+$(BOMBARRAL_BUILD)/swcore.lib: $(BOMBARRAL_BUILD)/swcore.lef
+
+$(BOMBARRAL_BUILD)/synth.key: FORCE $(BOMBARRAL_PARTITION_LIB)
+	$(call bombarral_stamp,$(BOMBARRAL_FILELIST) $(BOMBARRAL_RTL) $(ROOT)/tools/synth.tcl \
+	  $(BOMBARRAL_SDC) $(BOMBARRAL_PARTITION_LIB),$(BOMBARRAL_LIBERTY) $(BOMBARRAL_LEF) $(BOMBARRAL_DONT_USE))
+
+$(BOMBARRAL_BUILD)/synth.v: $(BOMBARRAL_BUILD)/synth.key
+	@echo "bombarral: synthesis"
+	@rm -rf $(BOMBARRAL_BUILD)/stages
+	cd $(ROOT) && SYNTH_TOP=bombarral SYNTH_RTL='$(BOMBARRAL_RTL)' SYNTH_SDC=constraints/bombarral_func.sdc \
+	  SYNTH_OUT=$(BOMBARRAL_BUILD) SYNTH_THREADS=$(TOOL_THREADS) \
+	  SYNTH_LIBERTY='$(BOMBARRAL_LIBERTY) $(BOMBARRAL_PARTITION_LIB)' \
+	  SYNTH_LEF='$(BOMBARRAL_LEF)' SYNTH_DONT_USE='$(BOMBARRAL_DONT_USE)' \
+	  $(SYNTH_RUN) > $(BOMBARRAL_BUILD)/synth.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/synth.log; exit 1; }
+	@tail -1 $(BOMBARRAL_BUILD)/cell_count.rpt
+
+$(BOMBARRAL_BUILD)/floorplan.key: FORCE $(BOMBARRAL_BUILD)/synth.v $(BOMBARRAL_PARTITION_LEF)
+	$(call bombarral_stamp,$(BOMBARRAL_BUILD)/synth.v $(BOMBARRAL_PARTITION_LEF) $(BOMBARRAL_PARTITION_LIB) \
+	  $(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) \
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl floorplan.tcl pdn.tcl),)
+
+$(BOMBARRAL_BUILD)/floorplan.odb: $(BOMBARRAL_BUILD)/floorplan.key
+	@echo "bombarral: floorplan, pad ring and power grid"
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/floorplan.tcl \
+	  > $(BOMBARRAL_BUILD)/floorplan.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/floorplan.log; exit 1; }
+
+$(BOMBARRAL_BUILD)/place.key: FORCE
+	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) \
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl place.tcl),)
+
+$(BOMBARRAL_BUILD)/placed.odb: $(BOMBARRAL_BUILD)/floorplan.odb $(BOMBARRAL_BUILD)/place.key
+	@echo "bombarral: placement"
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/place.tcl \
+	  > $(BOMBARRAL_BUILD)/place.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/place.log; exit 1; }
+	@head -2 $(BOMBARRAL_BUILD)/place_slack.rpt
+
+$(BOMBARRAL_BUILD)/placed.def: $(BOMBARRAL_BUILD)/placed.odb
+
+.PHONY: bombarral-synth bombarral-floorplan bombarral-place
+bombarral-synth: $(BOMBARRAL_BUILD)/synth.v ## synthesize the chip level with swcore as a macro
+bombarral-floorplan: $(BOMBARRAL_BUILD)/floorplan.odb ## outline, pad ring, partition, keep-out and power grid
+bombarral-place: $(BOMBARRAL_BUILD)/placed.def ## placement of the chip level, written as DEF for sign-off
