@@ -2,13 +2,16 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/bombarral.mk
 
 BOMBARRAL_FILELIST ?= rtl/bombarral.f
-BOMBARRAL_PARTITION_FILELIST ?= rtl/swcore.f
 BOMBARRAL_BUILD := $(BUILD)/bombarral
-bombarral_files = $(shell grep -vE '^[[:space:]]*($$|#|//|[-+])' $(1) 2>/dev/null)
+
+# source files of a list, nested lists expanded, options left out
+bombarral_files = $(shell files() { while read -r word path; do case "$$word" in \
+	(""|\#*|//*) ;; (-f|-F) files < "$$path" ;; (-*|+*) ;; (*) echo "$$word" ;; esac; done; }; \
+	files < $(1) 2>/dev/null | awk '!seen[$$0]++')
 
 # the partition is a macro at this level: its own sources stay out of the chip's synthesis
 BOMBARRAL_RTL = $(filter-out rtl/swcore/%,$(call bombarral_files,$(BOMBARRAL_FILELIST)))
-BOMBARRAL_PARTITION_RTL = $(call bombarral_files,$(BOMBARRAL_PARTITION_FILELIST))
+BOMBARRAL_PARTITION_RTL ?= $(wildcard rtl/common/*.sv rtl/swcore/*.sv)
 
 # stand-in views of the partition until its own flow writes them
 BOMBARRAL_PARTITION_SIZE ?= 1200
@@ -36,7 +39,7 @@ endef
 FORCE:
 
 $(BOMBARRAL_BUILD)/partition.key: FORCE
-	$(call bombarral_stamp,$(BOMBARRAL_PARTITION_FILELIST) $(BOMBARRAL_PARTITION_RTL) \
+	$(call bombarral_stamp,$(BOMBARRAL_PARTITION_RTL) \
 	  $(ROOT)/flow/bombarral/partition_abstract.py $(ROOT)/tools/bombarral.mk,$(BOMBARRAL_PARTITION_SIZE))
 
 $(BOMBARRAL_BUILD)/swcore.lef: $(BOMBARRAL_BUILD)/partition.key
