@@ -54,3 +54,37 @@ proc stage_worst_slack {report} {
     report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $report
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
 }
+
+# every block instance fixed inside the die, on the site grid, and clear of the others
+proc stage_check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set x0 [lindex [$row getOrigin] 0]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "$name leaves the die"
+        }
+        if {([$box xMin] - $x0) % $site_width} {
+            lappend faults "$name is off the site grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    if {[llength $faults]} {
+        error "illegal macros:\n[join $faults \n]"
+    }
+}

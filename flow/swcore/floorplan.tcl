@@ -96,6 +96,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 scan_swap $scan_twins scan_en
 
 source flow/swcore/pdn.tcl
+stage_check_macros
 stage_check_supplies
 
 stage_save $build floorplan

@@ -16,6 +16,7 @@ detailed_placement
 check_placement
 
 stage_check_constraints $build/place_constraints.rpt
+stage_check_macros
 stage_check_supplies
 
 estimate_parasitics -placement
@@ -24,3 +25,4 @@ report_design_area
 
 stage_save $build place
 write_def $build/placed.def
+write_verilog $build/placed.v
