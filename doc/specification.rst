@@ -1,0 +1,267 @@
+Specification
+=============
+
+Bombarral-PBS is an eight-port 100 Mb/s Ethernet switch for an IEC 61850 process bus, built as a padded chip in
+IHP SG13G2 with a 117.5 MHz core clock (8.51 ns). Each port receives and transmits over RMII. A received frame
+is checked and parsed in its port unit and written as 64-bit words into a 16 KB frame buffer shared by all
+ports. GOOSE and sampled-value frames are forwarded by an APPID table, all other traffic by a bulk egress mask
+per ingress port. Priority frames leave cut-through as soon as their first cell is in the buffer, and bulk
+frames are stored and forwarded.
+
+The design has two levels. The chip level ``bombarral`` holds the pad ring, the eight port units, the SPI
+slave and register block, the time base, and the clock, reset and test logic. The hardened partition
+``swcore`` sits at the centre of the die and holds all seven SRAMs: the four frame buffer banks with their
+crossbar, the buffer manager with its link RAM, the APPID filter with its two ways, and the memory BIST
+controller. The partition has one clock, so every clock-domain crossing stays at the chip level. What is seen
+at the pins, the registers and the partition ports is specified in the Interface document.
+
+Units
+-----
+
+Port unit (chip level, one for each port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rmii_rx``
+     - ``clk_ref``
+     - dibits to bytes, preamble and SFD strip, ``rmii_rx_er``, end of frame from the toggling
+       ``rmii_crs_dv``, SFD event
+   * - ``rx_fifo``
+     - ``clk_ref`` to ``clk_core``
+     - Gray-pointer asynchronous FIFO of bytes and frame marks, behind the synchronizer wrapper
+   * - ``rx_mac``
+     - ``clk_core``
+     - FCS check, 802.1Q tag and EtherType parse, APPID extraction, PTP event detection, ingress time,
+       FCS strip, 64-bit word assembly
+   * - ``tx_mac``
+     - ``clk_core``
+     - egress staging register, preamble, SFD and gap, PTP correction update, FCS regeneration, inverted FCS
+       for a cut-through frame that ended bad
+   * - ``tx_fifo``, ``rmii_tx``
+     - ``clk_core`` to ``clk_ref``
+     - bytes to dibits, transmit SFD event returned to the core side
+   * - ``port_time``
+     - ``clk_core``
+     - local copy of the time base, reset and stepped with the master
+
+Switch core (partition ``swcore``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``filter``
+     - two hashed ways of 512 entries, one lookup every second cycle, the other cycles for table access
+       and for the table clear after every release of the core switching reset
+   * - ``bufmgr``
+     - free list, allocation with the priority reserve, link entries in the 256x16 two-port SRAM, release
+       of each cell after its last reader, one priority and one bulk descriptor queue per egress port
+   * - ``xbar``
+     - eight ingress word buffers and eight egress read requests, arbitrated round-robin onto four banks,
+       one access per bank per cycle
+   * - ``bank``
+     - the four 512x64 SRAMs; word w of a cell goes to bank (w mod 4) at address {cell, w[2]}
+   * - ``mbist``
+     - March C- over all seven SRAMs through their BIST ports at full speed, started over SPI only while
+       the core switching reset is asserted
+
+No header word is stored with a frame. The frame marks travel beside the words on the partition ports, the
+classification arrives once per frame on ``igr<k>_class_valid``, the ingress time of a PTP event message is
+subtracted from its correction field before the frame is written, and the ingress time of a stamped frame is
+kept in its port's stamp record. A frame of up to 64 bytes without FCS therefore takes one cell.
+
+A link entry holds the next cell, or in the last cell the number of valid bytes, with an end flag, a reader
+count and an error flag. The writer allocates the next cell of a frame and writes the current cell's link
+entry when it writes the last word of the current cell, unless that word ends the frame. This is early enough
+for a cut-through reader, which waits for the next word in any case, and late enough that a port never holds
+a spare cell (Buffer budget, section Bulk working set). Egress reads are gated word by word: the buffer manager
+publishes each ingress port's current cell and word count, and a reader may read any word already written.
+
+Read pipeline
+-------------
+
+An egress read request that meets no contention reaches the staging register of its port in six core cycles
+from the farthest bank. Stages may be merged but never added. The bank read register sits at the SRAM pins,
+because the SRAM access leaves no time for wire (section Timing budgets).
+
+=====  ==============================================  ===========
+Cycle  Register                                        Level
+=====  ==============================================  ===========
+0      egress request register in ``tx_mac``            chip
+1      partition input register                        ``swcore``
+2      arbitration and bank address register           ``swcore``
+3      SRAM (samples address on this edge)             ``swcore``
+4      bank read register at the SRAM pins             ``swcore``
+5      partition output register                       ``swcore``
+6      staging register in ``tx_mac``                  chip
+=====  ==============================================  ===========
+
+The staging register holds ``EGRESS_DEPTH`` = 2 words (1 to 3 accepted), and a port keeps at most three
+requests outstanding. A port needs one word every 75 cycles at line rate, so two staged words cover the
+worst wait of seven cycles at a bank shared by all eight ports.
+
+The filter pipeline is request register, SRAM read, then compare and way select in the cycle of the
+registered read, then result register. Compare and select take about 1 ns and are placed beside the way
+SRAM pins.
+
+Clocks and modes
+----------------
+
+=============  =========  =========================  ====================  =========================================
+Clock          Pad        Period                     Uncertainty (setup,   Registers
+                                                     hold)
+=============  =========  =========================  ====================  =========================================
+``clk_core``   north      8.51 ns (func, bist),      0.25, 0.05 ns         all but the RMII and SPI shift logic
+                          40 ns (shift)
+``clk_ref``    south      20 ns                      0.6, 0.05 ns          RMII receive and transmit registers
+``spi_sck``    east       100 ns                     0.25, 0.05 ns         SPI shift register and bit counter
+=============  =========  =========================  ====================  =========================================
+
+The three clocks are asynchronous to each other. Timing is signed off at the slow corner (1.08 V, 125 C) for
+setup and at the slow and fast corners for hold.
+
+=========  ======================================  ==========================================================
+Mode       Pins                                    Timed
+=========  ======================================  ==========================================================
+``func``   ``test_mode`` = 0, BIST idle            all functional paths
+``shift``  ``test_mode`` = 1                       scan shift at 25 MHz on two chains; ``clk_ref`` and
+                                                   ``spi_sck`` registers are clocked from ``clk_core``
+                                                   through the test clock multiplexers
+``bist``   ``test_mode`` = 0, BIST running         the BIST controller driving the SRAM BIST ports at 8.51 ns
+=========  ======================================  ==========================================================
+
+``clk_core`` enters in the north row and reaches the partition's clock pin through its north mouth. The chip
+tree is balanced to the partition's insertion delay. ``clk_ref`` enters in the south row and runs on a trunk
+around the partition (about 3 mm to the north ports) to RMII registers that sit beside their pads, balanced
+between ports. The test clock multiplexers sit at the roots of the ``clk_ref`` and ``spi_sck`` trees, and every
+clock gate has a test enable.
+
+Resets
+------
+
+``rst_n`` asserts every domain reset asynchronously. Each domain releases its reset through a two-stage reset
+synchronizer on its own clock. The core switching reset and the RMII reset can each be held alone by an SPI
+control bit. The SPI logic gets no synchronizer on ``spi_sck``, which runs only during a transaction. Its chip
+reset is released by a ``clk_core`` synchronizer while the select is high, and the select asynchronously clears
+only the bit counter and the shift register. Each RMII-to-core FIFO is reset as a unit from the OR of both
+sides' resets, so that a one-domain reset never leaves a half-updated Gray pointer. While one side of a
+crossing is in reset, the other side accepts no transfer from it. The outcome of each reset for frames,
+registers and SPI transfers is given in the Interface document, section Clocks and resets.
+
+After every release of the core switching reset the filter clears both ways (about 1,030 cycles) and the
+partition accepts no frame until the clear is done. A BIST start is accepted only while the core switching
+reset is held, which stays held after the test until the host releases it.
+
+Timing budgets
+--------------
+
+SRAM read at the slow corner (period 8.51 ns):
+
+=============================================  =========  =========  =========
+Item                                           512x64     512x32     256x16
+=============================================  =========  =========  =========
+access time (kit Liberty, slow)                6.42 ns    6.38 ns    5.07 ns
+access with 5% derate                          6.74 ns    6.70 ns    5.33 ns
+setup uncertainty                              0.25 ns    0.25 ns    0.25 ns
+register set-up                                0.15 ns    0.15 ns    0.15 ns
+left for wire and logic                        1.37 ns    1.41 ns    2.78 ns
+=============================================  =========  =========  =========
+
+The bank read data is therefore registered at the SRAM pins, and the filter's 1 ns of compare and select fits
+only beside its ways. The SRAM clock pins are fed ahead of their register leaves by a designed offset of 0.5 to
+0.8 ns, which moves time from the address side (about 5 ns of slack) to the read side.
+
+RMII outputs must be valid within 12 ns of the ``clk_ref`` edge at the pad, into 10 pF, at the slow corner:
+
+===============================================================  =========
+Item                                                             Delay
+===============================================================  =========
+setup uncertainty of ``clk_ref``                                 0.6 ns
+clock input pad                                                  0.9 ns
+transmit register clock to output                                0.4 ns
+wire from the register beside its pad                            0.2 ns
+``sg13g2_IOPadOut16mA`` into 10 pF (4.27 ns rise, 4.05 ns fall)  4.3 ns
+left for the test clock multiplexer and the trunk                5.6 ns
+===============================================================  =========
+
+The 4 mA cell takes 8.6 ns into 10 pF with a 14 ns edge and cannot be used. The 30 mA cell is 0.16 ns faster
+but doubles the switching noise (Switching estimate). Outputs are also held 2 ns after the edge, the
+receiver's hold time. At the fast corner the output pad alone takes 1.8 ns and the clock insertion adds to it,
+so hold is met without repair.
+
+RMII inputs are valid from 4 ns before to 2 ns after the ``clk_ref`` edge at the pad. Set-up needs the input
+pad (0.9 ns), wire (0.2 ns), register set-up (0.15 ns) and uncertainty (0.6 ns), 1.85 ns of the 4 ns, and the
+clock insertion delay adds to what is left. The same insertion delay lowers hold margin one for one: with 2 ns
+of hold at the pad, less 0.05 ns uncertainty, the insertion delay at the fast corner must stay below about
+1.9 ns plus the fast input pad delay. The tree is kept short, the receive registers sit beside their pads, and
+hold is repaired on the data side, where set-up has about 2 ns to spare.
+
+An SPI register read crosses into the core domain and back within the dummy byte:
+
+===================================================================  ==========
+Step                                                                 Time
+===================================================================  ==========
+dummy byte, last address bit to the falling edge that drives data    850 ns
+request toggle through a two-stage ``clk_core`` synchronizer           26 ns
+register access, at most 10 core cycles                               85 ns
+read data held in a register and loaded on the falling SCK edge        8.5 ns
+margin                                                               730 ns
+===================================================================  ==========
+
+MISO changes on the falling edge and is valid 40 ns later at the pin, which covers the SCK input pad, the
+tree, the shift register and the output pad. A completed write is held in registers that the select does not
+clear and is performed within 10 core cycles.
+
+Every clock-domain crossing, and ``rst_n`` to each synchronizer, is constrained with ``set_max_delay`` of one
+core period (8.5 ns) and ``set_false_path -hold``. The bound keeps the bits of a Gray pointer within one
+period of each other at the receiving synchronizer, so a pointer is never sampled two codes apart.
+
+Capacity
+--------
+
+==================================  ============================  ================================
+Resource                            Capacity                      Demand at line rate
+==================================  ============================  ================================
+four banks, one word a cycle each   4 x 117.5 = 470 M words/s     16 streams x 1.55 = 24.7 M words/s
+filter, one lookup every 2 cycles   58.75 M lookups/s             8 x 148,810 = 1.19 M frames/s
+link RAM, one read and one write    117.5 M each a cycle          8 x 12.5 MB/s / 64 = 1.56 M cells/s
+a cycle                                                           written, read and released
+==================================  ============================  ================================
+
+A stream is one port in one direction. Its word rate is highest with maximal frames: 1,514 bytes without FCS
+are 190 words per 1,538 byte times (123.0 us), 1.55 M words/s. A bank is shared by all 16 streams, so a request
+waits at most seven cycles for its bank. The buffer's cells are budgeted in the Buffer budget document.
+
+Power
+-----
+
+The chip has a core ring and straps on TopMetal1 and TopMetal2 from four VDD and four VSS pads, Metal5 straps
+and Metal1 rails. The partition has Metal5 straps over its SRAMs, whose supply pins are on Metal4, and supply
+pins on TopMetal1, which the chip reaches from TopMetal2. Static IR drop is held to 3% of the 1.2 V typical
+supply on each rail, shared between the levels because their drops add:
+
+==========  =====  ========
+Level       Share  Drop
+==========  =====  ========
+chip        2%     24 mV
+``swcore``  1%     12 mV
+sum         3%     36 mV
+==========  =====  ========
+
+The I/O supplies (five IOVDD and five IOVSS pads) are sized by the Switching estimate. Grid current densities
+are checked against the kit's DC current limits.
+
+Floorplan
+---------
+
+The die is square. Its side is fixed at RTL freeze by 53% utilization, counted flat over the core less the
+keep-out, or by the pad ring if that needs more. The partition is a square of about 1.2 mm at the centre with
+its four bank strips in a pinwheel around the crossbar (Switch core floorplan). A ring of about 300 um around it
+holds the port units, each between its pads and the partition side that faces it. A 350 x 350 um keep-out at
+the north-east core corner holds no cells and no Metal1 to Metal4, and no RMII pad faces it. Signals use
+Metal1 to Metal5 and the grid Metal5 and the top metals.
