@@ -29,6 +29,13 @@ set_input_delay -clock spi_sck -max 90.0 $spi_inputs
 set_input_delay -clock spi_sck -min 10.0 $spi_inputs
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
+set_input_delay -clock clk_core -max 0.0 -add_delay [get_ports spi_cs_n]
+set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports spi_cs_n]
+# the select also clears the falling-edge shift-out register; released 10 ns before a rising SCK edge, it first
+# meets the falling edge half a period after that one, so recovery counts to the second falling edge
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
+# the select enters the core clock domain only through its synchronizer, which is timed from clk_core's own view
+set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk_core]
 
 # interrupt and test pins on clk_core
 set_output_delay -clock clk_core -max 0.0 [get_ports {irq scan_out[*]}]
