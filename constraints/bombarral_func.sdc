@@ -34,6 +34,8 @@ set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports spi_cs_n]
 # the select also clears the falling-edge shift-out register; released 10 ns before a rising SCK edge, it first
 # meets the falling edge half a period after that one, so recovery counts to the second falling edge
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
+# removal of that clear is then checked against the falling edge before the release, half a period earlier
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 # the select enters the core clock domain only through its synchronizer, which is timed from clk_core's own view
 set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk_core]
 

@@ -16,17 +16,13 @@ set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay -clock clk_core -max 0.0 [get_ports test_mode]
 set_input_delay -clock clk_core -min 0.0 [get_ports test_mode]
 
-# functional pins: the tester holds the inputs and does not strobe the outputs while the chains shift
+# functional pins: held and unstrobed by the tester while the chains shift, timed at the end of the period
 set functional_inputs [get_ports {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*] spi_mosi spi_cs_n}]
 set functional_outputs [get_ports {rmii_txd[*] rmii_tx_en[*] spi_miso irq}]
 set_input_delay -clock clk_core -max 0.0 $functional_inputs
 set_input_delay -clock clk_core -min 0.0 $functional_inputs
 set_output_delay -clock clk_core -max 0.0 $functional_outputs
 set_output_delay -clock clk_core -min 0.0 $functional_outputs
-# held functional inputs launch nothing during shift
-set_false_path -from $functional_inputs
-# functional outputs are not strobed during shift
-set_false_path -to $functional_outputs
 
 # rst_n reaches the registers directly with the synchronizers bypassed; it is asynchronous, bounded to one core period
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
