@@ -32,7 +32,7 @@ allocated its next cell with the first word of the current one would hold one ce
 does not fit beside a reserve of 56. Smaller frames hold fewer cells, because the frame on the wire is shorter.
 
 Bulk traffic that is not a permutation can exceed the buffer at full load. Two ingress ports alternating
-frames onto two egress ports hold 72 cells for each group of four ports. The two frames on the wires and the
+frames onto two egress ports hold 72 cells for each such pair. The two frames on the wires and the
 frame queued behind one of them hold 72 cells less what the wires have passed, and the two frames being
 received hold what the wires have passed. Four such groups need 288 cells. Their bulk frames then meet the reserve and are
 dropped and counted (``RX_DROP``), and priority frames are unaffected.
