@@ -199,7 +199,7 @@ pad (0.9 ns), wire (0.2 ns), register set-up (0.15 ns) and uncertainty (0.6 ns),
 clock insertion delay adds to what is left. The same insertion delay lowers hold margin one for one: with 2 ns
 of hold at the pad, less 0.05 ns uncertainty, the insertion delay at the fast corner must stay below about
 1.9 ns plus the fast input pad delay. The tree is kept short, the receive registers sit beside their pads, and
-hold is repaired on the data side, where set-up has about 2 ns to spare.
+hold is repaired on the data side, where set-up has 2.15 ns plus the insertion delay to spare.
 
 An SPI register read crosses into the core domain and back within the dummy byte:
 
