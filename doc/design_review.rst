@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's
+own hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind. Bench
+runs are named by their ``+test`` name and flow runs by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - SPI reset released by a synchronizer on ``spi_sck``. The first two SCK edges of a transaction find the
+       shift logic in reset, so every byte is misaligned, and a write whose select rises 10 ns after its last
+       bit is cleared before the core takes it.
+     - serious
+     - The select clears only the bit counter and shift register, released as recovery against the first SCK
+       edge. The chip reset of the SPI logic is released on ``clk_core`` while the select is high, and a
+       completed write is held in registers the select does not clear.
+     - ``spi``, ``reset_chip``
+   * - R2
+     - A 124-byte priority frame cut through to an idle port underruns, because its reader waits for link
+       entries written only at the frame end or at the first word of the next cell.
+     - serious
+     - Reads are gated word by word on each ingress port's published write position. The next cell is allocated
+       and linked with the last word of the current cell, and a link entry is needed only to step cells and at
+       the frame end.
+     - ``cut_through``
+   * - R3
+     - A listed GOOSE frame whose entry has the bulk class goes to the ingress port's bulk mask instead of its
+       entry's mask.
+     - serious
+     - Every listed frame uses its entry's mask less the ingress port. The class selects only the queue,
+       cut-through and the reserve rule.
+     - ``forwarding``
+   * - R4
+     - A partition spanning the core leaves 80 um strips and a north channel needing about 93% of its tracks.
+     - serious
+     - Bank pinwheel around a central crossbar with a mouth at each junction, a partition of about 1.2 mm square
+       and a ring of about 300 um, each mouth sized from its wire count at 60% of the tracks.
+     - ``make swcore-place``, ``make swcore-check-floorplan``, ``make bombarral-place``, global route in ``make
+       signoff``
+   * - R5
+     - The pad ring needs at least 2.40 mm and the die is the core plus about 0.67 mm, so a 2.4 mm die leaves a
+       1.73 mm core at 62%.
+     - serious
+     - Outline derived from the pad frame's figures and the measured cell area at RTL freeze.
+     - ``make bombarral-floorplan``
+   * - R6
+     - The 4 mA transmit pad takes 8.6 ns into 10 pF at the slow corner, which leaves too little of 12 ns for
+       the clock path.
+     - serious
+     - ``sg13g2_IOPadOut16mA`` (4.27 ns), chosen over the 30 mA cell by the switching estimate, which also keeps
+       five I/O supply pads per rail.
+     - RMII output slack in ``make signoff-chip``, ``scripts/switching_estimate.py``
+   * - R7
+     - An RMII reset alone drops a Gray write pointer to zero in one step, and the core side samples a mixed
+       code and reads stale bytes.
+     - serious
+     - Each asynchronous FIFO is reset as a unit from the OR of both resets, both pointers restart together,
+       each side holds ready low until the other is out of reset, and the surviving side ends its frame as bad.
+     - ``reset_rmii``, ``reset_core``
+   * - R8
+     - BIST started over SPI under traffic sends march data with a valid FCS, frees cells twice and invalidates
+       the table.
+     - serious
+     - A start is accepted only while the core switching reset is held, which stays held after the test until
+       the host releases it. The table clears after the release.
+     - ``bist``
+   * - R9
+     - Seven ports each send a maximal priority frame to one egress port in turn, 504 cells against 256, and no
+       reserve can be derived without a burst bound.
+     - serious
+     - Priority envelope stated (Buffer budget). ``RESERVE`` = 56 derived and fitted beside the 200-cell bulk
+       working set. The derivation gives queue depths of 22 (priority) and 18 (bulk), above the package's 8.
+     - ``workload``, ``overload``
+   * - R10
+     - A time base at the centre and a ``clk_ref`` trunk cannot cross the partition.
+     - minor
+     - Time base in the ring with a local copy in each port, and the ``clk_ref`` trunk around the partition.
+     - RMII input and output timing in ``make signoff-chip``, ``ptp``
+   * - R11
+     - The keep-out faces about four pad slots at the north-east, so RMII pads of ports 4 and 7 would sit 350 um
+       from their registers.
+     - minor
+     - Slow pads take those ends: the extra IOVSS, ``spi_miso`` and ``irq`` on the north, the extra IOVDD and
+       the SPI inputs on the east.
+     - ``make bombarral-floorplan`` (pad map and keep-out)
+   * - A
+     - A bulk frame on each egress port makes line-rate priority traffic overflow the buffer, because a header
+       word makes a 60-byte frame take two cells.
+     - serious
+     - No header word is stored: a 60-byte frame takes one cell, the ingress time travels inside the PTP
+       correction field and the stamp time stays at the port. The envelope counts cell rounding and includes the
+       blocking of one maximal bulk frame.
+     - ``workload``, ``overload``
+   * - B
+     - A multicast frame meets one full descriptor queue.
+     - serious
+     - Slots are reserved at classification. A port without a slot is removed from the mask and the reader count
+       and counted in ``DROPPED_COPIES``, and the other ports still get the frame.
+     - ``forwarding``, ``overload``
+   * - C
+     - The PTP egress time is taken before the transmit FIFO, so the residence time misses the FIFO's delay.
+     - serious
+     - The egress time is the transmit SFD event returned from the RMII side. The FIFO is shallow enough that
+       the event arrives before the correction field is sent.
+     - ``ptp``
+   * - D
+     - The APPID filter looks up uninitialized SRAM after power-up.
+     - serious
+     - The filter clears both ways after every release of the core switching reset, and no frame is accepted
+       before the clear is done.
+     - ``reset_chip``, ``reset_core``, ``filter``, ``bist``
+   * - E
+     - A second stamped frame overwrites the first frame's stamp record, so the host pairs times of two frames.
+     - serious
+     - Records are held until the host clears them. A later frame sets ``missed`` and leaves the record, and
+       both records carry the frame's tag, its first cell number.
+     - ``ptp``
