@@ -209,11 +209,13 @@ Frame buffer and queues
 -----------------------
 
 The buffer holds 256 cells of 64 bytes. A frame occupies whole cells from its first byte, so a frame of up to 64
-bytes without FCS takes one cell and a frame of 1,518 bytes takes 24. A cell is released when the last egress
+bytes without FCS takes one cell and a frame of 1,518 bytes takes 24. Each receiving port allocates its next cell
+in the cycle in which it writes the last word of its current cell, and writes the current cell's link entry with
+it, so a reader that reaches the end of a cell finds the next one named. A cell is released when the last egress
 port that sends its frame has passed it.
 
-Each egress port has a priority queue and a bulk queue of frame descriptors, ``PRIORITY_QUEUE_DEPTH`` = 8 and
-``BULK_QUEUE_DEPTH`` = 8 entries deep. A slot is reserved in each target queue as soon as the frame is classified;
+Each egress port has a priority queue and a bulk queue of frame descriptors, ``PRIORITY_QUEUE_DEPTH`` = 22 and
+``BULK_QUEUE_DEPTH`` = 18 entries deep. A slot is reserved in each target queue as soon as the frame is classified;
 a port whose queue is full is removed from the frame's mask (counted in ``DROPPED_COPIES``). Bulk allocation stops
 while fewer free cells than ``RESERVE`` remain, and priority frames may use every cell.
 

@@ -7,8 +7,8 @@ package bombarral_pkg;
   localparam int BANKS = 4;
 
   // queues and reserve
-  localparam int PRIORITY_QUEUE_DEPTH = 8;
-  localparam int BULK_QUEUE_DEPTH = 8;
+  localparam int PRIORITY_QUEUE_DEPTH = 22;
+  localparam int BULK_QUEUE_DEPTH = 18;
   localparam logic [7:0] RESERVE_DEFAULT = 8'd56;
 
   // egress staging words in tx_mac, the sizing parameter (1 to 3)
