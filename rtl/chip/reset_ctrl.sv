@@ -16,6 +16,7 @@ module reset_ctrl (
 
   logic switch_release;
   logic ref_request_n;
+  logic ref_running;
   logic ref_released;
   logic select_high;
   logic spi_release;
@@ -50,10 +51,18 @@ module reset_ctrl (
     .rst_out_n (rst_ref_n)
   );
 
+  always_ff @(posedge clk_ref or negedge rst_ref_n) begin
+    if (!rst_ref_n) begin
+      ref_running <= 1'b0;
+    end else begin
+      ref_running <= 1'b1;
+    end
+  end
+
   synchronizer u_ref_status_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
-    .d     (rst_ref_n),
+    .d     (ref_running),
     .q     (ref_released)
   );
 
