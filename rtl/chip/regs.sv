@@ -3,6 +3,7 @@ module regs
 (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
+  input  logic                       scan_en,
 
   // spi requests
   input  logic                       bus_read,
@@ -96,11 +97,13 @@ module regs
   logic [PORTS-1:0][7:0]        igr_record_tag;
   logic [PORTS-1:0][31:0]       igr_record_time;
   logic [PORTS-1:0]             igr_record_clear;
+  logic [PORTS-1:0]             igr_record_load;
   logic [PORTS-1:0]             egr_record_valid;
   logic [PORTS-1:0]             egr_record_missed;
   logic [PORTS-1:0][7:0]        egr_record_tag;
   logic [PORTS-1:0][31:0]       egr_record_time;
   logic [PORTS-1:0]             egr_record_clear;
+  logic [PORTS-1:0]             egr_record_load;
 
   logic [31:0]                  time_snapshot;
   logic [3:0]                   latency_peak;
@@ -211,6 +214,8 @@ module regs
                             || (irq_status_write && bus_wdata[k]);
       egr_record_clear[k] = (bus_write && stamp_page && port_index == k[2:0] && word_index == STAMP_EGR)
                             || (irq_status_write && bus_wdata[PORTS+k]);
+      igr_record_load[k] = igr_stamp[k] && (!igr_record_valid[k] || igr_record_clear[k]);
+      egr_record_load[k] = tx_stamp[k] && (!egr_record_valid[k] || egr_record_clear[k]);
     end
   end
 
@@ -219,41 +224,80 @@ module regs
     if (!rst_core_n) begin
       igr_record_valid <= '0;
       igr_record_missed <= '0;
-      igr_record_tag <= '0;
-      igr_record_time <= '0;
       egr_record_valid <= '0;
       egr_record_missed <= '0;
-      egr_record_tag <= '0;
-      egr_record_time <= '0;
     end else begin
       for (int k = 0; k < PORTS; k++) begin
-        if (igr_stamp[k] && (!igr_record_valid[k] || igr_record_clear[k])) begin
+        if (igr_record_load[k]) begin
           igr_record_valid[k] <= 1'b1;
           igr_record_missed[k] <= 1'b0;
-          igr_record_tag[k] <= igr_tag[k];
-          igr_record_time[k] <= rx_time[k];
         end else if (igr_record_clear[k]) begin
           igr_record_valid[k] <= 1'b0;
           igr_record_missed[k] <= 1'b0;
-          igr_record_tag[k] <= '0;
         end else if (igr_stamp[k]) begin
           igr_record_missed[k] <= 1'b1;
         end
 
-        if (tx_stamp[k] && (!egr_record_valid[k] || egr_record_clear[k])) begin
+        if (egr_record_load[k]) begin
           egr_record_valid[k] <= 1'b1;
           egr_record_missed[k] <= 1'b0;
-          egr_record_tag[k] <= tx_stamp_tag[k];
-          egr_record_time[k] <= tx_stamp_time[k];
         end else if (egr_record_clear[k]) begin
           egr_record_valid[k] <= 1'b0;
           egr_record_missed[k] <= 1'b0;
-          egr_record_tag[k] <= '0;
         end else if (tx_stamp[k]) begin
           egr_record_missed[k] <= 1'b1;
         end
       end
     end
+  end
+
+  // time and tag of each record, clocked only when the record is taken; a cleared tag reads 0 through its valid bit
+  for (genvar k = 0; k < PORTS; k++) begin : gen_record
+    logic        igr_record_clk;
+    logic        egr_record_clk;
+    logic [7:0]  igr_tag_q;
+    logic [31:0] igr_time_q;
+    logic [7:0]  egr_tag_q;
+    logic [31:0] egr_time_q;
+
+    clock_gate u_igr_gate (
+      .clk         (clk_core),
+      .enable      (igr_record_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (igr_record_clk)
+    );
+
+    clock_gate u_egr_gate (
+      .clk         (clk_core),
+      .enable      (egr_record_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (egr_record_clk)
+    );
+
+    always_ff @(posedge igr_record_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        igr_tag_q <= '0;
+        igr_time_q <= '0;
+      end else begin
+        igr_tag_q <= igr_tag[k];
+        igr_time_q <= rx_time[k];
+      end
+    end
+
+    always_ff @(posedge egr_record_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        egr_tag_q <= '0;
+        egr_time_q <= '0;
+      end else begin
+        egr_tag_q <= tx_stamp_tag[k];
+        egr_time_q <= tx_stamp_time[k];
+      end
+    end
+
+    assign igr_record_tag[k] = igr_tag_q;
+    assign igr_record_time[k] = igr_time_q;
+    assign egr_record_tag[k] = egr_tag_q;
+    assign egr_record_time[k] = egr_time_q;
   end
 
   // interrupt status and line
@@ -319,9 +363,9 @@ module regs
       read_value = {16'd0, counter[port_index][word_index]};
     end else if (stamp_page) begin
       case (word_index)
-        STAMP_IGR: read_value = {igr_record_valid[port_index], igr_record_missed[port_index], 22'd0, igr_record_tag[port_index]};
+        STAMP_IGR: read_value = {igr_record_valid[port_index], igr_record_missed[port_index], 22'd0, igr_record_valid[port_index] ? igr_record_tag[port_index] : 8'd0};
         STAMP_IGR_TIME: read_value = igr_record_time[port_index];
-        STAMP_EGR: read_value = {egr_record_valid[port_index], egr_record_missed[port_index], 22'd0, egr_record_tag[port_index]};
+        STAMP_EGR: read_value = {egr_record_valid[port_index], egr_record_missed[port_index], 22'd0, egr_record_valid[port_index] ? egr_record_tag[port_index] : 8'd0};
         STAMP_EGR_TIME: read_value = egr_record_time[port_index];
       endcase
     end
