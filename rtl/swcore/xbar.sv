@@ -8,11 +8,11 @@ module xbar
   input  logic [PORTS-1:0]             igr_valid,
   input  logic [PORTS-1:0][63:0]       igr_data,
 
-  // bank writes of the buffered words
-  input  logic [PORTS-1:0]             write_request,
-  input  logic [PORTS-1:0][7:0]        write_cell,
-  input  logic [PORTS-1:0][2:0]        write_word,
-  output logic [PORTS-1:0]             write_grant,
+  // bank write of one buffered word a cycle
+  input  logic                         write_valid,
+  input  logic [2:0]                   write_port,
+  input  logic [7:0]                   write_cell,
+  input  logic [2:0]                   write_word,
 
   // egress reads
   input  logic [PORTS-1:0]             read_request,
@@ -35,25 +35,23 @@ module xbar
 
   logic [PORTS-1:0][63:0] word_buffer;
 
-  logic [BANKS-1:0][PORTS-1:0] write_candidates;
+  logic [8:0]                  write_row;
+  logic [63:0]                 write_data;
+  logic [BANKS-1:0]            write_bank_hit;
   logic [BANKS-1:0][PORTS-1:0] read_candidates;
-  logic [BANKS-1:0][PORTS-1:0] write_pick;
   logic [BANKS-1:0][PORTS-1:0] read_pick;
-  logic [BANKS-1:0]            write_any;
   logic [BANKS-1:0]            read_any;
-  logic [BANKS-1:0][PORTS-1:0] write_pointer;
   logic [BANKS-1:0][PORTS-1:0] read_pointer;
 
   logic [BANKS-1:0]            access_next;
   logic [BANKS-1:0]            write_next;
   logic [BANKS-1:0][8:0]       row_next;
-  logic [BANKS-1:0][63:0]      data_next;
   logic [BANKS-1:0][2:0]       port_next;
 
   logic [BANKS-1:0]            access_q;
   logic [BANKS-1:0]            write_q;
   logic [BANKS-1:0][8:0]       row_q;
-  logic [BANKS-1:0][63:0]      data_q;
+  logic [63:0]                 data_q;
   logic [BANKS-1:0]            read_q;
   logic [BANKS-1:0][2:0]       port_q;
 
@@ -74,26 +72,26 @@ module xbar
     end
   end
 
-  // requests by bank
+  // the buffer manager picks one write a cycle over all banks
+  assign write_row = {write_cell, write_word[2]};
+  assign write_data = word_buffer[write_port];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      write_bank_hit[b] = write_valid && (write_word[1:0] == b[1:0]);
+    end
+  end
+
+  // reads round-robin per bank, in the cycles that the bank does not write
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int k = 0; k < PORTS; k++) begin
-        write_candidates[b][k] = write_request[k] && (write_word[k][1:0] == b[1:0]);
         read_candidates[b][k] = read_request[k] && (read_word[k][1:0] == b[1:0]);
       end
     end
   end
 
-  // round-robin choice per bank, writes ahead of reads
-  // a buffered word must reach its bank before the next word of its port arrives eight cycles later
-  for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
-    round_robin #(.WIDTH(PORTS)) u_write_arbiter (
-      .requests (write_candidates[b]),
-      .pointer  (write_pointer[b]),
-      .grant    (write_pick[b]),
-      .any      (write_any[b])
-    );
-
+  for (genvar b = 0; b < BANKS; b++) begin : g_read_arbiter
     round_robin #(.WIDTH(PORTS)) u_read_arbiter (
       .requests (read_candidates[b]),
       .pointer  (read_pointer[b]),
@@ -102,32 +100,24 @@ module xbar
     );
   end
 
-  // grants back to the buffer manager
   always_comb begin
-    write_grant = '0;
     read_grant = '0;
     for (int b = 0; b < BANKS; b++) begin
-      write_grant = write_grant | write_pick[b];
-      if (!write_any[b]) begin
+      if (!write_bank_hit[b]) begin
         read_grant = read_grant | read_pick[b];
       end
     end
   end
 
-  // bank address and data selection
+  // bank address selection
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      access_next[b] = write_any[b] || read_any[b];
-      write_next[b] = write_any[b];
-      row_next[b] = '0;
-      data_next[b] = '0;
+      access_next[b] = write_bank_hit[b] || read_any[b];
+      write_next[b] = write_bank_hit[b];
+      row_next[b] = write_bank_hit[b] ? write_row : '0;
       port_next[b] = '0;
       for (int k = 0; k < PORTS; k++) begin
-        if (write_pick[b][k]) begin
-          row_next[b] = row_next[b] | {write_cell[k], write_word[k][2]};
-          data_next[b] = data_next[b] | word_buffer[k];
-        end
-        if (read_pick[b][k] && !write_any[b]) begin
+        if (read_pick[b][k] && !write_bank_hit[b]) begin
           row_next[b] = row_next[b] | {read_cell[k], read_word[k][2]};
           port_next[b] = port_next[b] | k[2:0];
         end
@@ -141,17 +131,13 @@ module xbar
       access_q <= '0;
       write_q <= '0;
       read_q <= '0;
-      write_pointer <= {BANKS{{{(PORTS-1){1'b0}}, 1'b1}}};
       read_pointer <= {BANKS{{{(PORTS-1){1'b0}}, 1'b1}}};
     end else begin
       access_q <= access_next;
       write_q <= write_next;
       read_q <= access_next & ~write_next;
       for (int b = 0; b < BANKS; b++) begin
-        if (write_any[b]) begin
-          write_pointer[b] <= {write_pick[b][PORTS-2:0], write_pick[b][PORTS-1]};
-        end
-        if (read_any[b] && !write_any[b]) begin
+        if (read_any[b] && !write_bank_hit[b]) begin
           read_pointer[b] <= {read_pick[b][PORTS-2:0], read_pick[b][PORTS-1]};
         end
       end
@@ -160,7 +146,7 @@ module xbar
 
   always_ff @(posedge clk) begin
     row_q <= row_next;
-    data_q <= data_next;
+    data_q <= write_data;
     port_q <= port_next;
   end
 
@@ -170,7 +156,7 @@ module xbar
     .access          (access_q[0]),
     .write           (write_q[0]),
     .row             (row_q[0]),
-    .write_data      (data_q[0]),
+    .write_data      (data_q),
     .read_data       (bank_read_data[0]),
     .bist_enable     (bist_enable),
     .bist_access     (bist_access[0]),
@@ -184,7 +170,7 @@ module xbar
     .access          (access_q[1]),
     .write           (write_q[1]),
     .row             (row_q[1]),
-    .write_data      (data_q[1]),
+    .write_data      (data_q),
     .read_data       (bank_read_data[1]),
     .bist_enable     (bist_enable),
     .bist_access     (bist_access[1]),
@@ -198,7 +184,7 @@ module xbar
     .access          (access_q[2]),
     .write           (write_q[2]),
     .row             (row_q[2]),
-    .write_data      (data_q[2]),
+    .write_data      (data_q),
     .read_data       (bank_read_data[2]),
     .bist_enable     (bist_enable),
     .bist_access     (bist_access[2]),
@@ -212,7 +198,7 @@ module xbar
     .access          (access_q[3]),
     .write           (write_q[3]),
     .row             (row_q[3]),
-    .write_data      (data_q[3]),
+    .write_data      (data_q),
     .read_data       (bank_read_data[3]),
     .bist_enable     (bist_enable),
     .bist_access     (bist_access[3]),
@@ -260,12 +246,9 @@ module xbar
     end
   end
 
+  // the data register follows the distribution every cycle and reads zero between words
   always_ff @(posedge clk) begin
-    for (int k = 0; k < PORTS; k++) begin
-      if (deliver[k]) begin
-        egr_data[k] <= deliver_data[k];
-      end
-    end
+    egr_data <= deliver_data;
   end
 
 endmodule

@@ -1,0 +1,1065 @@
+module bufmgr
+  import bombarral_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   ready,
+
+  // ingress frame marks of the buffered words
+  input  logic [PORTS-1:0]       igr_valid,
+  input  logic [PORTS-1:0]       igr_sof,
+  input  logic [PORTS-1:0]       igr_eof,
+  input  logic [PORTS-1:0][2:0]  igr_bytes,
+  input  logic [PORTS-1:0]       igr_error,
+
+  // classification
+  input  logic                   class_valid,
+  input  logic [2:0]             class_port,
+  input  logic                   class_listed,
+  input  logic                   class_hit,
+  input  logic [9:0]             class_fields,
+  input  logic [PORTS-1:0][7:0]  bulk_mask,
+  input  logic [7:0]             reserve,
+
+  // ingress results and counters
+  output logic [PORTS-1:0]       drop_event,
+  output logic [PORTS-1:0]       stamp_event,
+  output logic [PORTS-1:0][7:0]  stamp_tag,
+  output logic [PORTS-1:0]       priority_lost_event,
+  output logic [2:0]             dropped_copies_event,
+  output logic [8:0]             free_cells,
+
+  // bank writes, one a cycle
+  output logic                   write_valid,
+  output logic [2:0]             write_port,
+  output logic [7:0]             write_cell,
+  output logic [2:0]             write_word,
+
+  // egress reads
+  input  logic [PORTS-1:0]       egr_req,
+  output logic [PORTS-1:0]       read_request,
+  output logic [PORTS-1:0][7:0]  read_cell,
+  output logic [PORTS-1:0][2:0]  read_word,
+  input  logic [PORTS-1:0]       read_grant,
+
+  // egress frame marks, aligned with the bank read register
+  output logic [PORTS-1:0]       mark_sof,
+  output logic [PORTS-1:0]       mark_eof,
+  output logic [PORTS-1:0][2:0]  mark_bytes,
+  output logic [PORTS-1:0]       mark_error,
+  output logic [PORTS-1:0]       mark_stamp,
+  output logic [PORTS-1:0][7:0]  mark_tag,
+  output logic [PORTS-1:0]       mark_waited,
+
+  // link RAM test access
+  input  logic                   bist_enable,
+  input  logic                   bist_write,
+  input  logic                   bist_read,
+  input  logic [7:0]             bist_address,
+  input  logic [15:0]            bist_write_data,
+  output logic [15:0]            link_read_data
+);
+
+  // link entry: [7:0] next cell, or {2'b00, last word, bytes of the last word} with the end flag
+  // [8] end, [11:9] readers passed, [12] error
+  localparam int LINK_END = 8;
+  localparam int LINK_ERROR = 12;
+
+  // descriptor: {readers, stamp, first cell}
+  localparam int DESCRIPTOR = 12;
+
+  // link operations on the read port
+  localparam logic [1:0] OP_PEEK = 2'd0;
+  localparam logic [1:0] OP_PASS = 2'd1;
+  localparam logic [1:0] OP_WALK = 2'd2;
+  localparam logic [1:0] OP_FREE = 2'd3;
+
+  // free list
+  logic                         allocate;
+  logic                         release_valid;
+  logic [7:0]                   release_cell;
+  logic                         candidate_valid;
+  logic [7:0]                   candidate;
+  logic                         bulk_allowed;
+
+  // ingress writers
+  logic [PORTS-1:0]             word_pending;
+  logic [PORTS-1:0]             in_frame;
+  logic [PORTS-1:0]             storing;
+  logic [PORTS-1:0]             has_cell;
+  logic [PORTS-1:0][7:0]        first_cell;
+  logic [PORTS-1:0][7:0]        current_cell;
+  logic [PORTS-1:0][3:0]        word_count;
+  logic [PORTS-1:0]             first_complete;
+  logic [PORTS-1:0]             ended;
+  logic [PORTS-1:0]             bad;
+  logic [PORTS-1:0]             no_cell;
+  logic [PORTS-1:0]             start_low;
+  logic [PORTS-1:0]             stopped;
+  logic [PORTS-1:0]             truncated;
+  logic [PORTS-1:0]             classified;
+  logic [PORTS-1:0]             priority_class;
+  logic [PORTS-1:0][7:0]        accepted;
+  logic [PORTS-1:0][2:0]        copies;
+  logic [PORTS-1:0]             stamped;
+  logic [PORTS-1:0]             copy_lost;
+  logic [PORTS-1:0]             enqueued;
+  logic [PORTS-1:0]             event_pending;
+  logic [PORTS-1:0]             event_enqueue;
+  logic [PORTS-1:0]             event_finish;
+
+  logic [PORTS-1:0]             link_pending;
+  logic [PORTS-1:0][7:0]        link_cell;
+  logic [PORTS-1:0][15:0]       link_entry;
+  logic [PORTS-1:0][3:0]        link_count;
+
+  logic [PORTS-1:0]             publish_valid;
+  logic [PORTS-1:0][7:0]        publish_cell;
+  logic [PORTS-1:0][3:0]        publish_count;
+
+  logic [PORTS-1:0]             start_word;
+  logic [PORTS-1:0]             link_word;
+  logic [PORTS-1:0]             write_wanted;
+  logic [PORTS-1:0]             word_dropped;
+  logic [PORTS-1:0]             write_pointer;
+  logic [PORTS-1:0]             write_pick;
+  logic                         write_any;
+  logic                         pick_sof;
+  logic                         pick_eof;
+  logic [2:0]                   pick_bytes;
+  logic                         pick_error;
+  logic [7:0]                   pick_cell;
+  logic [3:0]                   pick_count;
+  logic                         pick_priority;
+  logic                         pick_classified;
+  logic                         step_allowed;
+
+  // classification
+  logic [PORTS-1:0]             stash_valid;
+  logic [PORTS-1:0]             stash_listed;
+  logic [PORTS-1:0]             stash_hit;
+  logic [PORTS-1:0][9:0]        stash_entry;
+  logic [PORTS-1:0]             settled;
+  logic [PORTS-1:0]             classify_ready;
+  logic [PORTS-1:0]             classify_pick;
+  logic                         classify_any;
+  logic [2:0]                   classify_port;
+  logic [7:0]                   target;
+  logic                         target_priority;
+  logic                         target_stamp;
+  logic                         reserving;
+  logic [PORTS-1:0]             queue_space;
+  logic [PORTS-1:0]             accepted_now;
+  logic [PORTS-1:0]             removed_now;
+  logic [2:0]                   accepted_count;
+  logic [2:0]                   removed_count;
+
+  // frame ends and queue events
+  logic [PORTS-1:0]             deliver;
+  logic [PORTS-1:0]             cut_through;
+  logic [PORTS-1:0]             finish_ready;
+  logic [PORTS-1:0]             walker_start;
+  logic [PORTS-1:0]             event_grant;
+  logic                         event_any;
+  logic [2:0]                   event_port;
+  logic [PORTS-1:0][1:0][DESCRIPTOR-1:0] queue_head;
+  logic [PORTS-1:0][1:0]        queue_filled;
+  logic [PORTS-1:0][1:0]        queue_space_class;
+  logic [PORTS-1:0][1:0]        queue_reserve;
+  logic [PORTS-1:0][1:0]        queue_unreserve;
+  logic [PORTS-1:0][1:0]        queue_push;
+  logic [PORTS-1:0][1:0]        queue_pop;
+  logic [DESCRIPTOR-1:0]        event_descriptor;
+
+  // drop walkers
+  logic [PORTS-1:0]             walker_busy;
+  logic [PORTS-1:0]             walker_waiting;
+  logic [PORTS-1:0][7:0]        walker_cell;
+  logic [PORTS-1:0][7:0]        walker_last;
+
+  // egress readers
+  logic [PORTS-1:0][2:0]        requests;
+  logic [PORTS-1:0]             active;
+  logic [PORTS-1:0][7:0]        reader_cell;
+  logic [PORTS-1:0][3:0]        reader_word;
+  logic [PORTS-1:0]             sof_next;
+  logic [PORTS-1:0]             frame_stamp;
+  logic [PORTS-1:0][7:0]        frame_tag;
+  logic [PORTS-1:0][2:0]        frame_copies;
+  logic [PORTS-1:0]             info_valid;
+  logic [PORTS-1:0][7:0]        info_next;
+  logic [PORTS-1:0]             info_end;
+  logic [PORTS-1:0][2:0]        info_last;
+  logic [PORTS-1:0][2:0]        info_bytes;
+  logic [PORTS-1:0]             info_error;
+  logic [PORTS-1:0]             peek_busy;
+  logic [PORTS-1:0]             pass_valid;
+  logic [PORTS-1:0][7:0]        pass_cell;
+  logic [PORTS-1:0][2:0]        pass_copies;
+
+  logic [PORTS-1:0]             wants;
+  logic [PORTS-1:0]             open_cell;
+  logic [PORTS-1:0][3:0]        open_count;
+  logic [PORTS-1:0]             last_word;
+  logic [PORTS-1:0]             readable;
+  logic [PORTS-1:0]             take_priority;
+  logic [PORTS-1:0]             take_bulk;
+  logic [PORTS-1:0][DESCRIPTOR-1:0] taken_descriptor;
+  logic [PORTS-1:0]             step_now;
+
+  logic [PORTS-1:0]             mark2_valid;
+  logic [PORTS-1:0]             mark2_sof;
+  logic [PORTS-1:0]             mark2_eof;
+  logic [PORTS-1:0][2:0]        mark2_bytes;
+  logic [PORTS-1:0]             mark2_error;
+  logic [PORTS-1:0]             mark2_waited;
+  logic [PORTS-1:0]             mark3_valid;
+  logic [PORTS-1:0]             mark3_sof;
+  logic [PORTS-1:0]             mark3_eof;
+  logic [PORTS-1:0][2:0]        mark3_bytes;
+  logic [PORTS-1:0]             mark3_error;
+  logic [PORTS-1:0]             mark3_waited;
+  logic [PORTS-1:0]             mark4_sof;
+  logic [PORTS-1:0]             mark4_eof;
+  logic [PORTS-1:0][2:0]        mark4_bytes;
+  logic [PORTS-1:0]             mark4_error;
+  logic [PORTS-1:0]             mark4_waited;
+
+  // link RAM ports
+  logic [PORTS-1:0]             reader_op;
+  logic [PORTS-1:0]             reader_pass;
+  logic [PORTS-1:0]             walker_op;
+  logic [PORTS-1:0]             reader_pointer;
+  logic [PORTS-1:0]             walker_pointer;
+  logic [PORTS-1:0]             reader_pick;
+  logic [PORTS-1:0]             walker_pick;
+  logic                         reader_any;
+  logic                         walker_any;
+  logic                         walker_turn;
+  logic                         use_walker;
+  logic                         pass_busy;
+  logic [PORTS-1:0]             link_pointer;
+  logic [PORTS-1:0]             link_pick;
+  logic                         link_any;
+  logic [PORTS-1:0]             link_grant;
+
+  logic                         issue_valid;
+  logic [1:0]                   issue_op;
+  logic [2:0]                   issue_id;
+  logic [7:0]                   issue_cell;
+  logic [2:0]                   issue_copies;
+  logic                         macro_valid;
+  logic [1:0]                   macro_op;
+  logic [2:0]                   macro_id;
+  logic [7:0]                   macro_cell;
+  logic [2:0]                   macro_copies;
+  logic                         data_valid;
+  logic [1:0]                   data_op;
+  logic [2:0]                   data_id;
+  logic [7:0]                   data_cell;
+  logic [2:0]                   data_copies;
+  logic [2:0]                   passed;
+  logic                         pass_last;
+  logic                         write_back;
+  logic                         store_valid;
+  logic                         store_pass;
+  logic [7:0]                   store_cell;
+  logic [15:0]                  store_entry;
+  logic [15:0]                  link_data;
+  logic [15:0]                  link_read_data_raw;
+
+  // free list
+  free_list u_free_list (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .allocate        (allocate),
+    .release_valid   (release_valid),
+    .release_cell    (release_cell),
+    .candidate_valid (candidate_valid),
+    .candidate       (candidate),
+    .free_count      (free_cells)
+  );
+
+  assign bulk_allowed = (free_cells > {1'b0, reserve});
+
+  // published write position of each ingress port
+  // the final word of a frame is published only with its link entry, so that a reader sees its marks
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      publish_valid[p] = link_pending[p] || storing[p];
+      publish_cell[p] = link_pending[p] ? link_cell[p] : current_cell[p];
+      publish_count[p] = link_pending[p] ? link_count[p] : word_count[p];
+    end
+  end
+
+  // what the buffered word of each port needs
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      start_word[p] = word_pending[p] && igr_sof[p];
+      link_word[p] = igr_eof[p] || (word_count[p] == 4'd7);
+      write_wanted[p] = 1'b0;
+      word_dropped[p] = 1'b0;
+      if (word_pending[p]) begin
+        if (igr_sof[p]) begin
+          // a new frame waits for the end of the previous one and for a free link slot
+          if (!in_frame[p] && !(igr_eof[p] && link_pending[p])) begin
+            write_wanted[p] = ready;
+            word_dropped[p] = !ready;
+          end
+        end else if (storing[p]) begin
+          write_wanted[p] = !(link_word[p] && link_pending[p]);
+        end else begin
+          word_dropped[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // bank write arbitration, one word a cycle for all ports
+  // a buffered word is written within seven cycles, before the next word of its port arrives
+  round_robin #(.WIDTH(PORTS)) u_write_arbiter (
+    .requests (write_wanted),
+    .pointer  (write_pointer),
+    .grant    (write_pick),
+    .any      (write_any)
+  );
+
+  always_comb begin
+    write_port = '0;
+    pick_sof = 1'b0;
+    pick_eof = 1'b0;
+    pick_bytes = '0;
+    pick_error = 1'b0;
+    pick_cell = '0;
+    pick_count = '0;
+    pick_priority = 1'b0;
+    pick_classified = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (write_pick[p]) begin
+        write_port = write_port | p[2:0];
+        pick_sof = pick_sof | igr_sof[p];
+        pick_eof = pick_eof | igr_eof[p];
+        pick_bytes = pick_bytes | igr_bytes[p];
+        pick_error = pick_error | igr_error[p];
+        pick_cell = pick_cell | current_cell[p];
+        pick_count = pick_count | word_count[p];
+        pick_priority = pick_priority | priority_class[p];
+        pick_classified = pick_classified | classified[p];
+      end
+    end
+  end
+
+  // a bulk frame, or one not yet classified, takes a further cell only above the reserve
+  assign step_allowed = candidate_valid && ((pick_classified && pick_priority) || bulk_allowed);
+
+  assign write_valid = write_any && (!pick_sof || candidate_valid);
+  assign write_cell = pick_sof ? candidate : pick_cell;
+  assign write_word = pick_sof ? 3'd0 : pick_count[2:0];
+  assign allocate = write_any && candidate_valid && (pick_sof || (!pick_eof && (pick_count == 4'd7) && step_allowed));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
+    end else if (write_any) begin
+      write_pointer <= {write_pick[PORTS-2:0], write_pick[PORTS-1]};
+    end
+  end
+
+  // classification results wait beside their port until its first word has been placed
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      settled[p] = !start_word[p];
+      classify_ready[p] = stash_valid[p] && settled[p];
+    end
+  end
+
+  round_robin #(.WIDTH(PORTS)) u_classify_arbiter (
+    .requests (classify_ready),
+    .pointer  ({{(PORTS-1){1'b0}}, 1'b1}),
+    .grant    (classify_pick),
+    .any      (classify_any)
+  );
+
+  always_comb begin
+    classify_port = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (classify_pick[p]) begin
+        classify_port = classify_port | p[2:0];
+      end
+    end
+
+    // listed frames go to their entry's mask, other traffic to the bulk mask of the port
+    if (stash_listed[classify_port]) begin
+      target = stash_hit[classify_port] ? stash_entry[classify_port][7:0] : 8'd0;
+      target_priority = stash_hit[classify_port] && stash_entry[classify_port][9];
+      target_stamp = stash_hit[classify_port] && stash_entry[classify_port][8];
+    end else begin
+      target = bulk_mask[classify_port];
+      target_priority = 1'b0;
+      target_stamp = 1'b0;
+    end
+    target[classify_port] = 1'b0;
+
+    reserving = classify_any && in_frame[classify_port] && has_cell[classify_port]
+      && !stopped[classify_port] && (target_priority || !start_low[classify_port]);
+
+    for (int e = 0; e < PORTS; e++) begin
+      queue_space[e] = queue_space_class[e][target_priority];
+    end
+    accepted_now = reserving ? (target & queue_space) : '0;
+    removed_now = reserving ? (target & ~queue_space) : '0;
+
+    accepted_count = '0;
+    removed_count = '0;
+    for (int e = 0; e < PORTS; e++) begin
+      accepted_count = accepted_count + {2'b00, accepted_now[e]};
+      removed_count = removed_count + {2'b00, removed_now[e]};
+    end
+  end
+
+  assign dropped_copies_event = removed_count;
+
+  // frame end: deliver or drop
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (priority_class[p]) begin
+        deliver[p] = has_cell[p] && !stopped[p] && (copies[p] != 3'd0) && (enqueued[p] || truncated[p] || !bad[p]);
+      end else begin
+        deliver[p] = has_cell[p] && !stopped[p] && !start_low[p] && (copies[p] != 3'd0) && !bad[p];
+      end
+      cut_through[p] = in_frame[p] && classified[p] && priority_class[p] && has_cell[p] && !stopped[p]
+        && (copies[p] != 3'd0) && !enqueued[p] && first_complete[p] && !ended[p] && !event_pending[p];
+      finish_ready[p] = in_frame[p] && classified[p] && ended[p] && settled[p] && !event_pending[p]
+        && (deliver[p] || (!link_pending[p] && !(has_cell[p] && walker_busy[p])));
+      walker_start[p] = finish_ready[p] && !deliver[p] && has_cell[p];
+    end
+  end
+
+  // queue events, the lower port first
+  round_robin #(.WIDTH(PORTS)) u_event_arbiter (
+    .requests (event_pending),
+    .pointer  ({{(PORTS-1){1'b0}}, 1'b1}),
+    .grant    (event_grant),
+    .any      (event_any)
+  );
+
+  always_comb begin
+    event_port = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (event_grant[p]) begin
+        event_port = event_port | p[2:0];
+      end
+    end
+    event_descriptor = {copies[event_port], stamped[event_port], first_cell[event_port]};
+  end
+
+  // ingress writer state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pending <= '0;
+      in_frame <= '0;
+      storing <= '0;
+      has_cell <= '0;
+      first_cell <= '0;
+      current_cell <= '0;
+      word_count <= '0;
+      first_complete <= '0;
+      ended <= '0;
+      bad <= '0;
+      no_cell <= '0;
+      start_low <= '0;
+      stopped <= '0;
+      truncated <= '0;
+      classified <= '0;
+      priority_class <= '0;
+      accepted <= '0;
+      copies <= '0;
+      stamped <= '0;
+      copy_lost <= '0;
+      enqueued <= '0;
+      event_pending <= '0;
+      event_enqueue <= '0;
+      event_finish <= '0;
+      link_pending <= '0;
+      link_cell <= '0;
+      link_entry <= '0;
+      link_count <= '0;
+      stash_valid <= '0;
+      stash_listed <= '0;
+      stash_hit <= '0;
+      stash_entry <= '0;
+      drop_event <= '0;
+      stamp_event <= '0;
+      stamp_tag <= '0;
+      priority_lost_event <= '0;
+    end else begin
+      drop_event <= '0;
+      stamp_event <= '0;
+      priority_lost_event <= '0;
+
+      for (int p = 0; p < PORTS; p++) begin
+        // buffered word
+        if (igr_valid[p]) begin
+          word_pending[p] <= 1'b1;
+        end else if (write_pick[p] || word_dropped[p]) begin
+          word_pending[p] <= 1'b0;
+        end
+
+        // frame start without a bank write
+        if (word_dropped[p] && igr_sof[p]) begin
+          in_frame[p] <= 1'b1;
+          storing[p] <= 1'b0;
+          has_cell[p] <= 1'b0;
+          first_complete[p] <= 1'b0;
+          no_cell[p] <= 1'b0;
+          start_low[p] <= 1'b0;
+          stopped[p] <= 1'b0;
+          truncated[p] <= 1'b0;
+          classified[p] <= 1'b0;
+          priority_class[p] <= 1'b0;
+          accepted[p] <= '0;
+          copies[p] <= '0;
+          stamped[p] <= 1'b0;
+          copy_lost[p] <= 1'b0;
+          enqueued[p] <= 1'b0;
+        end
+        if (word_dropped[p] && igr_eof[p]) begin
+          ended[p] <= 1'b1;
+          bad[p] <= igr_error[p];
+        end else if (word_dropped[p] && igr_sof[p]) begin
+          ended[p] <= 1'b0;
+          bad[p] <= 1'b0;
+        end
+
+        // bank write
+        if (write_pick[p]) begin
+          if (igr_sof[p]) begin
+            in_frame[p] <= 1'b1;
+            has_cell[p] <= candidate_valid;
+            storing[p] <= candidate_valid && !igr_eof[p];
+            no_cell[p] <= !candidate_valid;
+            first_cell[p] <= candidate;
+            current_cell[p] <= candidate;
+            word_count[p] <= 4'd1;
+            first_complete[p] <= 1'b0;
+            start_low[p] <= !bulk_allowed;
+            stopped[p] <= 1'b0;
+            truncated[p] <= 1'b0;
+            classified[p] <= 1'b0;
+            priority_class[p] <= 1'b0;
+            accepted[p] <= '0;
+            copies[p] <= '0;
+            stamped[p] <= 1'b0;
+            copy_lost[p] <= 1'b0;
+            enqueued[p] <= 1'b0;
+            ended[p] <= igr_eof[p];
+            bad[p] <= igr_eof[p] && igr_error[p];
+            if (igr_eof[p] && candidate_valid) begin
+              link_pending[p] <= 1'b1;
+              link_cell[p] <= candidate;
+              link_count[p] <= 4'd0;
+              link_entry[p] <= {3'b000, igr_error[p], 3'b000, 1'b1, 2'b00, 3'd0, igr_bytes[p]};
+            end
+          end else if (igr_eof[p]) begin
+            storing[p] <= 1'b0;
+            ended[p] <= 1'b1;
+            bad[p] <= igr_error[p];
+            link_pending[p] <= 1'b1;
+            link_cell[p] <= current_cell[p];
+            link_count[p] <= word_count[p];
+            link_entry[p] <= {3'b000, igr_error[p], 3'b000, 1'b1, 2'b00, word_count[p][2:0], igr_bytes[p]};
+            if (word_count[p] == 4'd7) begin
+              first_complete[p] <= 1'b1;
+            end
+          end else if (word_count[p] == 4'd7) begin
+            first_complete[p] <= 1'b1;
+            if (step_allowed) begin
+              link_pending[p] <= 1'b1;
+              link_cell[p] <= current_cell[p];
+              link_count[p] <= 4'd8;
+              link_entry[p] <= {3'b000, 1'b0, 3'b000, 1'b0, candidate};
+              current_cell[p] <= candidate;
+              word_count[p] <= 4'd0;
+            end else if (classified[p] && priority_class[p]) begin
+              // a priority frame without a further cell ends here and is sent with an inverted FCS
+              storing[p] <= 1'b0;
+              truncated[p] <= 1'b1;
+              link_pending[p] <= 1'b1;
+              link_cell[p] <= current_cell[p];
+              link_count[p] <= 4'd7;
+              link_entry[p] <= {3'b000, 1'b1, 3'b000, 1'b1, 2'b00, 3'd7, 3'd0};
+              word_count[p] <= 4'd8;
+            end else begin
+              storing[p] <= 1'b0;
+              stopped[p] <= 1'b1;
+              word_count[p] <= 4'd8;
+            end
+          end else begin
+            word_count[p] <= word_count[p] + 1'b1;
+          end
+        end
+
+        // link write granted: the cell is closed and the position moves on
+        if (link_grant[p]) begin
+          link_pending[p] <= 1'b0;
+        end
+
+        // classification result
+        if (class_valid && (class_port == p[2:0])) begin
+          stash_valid[p] <= 1'b1;
+          stash_listed[p] <= class_listed;
+          stash_hit[p] <= class_hit;
+          stash_entry[p] <= class_fields;
+        end else if (classify_pick[p]) begin
+          stash_valid[p] <= 1'b0;
+        end
+
+        if (classify_pick[p] && in_frame[p]) begin
+          classified[p] <= 1'b1;
+          priority_class[p] <= target_priority;
+          accepted[p] <= accepted_now;
+          copies[p] <= accepted_count;
+          stamped[p] <= target_stamp && has_cell[p];
+          copy_lost[p] <= target_priority && (removed_now != '0);
+          stamp_event[p] <= target_stamp && has_cell[p];
+          stamp_tag[p] <= first_cell[p];
+        end
+
+        // cut-through: a priority frame is queued once its first cell is complete
+        if (cut_through[p]) begin
+          event_pending[p] <= 1'b1;
+          event_enqueue[p] <= 1'b1;
+          event_finish[p] <= 1'b0;
+        end
+
+        // frame end
+        if (finish_ready[p]) begin
+          if (deliver[p] && !enqueued[p]) begin
+            event_pending[p] <= 1'b1;
+            event_enqueue[p] <= 1'b1;
+            event_finish[p] <= 1'b1;
+          end else if (!deliver[p] && (copies[p] != 3'd0)) begin
+            event_pending[p] <= 1'b1;
+            event_enqueue[p] <= 1'b0;
+            event_finish[p] <= 1'b1;
+          end else begin
+            in_frame[p] <= 1'b0;
+          end
+          drop_event[p] <= !deliver[p] && !bad[p];
+          priority_lost_event[p] <= priority_class[p] && (no_cell[p] || stopped[p] || truncated[p] || copy_lost[p]);
+        end
+
+        // queue event performed
+        if (event_grant[p]) begin
+          event_pending[p] <= 1'b0;
+          if (event_enqueue[p]) begin
+            enqueued[p] <= 1'b1;
+          end
+          if (event_finish[p]) begin
+            in_frame[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // descriptor queues, one priority (1) and one bulk (0) per egress port
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      for (int c = 0; c < 2; c++) begin
+        queue_reserve[e][c] = accepted_now[e] && (target_priority == c[0]);
+        queue_unreserve[e][c] = event_any && !event_enqueue[event_port] && accepted[event_port][e]
+          && (priority_class[event_port] == c[0]);
+        queue_push[e][c] = event_any && event_enqueue[event_port] && accepted[event_port][e]
+          && (priority_class[event_port] == c[0]);
+      end
+      queue_pop[e][1] = take_priority[e];
+      queue_pop[e][0] = take_bulk[e];
+    end
+  end
+
+  for (genvar e = 0; e < PORTS; e++) begin : g_queue
+    descriptor_queue #(.DEPTH(BULK_QUEUE_DEPTH), .WIDTH(DESCRIPTOR)) u_bulk (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .reserve   (queue_reserve[e][0]),
+      .unreserve (queue_unreserve[e][0]),
+      .push      (queue_push[e][0]),
+      .push_data (event_descriptor),
+      .pop       (queue_pop[e][0]),
+      .space     (queue_space_class[e][0]),
+      .filled    (queue_filled[e][0]),
+      .head      (queue_head[e][0])
+    );
+
+    descriptor_queue #(.DEPTH(PRIORITY_QUEUE_DEPTH), .WIDTH(DESCRIPTOR)) u_priority (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .reserve   (queue_reserve[e][1]),
+      .unreserve (queue_unreserve[e][1]),
+      .push      (queue_push[e][1]),
+      .push_data (event_descriptor),
+      .pop       (queue_pop[e][1]),
+      .space     (queue_space_class[e][1]),
+      .filled    (queue_filled[e][1]),
+      .head      (queue_head[e][1])
+    );
+  end
+
+  // drop walkers: a dropped frame's cells are released one by one along their link entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walker_busy <= '0;
+      walker_waiting <= '0;
+      walker_cell <= '0;
+      walker_last <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (walker_start[p]) begin
+          walker_busy[p] <= 1'b1;
+          walker_waiting[p] <= 1'b0;
+          walker_cell[p] <= first_cell[p];
+          walker_last[p] <= current_cell[p];
+        end else if (use_walker && walker_pick[p]) begin
+          if (walker_cell[p] == walker_last[p]) begin
+            walker_busy[p] <= 1'b0;
+          end else begin
+            walker_waiting[p] <= 1'b1;
+          end
+        end else if (data_valid && (data_op == OP_WALK) && (data_id == p[2:0])) begin
+          walker_waiting[p] <= 1'b0;
+          walker_cell[p] <= link_data[7:0];
+        end
+      end
+    end
+  end
+
+  // egress readers: word gate on the published position or on the cell's link entry
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      wants[e] = (requests[e] != 3'd0) || egr_req[e];
+      open_cell[e] = 1'b0;
+      open_count[e] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (publish_valid[p] && (publish_cell[p] == reader_cell[e])) begin
+          open_cell[e] = 1'b1;
+          open_count[e] = open_count[e] | publish_count[p];
+        end
+      end
+      last_word[e] = info_valid[e] && info_end[e] && (reader_word[e][2:0] == info_last[e]);
+      if (info_valid[e]) begin
+        readable[e] = !reader_word[e][3] && (!info_end[e] || (reader_word[e][2:0] <= info_last[e]));
+      end else begin
+        readable[e] = open_cell[e] && (reader_word[e] < open_count[e]);
+      end
+      read_request[e] = active[e] && wants[e] && readable[e]
+        && !(pass_valid[e] && (last_word[e] || (reader_word[e] == 4'd7)));
+      read_cell[e] = reader_cell[e];
+      read_word[e] = reader_word[e][2:0];
+
+      // frames are taken only at a frame boundary, priority first
+      take_priority[e] = !active[e] && wants[e] && queue_filled[e][1];
+      take_bulk[e] = !active[e] && wants[e] && !queue_filled[e][1] && queue_filled[e][0];
+      taken_descriptor[e] = queue_filled[e][1] ? queue_head[e][1] : queue_head[e][0];
+
+      step_now[e] = active[e] && (reader_word[e] == 4'd8) && info_valid[e] && !info_end[e] && !pass_valid[e];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requests <= '0;
+      active <= '0;
+      reader_cell <= '0;
+      reader_word <= '0;
+      sof_next <= '0;
+      frame_stamp <= '0;
+      frame_tag <= '0;
+      frame_copies <= '0;
+      info_valid <= '0;
+      info_next <= '0;
+      info_end <= '0;
+      info_last <= '0;
+      info_bytes <= '0;
+      info_error <= '0;
+      peek_busy <= '0;
+      pass_valid <= '0;
+      pass_cell <= '0;
+      pass_copies <= '0;
+      mark2_valid <= '0;
+      mark2_sof <= '0;
+      mark2_eof <= '0;
+      mark2_bytes <= '0;
+      mark2_error <= '0;
+      mark2_waited <= '0;
+    end else begin
+      for (int e = 0; e < PORTS; e++) begin
+        requests[e] <= requests[e] + {2'b00, egr_req[e]} - {2'b00, read_grant[e]};
+
+        mark2_valid[e] <= read_grant[e];
+        mark2_sof[e] <= read_grant[e] && sof_next[e];
+        mark2_eof[e] <= read_grant[e] && last_word[e];
+        mark2_bytes[e] <= (read_grant[e] && last_word[e]) ? info_bytes[e] : 3'd0;
+        mark2_error[e] <= read_grant[e] && last_word[e] && info_error[e];
+        mark2_waited[e] <= read_grant[e] && !((requests[e] == 3'd0) && egr_req[e]);
+
+        if (take_priority[e] || take_bulk[e]) begin
+          active[e] <= 1'b1;
+          reader_cell[e] <= taken_descriptor[e][7:0];
+          reader_word[e] <= '0;
+          sof_next[e] <= 1'b1;
+          frame_stamp[e] <= taken_descriptor[e][8];
+          frame_tag[e] <= taken_descriptor[e][7:0];
+          frame_copies[e] <= taken_descriptor[e][11:9];
+          info_valid[e] <= 1'b0;
+        end else if (read_grant[e]) begin
+          sof_next[e] <= 1'b0;
+          if (last_word[e]) begin
+            active[e] <= 1'b0;
+            pass_valid[e] <= 1'b1;
+            pass_cell[e] <= reader_cell[e];
+            pass_copies[e] <= frame_copies[e];
+          end else if ((reader_word[e] == 4'd7) && info_valid[e]) begin
+            reader_cell[e] <= info_next[e];
+            reader_word[e] <= '0;
+            info_valid[e] <= 1'b0;
+            pass_valid[e] <= 1'b1;
+            pass_cell[e] <= reader_cell[e];
+            pass_copies[e] <= frame_copies[e];
+          end else begin
+            reader_word[e] <= reader_word[e] + 1'b1;
+          end
+        end else if (step_now[e]) begin
+          reader_cell[e] <= info_next[e];
+          reader_word[e] <= '0;
+          info_valid[e] <= 1'b0;
+          pass_valid[e] <= 1'b1;
+          pass_cell[e] <= reader_cell[e];
+          pass_copies[e] <= frame_copies[e];
+        end else if (data_valid && (data_op == OP_PEEK) && (data_id == e[2:0])) begin
+          info_valid[e] <= 1'b1;
+          info_next[e] <= link_data[7:0];
+          info_end[e] <= link_data[LINK_END];
+          info_last[e] <= link_data[5:3];
+          info_bytes[e] <= link_data[2:0];
+          info_error[e] <= link_data[LINK_ERROR];
+        end
+
+        if (!use_walker && reader_pick[e] && reader_pass[e]) begin
+          pass_valid[e] <= 1'b0;
+        end
+        if (!use_walker && reader_pick[e] && !reader_pass[e]) begin
+          peek_busy[e] <= 1'b1;
+        end else if (data_valid && (data_op == OP_PEEK) && (data_id == e[2:0])) begin
+          peek_busy[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // frame marks beside the bank pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark3_valid <= '0;
+      mark3_sof <= '0;
+      mark3_eof <= '0;
+      mark3_bytes <= '0;
+      mark3_error <= '0;
+      mark3_waited <= '0;
+      mark4_sof <= '0;
+      mark4_eof <= '0;
+      mark4_bytes <= '0;
+      mark4_error <= '0;
+      mark4_waited <= '0;
+    end else begin
+      mark3_valid <= mark2_valid;
+      mark3_sof <= mark2_sof;
+      mark3_eof <= mark2_eof;
+      mark3_bytes <= mark2_bytes;
+      mark3_error <= mark2_error;
+      mark3_waited <= mark2_waited;
+      mark4_sof <= mark3_sof;
+      mark4_eof <= mark3_eof;
+      mark4_bytes <= mark3_bytes;
+      mark4_error <= mark3_error;
+      mark4_waited <= mark3_waited & mark3_valid;
+    end
+  end
+
+  // a frame is at least one cell long, so its stamp and tag are still held when its first word returns
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      mark_sof[e] = mark4_sof[e];
+      mark_eof[e] = mark4_eof[e];
+      mark_bytes[e] = mark4_bytes[e];
+      mark_error[e] = mark4_error[e];
+      mark_waited[e] = mark4_waited[e];
+      mark_stamp[e] = mark4_sof[e] && frame_stamp[e];
+      mark_tag[e] = mark4_sof[e] ? frame_tag[e] : 8'd0;
+    end
+  end
+
+  // link RAM read port: peeks and passes of the readers, walks of the drop walkers
+  // passes are serialized, so the read-modify-write of a reader count never overlaps another
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      reader_pass[e] = pass_valid[e] && !pass_busy;
+      reader_op[e] = reader_pass[e] || (active[e] && !info_valid[e] && !peek_busy[e] && !open_cell[e]);
+      walker_op[e] = walker_busy[e] && !walker_waiting[e];
+    end
+  end
+
+  round_robin #(.WIDTH(PORTS)) u_reader_arbiter (
+    .requests (reader_op),
+    .pointer  (reader_pointer),
+    .grant    (reader_pick),
+    .any      (reader_any)
+  );
+
+  round_robin #(.WIDTH(PORTS)) u_walker_arbiter (
+    .requests (walker_op),
+    .pointer  (walker_pointer),
+    .grant    (walker_pick),
+    .any      (walker_any)
+  );
+
+  assign use_walker = walker_any && (!reader_any || walker_turn);
+  assign pass_busy = (issue_valid && (issue_op == OP_PASS)) || (macro_valid && (macro_op == OP_PASS))
+    || (data_valid && (data_op == OP_PASS)) || store_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
+      walker_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
+      walker_turn <= 1'b0;
+      issue_valid <= 1'b0;
+      issue_op <= OP_PEEK;
+      macro_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      issue_valid <= reader_any || walker_any;
+      issue_op <= OP_PEEK;
+      if (use_walker) begin
+        walker_pointer <= {walker_pick[PORTS-2:0], walker_pick[PORTS-1]};
+        walker_turn <= 1'b0;
+      end else if (reader_any) begin
+        reader_pointer <= {reader_pick[PORTS-2:0], reader_pick[PORTS-1]};
+        walker_turn <= walker_any;
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        if (use_walker && walker_pick[i]) begin
+          issue_op <= (walker_cell[i] == walker_last[i]) ? OP_FREE : OP_WALK;
+        end else if (!use_walker && reader_pick[i]) begin
+          issue_op <= reader_pass[i] ? OP_PASS : OP_PEEK;
+        end
+      end
+      macro_valid <= issue_valid;
+      data_valid <= macro_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_id <= '0;
+    issue_cell <= '0;
+    issue_copies <= '0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (use_walker && walker_pick[i]) begin
+        issue_id <= i[2:0];
+        issue_cell <= walker_cell[i];
+      end else if (!use_walker && reader_pick[i]) begin
+        issue_id <= i[2:0];
+        issue_cell <= reader_pass[i] ? pass_cell[i] : reader_cell[i];
+        issue_copies <= pass_copies[i];
+      end
+    end
+    macro_op <= issue_op;
+    macro_id <= issue_id;
+    macro_cell <= issue_cell;
+    macro_copies <= issue_copies;
+    data_op <= macro_op;
+    data_id <= macro_id;
+    data_cell <= macro_cell;
+    data_copies <= macro_copies;
+  end
+
+  // link read register at the macro pins, loaded every cycle for the memory test too
+  always_ff @(posedge clk) begin
+    link_data <= link_read_data_raw;
+  end
+
+  assign link_read_data = link_data;
+
+  // reader count: the last reader of a cell releases it instead of writing the count back
+  assign passed = link_data[11:9] + 1'b1;
+  assign pass_last = (passed == data_copies);
+  assign write_back = data_valid && (data_op == OP_PASS) && !pass_last;
+
+  always_comb begin
+    release_valid = 1'b0;
+    release_cell = data_cell;
+    if (data_valid) begin
+      case (data_op)
+        OP_PASS: release_valid = pass_last;
+        OP_WALK: release_valid = 1'b1;
+        OP_FREE: release_valid = 1'b1;
+        default: release_valid = 1'b0;
+      endcase
+    end
+  end
+
+  // link RAM write port: count write-backs first, then the link entries of the writers
+  round_robin #(.WIDTH(PORTS)) u_link_arbiter (
+    .requests (link_pending),
+    .pointer  (link_pointer),
+    .grant    (link_pick),
+    .any      (link_any)
+  );
+
+  assign link_grant = write_back ? '0 : link_pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
+      store_valid <= 1'b0;
+      store_pass <= 1'b0;
+    end else begin
+      store_valid <= write_back || link_any;
+      store_pass <= write_back;
+      if (!write_back && link_any) begin
+        link_pointer <= {link_pick[PORTS-2:0], link_pick[PORTS-1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_back) begin
+      store_cell <= data_cell;
+      store_entry <= {link_data[15:12], passed, link_data[8:0]};
+    end else begin
+      store_cell <= '0;
+      store_entry <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (link_pick[p]) begin
+          store_cell <= link_cell[p];
+          store_entry <= link_entry[p];
+        end
+      end
+    end
+  end
+
+  sram_256x16 u_link (
+    .clk             (clk),
+    .write_enable    (store_valid),
+    .write_address   (store_cell),
+    .write_data      (store_entry),
+    .read_enable     (issue_valid && (issue_op != OP_FREE)),
+    .read_address    (issue_cell),
+    .read_data       (link_read_data_raw),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data)
+  );
+
+endmodule
