@@ -1,6 +1,3 @@
-rtl/common/bombarral_pkg.sv
-rtl/common/synchronizer.sv
-rtl/common/reset_sync.sv
 rtl/port/gray_fifo.sv
 rtl/port/event_sync.sv
 rtl/port/port_time.sv

@@ -35,6 +35,7 @@ module gray_fifo #(
   logic [AW:0]      read_gray_synced;
   logic [AW:0]      write_gray_synced;
   logic [WIDTH-1:0] store [DEPTH];
+  logic [DEPTH-1:0] store_clk;
   logic             write_accept;
   logic             empty;
   logic             load;
@@ -110,10 +111,21 @@ module gray_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      store[write_bin[AW-1:0]] <= write_data;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_store
+    clock_gate u_store_gate (
+      .clk         (write_clk),
+      .enable      (write_accept & (write_bin[AW-1:0] == AW'(k))),
+      .test_enable (test_mode),
+      .gated_clk   (store_clk[k])
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge store_clk[k]) begin
+      entry <= write_data;
     end
+
+    assign store[k] = entry;
   end
 
   // read side

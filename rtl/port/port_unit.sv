@@ -114,6 +114,7 @@ module port_unit
   rx_mac u_rx_mac (
     .clk_core        (clk_core),
     .rst_switch_n    (rst_switch_n),
+    .test_mode       (test_mode),
     .time_now        (time_now),
     .fifo_ready      (rx_read_ready),
     .fifo_valid      (rx_read_valid),
@@ -139,6 +140,7 @@ module port_unit
   tx_mac u_tx_mac (
     .clk_core      (clk_core),
     .rst_switch_n  (rst_switch_n),
+    .test_mode     (test_mode),
     .time_now      (time_now),
     .egr_req       (egr_req),
     .egr_valid     (egr_valid),

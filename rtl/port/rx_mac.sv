@@ -3,6 +3,7 @@ module rx_mac
 (
   input  logic                 clk_core,
   input  logic                 rst_switch_n,
+  input  logic                 test_mode,
   input  logic [TIME_BITS-1:0] time_now,
 
   input  logic                 fifo_ready,
@@ -42,6 +43,11 @@ module rx_mac
   endfunction
 
   logic [TIME_BITS-1:0] ingress_time;
+  logic                 ingress_time_clk;
+  logic                 crc_clk;
+  logic                 window_low_clk;
+  logic                 window_high_clk;
+  logic [7:0]           lane_clk;
   logic                 in_frame;
   logic                 accepted;
   logic                 skipping;
@@ -51,7 +57,8 @@ module rx_mac
   logic                 type_88;
   logic                 vlan_tagged;
   logic                 event_message;
-  logic [63:0]          window;
+  logic [31:0]          window_low;
+  logic [31:0]          window_high;
   logic [7:0]           filled;
   logic                 flushing;
   logic [1:0]           flush_step;
@@ -87,12 +94,15 @@ module rx_mac
   logic                 at_correction;
 
   // ingress time
-  always_ff @(posedge clk_core or negedge rst_switch_n) begin
-    if (!rst_switch_n) begin
-      ingress_time <= '0;
-    end else if (sfd_event) begin
-      ingress_time <= time_now;
-    end
+  clock_gate u_ingress_time_gate (
+    .clk         (clk_core),
+    .enable      (sfd_event),
+    .test_enable (test_mode),
+    .gated_clk   (ingress_time_clk)
+  );
+
+  always_ff @(posedge ingress_time_clk) begin
+    ingress_time <= time_now;
   end
 
   assign rx_time = ingress_time[47:16];
@@ -130,7 +140,7 @@ module rx_mac
   assign emit = pop & accepted & ((lane == 3'd7) | last_step);
   assign classify = accepted & !class_done & ((push & (index == 11'd19)) | (emit & last_step));
 
-  assign low_difference = {1'b0, window[31:0]} - {1'b0, ingress_time[31:0]};
+  assign low_difference = {1'b0, window_low} - {1'b0, ingress_time[31:0]};
 
   always_ff @(posedge clk_core or negedge rst_switch_n) begin
     if (!rst_switch_n) begin
@@ -138,14 +148,12 @@ module rx_mac
       accepted <= 1'b0;
       skipping <= 1'b0;
       index <= '0;
-      crc <= '1;
       type_81 <= 1'b0;
       type_88 <= 1'b0;
       vlan_tagged <= 1'b0;
       event_message <= 1'b0;
       igr_kind <= KIND_BULK;
       igr_appid <= '0;
-      window <= '0;
       filled <= '0;
       flushing <= 1'b0;
       flush_step <= '0;
@@ -165,7 +173,6 @@ module rx_mac
       // header parse
       if (push) begin
         index <= index + 1'b1;
-        crc <= crc_byte(crc, data);
         if (at_type_high) begin
           type_81 <= data == 8'h81;
           type_88 <= data == 8'h88;
@@ -193,7 +200,6 @@ module rx_mac
       // frame end
       if (frame_over) begin
         index <= '0;
-        crc <= '1;
         frame_bad <= !good;
         flushing <= 1'b1;
         flush_step <= '0;
@@ -206,7 +212,6 @@ module rx_mac
 
       // window
       if (shift) begin
-        window <= {window[55:0], push ? data : 8'h00};
         filled <= {filled[6:0], push};
       end
       if (flush_go) begin
@@ -222,22 +227,75 @@ module rx_mac
         arith <= 2'd1;
       end
       if (arith == 2'd1) begin
-        window[31:0] <= low_difference[31:0];
         borrow <= low_difference[32];
         arith <= 2'd2;
       end
       if (arith == 2'd2) begin
-        window[63:32] <= window[63:32] - ingress_time[63:32] - {31'd0, borrow};
         arith <= 2'd0;
       end
     end
   end
 
-  // word assembly, byte 0 in bits [7:0]
-  always_ff @(posedge clk_core) begin
-    if (pop & accepted) begin
-      igr_data[8*lane +: 8] <= window[63:56];
+  // crc over every byte, fcs included, started afresh by the first byte
+  clock_gate u_crc_gate (
+    .clk         (clk_core),
+    .enable      (push),
+    .test_enable (test_mode),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_byte(crc | {32{start}}, data);
+  end
+
+  // window shift, or the correction arithmetic in place, one half at a time
+  clock_gate u_window_low_gate (
+    .clk         (clk_core),
+    .enable      (shift | (arith == 2'd1)),
+    .test_enable (test_mode),
+    .gated_clk   (window_low_clk)
+  );
+
+  clock_gate u_window_high_gate (
+    .clk         (clk_core),
+    .enable      (shift | (arith == 2'd2)),
+    .test_enable (test_mode),
+    .gated_clk   (window_high_clk)
+  );
+
+  always_ff @(posedge window_low_clk) begin
+    if (arith == 2'd1) begin
+      window_low <= low_difference[31:0];
+    end else begin
+      window_low <= {window_low[23:0], push ? data : 8'h00};
     end
+  end
+
+  always_ff @(posedge window_high_clk) begin
+    if (arith == 2'd2) begin
+      window_high <= window_high - ingress_time[63:32] - {31'd0, borrow};
+    end else begin
+      window_high <= {window_high[23:0], window_low[31:24]};
+    end
+  end
+
+
+  // word assembly, byte 0 in bits [7:0]
+  for (genvar k = 0; k < 8; k++) begin : g_lane
+    clock_gate u_lane_gate (
+      .clk         (clk_core),
+      .enable      (pop & accepted & (lane == 3'(k))),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk[k])
+    );
+
+    logic [7:0] lane_byte;
+
+    always_ff @(posedge lane_clk[k]) begin
+      lane_byte <= window_high[31:24];
+    end
+
+    assign igr_data[8*k +: 8] = lane_byte;
   end
 
   always_ff @(posedge clk_core or negedge rst_switch_n) begin

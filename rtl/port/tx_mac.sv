@@ -5,6 +5,7 @@ module tx_mac
 ) (
   input  logic                 clk_core,
   input  logic                 rst_switch_n,
+  input  logic                 test_mode,
   input  logic [TIME_BITS-1:0] time_now,
 
   output logic                 egr_req,
@@ -68,6 +69,7 @@ module tx_mac
   logic [PW-1:0] stage_read;
   logic [CW-1:0] stage_count;
   logic          stage_pop;
+  logic [DEPTH-1:0] stage_clk;
   logic          stamp_flag;
 
   // requests and latency
@@ -100,7 +102,8 @@ module tx_mac
   // frame, window and parse
   logic          window_open;
   logic          input_done;
-  logic [63:0]   window;
+  logic [31:0]   window_low;
+  logic [31:0]   window_high;
   logic [7:0]    filled;
   logic [5:0]    index;
   logic          type_81;
@@ -115,6 +118,11 @@ module tx_mac
   logic [1:0]    arith;
   logic          carry;
   logic [32:0]   low_sum;
+  logic          add_low;
+  logic          window_low_clk;
+  logic          window_high_clk;
+  logic          crc_clk;
+  logic          egress_time_clk;
 
   // output side
   state_t        state;
@@ -149,14 +157,25 @@ module tx_mac
   assign pop = shift & filled[7];
   assign stage_pop = (feed & head_last) | stray;
 
-  always_ff @(posedge clk_core) begin
-    if (egr_valid) begin
-      stage_data[stage_write] <= egr_data;
-      stage_sof[stage_write] <= egr_sof;
-      stage_eof[stage_write] <= egr_eof;
-      stage_bytes[stage_write] <= egr_bytes;
-      stage_error[stage_write] <= egr_error;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_stage
+    logic [69:0] entry;
+
+    clock_gate u_stage_gate (
+      .clk         (clk_core),
+      .enable      (egr_valid & (stage_write == PW'(k))),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk[k])
+    );
+
+    always_ff @(posedge stage_clk[k]) begin
+      entry <= {egr_error, egr_bytes, egr_eof, egr_sof, egr_data};
     end
+
+    assign stage_data[k] = entry[63:0];
+    assign stage_sof[k] = entry[64];
+    assign stage_eof[k] = entry[65];
+    assign stage_bytes[k] = entry[68:66];
+    assign stage_error[k] = entry[69];
   end
 
   always_ff @(posedge clk_core or negedge rst_switch_n) begin
@@ -248,14 +267,13 @@ module tx_mac
   assign at_message = (!vlan_tagged & (index == 6'd14)) | (vlan_tagged & (index == 6'd18));
   assign at_correction = ptp & event_message & ((!vlan_tagged & (index == 6'd29)) | (vlan_tagged & (index == 6'd33)));
 
-  assign low_sum = {1'b0, window[31:0]} + {1'b0, egress_time[31:0]};
+  assign low_sum = {1'b0, window_low} + {1'b0, egress_time[31:0]};
 
   // window of the last eight bytes, so that the correction field is whole before its first byte is sent
   always_ff @(posedge clk_core or negedge rst_switch_n) begin
     if (!rst_switch_n) begin
       window_open <= 1'b0;
       input_done <= 1'b0;
-      window <= '0;
       filled <= '0;
       index <= '0;
       type_81 <= 1'b0;
@@ -304,22 +322,52 @@ module tx_mac
       end
 
       if (shift) begin
-        window <= {window[55:0], feed ? head_byte : 8'h00};
         filled <= {filled[6:0], feed};
       end
 
-      // correction field plus egress time, low half then high half
-      if ((arith == 2'd1) & (time_valid | frame_lost | !fifo_ready)) begin
-        window[31:0] <= low_sum[31:0];
+      if (add_low) begin
         carry <= low_sum[32];
         arith <= 2'd2;
       end
       if (arith == 2'd2) begin
-        window[63:32] <= window[63:32] + egress_time[63:32] + {31'd0, carry};
         arith <= 2'd0;
       end
     end
   end
+
+  // correction field plus egress time, low half then high half
+  assign add_low = (arith == 2'd1) & (time_valid | frame_lost | !fifo_ready);
+
+  clock_gate u_window_low_gate (
+    .clk         (clk_core),
+    .enable      (shift | add_low),
+    .test_enable (test_mode),
+    .gated_clk   (window_low_clk)
+  );
+
+  clock_gate u_window_high_gate (
+    .clk         (clk_core),
+    .enable      (shift | (arith == 2'd2)),
+    .test_enable (test_mode),
+    .gated_clk   (window_high_clk)
+  );
+
+  always_ff @(posedge window_low_clk) begin
+    if (add_low) begin
+      window_low <= low_sum[31:0];
+    end else begin
+      window_low <= {window_low[23:0], feed ? head_byte : 8'h00};
+    end
+  end
+
+  always_ff @(posedge window_high_clk) begin
+    if (arith == 2'd2) begin
+      window_high <= window_high + egress_time[63:32] + {31'd0, carry};
+    end else begin
+      window_high <= {window_high[23:0], window_low[31:24]};
+    end
+  end
+
 
   // transmit sequence: gap, preamble and delimiter, data, FCS
   assign start_frame = (state == WAIT) & window_open & (filled[7] | input_done) &
@@ -341,7 +389,7 @@ module tx_mac
       end
       DATA: begin
         fifo_write = frame_writes & pop;
-        fifo_data = {1'b1, window[63:56]};
+        fifo_data = {1'b1, window_high[31:24]};
       end
       FCS: begin
         fifo_write = frame_writes;
@@ -358,7 +406,6 @@ module tx_mac
       state <= WAIT;
       step <= '0;
       frame_lost <= 1'b0;
-      crc <= '1;
       tx_frame <= 1'b0;
     end else begin
       tx_frame <= 1'b0;
@@ -371,7 +418,6 @@ module tx_mac
             state <= PREAMBLE;
             step <= '0;
             frame_lost <= !fifo_ready;
-            crc <= '1;
           end else if (!fifo_ready) begin
             step <= '0;
           end else if (progress & (step != GAP_BYTES)) begin
@@ -389,9 +435,6 @@ module tx_mac
         end
 
         DATA: begin
-          if (pop) begin
-            crc <= crc_byte(crc, window[63:56]);
-          end
           if (input_done & (filled == 8'd0)) begin
             state <= FCS;
             step <= '0;
@@ -416,10 +459,32 @@ module tx_mac
     end
   end
 
+  // crc over the bytes as sent
+  clock_gate u_crc_gate (
+    .clk         (clk_core),
+    .enable      (start_frame | pop),
+    .test_enable (test_mode),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= start_frame ? '1 : crc_byte(crc, window_high[31:24]);
+  end
+
   // egress time and stamp record
+  clock_gate u_egress_time_gate (
+    .clk         (clk_core),
+    .enable      (sfd_event),
+    .test_enable (test_mode),
+    .gated_clk   (egress_time_clk)
+  );
+
+  always_ff @(posedge egress_time_clk) begin
+    egress_time <= time_now;
+  end
+
   always_ff @(posedge clk_core or negedge rst_switch_n) begin
     if (!rst_switch_n) begin
-      egress_time <= '0;
       time_valid <= 1'b0;
       tx_stamp <= 1'b0;
     end else begin
@@ -427,7 +492,6 @@ module tx_mac
       if (start_frame) begin
         time_valid <= 1'b0;
       end else if (sfd_event) begin
-        egress_time <= time_now;
         time_valid <= 1'b1;
       end
     end
