@@ -1,4 +1,5 @@
 rtl/common/bombarral_pkg.sv
+rtl/common/clock_gate.sv
 rtl/swcore/round_robin.sv
 rtl/swcore/sram_512x64.sv
 rtl/swcore/sram_512x32.sv

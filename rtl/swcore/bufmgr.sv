@@ -3,6 +3,7 @@ module bufmgr
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   ready,
 
   // ingress frame marks of the buffered words
@@ -12,7 +13,8 @@ module bufmgr
   input  logic [PORTS-1:0][2:0]  igr_bytes,
   input  logic [PORTS-1:0]       igr_error,
 
-  // classification
+  // classification, looked up once the frame of the port is set up
+  output logic [PORTS-1:0]       class_enable,
   input  logic                   class_valid,
   input  logic [2:0]             class_port,
   input  logic                   class_listed,
@@ -24,7 +26,7 @@ module bufmgr
   // ingress results and counters
   output logic [PORTS-1:0]       drop_event,
   output logic [PORTS-1:0]       stamp_event,
-  output logic [PORTS-1:0][7:0]  stamp_tag,
+  output logic [PORTS-1:0][7:0]  first_cell,
   output logic [PORTS-1:0]       priority_lost_event,
   output logic [2:0]             dropped_copies_event,
   output logic [8:0]             free_cells,
@@ -61,12 +63,12 @@ module bufmgr
 );
 
   // link entry: [7:0] next cell, or {2'b00, last word, bytes of the last word} with the end flag
-  // [8] end, [11:9] readers passed, [12] error
+  // [8] end, [11:9] readers still to pass the cell, [12] error
   localparam int LINK_END = 8;
   localparam int LINK_ERROR = 12;
 
-  // descriptor: {readers, stamp, first cell}
-  localparam int DESCRIPTOR = 12;
+  // descriptor: {stamp, first cell}
+  localparam int DESCRIPTOR = 9;
 
   // link operations on the read port
   localparam logic [1:0] OP_PEEK = 2'd0;
@@ -87,7 +89,6 @@ module bufmgr
   logic [PORTS-1:0]             in_frame;
   logic [PORTS-1:0]             storing;
   logic [PORTS-1:0]             has_cell;
-  logic [PORTS-1:0][7:0]        first_cell;
   logic [PORTS-1:0][7:0]        current_cell;
   logic [PORTS-1:0][3:0]        word_count;
   logic [PORTS-1:0]             first_complete;
@@ -109,9 +110,12 @@ module bufmgr
   logic [PORTS-1:0]             event_finish;
 
   logic [PORTS-1:0]             link_pending;
+  logic [PORTS-1:0]             link_end;
   logic [PORTS-1:0][7:0]        link_cell;
+  logic [PORTS-1:0][2:0]        link_last;
+  logic [PORTS-1:0][2:0]        link_bytes;
+  logic [PORTS-1:0]             link_error;
   logic [PORTS-1:0][15:0]       link_entry;
-  logic [PORTS-1:0][3:0]        link_count;
 
   logic [PORTS-1:0]             publish_valid;
   logic [PORTS-1:0][7:0]        publish_cell;
@@ -119,6 +123,7 @@ module bufmgr
 
   logic [PORTS-1:0]             start_word;
   logic [PORTS-1:0]             link_word;
+  logic [PORTS-1:0]             late_class;
   logic [PORTS-1:0]             write_wanted;
   logic [PORTS-1:0]             word_dropped;
   logic [PORTS-1:0]             write_pointer;
@@ -126,8 +131,6 @@ module bufmgr
   logic                         write_any;
   logic                         pick_sof;
   logic                         pick_eof;
-  logic [2:0]                   pick_bytes;
-  logic                         pick_error;
   logic [7:0]                   pick_cell;
   logic [3:0]                   pick_count;
   logic                         pick_priority;
@@ -135,15 +138,6 @@ module bufmgr
   logic                         step_allowed;
 
   // classification
-  logic [PORTS-1:0]             stash_valid;
-  logic [PORTS-1:0]             stash_listed;
-  logic [PORTS-1:0]             stash_hit;
-  logic [PORTS-1:0][9:0]        stash_entry;
-  logic [PORTS-1:0]             settled;
-  logic [PORTS-1:0]             classify_ready;
-  logic [PORTS-1:0]             classify_pick;
-  logic                         classify_any;
-  logic [2:0]                   classify_port;
   logic [7:0]                   target;
   logic                         target_priority;
   logic                         target_stamp;
@@ -185,7 +179,6 @@ module bufmgr
   logic [PORTS-1:0]             sof_next;
   logic [PORTS-1:0]             frame_stamp;
   logic [PORTS-1:0][7:0]        frame_tag;
-  logic [PORTS-1:0][2:0]        frame_copies;
   logic [PORTS-1:0]             info_valid;
   logic [PORTS-1:0][7:0]        info_next;
   logic [PORTS-1:0]             info_end;
@@ -195,7 +188,6 @@ module bufmgr
   logic [PORTS-1:0]             peek_busy;
   logic [PORTS-1:0]             pass_valid;
   logic [PORTS-1:0][7:0]        pass_cell;
-  logic [PORTS-1:0][2:0]        pass_copies;
 
   logic [PORTS-1:0]             wants;
   logic [PORTS-1:0]             open_cell;
@@ -213,7 +205,6 @@ module bufmgr
   logic [PORTS-1:0][2:0]        mark2_bytes;
   logic [PORTS-1:0]             mark2_error;
   logic [PORTS-1:0]             mark2_waited;
-  logic [PORTS-1:0]             mark3_valid;
   logic [PORTS-1:0]             mark3_sof;
   logic [PORTS-1:0]             mark3_eof;
   logic [PORTS-1:0][2:0]        mark3_bytes;
@@ -238,6 +229,7 @@ module bufmgr
   logic                         walker_turn;
   logic                         use_walker;
   logic                         pass_busy;
+  logic [PORTS-1:0]             link_ready;
   logic [PORTS-1:0]             link_pointer;
   logic [PORTS-1:0]             link_pick;
   logic                         link_any;
@@ -247,18 +239,14 @@ module bufmgr
   logic [1:0]                   issue_op;
   logic [2:0]                   issue_id;
   logic [7:0]                   issue_cell;
-  logic [2:0]                   issue_copies;
   logic                         macro_valid;
   logic [1:0]                   macro_op;
   logic [2:0]                   macro_id;
   logic [7:0]                   macro_cell;
-  logic [2:0]                   macro_copies;
   logic                         data_valid;
   logic [1:0]                   data_op;
   logic [2:0]                   data_id;
   logic [7:0]                   data_cell;
-  logic [2:0]                   data_copies;
-  logic [2:0]                   passed;
   logic                         pass_last;
   logic                         write_back;
   logic                         store_valid;
@@ -266,7 +254,7 @@ module bufmgr
   logic [7:0]                   store_cell;
   logic [15:0]                  store_entry;
   logic [15:0]                  link_data;
-  logic [15:0]                  link_read_data_raw;
+  logic [15:0]                  macro_data;
 
   // free list
   free_list u_free_list (
@@ -288,7 +276,8 @@ module bufmgr
     for (int p = 0; p < PORTS; p++) begin
       publish_valid[p] = link_pending[p] || storing[p];
       publish_cell[p] = link_pending[p] ? link_cell[p] : current_cell[p];
-      publish_count[p] = link_pending[p] ? link_count[p] : word_count[p];
+      publish_count[p] = (link_pending[p] && !link_end[p]) ? 4'd8
+        : link_pending[p] ? {1'b0, link_last[p]} : word_count[p];
     end
   end
 
@@ -297,6 +286,8 @@ module bufmgr
     for (int p = 0; p < PORTS; p++) begin
       start_word[p] = word_pending[p] && igr_sof[p];
       link_word[p] = igr_eof[p] || (word_count[p] == 4'd7);
+      late_class[p] = storing[p] && !igr_sof[p] && !igr_eof[p] && (word_count[p] == 4'd7)
+        && link_pending[p] && !classified[p];
       write_wanted[p] = 1'b0;
       word_dropped[p] = 1'b0;
       if (word_pending[p]) begin
@@ -306,6 +297,9 @@ module bufmgr
             write_wanted[p] = ready;
             word_dropped[p] = !ready;
           end
+        end else if (late_class[p]) begin
+          // the link entry of the first cell still waits for the classification: the frame is given up
+          word_dropped[p] = 1'b1;
         end else if (storing[p]) begin
           write_wanted[p] = !(link_word[p] && link_pending[p]);
         end else begin
@@ -328,8 +322,6 @@ module bufmgr
     write_port = '0;
     pick_sof = 1'b0;
     pick_eof = 1'b0;
-    pick_bytes = '0;
-    pick_error = 1'b0;
     pick_cell = '0;
     pick_count = '0;
     pick_priority = 1'b0;
@@ -339,8 +331,6 @@ module bufmgr
         write_port = write_port | p[2:0];
         pick_sof = pick_sof | igr_sof[p];
         pick_eof = pick_eof | igr_eof[p];
-        pick_bytes = pick_bytes | igr_bytes[p];
-        pick_error = pick_error | igr_error[p];
         pick_cell = pick_cell | current_cell[p];
         pick_count = pick_count | word_count[p];
         pick_priority = pick_priority | priority_class[p];
@@ -365,43 +355,28 @@ module bufmgr
     end
   end
 
-  // classification results wait beside their port until its first word has been placed
+  // the filter looks a frame up only after its first word has been placed
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      settled[p] = !start_word[p];
-      classify_ready[p] = stash_valid[p] && settled[p];
+      class_enable[p] = in_frame[p] && !start_word[p] && !classified[p];
     end
   end
 
-  round_robin #(.WIDTH(PORTS)) u_classify_arbiter (
-    .requests (classify_ready),
-    .pointer  ({{(PORTS-1){1'b0}}, 1'b1}),
-    .grant    (classify_pick),
-    .any      (classify_any)
-  );
-
+  // listed frames go to their entry's mask, other traffic to the bulk mask of the port
   always_comb begin
-    classify_port = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (classify_pick[p]) begin
-        classify_port = classify_port | p[2:0];
-      end
-    end
-
-    // listed frames go to their entry's mask, other traffic to the bulk mask of the port
-    if (stash_listed[classify_port]) begin
-      target = stash_hit[classify_port] ? stash_entry[classify_port][7:0] : 8'd0;
-      target_priority = stash_hit[classify_port] && stash_entry[classify_port][9];
-      target_stamp = stash_hit[classify_port] && stash_entry[classify_port][8];
+    if (class_listed) begin
+      target = class_hit ? class_fields[7:0] : 8'd0;
+      target_priority = class_hit && class_fields[9];
+      target_stamp = class_hit && class_fields[8];
     end else begin
-      target = bulk_mask[classify_port];
+      target = bulk_mask[class_port];
       target_priority = 1'b0;
       target_stamp = 1'b0;
     end
-    target[classify_port] = 1'b0;
+    target[class_port] = 1'b0;
 
-    reserving = classify_any && in_frame[classify_port] && has_cell[classify_port]
-      && !stopped[classify_port] && (target_priority || !start_low[classify_port]);
+    reserving = class_valid && has_cell[class_port] && !stopped[class_port]
+      && (target_priority || !start_low[class_port]);
 
     for (int e = 0; e < PORTS; e++) begin
       queue_space[e] = queue_space_class[e][target_priority];
@@ -429,8 +404,8 @@ module bufmgr
       end
       cut_through[p] = in_frame[p] && classified[p] && priority_class[p] && has_cell[p] && !stopped[p]
         && (copies[p] != 3'd0) && !enqueued[p] && first_complete[p] && !ended[p] && !event_pending[p];
-      finish_ready[p] = in_frame[p] && classified[p] && ended[p] && settled[p] && !event_pending[p]
-        && (deliver[p] || (!link_pending[p] && !(has_cell[p] && walker_busy[p])));
+      finish_ready[p] = in_frame[p] && classified[p] && ended[p] && !start_word[p] && !event_pending[p]
+        && !link_pending[p] && !(!deliver[p] && has_cell[p] && walker_busy[p]);
       walker_start[p] = finish_ready[p] && !deliver[p] && has_cell[p];
     end
   end
@@ -450,7 +425,7 @@ module bufmgr
         event_port = event_port | p[2:0];
       end
     end
-    event_descriptor = {copies[event_port], stamped[event_port], first_cell[event_port]};
+    event_descriptor = {stamped[event_port], first_cell[event_port]};
   end
 
   // ingress writer state
@@ -481,16 +456,13 @@ module bufmgr
       event_enqueue <= '0;
       event_finish <= '0;
       link_pending <= '0;
+      link_end <= '0;
       link_cell <= '0;
-      link_entry <= '0;
-      link_count <= '0;
-      stash_valid <= '0;
-      stash_listed <= '0;
-      stash_hit <= '0;
-      stash_entry <= '0;
+      link_last <= '0;
+      link_bytes <= '0;
+      link_error <= '0;
       drop_event <= '0;
       stamp_event <= '0;
-      stamp_tag <= '0;
       priority_lost_event <= '0;
     end else begin
       drop_event <= '0;
@@ -505,14 +477,17 @@ module bufmgr
           word_pending[p] <= 1'b0;
         end
 
-        // frame start without a bank write
-        if (word_dropped[p] && igr_sof[p]) begin
+        // frame start: a bank write with the allocation of the first cell, or none before the table is cleared
+        if ((write_pick[p] || word_dropped[p]) && igr_sof[p]) begin
           in_frame[p] <= 1'b1;
-          storing[p] <= 1'b0;
-          has_cell[p] <= 1'b0;
+          has_cell[p] <= write_pick[p] && candidate_valid;
+          storing[p] <= write_pick[p] && candidate_valid && !igr_eof[p];
+          no_cell[p] <= write_pick[p] && !candidate_valid;
+          first_cell[p] <= candidate;
+          current_cell[p] <= candidate;
+          word_count[p] <= 4'd1;
           first_complete[p] <= 1'b0;
-          no_cell[p] <= 1'b0;
-          start_low[p] <= 1'b0;
+          start_low[p] <= !bulk_allowed;
           stopped[p] <= 1'b0;
           truncated[p] <= 1'b0;
           classified[p] <= 1'b0;
@@ -522,52 +497,36 @@ module bufmgr
           stamped[p] <= 1'b0;
           copy_lost[p] <= 1'b0;
           enqueued[p] <= 1'b0;
-        end
-        if (word_dropped[p] && igr_eof[p]) begin
-          ended[p] <= 1'b1;
-          bad[p] <= igr_error[p];
-        end else if (word_dropped[p] && igr_sof[p]) begin
-          ended[p] <= 1'b0;
-          bad[p] <= 1'b0;
-        end
-
-        // bank write
-        if (write_pick[p]) begin
-          if (igr_sof[p]) begin
-            in_frame[p] <= 1'b1;
-            has_cell[p] <= candidate_valid;
-            storing[p] <= candidate_valid && !igr_eof[p];
-            no_cell[p] <= !candidate_valid;
-            first_cell[p] <= candidate;
-            current_cell[p] <= candidate;
-            word_count[p] <= 4'd1;
-            first_complete[p] <= 1'b0;
-            start_low[p] <= !bulk_allowed;
-            stopped[p] <= 1'b0;
-            truncated[p] <= 1'b0;
-            classified[p] <= 1'b0;
-            priority_class[p] <= 1'b0;
-            accepted[p] <= '0;
-            copies[p] <= '0;
-            stamped[p] <= 1'b0;
-            copy_lost[p] <= 1'b0;
-            enqueued[p] <= 1'b0;
-            ended[p] <= igr_eof[p];
-            bad[p] <= igr_eof[p] && igr_error[p];
-            if (igr_eof[p] && candidate_valid) begin
-              link_pending[p] <= 1'b1;
-              link_cell[p] <= candidate;
-              link_count[p] <= 4'd0;
-              link_entry[p] <= {3'b000, igr_error[p], 3'b000, 1'b1, 2'b00, 3'd0, igr_bytes[p]};
-            end
-          end else if (igr_eof[p]) begin
+          ended[p] <= igr_eof[p];
+          bad[p] <= igr_eof[p] && igr_error[p];
+          if (write_pick[p] && candidate_valid && igr_eof[p]) begin
+            link_pending[p] <= 1'b1;
+            link_end[p] <= 1'b1;
+            link_cell[p] <= candidate;
+            link_last[p] <= 3'd0;
+            link_bytes[p] <= igr_bytes[p];
+            link_error[p] <= igr_error[p];
+          end
+        end else if (word_dropped[p]) begin
+          if (late_class[p]) begin
+            storing[p] <= 1'b0;
+            stopped[p] <= 1'b1;
+          end
+          if (igr_eof[p]) begin
+            ended[p] <= 1'b1;
+            bad[p] <= igr_error[p];
+          end
+        end else if (write_pick[p]) begin
+          if (igr_eof[p]) begin
             storing[p] <= 1'b0;
             ended[p] <= 1'b1;
             bad[p] <= igr_error[p];
             link_pending[p] <= 1'b1;
+            link_end[p] <= 1'b1;
             link_cell[p] <= current_cell[p];
-            link_count[p] <= word_count[p];
-            link_entry[p] <= {3'b000, igr_error[p], 3'b000, 1'b1, 2'b00, word_count[p][2:0], igr_bytes[p]};
+            link_last[p] <= word_count[p][2:0];
+            link_bytes[p] <= igr_bytes[p];
+            link_error[p] <= igr_error[p];
             if (word_count[p] == 4'd7) begin
               first_complete[p] <= 1'b1;
             end
@@ -575,9 +534,8 @@ module bufmgr
             first_complete[p] <= 1'b1;
             if (step_allowed) begin
               link_pending[p] <= 1'b1;
+              link_end[p] <= 1'b0;
               link_cell[p] <= current_cell[p];
-              link_count[p] <= 4'd8;
-              link_entry[p] <= {3'b000, 1'b0, 3'b000, 1'b0, candidate};
               current_cell[p] <= candidate;
               word_count[p] <= 4'd0;
             end else if (classified[p] && priority_class[p]) begin
@@ -585,9 +543,11 @@ module bufmgr
               storing[p] <= 1'b0;
               truncated[p] <= 1'b1;
               link_pending[p] <= 1'b1;
+              link_end[p] <= 1'b1;
               link_cell[p] <= current_cell[p];
-              link_count[p] <= 4'd7;
-              link_entry[p] <= {3'b000, 1'b1, 3'b000, 1'b1, 2'b00, 3'd7, 3'd0};
+              link_last[p] <= 3'd7;
+              link_bytes[p] <= 3'd0;
+              link_error[p] <= 1'b1;
               word_count[p] <= 4'd8;
             end else begin
               storing[p] <= 1'b0;
@@ -606,15 +566,6 @@ module bufmgr
 
         // classification result
         if (class_valid && (class_port == p[2:0])) begin
-          stash_valid[p] <= 1'b1;
-          stash_listed[p] <= class_listed;
-          stash_hit[p] <= class_hit;
-          stash_entry[p] <= class_fields;
-        end else if (classify_pick[p]) begin
-          stash_valid[p] <= 1'b0;
-        end
-
-        if (classify_pick[p] && in_frame[p]) begin
           classified[p] <= 1'b1;
           priority_class[p] <= target_priority;
           accepted[p] <= accepted_now;
@@ -622,7 +573,6 @@ module bufmgr
           stamped[p] <= target_stamp && has_cell[p];
           copy_lost[p] <= target_priority && (removed_now != '0);
           stamp_event[p] <= target_stamp && has_cell[p];
-          stamp_tag[p] <= first_cell[p];
         end
 
         // cut-through: a priority frame is queued once its first cell is complete
@@ -680,29 +630,31 @@ module bufmgr
 
   for (genvar e = 0; e < PORTS; e++) begin : g_queue
     descriptor_queue #(.DEPTH(BULK_QUEUE_DEPTH), .WIDTH(DESCRIPTOR)) u_bulk (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .reserve   (queue_reserve[e][0]),
-      .unreserve (queue_unreserve[e][0]),
-      .push      (queue_push[e][0]),
-      .push_data (event_descriptor),
-      .pop       (queue_pop[e][0]),
-      .space     (queue_space_class[e][0]),
-      .filled    (queue_filled[e][0]),
-      .head      (queue_head[e][0])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .reserve     (queue_reserve[e][0]),
+      .unreserve   (queue_unreserve[e][0]),
+      .push        (queue_push[e][0]),
+      .push_data   (event_descriptor),
+      .pop         (queue_pop[e][0]),
+      .space       (queue_space_class[e][0]),
+      .filled      (queue_filled[e][0]),
+      .head        (queue_head[e][0])
     );
 
     descriptor_queue #(.DEPTH(PRIORITY_QUEUE_DEPTH), .WIDTH(DESCRIPTOR)) u_priority (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .reserve   (queue_reserve[e][1]),
-      .unreserve (queue_unreserve[e][1]),
-      .push      (queue_push[e][1]),
-      .push_data (event_descriptor),
-      .pop       (queue_pop[e][1]),
-      .space     (queue_space_class[e][1]),
-      .filled    (queue_filled[e][1]),
-      .head      (queue_head[e][1])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .reserve     (queue_reserve[e][1]),
+      .unreserve   (queue_unreserve[e][1]),
+      .push        (queue_push[e][1]),
+      .push_data   (event_descriptor),
+      .pop         (queue_pop[e][1]),
+      .space       (queue_space_class[e][1]),
+      .filled      (queue_filled[e][1]),
+      .head        (queue_head[e][1])
     );
   end
 
@@ -775,7 +727,6 @@ module bufmgr
       sof_next <= '0;
       frame_stamp <= '0;
       frame_tag <= '0;
-      frame_copies <= '0;
       info_valid <= '0;
       info_next <= '0;
       info_end <= '0;
@@ -785,7 +736,6 @@ module bufmgr
       peek_busy <= '0;
       pass_valid <= '0;
       pass_cell <= '0;
-      pass_copies <= '0;
       mark2_valid <= '0;
       mark2_sof <= '0;
       mark2_eof <= '0;
@@ -810,7 +760,6 @@ module bufmgr
           sof_next[e] <= 1'b1;
           frame_stamp[e] <= taken_descriptor[e][8];
           frame_tag[e] <= taken_descriptor[e][7:0];
-          frame_copies[e] <= taken_descriptor[e][11:9];
           info_valid[e] <= 1'b0;
         end else if (read_grant[e]) begin
           sof_next[e] <= 1'b0;
@@ -818,14 +767,12 @@ module bufmgr
             active[e] <= 1'b0;
             pass_valid[e] <= 1'b1;
             pass_cell[e] <= reader_cell[e];
-            pass_copies[e] <= frame_copies[e];
           end else if ((reader_word[e] == 4'd7) && info_valid[e]) begin
             reader_cell[e] <= info_next[e];
             reader_word[e] <= '0;
             info_valid[e] <= 1'b0;
             pass_valid[e] <= 1'b1;
             pass_cell[e] <= reader_cell[e];
-            pass_copies[e] <= frame_copies[e];
           end else begin
             reader_word[e] <= reader_word[e] + 1'b1;
           end
@@ -835,7 +782,6 @@ module bufmgr
           info_valid[e] <= 1'b0;
           pass_valid[e] <= 1'b1;
           pass_cell[e] <= reader_cell[e];
-          pass_copies[e] <= frame_copies[e];
         end else if (data_valid && (data_op == OP_PEEK) && (data_id == e[2:0])) begin
           info_valid[e] <= 1'b1;
           info_next[e] <= link_data[7:0];
@@ -845,6 +791,7 @@ module bufmgr
           info_error[e] <= link_data[LINK_ERROR];
         end
 
+        // link operations issued and answered
         if (!use_walker && reader_pick[e] && reader_pass[e]) begin
           pass_valid[e] <= 1'b0;
         end
@@ -860,7 +807,6 @@ module bufmgr
   // frame marks beside the bank pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mark3_valid <= '0;
       mark3_sof <= '0;
       mark3_eof <= '0;
       mark3_bytes <= '0;
@@ -872,17 +818,16 @@ module bufmgr
       mark4_error <= '0;
       mark4_waited <= '0;
     end else begin
-      mark3_valid <= mark2_valid;
       mark3_sof <= mark2_sof;
       mark3_eof <= mark2_eof;
       mark3_bytes <= mark2_bytes;
       mark3_error <= mark2_error;
-      mark3_waited <= mark2_waited;
+      mark3_waited <= mark2_waited & mark2_valid;
       mark4_sof <= mark3_sof;
       mark4_eof <= mark3_eof;
       mark4_bytes <= mark3_bytes;
       mark4_error <= mark3_error;
-      mark4_waited <= mark3_waited & mark3_valid;
+      mark4_waited <= mark3_waited;
     end
   end
 
@@ -961,7 +906,6 @@ module bufmgr
   always_ff @(posedge clk) begin
     issue_id <= '0;
     issue_cell <= '0;
-    issue_copies <= '0;
     for (int i = 0; i < PORTS; i++) begin
       if (use_walker && walker_pick[i]) begin
         issue_id <= i[2:0];
@@ -969,29 +913,25 @@ module bufmgr
       end else if (!use_walker && reader_pick[i]) begin
         issue_id <= i[2:0];
         issue_cell <= reader_pass[i] ? pass_cell[i] : reader_cell[i];
-        issue_copies <= pass_copies[i];
       end
     end
     macro_op <= issue_op;
     macro_id <= issue_id;
     macro_cell <= issue_cell;
-    macro_copies <= issue_copies;
     data_op <= macro_op;
     data_id <= macro_id;
     data_cell <= macro_cell;
-    data_copies <= macro_copies;
   end
 
   // link read register at the macro pins, loaded every cycle for the memory test too
   always_ff @(posedge clk) begin
-    link_data <= link_read_data_raw;
+    link_data <= macro_data;
   end
 
   assign link_read_data = link_data;
 
   // reader count: the last reader of a cell releases it instead of writing the count back
-  assign passed = link_data[11:9] + 1'b1;
-  assign pass_last = (passed == data_copies);
+  assign pass_last = (link_data[11:9] == 3'd1);
   assign write_back = data_valid && (data_op == OP_PASS) && !pass_last;
 
   always_comb begin
@@ -1007,9 +947,21 @@ module bufmgr
     end
   end
 
-  // link RAM write port: count write-backs first, then the link entries of the writers
+  // link RAM write port: count write-backs first, then the link entries of classified frames
+  // the entry carries the frame's reader count, so it waits for the classification
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      link_ready[p] = link_pending[p] && classified[p];
+      if (link_end[p]) begin
+        link_entry[p] = {3'b000, link_error[p], copies[p], 1'b1, 2'b00, link_last[p], link_bytes[p]};
+      end else begin
+        link_entry[p] = {3'b000, 1'b0, copies[p], 1'b0, current_cell[p]};
+      end
+    end
+  end
+
   round_robin #(.WIDTH(PORTS)) u_link_arbiter (
-    .requests (link_pending),
+    .requests (link_ready),
     .pointer  (link_pointer),
     .grant    (link_pick),
     .any      (link_any)
@@ -1034,7 +986,7 @@ module bufmgr
   always_ff @(posedge clk) begin
     if (write_back) begin
       store_cell <= data_cell;
-      store_entry <= {link_data[15:12], passed, link_data[8:0]};
+      store_entry <= {link_data[15:12], link_data[11:9] - 1'b1, link_data[8:0]};
     end else begin
       store_cell <= '0;
       store_entry <= '0;
@@ -1054,7 +1006,7 @@ module bufmgr
     .write_data      (store_entry),
     .read_enable     (issue_valid && (issue_op != OP_FREE)),
     .read_address    (issue_cell),
-    .read_data       (link_read_data_raw),
+    .read_data       (macro_data),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),
     .bist_read       (bist_read),

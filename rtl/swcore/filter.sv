@@ -6,6 +6,7 @@ module filter
 
   // classification requests from the partition input registers
   input  logic [PORTS-1:0]       class_valid,
+  input  logic [PORTS-1:0]       class_enable,
   input  logic [PORTS-1:0][1:0]  class_kind,
   input  logic [PORTS-1:0][15:0] class_appid,
 
@@ -35,6 +36,7 @@ module filter
 
   logic                   phase;
   logic [PORTS-1:0]       pending;
+  logic [PORTS-1:0]       eligible;
   logic [PORTS-1:0]       pointer;
   logic [PORTS-1:0]       pick;
   logic                   pick_any;
@@ -86,9 +88,11 @@ module filter
   assign lookup_slot = !phase && !clear_busy;
   assign table_slot = phase;
 
-  // requests waiting for a lookup slot
+  // requests waiting for a lookup slot, taken once the buffer manager has set up the frame
+  assign eligible = pending & class_enable;
+
   round_robin #(.WIDTH(PORTS)) u_arbiter (
-    .requests (pending),
+    .requests (eligible),
     .pointer  (pointer),
     .grant    (pick),
     .any      (pick_any)

@@ -244,6 +244,7 @@ module swcore
 
   // between the units
   logic                   table_clear_busy;
+  logic [PORTS-1:0]       class_enable;
   logic                   class_valid;
   logic [2:0]             class_port;
   logic                   class_listed;
@@ -263,7 +264,7 @@ module swcore
 
   logic [PORTS-1:0]       drop_event;
   logic [PORTS-1:0]       stamp_event;
-  logic [PORTS-1:0][7:0]  stamp_tag;
+  logic [PORTS-1:0][7:0]  first_cell;
   logic [PORTS-1:0]       priority_lost_event;
   logic [3:0]             priority_lost_count;
   logic [2:0]             dropped_copies_event;
@@ -469,12 +470,14 @@ module swcore
   bufmgr u_bufmgr (
     .clk                  (clk_core),
     .rst_n                (rst_switch_n),
+    .test_enable          (test_mode),
     .ready                (igr_ready),
     .igr_valid            (igr_valid_q),
     .igr_sof              (igr_sof_q),
     .igr_eof              (igr_eof_q),
     .igr_bytes            (igr_bytes_q),
     .igr_error            (igr_error_q),
+    .class_enable         (class_enable),
     .class_valid          (class_valid),
     .class_port           (class_port),
     .class_listed         (class_listed),
@@ -484,7 +487,7 @@ module swcore
     .reserve              (reserve),
     .drop_event           (drop_event),
     .stamp_event          (stamp_event),
-    .stamp_tag            (stamp_tag),
+    .first_cell           (first_cell),
     .priority_lost_event  (priority_lost_event),
     .dropped_copies_event (dropped_copies_event),
     .free_cells           (free_cells),
@@ -515,6 +518,7 @@ module swcore
   xbar u_xbar (
     .clk             (clk_core),
     .rst_n           (rst_switch_n),
+    .test_enable     (test_mode),
     .igr_valid       (igr_valid_in),
     .igr_data        (igr_data_in),
     .write_valid     (write_valid),
@@ -539,6 +543,7 @@ module swcore
     .clk              (clk_core),
     .rst_n            (rst_switch_n),
     .class_valid      (igr_class_valid_q),
+    .class_enable     (class_enable),
     .class_kind       (igr_kind_q),
     .class_appid      (igr_appid_q),
     .result_valid     (class_valid),
@@ -613,7 +618,7 @@ module swcore
   end
 
   always_ff @(posedge clk_core) begin
-    igr_tag_q <= stamp_tag;
+    igr_tag_q <= first_cell;
     egr_bytes_q <= mark_bytes;
     egr_tag_q <= mark_tag;
   end

@@ -3,6 +3,7 @@ module xbar
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
 
   // ingress word buffers, loaded straight from the partition inputs
   input  logic [PORTS-1:0]             igr_valid,
@@ -33,7 +34,8 @@ module xbar
   output logic [BANKS-1:0][63:0]       bank_read_data
 );
 
-  logic [PORTS-1:0][63:0] word_buffer;
+  logic [63:0]            word_buffer [PORTS];
+  logic [PORTS-1:0]       buffer_clock;
 
   logic [8:0]                  write_row;
   logic [63:0]                 write_data;
@@ -63,13 +65,22 @@ module xbar
   logic [PORTS-1:0]            deliver;
   logic [PORTS-1:0][63:0]      deliver_data;
 
-  // ingress word buffers
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PORTS; k++) begin
-      if (igr_valid[k]) begin
-        word_buffer[k] <= igr_data[k];
-      end
+  // ingress word buffers, each on a clock gated by its valid
+  for (genvar k = 0; k < PORTS; k++) begin : g_buffer
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (igr_valid[k]),
+      .test_enable (test_enable),
+      .gated_clk   (buffer_clock[k])
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge buffer_clock[k]) begin
+      word <= igr_data[k];
     end
+
+    assign word_buffer[k] = word;
   end
 
   // the buffer manager picks one write a cycle over all banks
