@@ -219,7 +219,7 @@ module regs
     end
   end
 
-  // a stamp that meets a valid record only marks it missed; one that meets its clear starts a new record
+  // a stamp that meets a valid record only marks it missed, and one that meets the record's clear starts a new record
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       igr_record_valid <= '0;
@@ -251,7 +251,8 @@ module regs
     end
   end
 
-  // time and tag of each record, clocked only when the record is taken; a cleared tag reads 0 through its valid bit
+  // record times and tags on gated clocks
+  // a cleared record keeps its tag register, which reads as 0 while the valid bit is low
   for (genvar k = 0; k < PORTS; k++) begin : gen_record
     logic        igr_record_clk;
     logic        egr_record_clk;
@@ -371,7 +372,8 @@ module regs
     end
   end
 
-  // partition window and read answers; bus_rdata holds until the next read
+  // partition window and read answers
+  // bus_rdata changes only when a read ends, so the SPI side can load it once the answer is acknowledged
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       reg_valid <= 1'b0;

@@ -40,7 +40,7 @@ module spi_slave (
   logic        write_event;
   logic        read_event;
 
-  // a high select clears only the bit counter and the shift registers; in test mode the pins reset them
+  // a high select clears only the bit counter and the shift registers, except in test mode
   assign shift_rst_n = rst_spi_n & (test_mode | !spi_cs_n);
 
   assign header = {shift_in[14:0], spi_mosi};
