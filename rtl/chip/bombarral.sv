@@ -263,7 +263,7 @@ module bombarral
   regs u_regs (
     .clk_core          (clk_core_in),
     .rst_core_n        (rst_core_n),
-    .scan_en           (scan_en_in),
+    .test_mode         (test_mode_in),
     .bus_read          (bus_read),
     .bus_write         (bus_write),
     .bus_addr          (bus_addr),
