@@ -178,7 +178,6 @@ module bufmgr
   logic [PORTS-1:0][3:0]        reader_word;
   logic [PORTS-1:0]             sof_next;
   logic [PORTS-1:0]             frame_stamp;
-  logic [PORTS-1:0][7:0]        frame_tag;
   logic [PORTS-1:0]             info_valid;
   logic [PORTS-1:0][7:0]        info_next;
   logic [PORTS-1:0]             info_end;
@@ -726,7 +725,6 @@ module bufmgr
       reader_word <= '0;
       sof_next <= '0;
       frame_stamp <= '0;
-      frame_tag <= '0;
       info_valid <= '0;
       info_next <= '0;
       info_end <= '0;
@@ -759,7 +757,6 @@ module bufmgr
           reader_word[e] <= '0;
           sof_next[e] <= 1'b1;
           frame_stamp[e] <= taken_descriptor[e][8];
-          frame_tag[e] <= taken_descriptor[e][7:0];
           info_valid[e] <= 1'b0;
         end else if (read_grant[e]) begin
           sof_next[e] <= 1'b0;
@@ -831,7 +828,7 @@ module bufmgr
     end
   end
 
-  // a frame is at least one cell long, so its stamp and tag are still held when its first word returns
+  // a frame is at least one cell long, so its first cell and stamp are still held when its first word returns
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
       mark_sof[e] = mark4_sof[e];
@@ -840,7 +837,7 @@ module bufmgr
       mark_error[e] = mark4_error[e];
       mark_waited[e] = mark4_waited[e];
       mark_stamp[e] = mark4_sof[e] && frame_stamp[e];
-      mark_tag[e] = mark4_sof[e] ? frame_tag[e] : 8'd0;
+      mark_tag[e] = mark4_sof[e] ? reader_cell[e] : 8'd0;
     end
   end
 

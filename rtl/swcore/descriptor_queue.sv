@@ -16,61 +16,61 @@ module descriptor_queue #(
 );
 
   localparam int COUNT = $clog2(DEPTH + 1);
+  localparam int INDEX = $clog2(DEPTH);
 
-  // slot 0 is the head; a pop moves every slot one place towards it
-  logic [WIDTH-1:0]            slots [DEPTH];
-  logic [DEPTH-1:0]            load;
-  logic [DEPTH-1:0]            take_push;
-  logic [DEPTH-1:0]            row_clock;
-  logic [COUNT-1:0]            stored;
-  logic [COUNT-1:0]            taken;
-  logic [COUNT-1:0]            tail;
+  logic [WIDTH-1:0] slots [DEPTH];
+  logic [INDEX-1:0] write_index;
+  logic [INDEX-1:0] read_index;
+  logic [INDEX-1:0] read_next;
+  logic [DEPTH-1:0] slot_clock;
+  logic [COUNT-1:0] taken;
 
   // taken counts reserved and stored slots; a descriptor is pushed only into a reserved slot
   assign space = (taken != COUNT'(DEPTH));
-  assign filled = (stored != '0);
-  assign head = slots[0];
-  assign tail = pop ? stored - 1'b1 : stored;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      take_push[i] = push && (tail == COUNT'(i));
-      load[i] = take_push[i] || (pop && (COUNT'(i) < stored));
-    end
-  end
+  assign read_next = (read_index == INDEX'(DEPTH - 1)) ? '0 : read_index + 1'b1;
 
+  // write and read positions
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stored <= '0;
+      write_index <= '0;
+      read_index <= '0;
+      filled <= 1'b0;
       taken <= '0;
     end else begin
-      stored <= stored + COUNT'(push) - COUNT'(pop);
+      if (push) begin
+        write_index <= (write_index == INDEX'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_next;
+      end
+      if (push) begin
+        filled <= 1'b1;
+      end else if (pop) begin
+        filled <= (read_next != write_index);
+      end
       taken <= taken + COUNT'(reserve) - COUNT'(unreserve) - COUNT'(pop);
     end
   end
 
-  // one clock gate a slot takes the place of a hold multiplexer on every bit
+  // a clock gate a slot takes the place of a hold multiplexer on every bit
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load[i]),
-      .test_enable (test_enable),
-      .gated_clk   (row_clock[i])
-    );
-
     logic [WIDTH-1:0] row;
 
-    if (i == DEPTH - 1) begin : g_last
-      always_ff @(posedge row_clock[i]) begin
-        row <= push_data;
-      end
-    end else begin : g_inner
-      always_ff @(posedge row_clock[i]) begin
-        row <= take_push[i] ? push_data : slots[i+1];
-      end
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_index == INDEX'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clock[i])
+    );
+
+    always_ff @(posedge slot_clock[i]) begin
+      row <= push_data;
     end
 
     assign slots[i] = row;
   end
+
+  assign head = slots[read_index];
 
 endmodule

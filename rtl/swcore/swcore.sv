@@ -227,6 +227,7 @@ module swcore
   logic [31:0]            reg_wdata_q;
   logic                   bist_start_q;
   logic                   switch_active_q;
+  logic                   register_clock;
 
   // partition output registers
   logic [PORTS-1:0]       igr_drop_q;
@@ -423,19 +424,49 @@ module swcore
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int k = 0; k < PORTS; k++) begin
-      if (igr_valid_in[k]) begin
-        igr_sof_q[k] <= igr_sof_in[k];
-        igr_eof_q[k] <= igr_eof_in[k];
-        igr_bytes_q[k] <= igr_bytes_in[k];
-        igr_error_q[k] <= igr_error_in[k];
-      end
-      if (igr_class_valid_in[k]) begin
-        igr_kind_q[k] <= igr_kind_in[k];
-        igr_appid_q[k] <= igr_appid_in[k];
-      end
+  // marks and classification held on clocks gated by their valids
+  for (genvar k = 0; k < PORTS; k++) begin : g_ingress
+    logic        mark_clock;
+    logic        class_clock;
+    logic        sof;
+    logic        eof;
+    logic [2:0]  bytes;
+    logic        error;
+    logic [1:0]  kind;
+    logic [15:0] appid;
+
+    clock_gate u_mark_gate (
+      .clk         (clk_core),
+      .enable      (igr_valid_in[k]),
+      .test_enable (test_mode),
+      .gated_clk   (mark_clock)
+    );
+
+    clock_gate u_class_gate (
+      .clk         (clk_core),
+      .enable      (igr_class_valid_in[k]),
+      .test_enable (test_mode),
+      .gated_clk   (class_clock)
+    );
+
+    always_ff @(posedge mark_clock) begin
+      sof <= igr_sof_in[k];
+      eof <= igr_eof_in[k];
+      bytes <= igr_bytes_in[k];
+      error <= igr_error_in[k];
     end
+
+    always_ff @(posedge class_clock) begin
+      kind <= igr_kind_in[k];
+      appid <= igr_appid_in[k];
+    end
+
+    assign igr_sof_q[k] = sof;
+    assign igr_eof_q[k] = eof;
+    assign igr_bytes_q[k] = bytes;
+    assign igr_error_q[k] = error;
+    assign igr_kind_q[k] = kind;
+    assign igr_appid_q[k] = appid;
   end
 
   // register bus and test input registers
@@ -458,12 +489,17 @@ module swcore
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (reg_valid) begin
-      reg_write_q <= reg_write;
-      reg_addr_q <= reg_addr;
-      reg_wdata_q <= reg_wdata;
-    end
+  clock_gate u_register_gate (
+    .clk         (clk_core),
+    .enable      (reg_valid),
+    .test_enable (test_mode),
+    .gated_clk   (register_clock)
+  );
+
+  always_ff @(posedge register_clock) begin
+    reg_write_q <= reg_write;
+    reg_addr_q <= reg_addr;
+    reg_wdata_q <= reg_wdata;
   end
 
   // units
