@@ -63,12 +63,13 @@ module bufmgr
 );
 
   // link entry: [7:0] next cell, or {2'b00, last word, bytes of the last word} with the end flag
-  // [8] end, [11:9] readers still to pass the cell, [12] error
+  // [8] end, [11:9] readers still to pass the cell, [12] error, [13] stamp
   localparam int LINK_END = 8;
   localparam int LINK_ERROR = 12;
+  localparam int LINK_STAMP = 13;
 
-  // descriptor: {stamp, first cell}
-  localparam int DESCRIPTOR = 9;
+  // a descriptor is the frame's first cell
+  localparam int DESCRIPTOR = 8;
 
   // link operations on the read port
   localparam logic [1:0] OP_PEEK = 2'd0;
@@ -120,6 +121,7 @@ module bufmgr
   logic [PORTS-1:0]             publish_valid;
   logic [PORTS-1:0][7:0]        publish_cell;
   logic [PORTS-1:0][3:0]        publish_count;
+  logic [PORTS-1:0]             publish_stamp;
 
   logic [PORTS-1:0]             start_word;
   logic [PORTS-1:0]             link_word;
@@ -184,6 +186,7 @@ module bufmgr
   logic [PORTS-1:0][2:0]        info_last;
   logic [PORTS-1:0][2:0]        info_bytes;
   logic [PORTS-1:0]             info_error;
+  logic [PORTS-1:0]             info_stamp;
   logic [PORTS-1:0]             peek_busy;
   logic [PORTS-1:0]             pass_valid;
   logic [PORTS-1:0][7:0]        pass_cell;
@@ -191,6 +194,7 @@ module bufmgr
   logic [PORTS-1:0]             wants;
   logic [PORTS-1:0]             open_cell;
   logic [PORTS-1:0][3:0]        open_count;
+  logic [PORTS-1:0]             open_stamp;
   logic [PORTS-1:0]             last_word;
   logic [PORTS-1:0]             readable;
   logic [PORTS-1:0]             take_priority;
@@ -277,6 +281,7 @@ module bufmgr
       publish_cell[p] = link_pending[p] ? link_cell[p] : current_cell[p];
       publish_count[p] = (link_pending[p] && !link_end[p]) ? 4'd8
         : link_pending[p] ? {1'b0, link_last[p]} : word_count[p];
+      publish_stamp[p] = stamped[p];
     end
   end
 
@@ -424,7 +429,7 @@ module bufmgr
         event_port = event_port | p[2:0];
       end
     end
-    event_descriptor = {stamped[event_port], first_cell[event_port]};
+    event_descriptor = first_cell[event_port];
   end
 
   // ingress writer state
@@ -691,10 +696,12 @@ module bufmgr
       wants[e] = (requests[e] != 3'd0) || egr_req[e];
       open_cell[e] = 1'b0;
       open_count[e] = '0;
+      open_stamp[e] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         if (publish_valid[p] && (publish_cell[p] == reader_cell[e])) begin
           open_cell[e] = 1'b1;
           open_count[e] = open_count[e] | publish_count[p];
+          open_stamp[e] = open_stamp[e] | publish_stamp[p];
         end
       end
       last_word[e] = info_valid[e] && info_end[e] && (reader_word[e][2:0] == info_last[e]);
@@ -731,6 +738,7 @@ module bufmgr
       info_last <= '0;
       info_bytes <= '0;
       info_error <= '0;
+      info_stamp <= '0;
       peek_busy <= '0;
       pass_valid <= '0;
       pass_cell <= '0;
@@ -753,13 +761,16 @@ module bufmgr
 
         if (take_priority[e] || take_bulk[e]) begin
           active[e] <= 1'b1;
-          reader_cell[e] <= taken_descriptor[e][7:0];
+          reader_cell[e] <= taken_descriptor[e];
           reader_word[e] <= '0;
           sof_next[e] <= 1'b1;
-          frame_stamp[e] <= taken_descriptor[e][8];
           info_valid[e] <= 1'b0;
         end else if (read_grant[e]) begin
           sof_next[e] <= 1'b0;
+          if (sof_next[e]) begin
+            // the stamp flag comes from the first cell's link entry, or from its writer while the cell is open
+            frame_stamp[e] <= info_valid[e] ? info_stamp[e] : open_stamp[e];
+          end
           if (last_word[e]) begin
             active[e] <= 1'b0;
             pass_valid[e] <= 1'b1;
@@ -786,6 +797,7 @@ module bufmgr
           info_last[e] <= link_data[5:3];
           info_bytes[e] <= link_data[2:0];
           info_error[e] <= link_data[LINK_ERROR];
+          info_stamp[e] <= link_data[LINK_STAMP];
         end
 
         // link operations issued and answered
@@ -950,9 +962,9 @@ module bufmgr
     for (int p = 0; p < PORTS; p++) begin
       link_ready[p] = link_pending[p] && classified[p];
       if (link_end[p]) begin
-        link_entry[p] = {3'b000, link_error[p], copies[p], 1'b1, 2'b00, link_last[p], link_bytes[p]};
+        link_entry[p] = {2'b00, stamped[p], link_error[p], copies[p], 1'b1, 2'b00, link_last[p], link_bytes[p]};
       end else begin
-        link_entry[p] = {3'b000, 1'b0, copies[p], 1'b0, current_cell[p]};
+        link_entry[p] = {2'b00, stamped[p], 1'b0, copies[p], 1'b0, current_cell[p]};
       end
     end
   end

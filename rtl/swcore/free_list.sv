@@ -11,8 +11,9 @@ module free_list
   output logic [8:0] free_count
 );
 
+  // the map holds the free cells other than the candidate, which is taken out when it is chosen
   logic [CELLS-1:0]  free_map;
-  logic [CELLS-1:0]  search;
+  logic [CELLS-1:0]  chosen;
   logic [15:0][15:0] group_bits;
   logic [15:0][15:0] group_lowest;
   logic [15:0]       group_any;
@@ -21,19 +22,12 @@ module free_list
   logic [3:0]        group_pick;
   logic [3:0]        member_pick;
   logic              found;
-
-  // the candidate is always a free cell, so the next one is searched without it
-  always_comb begin
-    search = free_map;
-    if (candidate_valid) begin
-      search[candidate] = 1'b0;
-    end
-  end
+  logic              choose;
 
   // first free cell, in sixteen groups of sixteen
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_bits[g] = search[16*g +: 16];
+      group_bits[g] = free_map[16*g +: 16];
       group_lowest[g] = group_bits[g] & (~group_bits[g] + 16'd1);
       group_any[g] = |group_bits[g];
       group_index[g] = '0;
@@ -51,24 +45,28 @@ module free_list
         group_pick = group_pick | g[3:0];
         member_pick = member_pick | group_index[g];
       end
+      chosen[16*g +: 16] = group_first[g] ? group_lowest[g] : 16'd0;
     end
     found = |group_any;
   end
 
+  assign choose = allocate || !candidate_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_map <= '1;
+      free_map <= {{(CELLS-1){1'b1}}, 1'b0};
       candidate_valid <= 1'b1;
       candidate <= '0;
       free_count <= 9'(CELLS);
     end else begin
-      if (allocate) begin
-        free_map[candidate] <= 1'b0;
+      for (int c = 0; c < CELLS; c++) begin
+        if (choose && chosen[c]) begin
+          free_map[c] <= 1'b0;
+        end else if (release_valid && (release_cell == c[7:0])) begin
+          free_map[c] <= 1'b1;
+        end
       end
-      if (release_valid) begin
-        free_map[release_cell] <= 1'b1;
-      end
-      if (allocate || !candidate_valid) begin
+      if (choose) begin
         candidate_valid <= found;
         candidate <= {group_pick, member_pick};
       end
