@@ -202,21 +202,14 @@ module bufmgr
   logic [PORTS-1:0][DESCRIPTOR-1:0] taken_descriptor;
   logic [PORTS-1:0]             step_now;
 
-  logic [PORTS-1:0]             mark2_valid;
   logic [PORTS-1:0]             mark2_sof;
   logic [PORTS-1:0]             mark2_eof;
-  logic [PORTS-1:0][2:0]        mark2_bytes;
-  logic [PORTS-1:0]             mark2_error;
   logic [PORTS-1:0]             mark2_waited;
   logic [PORTS-1:0]             mark3_sof;
   logic [PORTS-1:0]             mark3_eof;
-  logic [PORTS-1:0][2:0]        mark3_bytes;
-  logic [PORTS-1:0]             mark3_error;
   logic [PORTS-1:0]             mark3_waited;
   logic [PORTS-1:0]             mark4_sof;
   logic [PORTS-1:0]             mark4_eof;
-  logic [PORTS-1:0][2:0]        mark4_bytes;
-  logic [PORTS-1:0]             mark4_error;
   logic [PORTS-1:0]             mark4_waited;
 
   // link RAM ports
@@ -742,21 +735,15 @@ module bufmgr
       peek_busy <= '0;
       pass_valid <= '0;
       pass_cell <= '0;
-      mark2_valid <= '0;
       mark2_sof <= '0;
       mark2_eof <= '0;
-      mark2_bytes <= '0;
-      mark2_error <= '0;
       mark2_waited <= '0;
     end else begin
       for (int e = 0; e < PORTS; e++) begin
         requests[e] <= requests[e] + {2'b00, egr_req[e]} - {2'b00, read_grant[e]};
 
-        mark2_valid[e] <= read_grant[e];
         mark2_sof[e] <= read_grant[e] && sof_next[e];
         mark2_eof[e] <= read_grant[e] && last_word[e];
-        mark2_bytes[e] <= (read_grant[e] && last_word[e]) ? info_bytes[e] : 3'd0;
-        mark2_error[e] <= read_grant[e] && last_word[e] && info_error[e];
         mark2_waited[e] <= read_grant[e] && !((requests[e] == 3'd0) && egr_req[e]);
 
         if (take_priority[e] || take_bulk[e]) begin
@@ -818,35 +805,28 @@ module bufmgr
     if (!rst_n) begin
       mark3_sof <= '0;
       mark3_eof <= '0;
-      mark3_bytes <= '0;
-      mark3_error <= '0;
       mark3_waited <= '0;
       mark4_sof <= '0;
       mark4_eof <= '0;
-      mark4_bytes <= '0;
-      mark4_error <= '0;
       mark4_waited <= '0;
     end else begin
       mark3_sof <= mark2_sof;
       mark3_eof <= mark2_eof;
-      mark3_bytes <= mark2_bytes;
-      mark3_error <= mark2_error;
-      mark3_waited <= mark2_waited & mark2_valid;
+      mark3_waited <= mark2_waited;
       mark4_sof <= mark3_sof;
       mark4_eof <= mark3_eof;
-      mark4_bytes <= mark3_bytes;
-      mark4_error <= mark3_error;
       mark4_waited <= mark3_waited;
     end
   end
 
   // a frame is at least one cell long, so its first cell and stamp are still held when its first word returns
+  // the end entry of a frame is still held when its last word returns, since a peek of the next frame takes longer
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
       mark_sof[e] = mark4_sof[e];
       mark_eof[e] = mark4_eof[e];
-      mark_bytes[e] = mark4_bytes[e];
-      mark_error[e] = mark4_error[e];
+      mark_bytes[e] = mark4_eof[e] ? info_bytes[e] : 3'd0;
+      mark_error[e] = mark4_eof[e] && info_error[e];
       mark_waited[e] = mark4_waited[e];
       mark_stamp[e] = mark4_sof[e] && frame_stamp[e];
       mark_tag[e] = mark4_sof[e] ? reader_cell[e] : 8'd0;

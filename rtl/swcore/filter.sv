@@ -15,6 +15,7 @@ module filter
   output logic [2:0]             result_port,
   output logic                   result_listed,
   output logic                   result_hit,
+  output logic [9:0]             result_fields,
   output logic [31:0]            result_entry,
 
   // table window
@@ -55,7 +56,7 @@ module filter
   logic [1:0]             access_q;
   logic                   write_q;
   logic [1:0][8:0]        row_q;
-  logic [31:0]            data_q;
+  logic                   clear_q;
   logic                   lookup_q;
   logic                   listed_q;
   logic [2:0]             port_q;
@@ -75,6 +76,7 @@ module filter
   logic                   hit0;
   logic                   hit1;
   logic                   select_way1;
+  logic [31:0]            write_data;
 
   // lookups on even cycles, table accesses and the clear on odd ones
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,9 +159,11 @@ module filter
     if (!rst_n) begin
       access_q <= '0;
       write_q <= 1'b0;
+      clear_q <= 1'b0;
       lookup_q <= 1'b0;
       table_q <= 1'b0;
     end else begin
+      clear_q <= table_slot && clear_busy;
       access_q <= '0;
       write_q <= 1'b0;
       lookup_q <= 1'b0;
@@ -181,13 +185,10 @@ module filter
   always_ff @(posedge clk) begin
     if (table_slot && clear_busy) begin
       row_q <= {clear_row, clear_row};
-      data_q <= '0;
     end else if (table_slot) begin
       row_q <= {table_index[8:0], table_index[8:0]};
-      data_q <= table_write_data;
     end else begin
       row_q <= {hash1, hash0};
-      data_q <= table_write_data;
     end
     listed_q <= pick_listed;
     port_q <= pick_port;
@@ -195,13 +196,16 @@ module filter
     table_way_q <= table_index[9];
   end
 
+  // the write data is held in the register interface for the whole access, and is zero for the clear
+  assign write_data = clear_q ? 32'd0 : table_write_data;
+
   // ways
   sram_512x32 u_way0 (
     .clk             (clk),
     .enable          (access_q[0]),
     .write           (write_q),
     .address         (row_q[0]),
-    .write_data      (data_q),
+    .write_data      (write_data),
     .read_data       (way0_data),
     .bist_enable     (bist_enable),
     .bist_access     (bist_access[0]),
@@ -215,7 +219,7 @@ module filter
     .enable          (access_q[1]),
     .write           (write_q),
     .address         (row_q[1]),
-    .write_data      (data_q),
+    .write_data      (write_data),
     .read_data       (way1_data),
     .bist_enable     (bist_enable),
     .bist_access     (bist_access[1]),
@@ -246,15 +250,9 @@ module filter
   assign hit0 = way0_data[31] && (way0_data[15:0] == appid_read_q);
   assign hit1 = way1_data[31] && (way1_data[15:0] == appid_read_q);
 
-  always_comb begin
-    if (bist_enable) begin
-      select_way1 = bist_way;
-    end else if (table_read_q) begin
-      select_way1 = table_way_read_q;
-    end else begin
-      select_way1 = !hit0;
-    end
-  end
+  // the lookup fields take the compare result, the whole entry only the table or test select,
+  // which keeps the load on the compare small
+  assign select_way1 = bist_enable ? bist_way : table_way_read_q;
 
   // result register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,6 +269,7 @@ module filter
     result_port <= port_read_q;
     result_listed <= listed_read_q;
     result_hit <= listed_read_q && (hit0 || hit1);
+    result_fields <= hit0 ? {way0_data[30:29], way0_data[23:16]} : {way1_data[30:29], way1_data[23:16]};
     result_entry <= select_way1 ? way1_data : way0_data;
   end
 

@@ -190,14 +190,14 @@ module mbist
   // the filter's read register follows this select one cycle after the macro samples
   assign way_select = (memory_macro_q == 3'd5);
 
-  // compare
+  // compare: the backgrounds are solid, so a word matches when all its bits equal the expected value
   always_comb begin
     mismatch = 1'b0;
     if (check_q) begin
       case (memory_q)
-        3'd0, 3'd1, 3'd2, 3'd3: mismatch = (bank_data[memory_q[1:0]] != {64{value_q}});
-        3'd4, 3'd5: mismatch = (way_data != {32{value_q}});
-        default: mismatch = (link_data != {16{value_q}});
+        3'd0, 3'd1, 3'd2, 3'd3: mismatch = value_q ? !(&bank_data[memory_q[1:0]]) : (|bank_data[memory_q[1:0]]);
+        3'd4, 3'd5: mismatch = value_q ? !(&way_data) : (|way_data);
+        default: mismatch = value_q ? !(&link_data) : (|link_data);
       endcase
     end
   end

@@ -251,6 +251,7 @@ module swcore
   logic                   class_listed;
   logic                   class_hit;
   logic [31:0]            class_entry;
+  logic [9:0]             class_fields;
   logic                   table_request;
   logic                   table_done;
 
@@ -518,7 +519,7 @@ module swcore
     .class_port           (class_port),
     .class_listed         (class_listed),
     .class_hit            (class_hit),
-    .class_fields         ({class_entry[30:29], class_entry[23:16]}),
+    .class_fields         (class_fields),
     .bulk_mask            (bulk_mask),
     .reserve              (reserve),
     .drop_event           (drop_event),
@@ -586,6 +587,7 @@ module swcore
     .result_port      (class_port),
     .result_listed    (class_listed),
     .result_hit       (class_hit),
+    .result_fields    (class_fields),
     .result_entry     (class_entry),
     .table_request    (table_request),
     .table_write      (reg_write_q),
