@@ -1,0 +1,52 @@
+# bench runs of the chip: every run in Verilator, every run in the four-state simulator, and the x-check
+SIM_DIR := $(BUILD)/sim
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHIP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bombarral.json'))['files']))")
+BENCH_FILES := model/bombarral_model.sv tb/bombarral_tb.sv
+BENCH_RUNS := workload reset_chip reset_core reset_rmii spi cut_through forwarding errors filter bist overload ptp
+CORE_PERIOD := 8.51
+
+.PHONY: sim sim-build sim-poppy xcheck
+
+$(SIM_DIR)/verilator/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh $(wildcard rtl/*/*.sv)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+		--top-module bombarral_tb -Mdir $(SIM_DIR)/verilator -I. \
+		$(addprefix -v ,$(KIT_MODELS)) $(CHIP_FILES) $(BENCH_FILES) >$(SIM_DIR)/verilator.log 2>&1 \
+		|| { tail -n 30 $(SIM_DIR)/verilator.log; exit 1; }
+
+sim-build: $(SIM_DIR)/verilator/Vbombarral_tb ## build the chip bench in Verilator
+
+sim: $(SIM_DIR)/verilator/Vbombarral_tb ## every bench run in Verilator; each must end in BENCH PASS
+	@failed=0; for run in $(BENCH_RUNS); do \
+		start=$$(date +%s.%N); \
+		$(SIM_DIR)/verilator/Vbombarral_tb +test=$$run +period_ns=$(CORE_PERIOD) >$(SIM_DIR)/$$run.log 2>&1; \
+		last=$$(grep -v '^- ' $(SIM_DIR)/$$run.log | tail -n 1); \
+		printf '%-12s %-40s %6.1f s\n' $$run "$$last" $$(echo "$$(date +%s.%N) - $$start" | bc); \
+		[ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	grep -h '^FIGURE' $(SIM_DIR)/workload.log; \
+	echo "sim: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+sim-poppy: ## every bench run in the four-state simulator
+	@mkdir -p $(SIM_DIR)/poppy
+	@failed=0; for run in $(BENCH_RUNS); do \
+		poppy sim --top bombarral_tb -I. --timescale 1ns/1ps $(addprefix -v ,$(KIT_MODELS)) \
+			$(CHIP_FILES) $(BENCH_FILES) +test=$$run +period_ns=$(CORE_PERIOD) >$(SIM_DIR)/poppy/$$run.log 2>&1; \
+		last=$$(tail -n 1 $(SIM_DIR)/poppy/$$run.log); \
+		printf '%-12s %s\n' $$run "$$last"; \
+		[ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "sim-poppy: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+xcheck: ## four-state run from an unknown start: no control output unknown after reset
+	scripts/xcheck.sh $(SIM_DIR)/xcheck $(KIT_MODELS) -- $(CHIP_FILES)

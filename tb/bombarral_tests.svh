@@ -1,0 +1,1082 @@
+// test sequences of the chip bench, included in bombarral_tb
+
+int random_state = 12345;
+
+function automatic int pick(int count);
+  random_state = random_state * 1103515245 + 12345;
+  return ((random_state >>> 8) & 32'h7FFFFF) % count;
+endfunction
+
+function automatic int pick_range(int low, int high);
+  return low + pick(high - low + 1);
+endfunction
+
+function automatic int partner(int port);
+  return (port + 3) % PORTS;
+endfunction
+
+task automatic wait_until(input real time_ns);
+  if ($realtime < time_ns)
+    #(time_ns - $realtime);
+endtask
+
+// counts of one frame taken back from the model, with room for either outcome
+function automatic void uncertain_count(frame f);
+  if (f.good) begin
+    model.rx_good[f.ingress]--;
+    if (f.mask == 0)
+      model.rx_drop[f.ingress]--;
+  end else
+    model.rx_error[f.ingress]--;
+  rx_good_slack[f.ingress]++;
+  rx_error_slack[f.ingress]++;
+  rx_drop_slack[f.ingress]++;
+endfunction
+
+// every frame not yet delivered may be lost from here on
+function automatic void frames_at_risk(real since_ns);
+  for (int p = 0; p < PORTS; p++)
+    foreach (frames_of_port[p][i]) begin
+      frame f;
+      f = frames_of_port[p][i];
+      if (f.end_in_ns < 0.0 || f.end_in_ns > since_ns) begin
+        uncertain_count(f);
+        make_optional(f);
+      end else if ((f.mask & ~f.delivered) != 0)
+        make_optional(f);
+    end
+endfunction
+
+function automatic void stop_traffic();
+  for (int p = 0; p < PORTS; p++)
+    while (send_queue[p].size() != 0) begin
+      frame f;
+      f = send_queue[p].pop_back();
+      void'(frames_of_port[p].pop_back());
+      frames_by_id.delete(f.ingress * 65536 + f.seq);
+      if (f.good) begin
+        model.rx_good[p]--;
+        if (f.mask == 0)
+          model.rx_drop[p]--;
+      end else
+        model.rx_error[p]--;
+    end
+endfunction
+
+task automatic wait_ports_idle();
+  bit busy;
+  do begin
+    busy = 0;
+    for (int p = 0; p < PORTS; p++)
+      busy |= driver_busy[p] || send_queue[p].size() != 0;
+    if (busy)
+      @(negedge clk_ref);
+  end while (busy);
+endtask
+
+// line-rate traffic of one port to its egress mask, a mix of every kind
+task automatic fill_port(input int p, input real from_ns, input real to_ns, input bit [15:0] priority_appid,
+                         input bit [15:0] listed_bulk_appid, input int max_bytes = 400);
+  frame f;
+  int kind;
+  int length;
+  int choice;
+  bit [15:0] appid;
+  int ptp_type;
+  bit first;
+  first = 1;
+  if (port_free_ns[p] < from_ns)
+    port_free_ns[p] = from_ns;
+  while (port_free_ns[p] < to_ns) begin
+    choice = pick(100);
+    appid = 0;
+    ptp_type = 0;
+    if (choice < 25 && priority_appid != 0) begin
+      kind = priority_appid >= 16'h4000 ? KIND_SV : KIND_GOOSE;
+      appid = priority_appid;
+      length = pick_range(64, 300);
+    end else if (choice < 32 && listed_bulk_appid != 0) begin
+      kind = KIND_GOOSE;
+      appid = listed_bulk_appid;
+      length = pick_range(64, 200);
+    end else if (choice < 45) begin
+      kind = KIND_PTP;
+      ptp_type = pick(4) == 0 ? 8 + pick(4) : pick(4);
+      length = pick_range(64, 100);
+    end else begin
+      kind = KIND_BULK;
+      length = pick(6) == 0 ? pick_range(129, max_bytes) : pick_range(64, 128);
+    end
+    f = new_frame(p, kind, length, appid, pick(4) == 0, ptp_type);
+    f.start_ns = first ? from_ns : 0.0;
+    first = 0;
+    send(f);
+  end
+endtask
+
+task automatic load_permutation(input int ports, input bit priority_entries);
+  for (int p = 0; p < ports; p++) begin
+    set_bulk_mask(p, 8'd1 << partner(p));
+    if (priority_entries)
+      table_add(p % 2 == 0 ? 16'h1000 + p : 16'h4000 + p, 8'd1 << partner(p), 1'b1);
+  end
+endtask
+
+function automatic bit [15:0] permutation_appid(int p);
+  return p % 2 == 0 ? 16'h1000 + p : 16'h4000 + p;
+endfunction
+
+// ------------------------------------------------------------------------------------------------
+// workload: all ports at line rate both ways, forwarding as a permutation
+
+task automatic test_workload();
+  bit [31:0] value;
+  int offered;
+  int forwarded;
+  int lost;
+  real t0;
+  start_chip();
+  load_permutation(PORTS, 1);
+  table_add(16'h3000, 8'd1 << partner(0), 1'b0);
+  table_add(16'h3005, 8'd1 << partner(5), 1'b0);
+
+  t0 = $realtime + 500.0;
+  for (int p = 0; p < PORTS; p++)
+    fill_port(p, t0 + p * 130.0, t0 + 120000.0, permutation_appid(p), p == 0 ? 16'h3000 : p == 5 ? 16'h3005 : 16'h0);
+  drain();
+
+  offered = 0;
+  forwarded = 0;
+  lost = 0;
+  for (int p = 0; p < PORTS; p++)
+    foreach (frames_of_port[p][i]) begin
+      frame f;
+      f = frames_of_port[p][i];
+      if (!f.good)
+        continue;
+      offered += $countones(f.mask);
+      forwarded += $countones(f.mask & f.delivered);
+      if (f.priority_class)
+        lost += $countones(f.mask & ~f.delivered);
+    end
+  $display("FIGURE throughput_pct %.1f", offered == 0 ? 0.0 : 100.0 * forwarded / offered);
+  $display("FIGURE priority_lost %0d", lost);
+  check(offered > 300, $sformatf("only %0d copies offered", offered));
+
+  reg_read(REG_LATENCY, value);
+  $display("FIGURE read_latency_cycles %0d", value[3:0]);
+  check(value[3:0] >= 1 && value[3:0] <= 6, $sformatf("LATENCY reads %0d, expected 1 to 6", value[3:0]));
+  reg_expect(REG_PRIORITY_LOST, 0, 32'h0000_FFFF, "PRIORITY_LOST");
+  reg_expect(REG_DROPPED_COPIES, 0, 32'h0000_FFFF, "DROPPED_COPIES");
+  check_free_cells();
+  check_port_counters(0);
+  check_port_counters(5);
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// chip reset in mid-traffic, a frame and an SPI transaction right after it
+
+task automatic test_reset_chip();
+  bit [31:0] value;
+  frame ignored;
+  frame early;
+  frame late;
+  frame unlisted;
+  real release_ns;
+  start_chip();
+  for (int p = 0; p < 4; p++)
+    set_bulk_mask(p, 8'd1 << (p + 4));
+  table_add(16'h0101, 8'h20, 1'b1);
+
+  for (int p = 0; p < 4; p++)
+    fill_port(p, $realtime + 200.0 + p * 300.0, $realtime + (p == 0 ? 12000.0 : 30000.0),
+              p == 1 ? 16'h0101 : 16'h0, 16'h0);
+  #(20000.0);
+
+  // on the wire before the receive side leaves reset: ignored
+  stop_traffic();
+  frames_at_risk(0.0);
+  ignored = new_frame(0, KIND_BULK, 64);
+  ignored.start_ns = $realtime + 200.0;
+  send(ignored, 0);
+  ignored.mask = 0;
+
+  // starts after the release but ends during the table clear: received, forwarded nowhere
+  early = new_frame(4, KIND_BULK, 64);
+  early.start_ns = $realtime + 400.0;
+  send(early, 0);
+  early.mask = 0;
+
+  // reset with frames in flight on both sides
+  cut_allowed_from = $realtime;
+  cut_allowed_to = $realtime + 300.0;
+  monitor_on = 1'b0;
+  rst_n = 1'b0;
+  #(200.0);
+  check(rmii_tx_en === 8'h00, "rmii_tx_en not low during the chip reset");
+  rst_n = 1'b1;
+  release_ns = $realtime;
+  reset_release_ns = release_ns;
+  model.reset_chip();
+  model.rx_good[4]++;
+  model.rx_drop[4]++;
+  for (int p = 0; p < PORTS; p++) begin
+    tx_seen[p] = 0;
+    rx_good_slack[p] = 0;
+    rx_error_slack[p] = 0;
+    rx_drop_slack[p] = 0;
+  end
+  fork
+    begin
+      #(60.0);
+      monitor_on = 1'b1;
+    end
+  join_none
+
+  // first SPI transaction: select falls 30 ns after rst_n, first SCK edge 10 ns later
+  #(30.0);
+  reg_read(REG_ID, value, 10.0, 10.0, 100.0);
+  check(value == CHIP_ID, $sformatf("first read after the chip reset gave 0x%08h", value));
+
+  // partition registers during the table clear: refused and flagged
+  reg_write(REG_BULK_MASK, 32'h0000_0002, 10.0, 10.0, 100.0);
+  reg_expect(REG_FREE_CELLS, 0, 32'hFFFF_FFFF, "during the table clear");
+  reg_expect(REG_IRQ_STATUS, 32'h0001_0000, 32'h0003_FFFF, "refused access flag");
+  reg_write(REG_IRQ_STATUS, 32'h0001_0000);
+  reg_expect(REG_IRQ_STATUS, 0, 32'h0003_FFFF, "after clearing");
+
+  // after the clear: masks at their reset value, table empty
+  wait_until(release_ns + CLEAR_NS);
+  reg_expect(REG_STATUS, 0, 32'h0000_003F, "after the clear");
+  reg_expect(REG_BULK_MASK, 32'h0000_00FE, 32'hFFFF_FFFF, "BULK_MASK 0 after the chip reset");
+  reg_expect(REG_RESERVE, 56, 32'h0000_00FF, "RESERVE after the chip reset");
+  reg_expect(REG_TABLE + model.table_address(16'h0101), 0, 32'hFFFF_FFFF, "table row after the chip reset");
+  late = queue_frame(0, KIND_BULK, 80);
+  unlisted = queue_frame(1, KIND_GOOSE, 90, 16'h0101);
+  drain();
+  check(ignored.delivered == 0 && early.delivered == 0, "a frame of the reset window was forwarded");
+  check_port_counters(0);
+  check_port_counters(1);
+  check_port_counters(4);
+  check_port_counters(2);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// core switching reset in mid-traffic
+
+task automatic test_reset_core();
+  bit [31:0] value;
+  frame first;
+  frame after;
+  real release_ns;
+  start_chip();
+  for (int p = 0; p < 4; p++)
+    set_bulk_mask(p, 8'd1 << (p + 4));
+  table_add(16'h0101, 8'h20, 1'b1);
+  for (int p = 0; p < 4; p++)
+    fill_port(p, $realtime + 200.0 + p * 300.0, $realtime + 30000.0, p == 1 ? 16'h0101 : 16'h0, 16'h0);
+  #(18000.0);
+
+  // assert: the write takes effect within ten core cycles of its last bit
+  stop_traffic();
+  cut_allowed_from = $realtime;
+  reg_write(REG_CONTROL, 32'h1);
+  frames_at_risk($realtime - 8000.0);
+  cut_allowed_to = $realtime + 200.0;
+  #(2000.0);
+  quiet = 1'b1;
+  reg_expect(REG_STATUS, 32'h1, 32'h0000_0007, "during the core switching reset");
+  reg_write(REG_BULK_MASK + 1, 32'h0000_0001);
+  reg_expect(REG_BULK_MASK + 2, 0, 32'hFFFF_FFFF, "partition register during the core switching reset");
+  reg_expect(REG_IRQ_STATUS, 32'h0001_0000, 32'h0003_FFFF, "refused access flag");
+  reg_write(REG_IRQ_STATUS, 32'h0001_0000);
+  wait_ports_idle();
+  #(2000.0);
+
+  // release, with a frame on the wire in the first cycle after it
+  first = new_frame(0, KIND_BULK, 64);
+  first.start_ns = $realtime + 50.0 + 47 * SCK_NS + 10 * core_period_ns;
+  send(first, 0);
+  make_optional(first);
+  rx_good_slack[0]++;
+  rx_drop_slack[0]++;
+  rx_error_slack[0]++;
+  reg_write(REG_CONTROL, 32'h0);
+  quiet = 1'b0;
+  release_ns = $realtime;
+  reg_read(REG_FREE_CELLS, value, 50.0, 50.0, 150.0);
+  check(value == 0, $sformatf("FREE_CELLS during the table clear reads 0x%08h", value));
+  reg_expect(REG_IRQ_STATUS, 32'h0001_0000, 32'h0003_FFFF, "refused read flag");
+  reg_write(REG_IRQ_STATUS, 32'h0001_0000);
+
+  // registers keep their values, the table is empty, the buffer is free
+  wait_until(release_ns + CLEAR_NS);
+  reg_expect(REG_STATUS, 0, 32'h0000_003F, "after the release");
+  reg_expect(REG_BULK_MASK + 1, 32'h0000_0020, 32'hFFFF_FFFF, "BULK_MASK 1 kept over the core switching reset");
+  reg_expect(REG_TABLE + model.table_address(16'h0101), 0, 32'hFFFF_FFFF, "table row after the release");
+  check_free_cells();
+  model.clear_table();
+  after = queue_frame(1, KIND_GOOSE, 100, 16'h0101);
+  drain();
+  table_add(16'h0101, 8'h20, 1'b1);
+  for (int p = 0; p < 4; p++)
+    fill_port(p, $realtime + 200.0 + p * 300.0, $realtime + 15000.0, p == 1 ? 16'h0101 : 16'h0, 16'h0);
+  drain();
+  check_port_counters(0);
+  check_port_counters(1);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// RMII reset in mid-traffic, and an SPI select that rises in mid-transaction
+
+task automatic test_reset_rmii();
+  bit [31:0] value;
+  bit [55:0] in_bits;
+  frame long_bulk;
+  frame long_priority;
+  frame ignored;
+  frame received;
+  real release_ns;
+  start_chip();
+  for (int p = 0; p < 4; p++)
+    set_bulk_mask(p, 8'd1 << (p + 4));
+  table_add(16'h0101, 8'h20, 1'b1);
+
+  long_bulk = queue_frame(0, KIND_BULK, 700, 0, 0, 0, $realtime + 200.0);
+  long_priority = queue_frame(1, KIND_GOOSE, 700, 16'h0101, 0, 0, $realtime + 400.0);
+  for (int p = 2; p < 4; p++)
+    fill_port(p, $realtime + 200.0 + p * 300.0, $realtime + 30000.0, 16'h0, 16'h0);
+
+  // select reset: writes that end early perform nothing
+  #(5000.0);
+  spi_transfer(48, {8'd0, 1'b1, 15'(REG_BULK_MASK), 32'h0000_0040}, in_bits, 50.0, 50.0, 100.0, 30);
+  spi_transfer(48, {8'd0, 1'b1, 15'(REG_BULK_MASK), 32'h0000_0040}, in_bits, 50.0, 50.0, 100.0, 46);
+  reg_expect(REG_BULK_MASK, 32'h0000_0010, 32'hFFFF_FFFF, "BULK_MASK 0 after aborted writes");
+  reg_expect(REG_BULK_MASK + 1, 32'h0000_0020, 32'hFFFF_FFFF, "BULK_MASK 1");
+
+  // assert in the middle of both long frames
+  wait_until(long_bulk.sfd_in_ns + 20000.0);
+  stop_traffic();
+  cut_allowed_from = $realtime;
+  reg_write(REG_CONTROL, 32'h2);
+  frames_at_risk($realtime - 8000.0);
+  // both long frames were in reception, so they end as bad and leave no good copy
+  model.rx_error[0]++;
+  rx_error_slack[0]--;
+  rx_good_slack[0]--;
+  rx_drop_slack[0]--;
+  model.rx_error[1]++;
+  rx_error_slack[1]--;
+  rx_good_slack[1]--;
+  rx_drop_slack[1]--;
+  long_bulk.optional_mask = 0;
+  cut_allowed_to = $realtime + 200.0;
+  #(1000.0);
+  quiet = 1'b1;
+  reg_expect(REG_STATUS, 32'h2, 32'h0000_0007, "during the RMII reset");
+  wait_ports_idle();
+  #(2000.0);
+
+  // release, with one frame already on the wire and one that starts after it
+  ignored = new_frame(2, KIND_BULK, 64);
+  ignored.start_ns = $realtime + 50.0 + 47 * SCK_NS;
+  send(ignored, 0);
+  ignored.mask = 0;
+  received = new_frame(3, KIND_BULK, 64);
+  received.start_ns = ignored.start_ns + 1000.0;
+  send(received);
+  reg_write(REG_CONTROL, 32'h0);
+  quiet = 1'b0;
+  release_ns = $realtime;
+  reg_expect(REG_STATUS, 0, 32'h0000_003F, "after the release");
+  for (int p = 0; p < 4; p++)
+    fill_port(p, $realtime + 200.0 + p * 300.0, $realtime + 15000.0, p == 1 ? 16'h0101 : 16'h0, 16'h0);
+  drain();
+  check(long_priority.delivered == 0 || long_priority.delivered[5], "long priority frame misrouted");
+  check_port_counters(0);
+  check_port_counters(1);
+  check_port_counters(2);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// SPI: first transaction after rst_n, back-to-back transactions at the select limits
+
+task automatic test_spi();
+  bit [31:0] value;
+  bit [31:0] snapshot;
+  bit [55:0] in_bits;
+  real read_ns;
+  real expected_ns;
+  frame f;
+
+  monitor_on = 1'b0;
+  rst_n = 1'b0;
+  #(200.0);
+  rst_n = 1'b1;
+  reset_release_ns = $realtime;
+  model.reset_chip();
+  #(30.0);
+  reg_read(REG_ID, value, 10.0, 10.0, 100.0);
+  check(value == CHIP_ID, $sformatf("first read after rst_n gave 0x%08h", value));
+  monitor_on = 1'b1;
+
+  // back-to-back with 10 ns set-up and hold
+  reg_write(REG_IRQ_ENABLE, 32'h0002_A5A5, 10.0, 10.0, 100.0);
+  reg_read(REG_IRQ_ENABLE, value, 10.0, 10.0, 100.0);
+  check(value == 32'h0002_A5A5, $sformatf("IRQ_ENABLE read back 0x%08h", value));
+  reg_write(REG_IRQ_ENABLE, 32'h0001_5A5A, 10.0, 10.0, 100.0);
+  reg_write(REG_ID, 32'h0, 10.0, 10.0, 100.0);
+  reg_read(REG_IRQ_ENABLE, value, 10.0, 10.0, 100.0);
+  check(value == 32'h0001_5A5A, $sformatf("IRQ_ENABLE read back 0x%08h", value));
+  reg_read(REG_ID, value, 10.0, 10.0, 100.0);
+  check(value == CHIP_ID, "ID changed by a write");
+
+  // partition registers during the table clear: refused, flagged, read as zero
+  reg_write(REG_RESERVE, 32'd9, 10.0, 10.0, 100.0);
+  reg_read(REG_RESERVE, value, 10.0, 10.0, 100.0);
+  check(value == 0, $sformatf("RESERVE during the table clear reads 0x%08h", value));
+  reg_read(REG_IRQ_STATUS, value, 10.0, 10.0, 100.0);
+  check(value[17:0] == 18'h1_0000, $sformatf("IRQ_STATUS after refused accesses reads 0x%08h", value));
+  check(irq === 1'b1, "irq low with the refused-access flag enabled");
+  reg_write(REG_IRQ_STATUS, 32'h0001_0000, 10.0, 10.0, 100.0);
+  reg_read(REG_IRQ_STATUS, value, 10.0, 10.0, 100.0);
+  check(value[17:0] == 0, $sformatf("IRQ_STATUS after clearing reads 0x%08h", value));
+  check(irq === 1'b0, "irq high with nothing pending");
+  wait_until(reset_release_ns + CLEAR_NS);
+
+  // a write whose select rises 10 ns after its last bit, read right after
+  reg_write(REG_RESERVE, 32'd77, 10.0, 10.0, 100.0);
+  reg_read(REG_RESERVE, value, 10.0, 10.0, 100.0);
+  check(value == 77, $sformatf("RESERVE read back %0d", value));
+  reg_write(REG_BULK_MASK + 3, 32'h0000_0081, 10.0, 10.0, 100.0);
+  reg_write(REG_BULK_MASK + 4, 32'h0000_0003, 10.0, 10.0, 100.0);
+  reg_read(REG_BULK_MASK + 3, value, 10.0, 10.0, 100.0);
+  check(value == 32'h81, $sformatf("BULK_MASK 3 read back 0x%08h", value));
+  reg_read(REG_BULK_MASK + 4, value, 10.0, 10.0, 100.0);
+  check(value == 32'h03, $sformatf("BULK_MASK 4 read back 0x%08h", value));
+  model.bulk_mask[3] = 8'h81;
+  model.bulk_mask[4] = 8'h03;
+  model.reserve = 77;
+
+  // table window
+  table_write(10'h155, 32'h80AB_1234);
+  table_write(10'h3AA, 32'h4055_4321);
+  reg_expect(REG_TABLE + 10'h155, 32'h80AB_1234, 32'hFFFF_FFFF, "table entry 0x155");
+  reg_expect(REG_TABLE + 10'h3AA, 32'h4055_4321, 32'hFFFF_FFFF, "table entry 0x3AA");
+
+  // early end performs nothing; bits after the last byte are ignored
+  spi_transfer(48, {8'd0, 1'b1, 15'(REG_IRQ_ENABLE), 32'h0000_0001}, in_bits, 10.0, 10.0, 100.0, 40);
+  spi_transfer(56, {1'b1, 15'(REG_BULK_MASK + 5), 32'h0000_0011, 8'hFF}, in_bits, 10.0, 10.0, 100.0);
+  reg_expect(REG_IRQ_ENABLE, 32'h0001_5A5A, 32'hFFFF_FFFF, "after a write that ended early");
+  reg_expect(REG_BULK_MASK + 5, 32'h0000_0011, 32'hFFFF_FFFF, "after a write with extra bits");
+  model.bulk_mask[5] = 8'h11;
+  reg_write(REG_IRQ_ENABLE, 32'h0);
+
+  // unlisted addresses
+  reg_write(16'h0100, 32'hFFFF_FFFF);
+  reg_expect(16'h0100, 0, 32'hFFFF_FFFF, "unlisted address");
+  reg_expect(16'h0810, 0, 32'hFFFF_FFFF, "unlisted partition address");
+
+  // time base snapshot, within a microsecond of the dummy byte
+  read_ns = $realtime;
+  reg_read(REG_TIME_LOW, snapshot);
+  expected_ns = (read_ns + 50.0 + 20 * SCK_NS - reset_release_ns) * CORE_NS / core_period_ns;
+  check($itor(snapshot) > expected_ns - 1500.0 && $itor(snapshot) < expected_ns + 1500.0,
+        $sformatf("TIME_LOW reads %0d ns, expected about %.0f", snapshot, expected_ns));
+  reg_read(REG_TIME_HIGH, value);
+  check(value[15:0] == 0, $sformatf("TIME_HIGH ns bits read 0x%04h", value[15:0]));
+
+  // counters clear on any write; latency is zero before any frame
+  reg_expect(REG_LATENCY, 0, 32'h0000_000F, "LATENCY before traffic");
+  f = queue_frame(3, KIND_BULK, 64);
+  drain();
+  reg_expect(REG_RX_GOOD + 4 * 3, 1, 32'h0000_FFFF, "RX_GOOD 3");
+  reg_write(REG_RX_GOOD + 4 * 3, 32'h1234_5678);
+  reg_expect(REG_RX_GOOD + 4 * 3, 0, 32'h0000_FFFF, "RX_GOOD 3 after a write");
+  reg_expect(REG_TX_FRAMES + 4 * 7, 1, 32'h0000_FFFF, "TX_FRAMES 7");
+  reg_read(REG_LATENCY, value);
+  check(value[3:0] != 0, "LATENCY still zero after a frame");
+  reg_write(REG_LATENCY, 32'h0);
+  reg_expect(REG_LATENCY, 0, 32'h0000_000F, "LATENCY after a write");
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// cut-through of priority frames to idle ports under full bank contention
+
+task automatic test_cut_through();
+  frame f;
+  real t0;
+  int sizes[$];
+  start_chip();
+  for (int p = 0; p < 6; p++)
+    set_bulk_mask(p, 8'd1 << ((p + 1) % 6));
+  table_add(16'h0A06, 8'h80, 1'b1);
+  table_add(16'h4A07, 8'h40, 1'b1);
+  t0 = $realtime + 500.0;
+  for (int p = 0; p < 6; p++)
+    fill_port(p, t0 + p * 70.0, t0 + 130000.0, 16'h0, 16'h0, 1518);
+
+  // port 6 to idle port 7: 121 to 124 bytes, two and three cells
+  sizes = '{121, 122, 123, 124, 100, 150, 192 + 4, 128 + 4};
+  foreach (sizes[i]) begin
+    f = queue_frame(6, KIND_GOOSE, sizes[i], 16'h0A06, i % 2, 0, i == 0 ? t0 + 3000.0 : 0.0);
+    latency_limit_ns[f.ingress * 65536 + f.seq] = 72 * BYTE_NS + 2000.0;
+  end
+  // port 7 to idle port 6: twenty-four cells, then two
+  f = queue_frame(7, KIND_SV, 1522, 16'h4A07, 1, 0, t0 + 2000.0);
+  latency_limit_ns[f.ingress * 65536 + f.seq] = 72 * BYTE_NS + 2000.0;
+  f = queue_frame(7, KIND_SV, 124, 16'h4A07);
+  latency_limit_ns[f.ingress * 65536 + f.seq] = 72 * BYTE_NS + 2000.0;
+  drain();
+  for (int p = 6; p < 8; p++)
+    foreach (frames_of_port[p][i]) begin
+      f = frames_of_port[p][i];
+      check(f.data.size() <= 64 || f.sfd_out_ns[p == 6 ? 7 : 6] < f.end_in_ns,
+            $sformatf("%s did not leave before its end was received", f.name()));
+    end
+  check_port_counters(6);
+  check_port_counters(7);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// listed frames follow their entry's mask whatever their class; unlisted ones drop
+
+task automatic test_forwarding();
+  frame f;
+  bit [15:0] collide;
+  start_chip();
+  set_bulk_mask(3, 8'h41);
+  table_add(16'h0123, 8'h04, 1'b0);
+  table_add(16'h4321, 8'h2A, 1'b1);
+  table_add(16'h0555, 8'h11, 1'b1);
+  table_add(16'h4666, 8'h01, 1'b0);
+  table_add(16'h0777, 8'hFF, 1'b0);
+
+  // an appid that shares its way-0 row with 0x0123 lands in way 1
+  collide = 16'h0123 ^ 16'h0200 ^ 16'h0001;
+  check(hash0(collide) == hash0(16'h0123), "collision appid chosen wrongly");
+  table_add(collide, 8'h80, 1'b1);
+  check(model.table_address(collide) >= 512, "collision entry not in way 1");
+  table_write(model.table_address(16'h0888), entry(16'h0888, 8'hFF, 1'b1, 1'b0) & 32'h7FFF_FFFF);
+
+  // listed bulk and priority classes, vlan and untagged
+  void'(queue_frame(0, KIND_GOOSE, 100, 16'h0123));
+  void'(queue_frame(0, KIND_GOOSE, 200, 16'h0123, 1));
+  void'(queue_frame(1, KIND_SV, 150, 16'h4321));
+  void'(queue_frame(1, KIND_SV, 90, 16'h4321, 1));
+  void'(queue_frame(0, KIND_GOOSE, 80, 16'h0555));
+  void'(queue_frame(4, KIND_GOOSE, 80, 16'h0555));
+  void'(queue_frame(2, KIND_SV, 70, 16'h4666));
+  void'(queue_frame(0, KIND_SV, 70, 16'h4666));
+  void'(queue_frame(5, KIND_GOOSE, 300, 16'h0777));
+  void'(queue_frame(6, KIND_GOOSE, 66, collide));
+  void'(queue_frame(6, KIND_GOOSE, 66, collide, 1));
+
+  // unlisted: never written, or present but not valid, or another kind's number
+  void'(queue_frame(2, KIND_GOOSE, 64, 16'h0124));
+  void'(queue_frame(2, KIND_SV, 64, 16'h0123 ^ 16'h8000));
+  void'(queue_frame(7, KIND_GOOSE, 64, 16'h0888));
+  void'(queue_frame(7, KIND_SV, 64, 16'h0000));
+
+  // bulk and PTP by the bulk masks
+  void'(queue_frame(3, KIND_BULK, 64));
+  void'(queue_frame(3, KIND_PTP, 70, 0, 0, 1));
+  void'(queue_frame(2, KIND_BULK, 128));
+  void'(queue_frame(2, KIND_BULK, 64, 0, 1));
+  drain();
+  check_port_counters(0);
+  check_port_counters(2);
+  check_port_counters(6);
+  check_port_counters(7);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// bad frames of both classes
+
+task automatic test_errors();
+  frame f;
+  start_chip();
+  set_bulk_mask(0, 8'h10);
+  set_bulk_mask(2, 8'h40);
+  set_bulk_mask(3, 8'h40);
+  set_bulk_mask(6, 8'h80);
+  table_add(16'h0B01, 8'h20, 1'b1);
+
+  // bulk on port 0: bad fcs, runts, rx_er, each followed by a good frame
+  f = new_frame(0, KIND_BULK, 200);
+  f.fcs = ~f.fcs;
+  send(f);
+  void'(queue_frame(0, KIND_BULK, 64));
+  f = new_frame(0, KIND_BULK, 40);
+  send(f);
+  void'(queue_frame(0, KIND_BULK, 65));
+  f = new_frame(0, KIND_BULK, 300);
+  f.rx_er_at = 4 * 100 + 1;
+  send(f);
+  void'(queue_frame(0, KIND_BULK, 64, 0, 1));
+  f = new_frame(0, KIND_BULK, 63);
+  send(f);
+  void'(queue_frame(0, KIND_BULK, 64));
+
+  // priority on port 1: bad multi-cell frames leave with an inverted fcs, bad one-cell frames drop
+  f = new_frame(1, KIND_GOOSE, 200, 16'h0B01);
+  f.fcs = f.fcs ^ 32'h0000_0100;
+  send(f);
+  void'(queue_frame(1, KIND_GOOSE, 64, 16'h0B01));
+  f = new_frame(1, KIND_GOOSE, 300, 16'h0B01, 1);
+  f.rx_er_at = 4 * 150 + 2;
+  send(f);
+  f = new_frame(1, KIND_GOOSE, 60, 16'h0B01);
+  f.fcs = ~f.fcs;
+  send(f);
+  f = new_frame(1, KIND_GOOSE, 40, 16'h0B01);
+  send(f);
+  void'(queue_frame(1, KIND_GOOSE, 100, 16'h0B01));
+
+  // frames over the length limit, bulk and priority, and the longest good frame
+  f = new_frame(3, KIND_BULK, 1530);
+  send(f);
+  void'(queue_frame(3, KIND_BULK, 64));
+  f = new_frame(4, KIND_GOOSE, 1540, 16'h0B01);
+  send(f);
+  void'(queue_frame(4, KIND_GOOSE, 64, 16'h0B01));
+  void'(queue_frame(2, KIND_BULK, 1522, 0, 1));
+  f = new_frame(6, KIND_BULK, 1523, 0, 1);
+  send(f);
+  void'(queue_frame(6, KIND_BULK, 64));
+  drain(150000.0);
+  check_port_counters(0);
+  check_port_counters(1);
+  check_port_counters(3);
+  check_port_counters(4);
+  check_port_counters(6);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// table updates during lookups; the table is empty after the chip reset
+
+task automatic test_filter();
+  frame f;
+  frame stream[$];
+  real write_ns[$];
+  bit [7:0] masks[$];
+  int address;
+  real t0;
+  start_chip();
+
+  // empty table: patterns an uncleared SRAM could hold match nothing
+  reg_expect(REG_TABLE + model.table_address(16'h0ABC), 0, 32'hFFFF_FFFF, "table row after reset");
+  reg_expect(REG_TABLE + 10'h200 + hash1(16'hFFFF), 0, 32'hFFFF_FFFF, "table row after reset");
+  void'(queue_frame(0, KIND_GOOSE, 64, 16'h0000));
+  void'(queue_frame(1, KIND_SV, 64, 16'hFFFF));
+  void'(queue_frame(2, KIND_GOOSE, 64, 16'h5555));
+  void'(queue_frame(3, KIND_SV, 64, 16'hAAAA));
+  void'(queue_frame(4, KIND_GOOSE, 64, 16'h0ABC));
+  drain();
+
+  // a stable entry looked up while other rows are written
+  table_add(16'h0ABC, 8'h80, 1'b1);
+  address = model.table_address(16'h0D0D);
+  t0 = $realtime + 300.0;
+  for (int i = 0; i < 16; i++)
+    void'(queue_frame(4, KIND_GOOSE, 64, 16'h0ABC, i % 2, 0, i == 0 ? t0 : 0.0));
+  for (int i = 0; i < 16; i++) begin
+    f = new_frame(0, KIND_GOOSE, 64, 16'h0D0D, i % 2);
+    f.start_ns = i == 0 ? t0 + 100.0 : 0.0;
+    stream.push_back(f);
+    send(f, 0);
+    make_optional(f);
+    model.rx_good[0]++;
+  end
+
+  // the streamed appid changes entry three times: absent, ports 3 and 4, ports 5 and 6 as priority, absent
+  masks = '{8'h00, 8'h18, 8'h60, 8'h00};
+  write_ns.push_back(0.0);
+  for (int i = 1; i < 4; i++) begin
+    #(14000.0);
+    reg_write(REG_TABLE + 10'h155, 32'(i) << 16);
+    if (i == 3)
+      reg_write(REG_TABLE + address, 32'h0);
+    else
+      reg_write(REG_TABLE + address, entry(16'h0D0D, masks[i], i == 2, 1'b0));
+    write_ns.push_back($realtime - 200.0);
+  end
+  model.write_table(10'h155, 32'h0003_0000);
+  model.write_table(address, 0);
+  drain();
+
+  // each lookup saw one whole entry, the one in force when it read
+  foreach (stream[i]) begin
+    real lookup_from;
+    real lookup_to;
+    int seen;
+    f = stream[i];
+    lookup_from = f.sfd_in_ns + (f.vlan ? 20 : 16) * BYTE_NS;
+    lookup_to = f.end_in_ns + 1000.0;
+    seen = -1;
+    for (int phase = 0; phase < 4; phase++)
+      if (f.delivered == masks[phase])
+        seen = phase;
+    check(seen >= 0, $sformatf("%s went to 0x%02h, no entry ever held that mask", f.name(), f.delivered));
+    for (int phase = 0; phase < 4; phase++) begin
+      bit in_phase;
+      in_phase = (phase == 0 || lookup_from > write_ns[phase] + 10 * core_period_ns + 100.0) &&
+               (phase == 3 || lookup_to < write_ns[phase + 1]);
+      if (in_phase)
+        check(f.delivered == masks[phase], $sformatf("%s went to 0x%02h in phase %0d, expected 0x%02h",
+                                                     f.name(), f.delivered, phase, masks[phase]));
+    end
+    if (f.delivered == 0)
+      model.rx_drop[0]++;
+  end
+  reg_expect(REG_TABLE + address, 0, 32'hFFFF_FFFF, "streamed entry after removal");
+  reg_expect(REG_TABLE + 10'h155, 32'h0003_0000, 32'hFFFF_FFFF, "neighbouring entry");
+  check_port_counters(0);
+  check_port_counters(4);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// memory BIST: refused under traffic, run under the core switching reset, table empty afterwards
+
+task automatic test_bist();
+  bit [31:0] value;
+  real start_ns;
+  frame f;
+  start_chip();
+  load_permutation(4, 1);
+  for (int p = 0; p < 4; p++)
+    fill_port(p, $realtime + 200.0 + p * 200.0, $realtime + 25000.0, permutation_appid(p), 16'h0);
+
+  // a start during traffic is ignored and disturbs nothing
+  #(8000.0);
+  reg_write(REG_CONTROL, 32'h4);
+  reg_expect(REG_STATUS, 0, 32'h0000_0038, "BIST state after a start under traffic");
+  reg_expect(REG_CONTROL, 0, 32'h0000_0007, "CONTROL after a start under traffic");
+  drain();
+  check_free_cells();
+
+  // BIST under the core switching reset
+  reg_write(REG_CONTROL, 32'h1);
+  quiet = 1'b1;
+  reg_write(REG_IRQ_ENABLE, 32'h0002_0000);
+  reg_write(REG_CONTROL, 32'h5);
+  reg_expect(REG_STATUS, 32'h9, 32'h0000_0039, "BIST busy");
+  f = new_frame(5, KIND_BULK, 64);
+  send(f, 0);
+  f.mask = 0;
+  start_ns = $realtime;
+  do begin
+    #(10000.0);
+    reg_read(REG_STATUS, value);
+  end while (value[3] && $realtime - start_ns < 900000.0);
+  check(value[5:3] == 3'b010 && value[0], $sformatf("STATUS after BIST reads 0x%08h", value));
+  check(irq === 1'b1, "irq low after BIST done");
+  reg_expect(REG_IRQ_STATUS, 32'h0002_0000, 32'h0003_FFFF, "BIST done flag");
+  reg_write(REG_IRQ_STATUS, 32'h0002_0000);
+  check(irq === 1'b0, "irq high after the BIST flag was cleared");
+  reg_expect(REG_STATUS, 32'h11, 32'h0000_003F, "core switching reset held after BIST");
+  reg_write(REG_CONTROL, 32'h0);
+  quiet = 1'b0;
+
+  // table empty whatever the test left in the ways; frames of the old entries drop
+  #(CLEAR_NS);
+  model.clear_table();
+  reg_expect(REG_TABLE + model.table_address(permutation_appid(0)), 0, 32'hFFFF_FFFF, "table after BIST");
+  reg_expect(REG_TABLE + 10'h3FF, 0, 32'hFFFF_FFFF, "table after BIST");
+  for (int p = 0; p < 4; p++)
+    void'(queue_frame(p, p % 2 == 0 ? KIND_GOOSE : KIND_SV, 64, permutation_appid(p)));
+  void'(queue_frame(4, KIND_GOOSE, 64, 16'hFFFF));
+  void'(queue_frame(5, KIND_SV, 64, 16'h5555));
+  void'(queue_frame(6, KIND_GOOSE, 64, 16'hAAAA));
+  void'(queue_frame(7, KIND_SV, 64, 16'h0000));
+  drain();
+
+  // reload, and traffic resumes
+  for (int p = 0; p < 4; p++)
+    table_add(permutation_appid(p), 8'd1 << partner(p), 1'b1);
+  for (int p = 0; p < 4; p++)
+    fill_port(p, $realtime + 200.0 + p * 200.0, $realtime + 20000.0, permutation_appid(p), 16'h0);
+  drain();
+  check_port_counters(0);
+  check_port_counters(5);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// buffer reserve, full queues and a multicast copy that meets one
+
+task automatic test_overload();
+  frame f;
+  frame blocker7;
+  frame blocker6;
+  real t0;
+  start_chip();
+
+  // reserve: three or four cells left to bulk frames, too few for five; priority frames use every cell
+  set_reserve(253);
+  set_bulk_mask(0, 8'h02);
+  table_add(16'h0C00, 8'h02, 1'b1);
+  f = queue_frame(0, KIND_BULK, 300);
+  f.mask = 0;
+  f.drop_reason = "reserve";
+  model.rx_drop[0]++;
+  void'(queue_frame(0, KIND_BULK, 100));
+  void'(queue_frame(0, KIND_GOOSE, 300, 16'h0C00));
+  drain();
+  set_reserve(56);
+  reg_expect(REG_RESERVE, 56, 32'h0000_00FF, "RESERVE");
+
+  // ports 7 and 6 busy with long priority frames while ten frames queue for each
+  for (int p = 1; p < 6; p++)
+    set_bulk_mask(p, 8'h80);
+  set_bulk_mask(6, 8'hA0);
+  table_add(16'h0C07, 8'h80, 1'b1);
+  table_add(16'h0C06, 8'h40, 1'b1);
+  table_add(16'h0C16, 8'h40, 1'b1);
+  t0 = $realtime + 500.0;
+  blocker7 = queue_frame(0, KIND_GOOSE, 900, 16'h0C07, 0, 0, t0);
+  blocker6 = queue_frame(7, KIND_GOOSE, 900, 16'h0C06, 0, 0, t0);
+  for (int round = 0; round < 2; round++)
+    for (int p = 1; p < 6; p++) begin
+      real start;
+      start = t0 + 9000.0 + round * 2 * 7000.0 + (p - 1) * 400.0;
+      f = new_frame(p, KIND_BULK, 64);
+      f.start_ns = start;
+      send(f);
+      if (round == 1 && p >= 4) begin
+        f.mask = 0;
+        f.drop_reason = "queue full";
+        model.rx_drop[p]++;
+        model.dropped_copies++;
+      end
+      f = new_frame(p, KIND_GOOSE, 64, 16'h0C16);
+      f.start_ns = start + 7000.0;
+      send(f);
+      if (round == 1 && p >= 4) begin
+        f.mask = 0;
+        f.drop_reason = "queue full";
+        model.rx_drop[p]++;
+        model.dropped_copies++;
+        model.priority_lost++;
+      end
+    end
+  f = new_frame(6, KIND_BULK, 64);
+  f.start_ns = t0 + 9000.0 + 4 * 7000.0;
+  send(f);
+  f.mask = 8'h20;
+  model.dropped_copies++;
+  drain(200000.0);
+  reg_expect(REG_DROPPED_COPIES, model.dropped_copies, 32'h0000_FFFF, "DROPPED_COPIES");
+  reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST");
+  check_port_counters(0);
+  check_port_counters(4);
+  check_port_counters(5);
+  check_port_counters(6);
+  check_port_counters(7);
+  check_free_cells();
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// PTP correction and stamp records
+
+task automatic test_ptp();
+  bit [31:0] value;
+  bit [31:0] igr_time;
+  bit [31:0] egr_time;
+  bit [31:0] igr_record;
+  bit [31:0] egr_record;
+  frame f;
+  frame stamped;
+  frame second;
+  real t0;
+  start_chip();
+  set_bulk_mask(0, 8'h10);
+  set_bulk_mask(1, 8'h10);
+  set_bulk_mask(2, 8'h08);
+  table_add(16'h0D02, 8'h10, 1'b1, 1'b1);
+  table_add(16'h4D03, 8'h20, 1'b0, 1'b1);
+  reg_write(REG_IRQ_ENABLE, 32'h0000_FFFF);
+
+  // PTP frames of every message type behind queued bulk frames, residence from about 2 to 60 us
+  t0 = $realtime + 300.0;
+  void'(queue_frame(1, KIND_BULK, 500, 0, 0, 0, t0));
+  for (int i = 0; i < 12; i++) begin
+    f = new_frame(0, KIND_PTP, 64 + 8 * (i % 4), 0, i % 3 == 0, i < 8 ? i % 4 : 8 + i % 4);
+    if (i == 5) begin
+      f.correction = 64'hFFFF_FFFF_FFFF_F000;
+      for (int b = 0; b < 8; b++)
+        f.data[f.type_offset() + 2 + 8 + b] = f.correction[8*(7 - b) +: 8];
+      f.fcs = crc32(f.data, f.data.size());
+    end
+    f.start_ns = i == 0 ? t0 + 2000.0 : 0.0;
+    send(f);
+  end
+  void'(queue_frame(2, KIND_PTP, 90, 0, 1, 3, t0 + 500.0));
+
+  // stamped frames: the second one before the host clears the first sets missed
+  stamped = queue_frame(2, KIND_GOOSE, 120, 16'h0D02, 0, 0, t0 + 20000.0);
+  second = queue_frame(2, KIND_GOOSE, 100, 16'h0D02, 0, 0, t0 + 40000.0);
+  drain();
+  check(irq === 1'b1, "irq low with stamp records valid");
+  reg_expect(REG_IRQ_STATUS, 32'h0000_1004, 32'h0003_FFFF, "stamp interrupt flags");
+  reg_read(REG_IGR_STAMP + 4 * 2, igr_record);
+  reg_read(REG_IGR_STAMP_TIME + 4 * 2, igr_time);
+  reg_read(REG_EGR_STAMP + 4 * 4, egr_record);
+  reg_read(REG_EGR_STAMP_TIME + 4 * 4, egr_time);
+  check(igr_record[31:30] == 2'b11, $sformatf("ingress record of port 2 reads 0x%08h, expected valid and missed",
+                                              igr_record));
+  check(egr_record[31:30] == 2'b11, $sformatf("egress record of port 4 reads 0x%08h, expected valid and missed",
+                                              egr_record));
+  check(igr_record[7:0] == egr_record[7:0], "stamp tags of one frame differ");
+  check($itor(egr_time - igr_time) > stamped.sfd_out_ns[4] - stamped.sfd_in_ns - 40.0 &&
+        $itor(egr_time - igr_time) < stamped.sfd_out_ns[4] - stamped.sfd_in_ns + 40.0,
+        $sformatf("stamp times differ by %0d ns, the frame took %.1f ns", egr_time - igr_time,
+                  stamped.sfd_out_ns[4] - stamped.sfd_in_ns));
+  check($itor(igr_time) > (stamped.sfd_in_ns - reset_release_ns) * CORE_NS / core_period_ns - 80.0 &&
+        $itor(igr_time) < (stamped.sfd_in_ns - reset_release_ns) * CORE_NS / core_period_ns + 80.0,
+        $sformatf("ingress stamp time %0d ns, the delimiter came at %.1f ns", igr_time,
+                  stamped.sfd_in_ns - reset_release_ns));
+
+  // clear, and the next stamped frame is recorded afresh
+  reg_write(REG_IGR_STAMP + 4 * 2, 32'h0);
+  reg_write(REG_EGR_STAMP + 4 * 4, 32'h0);
+  reg_write(REG_IRQ_STATUS, 32'h0000_1004);
+  reg_expect(REG_IGR_STAMP + 4 * 2, 0, 32'hC000_0000, "ingress record after clearing");
+  check(irq === 1'b0, "irq high after the records were cleared");
+  stamped = queue_frame(3, KIND_SV, 200, 16'h4D03);
+  drain();
+  reg_read(REG_IGR_STAMP + 4 * 3, igr_record);
+  reg_read(REG_EGR_STAMP + 4 * 5, egr_record);
+  check(igr_record[31:30] == 2'b10 && egr_record[31:30] == 2'b10 && igr_record[7:0] == egr_record[7:0],
+        $sformatf("records of a single stamped frame read 0x%08h and 0x%08h", igr_record, egr_record));
+  reg_read(REG_IGR_STAMP_TIME + 4 * 3, igr_time);
+  reg_read(REG_EGR_STAMP_TIME + 4 * 5, egr_time);
+  check($itor(egr_time - igr_time) > stamped.sfd_out_ns[5] - stamped.sfd_in_ns - 40.0 &&
+        $itor(egr_time - igr_time) < stamped.sfd_out_ns[5] - stamped.sfd_in_ns + 40.0,
+        $sformatf("stamp times differ by %0d ns, the frame took %.1f ns", egr_time - igr_time,
+                  stamped.sfd_out_ns[5] - stamped.sfd_in_ns));
+  check_port_counters(0);
+  check_port_counters(4);
+  check_free_cells();
+endtask
+
+// each run in a process of its own, which keeps the simulator's build small
+
+bit tests_start;
+bit test_found;
+
+initial begin
+  wait (tests_start);
+  if (test_name == "workload") begin
+    test_found = 1'b1;
+    test_workload();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "reset_chip") begin
+    test_found = 1'b1;
+    test_reset_chip();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "reset_core") begin
+    test_found = 1'b1;
+    test_reset_core();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "reset_rmii") begin
+    test_found = 1'b1;
+    test_reset_rmii();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "spi") begin
+    test_found = 1'b1;
+    test_spi();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "cut_through") begin
+    test_found = 1'b1;
+    test_cut_through();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "forwarding") begin
+    test_found = 1'b1;
+    test_forwarding();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "errors") begin
+    test_found = 1'b1;
+    test_errors();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "filter") begin
+    test_found = 1'b1;
+    test_filter();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "bist") begin
+    test_found = 1'b1;
+    test_bist();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "overload") begin
+    test_found = 1'b1;
+    test_overload();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (tests_start);
+  if (test_name == "ptp") begin
+    test_found = 1'b1;
+    test_ptp();
+    finish_run();
+  end
+end
