@@ -264,7 +264,7 @@ module bufmgr
     .free_count      (free_cells)
   );
 
-  assign bulk_allowed = (free_cells > {1'b0, reserve});
+  assign bulk_allowed = (free_cells >= {1'b0, reserve});
 
   // published write position of each ingress port
   // the final word of a frame is published only with its link entry, so that a reader sees its marks
