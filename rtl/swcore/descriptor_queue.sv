@@ -71,6 +71,13 @@ module descriptor_queue #(
     assign slots[i] = row;
   end
 
-  assign head = slots[read_index];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_index == INDEX'(i)) begin
+        head = slots[i];
+      end
+    end
+  end
 
 endmodule
