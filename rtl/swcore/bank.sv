@@ -29,7 +29,7 @@ module bank (
   );
 
   // bank read register at the macro pins
-  // loaded every cycle: the macro holds its output between reads, and the test reads through it too
+  // loaded every cycle, since the macro holds its output between reads and the test reads through it too
   always_ff @(posedge clk) begin
     read_data <= sram_data;
   end

@@ -295,7 +295,7 @@ module bufmgr
             word_dropped[p] = !ready;
           end
         end else if (late_class[p]) begin
-          // the link entry of the first cell still waits for the classification: the frame is given up
+          // the previous cell's link entry still waits for the classification, so the frame is given up
           word_dropped[p] = 1'b1;
         end else if (storing[p]) begin
           write_wanted[p] = !(link_word[p] && link_pending[p]);
@@ -391,7 +391,7 @@ module bufmgr
 
   assign dropped_copies_event = removed_count;
 
-  // frame end: deliver or drop
+  // deliver or drop at the frame end
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       if (priority_class[p]) begin
@@ -474,7 +474,7 @@ module bufmgr
           word_pending[p] <= 1'b0;
         end
 
-        // frame start: a bank write with the allocation of the first cell, or none before the table is cleared
+        // frame start, with the first cell allocated by its bank write, or without one before the table clear ends
         if ((write_pick[p] || word_dropped[p]) && igr_sof[p]) begin
           in_frame[p] <= 1'b1;
           has_cell[p] <= write_pick[p] && candidate_valid;
@@ -556,7 +556,7 @@ module bufmgr
           end
         end
 
-        // link write granted: the cell is closed and the position moves on
+        // a granted link write closes the cell and moves the position on
         if (link_grant[p]) begin
           link_pending[p] <= 1'b0;
         end
@@ -572,7 +572,7 @@ module bufmgr
           stamp_event[p] <= target_stamp && has_cell[p];
         end
 
-        // cut-through: a priority frame is queued once its first cell is complete
+        // a priority frame is queued once its first cell is complete
         if (cut_through[p]) begin
           event_pending[p] <= 1'b1;
           event_enqueue[p] <= 1'b1;
@@ -655,7 +655,7 @@ module bufmgr
     );
   end
 
-  // drop walkers: a dropped frame's cells are released one by one along their link entries
+  // drop walkers release a dropped frame's cells one by one along their link entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walker_busy <= '0;
@@ -683,7 +683,7 @@ module bufmgr
     end
   end
 
-  // egress readers: word gate on the published position or on the cell's link entry
+  // egress readers, gated word by word on the published position or on the cell's link entry
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
       wants[e] = (requests[e] != 3'd0) || egr_req[e];
@@ -833,7 +833,7 @@ module bufmgr
     end
   end
 
-  // link RAM read port: peeks and passes of the readers, walks of the drop walkers
+  // link RAM read port for the readers' peeks and passes and the walkers' steps
   // passes are serialized, so the read-modify-write of a reader count never overlaps another
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
@@ -919,7 +919,7 @@ module bufmgr
 
   assign link_read_data = link_data;
 
-  // reader count: the last reader of a cell releases it instead of writing the count back
+  // the last reader of a cell releases it instead of writing the count back
   assign pass_last = (link_data[11:9] == 3'd1);
   assign write_back = data_valid && (data_op == OP_PASS) && !pass_last;
 
@@ -936,7 +936,7 @@ module bufmgr
     end
   end
 
-  // link RAM write port: count write-backs first, then the link entries of classified frames
+  // count write-backs take the write port ahead of the link entries of classified frames
   // the entry carries the frame's reader count, so it waits for the classification
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin

@@ -95,7 +95,7 @@ module mbist
       second <= 1'b0;
       row <= '0;
     end else if (busy && !switch_reset) begin
-      // the switching reset was released under the test: stop and report a failure
+      // a release of the switching reset under the test stops it with a failure
       running <= 1'b0;
       finishing <= 1'b0;
       busy <= 1'b0;
@@ -190,7 +190,7 @@ module mbist
   // the filter's read register follows this select one cycle after the macro samples
   assign way_select = (memory_macro_q == 3'd5);
 
-  // compare: the backgrounds are solid, so a word matches when all its bits equal the expected value
+  // the backgrounds are solid, so a word matches when all its bits equal the expected value
   always_comb begin
     mismatch = 1'b0;
     if (check_q) begin

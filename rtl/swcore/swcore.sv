@@ -661,7 +661,7 @@ module swcore
     egr_tag_q <= mark_tag;
   end
 
-  // register access: served only out of the switching reset and after the table clear
+  // register accesses are served only out of the switching reset and after the table clear
   assign served = switch_active_q && !table_clear_busy;
   assign table_request = reg_valid_q && served && reg_addr_q[10];
 
