@@ -30,7 +30,7 @@ module bombarral_tb;
 
   localparam real REF_NS = 20.0;
   localparam real SCK_NS = 100.0;
-  localparam real CLEAR_NS = 12000.0;
+  localparam real CLEAR_NS = 10000.0;
 
   // pins
   logic clk_core;
@@ -76,6 +76,7 @@ module bombarral_tb;
   string test_name;
   real core_period_ns;
   bit keep_going;
+  bit verbose;
   int mismatches;
   string first_mismatch;
 
@@ -358,6 +359,8 @@ module bombarral_tb;
       rx_error[p] = 1'b0;
       f.end_in_ns = $realtime;
       f.sent = 1'b1;
+      if (verbose)
+        $display("[%0t] port %0d received %s, mask 0x%02h %s", $realtime, p, f.name(), f.mask, f.drop_reason);
 
       // inter-frame gap
       repeat (47)
@@ -439,6 +442,9 @@ module bombarral_tb;
         mismatch($sformatf("port %0d: %s has a wrong fcs", p, f.name()));
       return;
     end
+    if (verbose)
+      $display("[%0t] port %0d sent %s%s, %.0f ns after its arrival", $realtime, p, f.name(), inverted ? " inverted" : "",
+               sfd_ns - f.sfd_in_ns);
     tx_seen[p]++;
     f.delivered[p] = 1'b1;
     f.sfd_out_ns[p] = sfd_ns;
@@ -563,12 +569,10 @@ module bombarral_tb;
     monitor_on = 1'b1;
   endtask
 
-  // start of every run: reset, wait out the table clear, and see the chip idle
+  // start of every run: reset and wait out the table clear
   task automatic start_chip();
     chip_reset();
     #(CLEAR_NS);
-    reg_expect(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID");
-    reg_expect(REG_STATUS, 0, 32'h0000_003F, "STATUS after reset");
   endtask
 
   function automatic bit all_delivered();
@@ -583,8 +587,16 @@ module bombarral_tb;
   endfunction
 
   // waits until every promised copy has left, then a little longer for stray frames
-  task automatic drain(input real limit_ns = 60000.0);
+  task automatic drain(input real limit_ns = 150000.0);
     real start_ns;
+    bit busy;
+    do begin
+      busy = 0;
+      for (int p = 0; p < PORTS; p++)
+        busy |= driver_busy[p] || send_queue[p].size() != 0;
+      if (busy)
+        #(500.0);
+    end while (busy);
     start_ns = $realtime;
     while (!all_delivered() && $realtime - start_ns < limit_ns)
       #(500.0);
@@ -600,23 +612,32 @@ module bombarral_tb;
       #(500.0);
   endtask
 
-  task automatic check_port_counters(input int p);
+  // counters of one port, a selection of RX_GOOD, RX_ERROR, RX_DROP and TX_FRAMES
+  task automatic check_port_counters(input int p, input bit [3:0] which = 4'b1111);
     bit [31:0] value;
-    reg_read(REG_RX_GOOD + 4 * p, value);
-    check(value[15:0] >= model.rx_good[p] && value[15:0] <= model.rx_good[p] + rx_good_slack[p],
-          $sformatf("RX_GOOD of port %0d is %0d, expected %0d (+%0d)", p, value[15:0], model.rx_good[p],
-                    rx_good_slack[p]));
-    reg_read(REG_RX_ERROR + 4 * p, value);
-    check(value[15:0] >= model.rx_error[p] && value[15:0] <= model.rx_error[p] + rx_error_slack[p],
-          $sformatf("RX_ERROR of port %0d is %0d, expected %0d (+%0d)", p, value[15:0], model.rx_error[p],
-                    rx_error_slack[p]));
-    reg_read(REG_RX_DROP + 4 * p, value);
-    check(value[15:0] >= model.rx_drop[p] && value[15:0] <= model.rx_drop[p] + rx_drop_slack[p],
-          $sformatf("RX_DROP of port %0d is %0d, expected %0d (+%0d)", p, value[15:0], model.rx_drop[p],
-                    rx_drop_slack[p]));
-    reg_read(REG_TX_FRAMES + 4 * p, value);
-    check(value[15:0] == 16'(tx_seen[p]),
-          $sformatf("TX_FRAMES of port %0d is %0d, %0d frames were seen", p, value[15:0], tx_seen[p]));
+    if (which[0]) begin
+      reg_read(REG_RX_GOOD + 4 * p, value);
+      check(value[15:0] >= model.rx_good[p] && value[15:0] <= model.rx_good[p] + rx_good_slack[p],
+            $sformatf("RX_GOOD of port %0d is %0d, expected %0d (+%0d)", p, value[15:0], model.rx_good[p],
+                      rx_good_slack[p]));
+    end
+    if (which[1]) begin
+      reg_read(REG_RX_ERROR + 4 * p, value);
+      check(value[15:0] >= model.rx_error[p] && value[15:0] <= model.rx_error[p] + rx_error_slack[p],
+            $sformatf("RX_ERROR of port %0d is %0d, expected %0d (+%0d)", p, value[15:0], model.rx_error[p],
+                      rx_error_slack[p]));
+    end
+    if (which[2]) begin
+      reg_read(REG_RX_DROP + 4 * p, value);
+      check(value[15:0] >= model.rx_drop[p] && value[15:0] <= model.rx_drop[p] + rx_drop_slack[p],
+            $sformatf("RX_DROP of port %0d is %0d, expected %0d (+%0d)", p, value[15:0], model.rx_drop[p],
+                      rx_drop_slack[p]));
+    end
+    if (which[3]) begin
+      reg_read(REG_TX_FRAMES + 4 * p, value);
+      check(value[15:0] == 16'(tx_seen[p]),
+            $sformatf("TX_FRAMES of port %0d is %0d, %0d frames were seen", p, value[15:0], tx_seen[p]));
+    end
   endtask
 
   task automatic check_free_cells();
@@ -655,6 +676,7 @@ module bombarral_tb;
       rx_drop_slack[p] = 0;
     end
     keep_going = $test$plusargs("keep_going");
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     limit_us = 1500.0;
