@@ -174,7 +174,7 @@ module bufmgr
   logic [PORTS-1:0][7:0]        walker_last;
 
   // egress readers
-  logic [PORTS-1:0][2:0]        requests;
+  logic [PORTS-1:0][1:0]        requests;
   logic [PORTS-1:0]             active;
   logic [PORTS-1:0][7:0]        reader_cell;
   logic [PORTS-1:0][3:0]        reader_word;
@@ -192,9 +192,21 @@ module bufmgr
   logic [PORTS-1:0][7:0]        pass_cell;
 
   logic [PORTS-1:0]             wants;
+  logic [PORTS-1:0]             resolved;
+  logic [PORTS-1:0]             open_writer;
+  logic [PORTS-1:0][2:0]        writer;
   logic [PORTS-1:0]             open_cell;
   logic [PORTS-1:0][3:0]        open_count;
   logic [PORTS-1:0]             open_stamp;
+  logic [PORTS-1:0]             resolve_wanted;
+  logic [PORTS-1:0]             resolve_pointer;
+  logic [PORTS-1:0]             resolve_pick;
+  logic                         resolve_any;
+  logic [7:0]                   resolve_cell;
+  logic [PORTS-1:0]             resolve_match;
+  logic                         resolve_open;
+  logic [2:0]                   resolve_writer;
+  logic [PORTS-1:0]             cell_change;
   logic [PORTS-1:0]             last_word;
   logic [PORTS-1:0]             readable;
   logic [PORTS-1:0]             take_priority;
@@ -404,6 +416,9 @@ module bufmgr
       finish_ready[p] = in_frame[p] && classified[p] && ended[p] && !start_word[p] && !event_pending[p]
         && !link_pending[p] && !(!deliver[p] && has_cell[p] && walker_busy[p]);
       walker_start[p] = finish_ready[p] && !deliver[p] && has_cell[p];
+      drop_event[p] = finish_ready[p] && !deliver[p] && !bad[p];
+      priority_lost_event[p] = finish_ready[p] && priority_class[p] && (no_cell[p] || stopped[p] || truncated[p] || copy_lost[p]);
+      stamp_event[p] = class_valid && (class_port == p[2:0]) && target_stamp && has_cell[p];
     end
   end
 
@@ -458,13 +473,7 @@ module bufmgr
       link_last <= '0;
       link_bytes <= '0;
       link_error <= '0;
-      drop_event <= '0;
-      stamp_event <= '0;
-      priority_lost_event <= '0;
     end else begin
-      drop_event <= '0;
-      stamp_event <= '0;
-      priority_lost_event <= '0;
 
       for (int p = 0; p < PORTS; p++) begin
         // buffered word
@@ -569,7 +578,6 @@ module bufmgr
           copies[p] <= accepted_count;
           stamped[p] <= target_stamp && has_cell[p];
           copy_lost[p] <= target_priority && (removed_now != '0);
-          stamp_event[p] <= target_stamp && has_cell[p];
         end
 
         // a priority frame is queued once its first cell is complete
@@ -592,8 +600,6 @@ module bufmgr
           end else begin
             in_frame[p] <= 1'b0;
           end
-          drop_event[p] <= !deliver[p] && !bad[p];
-          priority_lost_event[p] <= priority_class[p] && (no_cell[p] || stopped[p] || truncated[p] || copy_lost[p]);
         end
 
         // queue event performed
@@ -686,17 +692,10 @@ module bufmgr
   // egress readers, gated word by word on the published position or on the cell's link entry
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
-      wants[e] = (requests[e] != 3'd0) || egr_req[e];
-      open_cell[e] = 1'b0;
-      open_count[e] = '0;
-      open_stamp[e] = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (publish_valid[p] && (publish_cell[p] == reader_cell[e])) begin
-          open_cell[e] = 1'b1;
-          open_count[e] = open_count[e] | publish_count[p];
-          open_stamp[e] = open_stamp[e] | publish_stamp[p];
-        end
-      end
+      wants[e] = (requests[e] != 2'd0) || egr_req[e];
+      open_cell[e] = resolved[e] && open_writer[e];
+      open_count[e] = publish_count[writer[e]];
+      open_stamp[e] = publish_stamp[writer[e]];
       last_word[e] = info_valid[e] && info_end[e] && (reader_word[e][2:0] == info_last[e]);
       if (info_valid[e]) begin
         readable[e] = !reader_word[e][3] && (!info_end[e] || (reader_word[e][2:0] <= info_last[e]));
@@ -714,6 +713,65 @@ module bufmgr
       taken_descriptor[e] = queue_filled[e][1] ? queue_head[e][1] : queue_head[e][0];
 
       step_now[e] = active[e] && (reader_word[e] == 4'd8) && info_valid[e] && !info_end[e] && !pass_valid[e];
+    end
+  end
+
+  // a reader that enters a cell learns once which writer still publishes it, one reader a cycle
+  // only that writer's link write can close the cell, so the reader needs no compare after that
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      resolve_wanted[e] = active[e] && !resolved[e];
+      cell_change[e] = take_priority[e] || take_bulk[e] || step_now[e]
+        || (read_grant[e] && !last_word[e] && (reader_word[e] == 4'd7) && info_valid[e]);
+    end
+  end
+
+  round_robin #(.WIDTH(PORTS)) u_resolve_arbiter (
+    .requests (resolve_wanted),
+    .pointer  (resolve_pointer),
+    .grant    (resolve_pick),
+    .any      (resolve_any)
+  );
+
+  always_comb begin
+    resolve_cell = '0;
+    for (int e = 0; e < PORTS; e++) begin
+      if (resolve_pick[e]) begin
+        resolve_cell = resolve_cell | reader_cell[e];
+      end
+    end
+    resolve_writer = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      resolve_match[p] = publish_valid[p] && (publish_cell[p] == resolve_cell);
+      if (resolve_match[p]) begin
+        resolve_writer = resolve_writer | p[2:0];
+      end
+    end
+    resolve_open = (resolve_match != '0) && ((resolve_match & link_grant) == '0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
+      resolved <= '0;
+      open_writer <= '0;
+      writer <= '0;
+    end else begin
+      if (resolve_any) begin
+        resolve_pointer <= {resolve_pick[PORTS-2:0], resolve_pick[PORTS-1]};
+      end
+      for (int e = 0; e < PORTS; e++) begin
+        if (cell_change[e]) begin
+          resolved[e] <= 1'b0;
+          open_writer[e] <= 1'b0;
+        end else if (resolve_pick[e]) begin
+          resolved[e] <= 1'b1;
+          open_writer[e] <= resolve_open;
+          writer[e] <= resolve_writer;
+        end else if (link_grant[writer[e]]) begin
+          open_writer[e] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -740,11 +798,11 @@ module bufmgr
       mark2_waited <= '0;
     end else begin
       for (int e = 0; e < PORTS; e++) begin
-        requests[e] <= requests[e] + {2'b00, egr_req[e]} - {2'b00, read_grant[e]};
+        requests[e] <= requests[e] + {1'b0, egr_req[e]} - {1'b0, read_grant[e]};
 
         mark2_sof[e] <= read_grant[e] && sof_next[e];
         mark2_eof[e] <= read_grant[e] && last_word[e];
-        mark2_waited[e] <= read_grant[e] && !((requests[e] == 3'd0) && egr_req[e]);
+        mark2_waited[e] <= read_grant[e] && !((requests[e] == 2'd0) && egr_req[e]);
 
         if (take_priority[e] || take_bulk[e]) begin
           active[e] <= 1'b1;
@@ -838,7 +896,7 @@ module bufmgr
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
       reader_pass[e] = pass_valid[e] && !pass_busy;
-      reader_op[e] = reader_pass[e] || (active[e] && !info_valid[e] && !peek_busy[e] && !open_cell[e]);
+      reader_op[e] = reader_pass[e] || (active[e] && !info_valid[e] && !peek_busy[e] && resolved[e] && !open_writer[e]);
       walker_op[e] = walker_busy[e] && !walker_waiting[e];
     end
   end
