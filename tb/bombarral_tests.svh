@@ -765,6 +765,8 @@ task automatic test_bist();
     #(10000.0);
     reg_read(REG_STATUS, value);
   end while (value[3] && $realtime - start_ns < 900000.0);
+  if (verbose)
+    $display("[%0t] BIST ended after %.1f us or less", $realtime, ($realtime - start_ns) / 1000.0);
   check(value[5:3] == 3'b010 && value[0], $sformatf("STATUS after BIST reads 0x%08h", value));
   check(irq === 1'b1, "irq low after BIST done");
   reg_expect(REG_IRQ_STATUS, 32'h0002_0000, 32'h0003_FFFF, "BIST done flag");
