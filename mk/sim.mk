@@ -39,9 +39,9 @@ sim: $(SIM_DIR)/verilator/Vbombarral_tb ## every bench run in Verilator; each mu
 sim-poppy: ## every bench run in the four-state simulator
 	@mkdir -p $(SIM_DIR)/poppy
 	@failed=0; for run in $(BENCH_RUNS); do \
-		poppy sim --top bombarral_tb -I. --timescale 1ns/1ps $(addprefix -v ,$(KIT_MODELS)) \
+		poppy sim --top bombarral_tb -I. --timescale 1ns/1ps -nospecify $(addprefix -v ,$(KIT_MODELS)) \
 			$(CHIP_FILES) $(BENCH_FILES) +test=$$run +period_ns=$(CORE_PERIOD) >$(SIM_DIR)/poppy/$$run.log 2>&1; \
-		last=$$(tail -n 1 $(SIM_DIR)/poppy/$$run.log); \
+		last=$$(grep -v -i warning $(SIM_DIR)/poppy/$$run.log | tail -n 1); \
 		printf '%-12s %s\n' $$run "$$last"; \
 		[ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
