@@ -664,7 +664,6 @@ module bombarral_tb;
     cut_allowed_from = -1.0;
     cut_allowed_to = -1.0;
     spi_lock = 1'b0;
-    tests_start = 1'b0;
     copies_seen = 0;
     for (int p = 0; p < PORTS; p++) begin
       next_seq[p] = 0;
@@ -698,7 +697,8 @@ module bombarral_tb;
     join_none
 
     test_found = 1'b0;
-    tests_start = 1'b1;
+    #(1.0);
+    -> tests_start;
     #(1.0);
     if (!test_found)
       mismatch($sformatf("unknown test %s", test_name));

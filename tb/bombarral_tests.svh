@@ -957,11 +957,11 @@ endtask
 
 // each run in a process of its own, which keeps the simulator's build small
 
-bit tests_start;
+event tests_start;
 bit test_found;
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "workload") begin
     test_found = 1'b1;
     test_workload();
@@ -970,7 +970,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "reset_chip") begin
     test_found = 1'b1;
     test_reset_chip();
@@ -979,7 +979,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "reset_core") begin
     test_found = 1'b1;
     test_reset_core();
@@ -988,7 +988,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "reset_rmii") begin
     test_found = 1'b1;
     test_reset_rmii();
@@ -997,7 +997,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "spi") begin
     test_found = 1'b1;
     test_spi();
@@ -1006,7 +1006,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "cut_through") begin
     test_found = 1'b1;
     test_cut_through();
@@ -1015,7 +1015,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "forwarding") begin
     test_found = 1'b1;
     test_forwarding();
@@ -1024,7 +1024,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "errors") begin
     test_found = 1'b1;
     test_errors();
@@ -1033,7 +1033,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "filter") begin
     test_found = 1'b1;
     test_filter();
@@ -1042,7 +1042,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "bist") begin
     test_found = 1'b1;
     test_bist();
@@ -1051,7 +1051,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "overload") begin
     test_found = 1'b1;
     test_overload();
@@ -1060,7 +1060,7 @@ initial begin
 end
 
 initial begin
-  wait (tests_start);
+  @(tests_start);
   if (test_name == "ptp") begin
     test_found = 1'b1;
     test_ptp();
