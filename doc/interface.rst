@@ -292,7 +292,9 @@ on the falling edge. Each transaction accesses one 32-bit register.
 
 A write is performed once its last bit has been sampled, within 10 core cycles, whether or not the select has
 risen. A transaction that ends early performs nothing, and bits after the last byte are ignored. The select must
-stay high for at least 100 ns between transactions. A read returns the register as it was sampled during the dummy
+stay high for at least 100 ns between transactions, and for at least 100 ns after ``rst_n`` rises, because the
+SPI logic leaves its reset on the core clock only while the select is high. SCK may toggle while the select is
+high and is then ignored. A read returns the register as it was sampled during the dummy
 byte.
 
 Registers
