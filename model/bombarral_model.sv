@@ -5,7 +5,8 @@ package bombarral_model;
   localparam int PORTS = 8;
   localparam int CELL_BYTES = 64;
   localparam int CELLS = 256;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int PRIORITY_QUEUE_DEPTH = 22;
+  localparam int BULK_QUEUE_DEPTH = 18;
   localparam int MIN_FRAME = 64;
   localparam int MAX_FRAME = 1522;
   localparam real BYTE_NS = 80.0;
@@ -224,6 +225,10 @@ package bombarral_model;
     int priority_lost;
     int dropped_copies;
 
+    // descriptor queues of egress ports that a test holds busy, so that they only fill
+    bit queue_held[PORTS];
+    int queue_fill[PORTS][2];
+
     function new();
       reset_chip();
     endfunction
@@ -246,6 +251,39 @@ package bombarral_model;
       reserve = 56;
       priority_lost = 0;
       dropped_copies = 0;
+      for (int p = 0; p < PORTS; p++)
+        release_queues(p);
+    endfunction
+
+    function void hold_queues(int port);
+      queue_held[port] = 1;
+      queue_fill[port][0] = 0;
+      queue_fill[port][1] = 0;
+    endfunction
+
+    function void release_queues(int port);
+      queue_held[port] = 0;
+    endfunction
+
+    // slots taken at classification; a full queue removes its port from the mask
+    function void reserve_slots(frame f);
+      bit lost;
+      int depth;
+      lost = 0;
+      depth = f.priority_class ? PRIORITY_QUEUE_DEPTH : BULK_QUEUE_DEPTH;
+      for (int p = 0; p < PORTS; p++)
+        if (f.mask[p] && queue_held[p]) begin
+          if (queue_fill[p][f.priority_class] >= depth) begin
+            f.mask[p] = 0;
+            dropped_copies++;
+            lost = 1;
+          end else
+            queue_fill[p][f.priority_class]++;
+        end
+      if (lost && f.priority_class)
+        priority_lost++;
+      if (lost && f.mask == 0)
+        f.drop_reason = "queue full";
     endfunction
 
     // table address of an appid: way 0 unless its row is taken by another appid
@@ -300,6 +338,8 @@ package bombarral_model;
       f.mask = f.mask & ~(8'd1 << f.ingress);
       if (f.mask == 0 && f.drop_reason == "")
         f.drop_reason = "empty mask";
+      if (f.good)
+        reserve_slots(f);
 
       // bad frames: bulk dropped, priority frames queued before their end leave with an inverted fcs
       if (!f.good) begin

@@ -534,11 +534,12 @@ task automatic test_cut_through();
 endtask
 
 // ------------------------------------------------------------------------------------------------
-// listed frames follow their entry's mask whatever their class; unlisted ones drop
+// listed frames follow their entry's mask whatever their class; unlisted ones drop; the buffer reserve
 
 task automatic test_forwarding();
   frame f;
   bit [15:0] collide;
+  real t0;
   start_chip();
   set_bulk_mask(3, 8'h41);
   table_add(16'h0123, 8'h04, 1'b0);
@@ -579,8 +580,22 @@ task automatic test_forwarding();
   void'(queue_frame(2, KIND_BULK, 128));
   void'(queue_frame(2, KIND_BULK, 64, 0, 1));
   drain();
+
+  // reserve: three or four cells left to bulk frames, too few for five; priority frames use every cell
+  set_reserve(253);
+  t0 = $realtime + 500.0;
+  f = queue_frame(5, KIND_BULK, 300, 0, 0, 0, t0);
+  f.mask = 0;
+  f.drop_reason = "reserve";
+  model.rx_drop[5]++;
+  void'(queue_frame(5, KIND_BULK, 100));
+  void'(queue_frame(4, KIND_GOOSE, 300, 16'h0555, 0, 0, t0 + (320 + 120) * BYTE_NS + 500.0));
+  drain();
+  set_reserve(56);
+  reg_expect(REG_RESERVE, 56, 32'h0000_00FF, "RESERVE");
   check_port_counters(0, 4'b0101);
   check_port_counters(2, 4'b1100);
+  check_port_counters(5, 4'b0100);
   check_port_counters(7, 4'b0100);
   check_free_cells();
 endtask
@@ -801,73 +816,69 @@ task automatic test_bist();
 endtask
 
 // ------------------------------------------------------------------------------------------------
-// buffer reserve, full queues and a multicast copy that meets one
+// full descriptor queues, and multicast copies that meet one
 
 task automatic test_overload();
   frame f;
   frame blocker7;
   frame blocker6;
+  frame last_priority;
+  frame last_bulk;
   real t0;
   start_chip();
-
-  // reserve: three or four cells left to bulk frames, too few for five; priority frames use every cell
-  set_reserve(253);
-  set_bulk_mask(0, 8'h02);
-  table_add(16'h0C00, 8'h02, 1'b1);
-  f = queue_frame(0, KIND_BULK, 300);
-  f.mask = 0;
-  f.drop_reason = "reserve";
-  model.rx_drop[0]++;
-  void'(queue_frame(0, KIND_BULK, 100));
-  void'(queue_frame(0, KIND_GOOSE, 300, 16'h0C00));
-  drain();
-  set_reserve(56);
-  reg_expect(REG_RESERVE, 56, 32'h0000_00FF, "RESERVE");
-
-  // ports 7 and 6 busy with long priority frames while ten frames queue for each
-  for (int p = 1; p < 6; p++)
-    set_bulk_mask(p, 8'h80);
-  set_bulk_mask(6, 8'hA0);
+  set_bulk_mask(0, 8'h80);
+  set_bulk_mask(1, 8'h84);
   table_add(16'h0C07, 8'h80, 1'b1);
-  table_add(16'h0C06, 8'h40, 1'b1);
   table_add(16'h0C16, 8'h40, 1'b1);
+  table_add(16'h0C26, 8'h48, 1'b1);
+  table_add(16'h0C17, 8'h80, 1'b0);
+
+  // ports 6 and 7 busy with long priority frames while their queues fill past their depths
   t0 = $realtime + 500.0;
-  blocker7 = queue_frame(0, KIND_GOOSE, 900, 16'h0C07, 0, 0, t0);
-  blocker6 = queue_frame(7, KIND_GOOSE, 900, 16'h0C06, 0, 0, t0);
-  for (int round = 0; round < 2; round++)
-    for (int p = 1; p < 6; p++) begin
-      real start;
-      start = t0 + 9000.0 + round * 2 * 7000.0 + (p - 1) * 400.0;
-      f = new_frame(p, KIND_BULK, 64);
-      f.start_ns = start;
+  blocker7 = queue_frame(6, KIND_GOOSE, 800, 16'h0C07, 0, 0, t0);
+  blocker6 = queue_frame(7, KIND_GOOSE, 500, 16'h0C16, 0, 0, t0);
+  model.hold_queues(6);
+  model.hold_queues(7);
+
+  // 24 priority frames for port 6, the last one also for port 3, then 20 for port 7's bulk queue: bulk frames
+  // of ports 0 and 1 (port 1's also for port 2) and listed bulk-class frames of the others
+  for (int round = 0; round < 8; round++)
+    for (int p = 0; p < 6; p++) begin
+      if (round < 4)
+        f = new_frame(p, KIND_GOOSE, 64, round == 3 && p == 5 ? 16'h0C26 : 16'h0C16, round % 2);
+      else if (round == 7 && p >= 2)
+        continue;
+      else if (p < 2)
+        f = new_frame(p, KIND_BULK, 64, 0, round % 2);
+      else
+        f = new_frame(p, KIND_GOOSE, 64, 16'h0C17, round % 2);
+      f.start_ns = round == 0 ? t0 + 8000.0 + p * 400.0 : 0.0;
       send(f);
-      if (round == 1 && p >= 4) begin
-        f.mask = 0;
-        f.drop_reason = "queue full";
-        model.rx_drop[p]++;
-        model.dropped_copies++;
-      end
-      f = new_frame(p, KIND_GOOSE, 64, 16'h0C16);
-      f.start_ns = start + 7000.0;
-      send(f);
-      if (round == 1 && p >= 4) begin
-        f.mask = 0;
-        f.drop_reason = "queue full";
-        model.rx_drop[p]++;
-        model.dropped_copies++;
-        model.priority_lost++;
-      end
+      if (round < 4)
+        last_priority = f;
+      else
+        last_bulk = f;
     end
-  f = new_frame(6, KIND_BULK, 64);
-  f.start_ns = t0 + 9000.0 + 4 * 7000.0;
-  send(f);
-  f.mask = 8'h20;
-  model.dropped_copies++;
-  drain();
-  reg_expect(REG_DROPPED_COPIES, model.dropped_copies, 32'h0000_FFFF, "DROPPED_COPIES");
-  reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST");
-  check_port_counters(0, 4'b0100);
-  check_port_counters(4, 4'b0100);
+  model.release_queues(6);
+  model.release_queues(7);
+  check(model.dropped_copies == 4 && model.priority_lost == 2, "bench: the queues were not filled past their depths");
+
+  // counters are final once the last frame is in, so they are read while the queues drain
+  fork
+    begin
+      wait_ports_idle();
+      #(2000.0);
+      reg_expect(REG_DROPPED_COPIES, model.dropped_copies, 32'h0000_FFFF, "DROPPED_COPIES");
+      reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST");
+      for (int p = 0; p < 6; p++)
+        check_port_counters(p, 4'b0100);
+    end
+    drain();
+  join
+  check(blocker6.sfd_out_ns[6] + 500 * BYTE_NS > last_priority.end_in_ns + 10000.0 &&
+        blocker7.sfd_out_ns[7] + 800 * BYTE_NS > last_bulk.end_in_ns + 10000.0,
+        "bench: a queue was drained while it filled");
+  check_port_counters(6, 4'b1000);
   check_port_counters(7, 4'b1000);
   check_free_cells();
 endtask
