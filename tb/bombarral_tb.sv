@@ -142,7 +142,7 @@ module bombarral_tb;
 
   // pin defaults
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
@@ -552,14 +552,33 @@ module bombarral_tb;
   // ------------------------------------------------------------------------------------------------
   // run control
 
-  task automatic chip_reset(input real low_ns = 200.0);
-    monitor_on = 1'b0;
+  // rst_n is raised before it falls so that its falling edge is seen whatever the start, and SCK pulses with
+  // the select high while rst_n is low, so that the SPI registers take their reset from a random start too
+  task automatic pulse_rst_n(input real rise_phase_ns = -1.0);
+    rst_n = 1'b1;
+    #(10.0);
     rst_n = 1'b0;
-    #(low_ns);
+    #(50.0);
+    repeat (3) begin
+      spi_sck = 1'b1;
+      #(SCK_NS / 2.0);
+      spi_sck = 1'b0;
+      #(SCK_NS / 2.0);
+    end
     check(rmii_tx_en === 8'h00, "rmii_tx_en not low during the chip reset");
     check(irq === 1'b0, "irq not low during the chip reset");
+    check(spi_miso === 1'b0, "spi_miso not low during the chip reset");
+    if (rise_phase_ns >= 0.0) begin
+      @(posedge clk_core);
+      #(rise_phase_ns);
+    end
     rst_n = 1'b1;
     reset_release_ns = $realtime;
+  endtask
+
+  task automatic chip_reset();
+    monitor_on = 1'b0;
+    pulse_rst_n();
     model.reset_chip();
     for (int p = 0; p < PORTS; p++)
       tx_seen[p] = 0;

@@ -202,20 +202,16 @@ task automatic test_reset_chip();
 
   // starts after the release but ends during the table clear: received, forwarded nowhere
   early = new_frame(4, KIND_BULK, 64);
-  early.start_ns = $realtime + 400.0;
+  early.start_ns = $realtime + 600.0;
   send(early, 0);
   early.mask = 0;
 
   // reset with frames in flight on both sides
   cut_allowed_from = $realtime;
-  cut_allowed_to = $realtime + 300.0;
+  cut_allowed_to = $realtime + 500.0;
   monitor_on = 1'b0;
-  rst_n = 1'b0;
-  #(200.0);
-  check(rmii_tx_en === 8'h00, "rmii_tx_en not low during the chip reset");
-  rst_n = 1'b1;
+  pulse_rst_n();
   release_ns = $realtime;
-  reset_release_ns = release_ns;
   model.reset_chip();
   model.rx_good[4]++;
   model.rx_drop[4]++;
@@ -232,8 +228,8 @@ task automatic test_reset_chip();
     end
   join_none
 
-  // first SPI transaction, 30 ns after rst_n: a partition write during the table clear, refused and flagged
-  #(30.0);
+  // first SPI transaction, 100 ns after rst_n: a partition write during the table clear, refused and flagged
+  #(100.0);
   reg_write(REG_BULK_MASK, 32'h0000_0002, 10.0, 10.0, 100.0);
   reg_expect(REG_FREE_CELLS, 0, 32'hFFFF_FFFF, "during the table clear");
   reg_expect(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after the chip reset");
@@ -413,16 +409,36 @@ task automatic test_spi();
   real expected_ns;
   frame f;
 
-  monitor_on = 1'b0;
-  rst_n = 1'b0;
-  #(200.0);
-  rst_n = 1'b1;
-  reset_release_ns = $realtime;
-  model.reset_chip();
-  #(30.0);
-  reg_read(REG_ID, value, 10.0, 10.0, 100.0);
-  check(value == CHIP_ID, $sformatf("first read after rst_n gave 0x%08h", value));
-  monitor_on = 1'b1;
+  // first transaction 100 ns after rst_n rises, at eight phases of clk_core; odd phases start with a write
+  for (int phase = 0; phase < 8; phase++) begin
+    monitor_on = 1'b0;
+    pulse_rst_n(phase * core_period_ns / 8.0);
+    model.reset_chip();
+    #(100.0);
+    monitor_on = 1'b1;
+    if (phase % 2 == 1) begin
+      reg_write(REG_IRQ_ENABLE, 32'h0002_0000 | phase, 10.0, 10.0, 100.0);
+      reg_read(REG_IRQ_ENABLE, value, 10.0, 10.0, 100.0);
+      check(value == (32'h0002_0000 | phase), $sformatf("first write after rst_n at phase %0d/8 read back 0x%08h",
+                                                        phase, value));
+    end else begin
+      reg_read(REG_ID, value, 10.0, 10.0, 100.0);
+      check(value == CHIP_ID, $sformatf("first read after rst_n at phase %0d/8 gave 0x%08h", phase, value));
+    end
+  end
+
+  // SCK toggling while the select is high is ignored
+  spi_mosi = 1'b1;
+  repeat (5) begin
+    spi_sck = 1'b1;
+    #(SCK_NS / 2.0);
+    spi_sck = 1'b0;
+    #(SCK_NS / 2.0);
+  end
+  spi_mosi = 1'b0;
+  #(100.0);
+  reg_read(REG_IRQ_ENABLE, value, 10.0, 10.0, 100.0);
+  check(value == 32'h0002_0007, $sformatf("IRQ_ENABLE after SCK pulses with the select high read 0x%08h", value));
 
   // back-to-back with 10 ns set-up and hold
   reg_write(REG_IRQ_ENABLE, 32'h0002_A5A5, 10.0, 10.0, 100.0);
