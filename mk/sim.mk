@@ -13,7 +13,7 @@ BENCH_FILES := model/bombarral_model.sv tb/bombarral_tb.sv
 BENCH_RUNS := workload reset_chip reset_core reset_rmii spi cut_through forwarding errors filter bist overload ptp
 CORE_PERIOD := 8.51
 
-.PHONY: sim sim-build sim-poppy xcheck
+.PHONY: sim sim-build sim-random sim-poppy xcheck
 
 $(SIM_DIR)/verilator/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh $(wildcard rtl/*/*.sv)
 	@mkdir -p $(SIM_DIR)
@@ -35,6 +35,31 @@ sim: $(SIM_DIR)/verilator/Vbombarral_tb ## every bench run in Verilator; each mu
 	grep -h '^FIGURE' $(SIM_DIR)/workload.log; \
 	echo "sim: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# random starts as the gate-level runs use them: every register, memory and bench variable from a seed, or all ones
+RANDOM_DIR := $(SIM_DIR)/random
+RANDOM_STARTS := ones seed1 seed2 seed3 seed4
+RANDOM_JOBS ?= 4
+
+$(RANDOM_DIR)/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh $(wildcard rtl/*/*.sv)
+	@mkdir -p $(RANDOM_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+		--x-assign unique --x-initial unique \
+		--top-module bombarral_tb -Mdir $(RANDOM_DIR) -I. \
+		$(addprefix -v ,$(KIT_MODELS)) $(CHIP_FILES) $(BENCH_FILES) >$(RANDOM_DIR)/verilator.log 2>&1 \
+		|| { tail -n 30 $(RANDOM_DIR)/verilator.log; exit 1; }
+
+sim-random: $(RANDOM_DIR)/Vbombarral_tb ## every bench run from random starts and from all ones
+	@for run in $(BENCH_RUNS); do for start in $(RANDOM_STARTS); do echo $$run $$start; done; done | \
+	xargs -P $(RANDOM_JOBS) -n 2 sh -c 'case $$1 in \
+		ones) reset="+verilator+rand+reset+1" ;; \
+		*) reset="+verilator+rand+reset+2 +verilator+seed+$${1#seed}" ;; esac; \
+		$(RANDOM_DIR)/Vbombarral_tb $$reset +test=$$0 +period_ns=$(CORE_PERIOD) >$(RANDOM_DIR)/$$0.$$1.log 2>&1; \
+		last=$$(grep -v "^- " $(RANDOM_DIR)/$$0.$$1.log | tail -n 1); \
+		printf "%-12s %-6s %s\n" $$0 $$1 "$$last"'  | sort | tee $(RANDOM_DIR)/summary.txt
+	@total=$$(wc -l <$(RANDOM_DIR)/summary.txt); failed=$$(grep -vc ' BENCH PASS$$' $(RANDOM_DIR)/summary.txt); \
+	echo "sim-random: $$((total - failed)) passed, $$failed failed of $$((total)) runs"; \
+	[ $$failed -eq 0 ] && [ $$total -eq $$(( $(words $(BENCH_RUNS)) * $(words $(RANDOM_STARTS)) )) ]
 
 sim-poppy: ## every bench run in the four-state simulator
 	@mkdir -p $(SIM_DIR)/poppy
