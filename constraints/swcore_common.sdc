@@ -33,17 +33,17 @@ set_output_delay {*}$outside -min $output_min [get_ports {igr_ready igr?_drop ig
 # egress
 set_input_delay {*}$outside -max $input_max [get_ports {egr?_req}]
 set_input_delay {*}$outside -min $input_min [get_ports {egr?_req}]
-set_output_delay {*}$outside -max $output_max [get_ports {egr?_valid egr?_data[*] egr?_sof egr?_eof egr?_bytes[*] egr?_error egr?_stamp egr?_tag[*]}]
-set_output_delay {*}$outside -min $output_min [get_ports {egr?_valid egr?_data[*] egr?_sof egr?_eof egr?_bytes[*] egr?_error egr?_stamp egr?_tag[*]}]
+set_output_delay {*}$outside -max $output_max [get_ports {egr?_valid egr?_data[*] egr?_sof egr?_eof egr?_bytes[*] egr?_error egr?_stamp egr?_tag[*] egr?_waited}]
+set_output_delay {*}$outside -min $output_min [get_ports {egr?_valid egr?_data[*] egr?_sof egr?_eof egr?_bytes[*] egr?_error egr?_stamp egr?_tag[*] egr?_waited}]
 
 # register bus
 set_input_delay {*}$outside -max $input_max [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -min $input_min [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$outside -max $output_max [get_ports {reg_done reg_rdata[*]}]
-set_output_delay {*}$outside -min $output_min [get_ports {reg_done reg_rdata[*]}]
+set_output_delay {*}$outside -max $output_max [get_ports {reg_done reg_rdata[*] reg_refused}]
+set_output_delay {*}$outside -min $output_min [get_ports {reg_done reg_rdata[*] reg_refused}]
 
 # memory test
 set_input_delay {*}$outside -max $input_max [get_ports {bist_start}]
 set_input_delay {*}$outside -min $input_min [get_ports {bist_start}]
-set_output_delay {*}$outside -max $output_max [get_ports {bist_done bist_fail}]
-set_output_delay {*}$outside -min $output_min [get_ports {bist_done bist_fail}]
+set_output_delay {*}$outside -max $output_max [get_ports {bist_busy bist_done bist_fail}]
+set_output_delay {*}$outside -min $output_min [get_ports {bist_busy bist_done bist_fail}]

@@ -20,6 +20,15 @@ proc stage_check_constraints {report} {
     }
 }
 
+# every input other than a clock has a set_input_delay
+proc stage_check_input_delays {report} {
+    check_setup -verbose -no_input_delay > $report
+    set text [string trim [read_text $report]]
+    if {$text ne ""} {
+        error "inputs without a delay:\n$text"
+    }
+}
+
 proc read_text {path} {
     set channel [open $path]
     set text [read $channel]

@@ -16,6 +16,7 @@ detailed_placement
 check_placement
 
 stage_check_constraints $build/place_constraints.rpt
+stage_check_input_delays $build/place_input_delays.rpt
 stage_check_macros
 stage_check_supplies
 
