@@ -130,8 +130,7 @@ What the models leave out
 -------------------------
 
 The two-port message model with three cells ran past five minutes (more than 17 million states after 150 s and still
-growing), so
-it was cut into the two configurations above. Cross-port cell reuse is covered with two cells, and a chain of
+growing), so it was cut into the two configurations above. Cross-port cell reuse is covered with two cells, and a chain of
 three cells (two frames in the buffer while a third starts) with one port. No configuration has two ingress ports
 with three cells.
 
