@@ -114,6 +114,66 @@ task automatic fill_port(input int p, input real from_ns, input real to_ns, inpu
   end
 endtask
 
+// a frame cut to a length below the minimum, with its fcs over what is left
+function automatic frame short_frame(int port, int length, bit [15:0] appid);
+  frame f;
+  f = new_frame(port, KIND_GOOSE, MIN_FRAME, appid);
+  while (f.data.size() > length - 4)
+    void'(f.data.pop_back());
+  f.fcs = crc32(f.data, f.data.size());
+  f.wire_bytes = length;
+  return f;
+endfunction
+
+// cells are stepped right after their close: port 0 to idle ports 1 to 3, good and bad; with the free count
+// checked, each frame waits until the one before it has gone, and FREE_CELLS is sampled in the gap between them
+task automatic step_after_close(input bit free_cells);
+  int sizes[$];
+  frame f;
+  real start;
+  sizes = '{60, 64, 65, 120, 121, 122, 123, 124, 1518};
+  start = $realtime + 300.0;
+  for (int bad = 0; bad < 2; bad++)
+    foreach (sizes[i]) begin
+      if (sizes[i] > 124 && !free_cells)
+        continue;
+      f = new_frame(0, KIND_GOOSE, sizes[i], 16'h0E01, i % 2);
+      if (bad)
+        f.fcs = f.fcs ^ 32'h8000_0001;
+      f.start_ns = start;
+      send(f);
+      start = 0.0;
+      if (free_cells) begin
+        wait (f.sent);
+        while ((f.mask & ~f.delivered) != 0)
+          #(200.0);
+        #(1000.0);
+        start = $realtime + 3000.0;
+        fork
+          automatic string what = $sformatf("FREE_CELLS after %s", f.name());
+          reg_expect(REG_FREE_CELLS, CELLS, 32'h0000_01FF, what);
+        join_none
+      end
+    end
+endtask
+
+// short priority frames ending inside their first cell: ports 0 and 4 to ports 2 and 6, at the minimum gap
+task automatic short_frame_end();
+  frame f;
+  int lengths[$];
+  real t0;
+  lengths = '{8, 9, 14, 15, 16, 17, 18, 23, 31, 32, 40, 47, 55, 60, 61, 62, 63, 64, 64, 64};
+  t0 = $realtime + 300.0;
+  foreach (lengths[i])
+    for (int p = 0; p < PORTS; p += 4) begin
+      f = lengths[i] < MIN_FRAME ? short_frame(p, lengths[i], 16'h0E02) : new_frame(p, KIND_GOOSE, lengths[i], 16'h0E02);
+      if (i % 2 == 1)
+        f.fcs = ~f.fcs;
+      f.start_ns = i == 0 ? t0 + p * 100.0 : 0.0;
+      send(f);
+    end
+endtask
+
 task automatic load_permutation(input int ports, input bit priority_entries);
   for (int p = 0; p < ports; p++) begin
     set_bulk_mask(p, 8'd1 << partner(p));
@@ -546,6 +606,28 @@ task automatic test_cut_through();
             $sformatf("%s did not leave before its end was received", f.name()));
     end
   check_port_counters(7, 4'b1001);
+  check_free_cells();
+
+  // a reader steps into a cell right after its close, and short frames end inside their first cell: first with
+  // every other port idle, then beside line-rate traffic of ports 1, 3, 5 and 7
+  table_add(16'h0E01, 8'h0E, 1'b1);
+  table_add(16'h0E02, 8'h44, 1'b1);
+  step_after_close(1);
+  short_frame_end();
+  drain();
+  check_free_cells();
+  set_bulk_mask(1, 8'h80);
+  set_bulk_mask(7, 8'h20);
+  t0 = $realtime + 500.0;
+  for (int p = 1; p < PORTS; p += 2)
+    fill_port(p, t0 + p * 70.0, t0 + 200000.0, 16'h0, 16'h0, 400);
+  wait_until(t0 + 2000.0);
+  step_after_close(0);
+  short_frame_end();
+  drain();
+  check_port_counters(0, 4'b0011);
+  check_port_counters(4, 4'b0011);
+  check_port_counters(2, 4'b1000);
   check_free_cells();
 endtask
 
