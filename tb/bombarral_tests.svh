@@ -914,7 +914,7 @@ task automatic test_bist();
 endtask
 
 // ------------------------------------------------------------------------------------------------
-// full descriptor queues, and multicast copies that meet one
+// full descriptor queues, multicast copies that meet one, and bulk frames dropped and released
 
 task automatic test_overload();
   frame f;
@@ -922,6 +922,9 @@ task automatic test_overload();
   frame blocker6;
   frame last_priority;
   frame last_bulk;
+  frame flood[$];
+  int refused;
+  int lengths[$];
   real t0;
   start_chip();
   set_bulk_mask(0, 8'h80);
@@ -930,6 +933,7 @@ task automatic test_overload();
   table_add(16'h0C16, 8'h40, 1'b1);
   table_add(16'h0C26, 8'h48, 1'b1);
   table_add(16'h0C17, 8'h80, 1'b0);
+  table_add(16'h0C04, 8'h10, 1'b1);
 
   // ports 6 and 7 busy with long priority frames while their queues fill past their depths
   t0 = $realtime + 500.0;
@@ -961,7 +965,8 @@ task automatic test_overload();
   model.release_queues(7);
   check(model.dropped_copies == 4 && model.priority_lost == 2, "bench: the queues were not filled past their depths");
 
-  // counters are final once the last frame is in, so they are read while the queues drain
+  // counters are final once the last frame is in, so they are read while the queues drain; then bad bulk frames
+  // of ports 0 and 1 are dropped and released between good ones to ports 2 and 3
   fork
     begin
       wait_ports_idle();
@@ -970,14 +975,64 @@ task automatic test_overload();
       reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST");
       for (int p = 0; p < 6; p++)
         check_port_counters(p, 4'b0100);
+      set_bulk_mask(0, 8'h04);
+      set_bulk_mask(1, 8'h08);
+      lengths = '{65, 64, 100, 128, 128, 90, 127, 66};
+      t0 = $realtime + 300.0;
+      foreach (lengths[i])
+        for (int p = 0; p < 2; p++) begin
+          f = new_frame(p, KIND_BULK, lengths[i], 0, i % 3 == 0);
+          if (i % 2 == 0)
+            f.fcs = ~f.fcs;
+          f.start_ns = i == 0 ? t0 + p * 300.0 : 0.0;
+          send(f);
+        end
     end
     drain();
   join
+  drain();
   check(blocker6.sfd_out_ns[6] + 500 * BYTE_NS > last_priority.end_in_ns + 10000.0 &&
         blocker7.sfd_out_ns[7] + 800 * BYTE_NS > last_bulk.end_in_ns + 10000.0,
         "bench: a queue was drained while it filled");
+  check_port_counters(0, 4'b0011);
+  check_port_counters(1, 4'b0011);
   check_port_counters(6, 4'b1000);
   check_port_counters(7, 4'b1000);
+  check_free_cells();
+
+  // bulk frames of ports 0 to 3 into port 4 until the reserve refuses them, then a priority frame into port 4;
+  // which bulk frames are refused depends on port 4's pace, so each is counted as it turned out
+  set_reserve(246);
+  for (int p = 0; p < 4; p++)
+    set_bulk_mask(p, 8'h10);
+  t0 = $realtime + 300.0;
+  for (int i = 0; i < 3; i++)
+    for (int p = 0; p < 4; p++) begin
+      f = new_frame(p, KIND_BULK, 128, 0, i == 1);
+      f.start_ns = i == 0 ? t0 + p * 400.0 : 0.0;
+      send(f);
+      make_optional(f);
+      flood.push_back(f);
+    end
+  void'(queue_frame(5, KIND_GOOSE, 300, 16'h0C04, 0, 0, t0 + 20000.0));
+  drain();
+  do begin
+    refused = copies_seen;
+    #(15000.0);
+  end while (copies_seen != refused || rmii_tx_en !== 8'h00);
+  refused = 0;
+  foreach (flood[i])
+    if (flood[i].delivered == 0) begin
+      model.rx_drop[flood[i].ingress]++;
+      refused++;
+    end
+  check(refused > 0, "no bulk frame met the reserve");
+  if (verbose)
+    $display("[%0t] %0d of %0d bulk frames met the reserve", $realtime, refused, flood.size());
+  reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST after the reserve");
+  reg_expect(REG_DROPPED_COPIES, model.dropped_copies, 32'h0000_FFFF, "DROPPED_COPIES after the reserve");
+  for (int p = 0; p < 4; p++)
+    check_port_counters(p, 4'b0101);
   check_free_cells();
 endtask
 
