@@ -21,7 +21,7 @@ proc um {dbu} {
 set die [$block getDieArea]
 set side [um [$die dx]]
 check {[$die dx] == [$die dy]} "partition is square"
-check {$side >= 1100 && $side <= 1300} "side $side um within 1100 to 1300"
+check {$side >= 1330 && $side <= 1460} "side $side um within 1330 to 1460"
 
 # signal pins facing a point: the edge of the macro that holds its signal pins
 proc pin_edge {inst} {
@@ -82,7 +82,7 @@ foreach {mouth spec} $mouths {
     set tracks [expr {$direction eq "vertical" ? $vertical_tracks_per_um : $horizontal_tracks_per_um}]
     set gap [dict get $gaps $mouth]
     set share [expr {$wires / ($gap * $tracks)}]
-    check {$gap >= 100 && $gap <= 200} "$mouth mouth [format %.1f $gap] um within 100 to 200"
+    check {$gap >= 180 && $gap <= 470} "$mouth mouth [format %.1f $gap] um within 180 to 470"
     check {$share <= $track_share} "$mouth mouth carries $wires wires on [format %.0f [expr {100 * $share}]]% of its tracks"
 }
 
@@ -117,14 +117,15 @@ foreach inst [$block getInsts] {
 check {$intruders == 0} "no cell over a macro ($intruders)"
 check {$outside == 0} "no cell outside the partition ($outside)"
 
-# utilization of the room that macros leave
-set macro_area 0
-foreach box $macro_boxes {
-    set macro_area [expr {$macro_area + double([$box dx]) * [$box dy]}]
+# utilization of the rows, which leave out the macros, their keep-outs and the edge margins
+set row_area 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
-set free [expr {double([$die dx]) * [$die dy] - $macro_area}]
-set utilization [expr {$cell_area / $free}]
-check {$utilization <= 0.7} "cells fill [format %.1f [expr {100 * $utilization}]]% of the room beside the macros"
+set utilization [expr {$cell_area / $row_area}]
+set placed_limit [expr {$logic_density - 0.03}]
+check {$utilization <= $placed_limit} "cells fill [format %.1f [expr {100 * $utilization}]]% of the rows, at most [format %.0f [expr {100 * $placed_limit}]]% before the clock tree"
 
 # pins on their mouth's edge
 proc pin_side {bterm die} {

@@ -40,10 +40,34 @@ foreach {mouth spec} $mouths {
     puts [format "%-6s %-8s %6d %9.2f %9.1f" $mouth $edge $wires $tracks $width]
 }
 
+# cell area with every flop counted as its scan twin
+set db [ord::get_db]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# room lost to the macros, their keep-outs and the edge margins outside the banks
 lassign [macro_size [lindex $banks 0] R0] bank_length bank_width
+lassign [macro_size [lindex $ways 0] R0] way_length way_width
+lassign [macro_size $link R270] link_width link_length
+set macro_room [expr {4 * ($bank_length + $edge_margin + $macro_keepout) * ($bank_width + $edge_margin + $macro_keepout) \
+    + 2 * ($way_length + 2 * $macro_keepout) * ($way_width + 2 * $macro_keepout) \
+    + ($link_width + 2 * $macro_keepout) * ($link_length + 2 * $macro_keepout)}]
+set logic_room [expr {$cell_area * (1 + $cell_growth) / $logic_density}]
+set area_side [expr {sqrt($macro_room + $logic_room)}]
+
 set mouth [expr {ceil([tcl::mathfunc::max {*}[dict values $mouth_width]])}]
-set side [expr {$grid_step * ceil((2 * $edge_margin + $bank_width + $bank_length + $mouth) / $grid_step)}]
-puts "mouth $mouth um, partition side $side um"
+set mouth_side [expr {2 * $edge_margin + $bank_width + $bank_length + $mouth}]
+set side [expr {$grid_step * ceil(max($area_side, $mouth_side) / $grid_step)}]
+puts [format "cells %.0f um2, logic room %.0f um2, macro room %.0f um2" $cell_area $logic_room $macro_room]
+puts [format "side %.1f um by area, %.1f um by the %.0f um mouth, partition side %.2f um, mouths %.1f um" \
+    $area_side $mouth_side $mouth $side [expr {$side - 2 * $edge_margin - $bank_width - $bank_length}]]
 
 initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list $rail_inset 0 [expr {$side - $rail_inset}] $side] -site CoreSite
 kit_tracks
@@ -56,8 +80,6 @@ macro_place [macro_by_index $banks bank 1] $inner_far [expr {$outer_far - $bank_
 macro_place [macro_by_index $banks bank 2] [expr {$outer_far - $bank_length}] $edge_margin MX
 macro_place [macro_by_index $banks bank 3] $edge_margin $edge_margin R90
 
-lassign [macro_size [lindex $ways 0] R0] way_length way_width
-lassign [macro_size $link R270] link_width link_length
 set centre [expr {$side / 2.0}]
 set group_width [expr {$way_length + $bufmgr_channel + $link_width}]
 set group_height [expr {2 * $way_width + $filter_channel}]

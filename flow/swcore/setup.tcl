@@ -21,6 +21,8 @@ set filter_channel 60.0
 set bufmgr_channel 60.0
 set macro_keepout 5.0
 set pin_slack 5.0
+set cell_growth 0.15
+set logic_density 0.65
 set signal_layers Metal2-Metal5
 set mouths {
     west  {left   horizontal {igr0_* egr0_* igr1_* egr1_* scan_in* scan_out*}}
