@@ -9,8 +9,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the timing views are written without drivers, which would count into every arc of the model
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
+
+# outputs leave with a sharp edge, since the chip level adds its own wire to the port unit
+set_max_transition 0.75 [all_outputs]
 
 set outside [at_mean_arrival clk_core]
 set input_max [expr {0.45 * $core_period}]

@@ -8,8 +8,10 @@ SWCORE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SWCORE_SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SWCORE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 swcore_view = $(firstword $(wildcard $(SWCORE_PLATFORM)/$(2)/$(1)$(3) $(SWCORE_SRAM_KIT)/$(2)/$(1)$(3)))
+# Liberty from the kit first: the platform's 512x64 view has a unit slip in its A_DOUT capacitance limit
+swcore_liberty = $(firstword $(wildcard $(SWCORE_SRAM_KIT)/lib/$(1)$(2) $(SWCORE_PLATFORM)/lib/$(1)$(2)))
 SWCORE_LIBERTY := $(SWCORE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach m,$(SWCORE_MACROS),$(call swcore_view,$(m),lib,_slow_1p08V_125C.lib))
+	$(foreach m,$(SWCORE_MACROS),$(call swcore_liberty,$(m),_slow_1p08V_125C.lib))
 SWCORE_LEF := $(SWCORE_PLATFORM)/lef/sg13g2_tech.lef $(SWCORE_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach m,$(SWCORE_MACROS),$(call swcore_view,$(m),lef,.lef))
 SWCORE_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
@@ -87,4 +89,27 @@ swcore-check-floorplan-fault: $(SWCORE_BUILD)/placed.def ## the floorplan check 
 	$(SWCORE_PNR_ENV) SWCORE_CHECKED=$(SWCORE_BUILD)/turned_bank.odb $(PNR_RUN) -log $(SWCORE_BUILD)/check_fault.log \
 	  scripts/check_floorplan.tcl > /dev/null 2>&1; test $$? -ne 0
 	@grep -E '^FAIL' $(SWCORE_BUILD)/check_fault.log
+SWCORE_VIEWS := $(SWCORE_BUILD)/views
+SWCORE_CORNERS := slow typical fast
+
+# one corner a session, since a model written with several corners loaded takes the slow clock-to-output
+$(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/placed.def $(ROOT)/flow/swcore/views.tcl $(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC)
+	@echo "swcore: abstract and timing views"
+	@mkdir -p $(SWCORE_VIEWS)
+	@for corner in $(SWCORE_CORNERS); do \
+	  $(SWCORE_PNR_ENV) SWCORE_CORNER=$$corner $(PNR_RUN) -log $(SWCORE_VIEWS)/views_$$corner.log flow/swcore/views.tcl \
+	    > /dev/null 2>&1 || { echo "swcore: views of the $$corner corner"; tail -20 $(SWCORE_VIEWS)/views_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	@ls $(SWCORE_VIEWS)/swcore.lef $(SWCORE_VIEWS)/swcore_typ.lib $(SWCORE_VIEWS)/swcore_fast.lib > /dev/null
+
+.PHONY: swcore-views swcore-picture
+swcore-views: $(SWCORE_VIEWS)/swcore_slow.lib ## abstract LEF and slow, typical and fast Liberty of the placed switch core
+
+$(SWCORE_BUILD)/placed.png: $(SWCORE_BUILD)/placed.def $(ROOT)/flow/swcore/picture.tcl
+	$(SWCORE_PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) -log $(SWCORE_BUILD)/picture.log \
+	  flow/swcore/picture.tcl > /dev/null 2>&1 || { tail -20 $(SWCORE_BUILD)/picture.log; exit 1; }
+	@test -s $@
+
+swcore-picture: $(SWCORE_BUILD)/placed.png ## picture of the placed switch core
+
 include $(ROOT)/tools/eqcheck.mk

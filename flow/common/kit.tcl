@@ -8,13 +8,18 @@ set kit_flop_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
-# the platform's copy of a view wins over the kit's, as at sign-off
+set kit_macro_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
+
+# the platform's copy of a view wins over the kit's, as at sign-off, except for Liberty: the platform's
+# 512x64 view limits A_DOUT to 6.4e-14 pF, a slip for the kit's 0.064 pF that no repair can meet
 proc kit_view {master kind {corner slow}} {
     set suffix [dict get {lef .lef gds .gds lib {}} $kind]
+    set folders [list $::kit_platform $::kit_sram]
     if {$kind eq "lib"} {
-        set suffix _[dict get $::kit_corners $corner].lib
+        set suffix _[dict get $::kit_macro_corners $corner].lib
+        set folders [list $::kit_sram $::kit_platform]
     }
-    foreach folder [list $::kit_platform $::kit_sram] {
+    foreach folder $folders {
         set path $folder/$kind/$master$suffix
         if {[file exists $path]} {
             return $path

@@ -22,6 +22,7 @@ stage_check_supplies
 
 estimate_parasitics -placement
 stage_worst_slack $build/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
 report_design_area
 
 stage_save $build place
