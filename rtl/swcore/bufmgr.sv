@@ -93,6 +93,7 @@ module bufmgr
   logic [PORTS-1:0][7:0]        current_cell;
   logic [PORTS-1:0][3:0]        word_count;
   logic [PORTS-1:0]             first_complete;
+  logic [PORTS-1:0]             first_closed;
   logic [PORTS-1:0]             ended;
   logic [PORTS-1:0]             bad;
   logic [PORTS-1:0]             no_cell;
@@ -155,6 +156,10 @@ module bufmgr
   logic [PORTS-1:0]             cut_through;
   logic [PORTS-1:0]             finish_ready;
   logic [PORTS-1:0]             walker_start;
+  logic [PORTS-1:0]             drop_request;
+  logic [PORTS-1:0]             drop_pending;
+  logic [PORTS-1:0][7:0]        drop_first;
+  logic [PORTS-1:0][7:0]        drop_last;
   logic [PORTS-1:0]             event_grant;
   logic                         event_any;
   logic [2:0]                   event_port;
@@ -181,15 +186,20 @@ module bufmgr
   logic [PORTS-1:0]             sof_next;
   logic [PORTS-1:0]             frame_stamp;
   logic [PORTS-1:0]             info_valid;
-  logic [PORTS-1:0][7:0]        info_next;
   logic [PORTS-1:0]             info_end;
   logic [PORTS-1:0][2:0]        info_last;
   logic [PORTS-1:0][2:0]        info_bytes;
   logic [PORTS-1:0]             info_error;
   logic [PORTS-1:0]             info_stamp;
   logic [PORTS-1:0]             peek_busy;
-  logic [PORTS-1:0]             pass_valid;
-  logic [PORTS-1:0][7:0]        pass_cell;
+  logic [PORTS-1:0]             finishing;
+  logic [PORTS-1:0]             pass_sent;
+  logic [PORTS-1:0]             read_recent;
+  logic [PORTS-1:0]             closed;
+  logic [PORTS-1:0]             pass_wanted;
+  logic [PORTS-1:0]             peek_wanted;
+  logic [PORTS-1:0]             pass_answer;
+  logic [PORTS-1:0]             peek_answer;
 
   logic [PORTS-1:0]             wants;
   logic [PORTS-1:0]             resolved;
@@ -212,7 +222,6 @@ module bufmgr
   logic [PORTS-1:0]             take_priority;
   logic [PORTS-1:0]             take_bulk;
   logic [PORTS-1:0][DESCRIPTOR-1:0] taken_descriptor;
-  logic [PORTS-1:0]             step_now;
 
   logic [PORTS-1:0]             mark2_sof;
   logic [PORTS-1:0]             mark2_eof;
@@ -226,7 +235,6 @@ module bufmgr
 
   // link RAM ports
   logic [PORTS-1:0]             reader_op;
-  logic [PORTS-1:0]             reader_pass;
   logic [PORTS-1:0]             walker_op;
   logic [PORTS-1:0]             reader_pointer;
   logic [PORTS-1:0]             walker_pointer;
@@ -276,7 +284,8 @@ module bufmgr
     .free_count      (free_cells)
   );
 
-  assign bulk_allowed = (free_cells >= {1'b0, reserve});
+  // more free cells than the reserve must remain for a bulk cell, so that the reserve stays free afterwards
+  assign bulk_allowed = (free_cells > {1'b0, reserve});
 
   // published write position of each ingress port
   // the final word of a frame is published only with its link entry, so that a reader sees its marks
@@ -406,16 +415,20 @@ module bufmgr
   // deliver or drop at the frame end
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      // a priority frame that ends bad is still sent, with its error flag, while a bad bulk frame is dropped
       if (priority_class[p]) begin
-        deliver[p] = has_cell[p] && !stopped[p] && (copies[p] != 3'd0) && (enqueued[p] || truncated[p] || !bad[p]);
+        deliver[p] = has_cell[p] && !stopped[p] && (copies[p] != 3'd0);
       end else begin
         deliver[p] = has_cell[p] && !stopped[p] && !start_low[p] && (copies[p] != 3'd0) && !bad[p];
       end
       cut_through[p] = in_frame[p] && classified[p] && priority_class[p] && has_cell[p] && !stopped[p]
-        && (copies[p] != 3'd0) && !enqueued[p] && first_complete[p] && !ended[p] && !event_pending[p];
+        && (copies[p] != 3'd0) && !enqueued[p] && first_closed[p] && !ended[p] && !event_pending[p];
+
+      // a dropped frame waits in its port's drop slot while the walker releases an earlier one
       finish_ready[p] = in_frame[p] && classified[p] && ended[p] && !start_word[p] && !event_pending[p]
-        && !link_pending[p] && !(!deliver[p] && has_cell[p] && walker_busy[p]);
-      walker_start[p] = finish_ready[p] && !deliver[p] && has_cell[p];
+        && !link_pending[p] && !(!deliver[p] && has_cell[p] && drop_pending[p]);
+      drop_request[p] = finish_ready[p] && !deliver[p] && has_cell[p];
+      walker_start[p] = !walker_busy[p] && drop_pending[p];
       drop_event[p] = finish_ready[p] && !deliver[p] && !bad[p];
       priority_lost_event[p] = finish_ready[p] && priority_class[p] && (no_cell[p] || stopped[p] || truncated[p] || copy_lost[p]);
       stamp_event[p] = class_valid && (class_port == p[2:0]) && target_stamp && has_cell[p];
@@ -451,6 +464,10 @@ module bufmgr
       current_cell <= '0;
       word_count <= '0;
       first_complete <= '0;
+      first_closed <= '0;
+      drop_pending <= '0;
+      drop_first <= '0;
+      drop_last <= '0;
       ended <= '0;
       bad <= '0;
       no_cell <= '0;
@@ -493,6 +510,7 @@ module bufmgr
           current_cell[p] <= candidate;
           word_count[p] <= 4'd1;
           first_complete[p] <= 1'b0;
+          first_closed[p] <= 1'b0;
           start_low[p] <= !bulk_allowed;
           stopped[p] <= 1'b0;
           truncated[p] <= 1'b0;
@@ -568,6 +586,18 @@ module bufmgr
         // a granted link write closes the cell and moves the position on
         if (link_grant[p]) begin
           link_pending[p] <= 1'b0;
+          if (first_complete[p]) begin
+            first_closed[p] <= 1'b1;
+          end
+        end
+
+        // drop slot
+        if (drop_request[p]) begin
+          drop_pending[p] <= 1'b1;
+          drop_first[p] <= first_cell[p];
+          drop_last[p] <= current_cell[p];
+        end else if (walker_start[p]) begin
+          drop_pending[p] <= 1'b0;
         end
 
         // classification result
@@ -578,6 +608,10 @@ module bufmgr
           copies[p] <= accepted_count;
           stamped[p] <= target_stamp && has_cell[p];
           copy_lost[p] <= target_priority && (removed_now != '0);
+          // a frame that no queue takes stores no further word
+          if (accepted_now == '0) begin
+            storing[p] <= 1'b0;
+          end
         end
 
         // a priority frame is queued once its first cell is complete
@@ -673,8 +707,8 @@ module bufmgr
         if (walker_start[p]) begin
           walker_busy[p] <= 1'b1;
           walker_waiting[p] <= 1'b0;
-          walker_cell[p] <= first_cell[p];
-          walker_last[p] <= current_cell[p];
+          walker_cell[p] <= drop_first[p];
+          walker_last[p] <= drop_last[p];
         end else if (use_walker && walker_pick[p]) begin
           if (walker_cell[p] == walker_last[p]) begin
             walker_busy[p] <= 1'b0;
@@ -696,14 +730,14 @@ module bufmgr
       open_cell[e] = resolved[e] && open_writer[e];
       open_count[e] = publish_count[writer[e]];
       open_stamp[e] = publish_stamp[writer[e]];
+      closed[e] = info_valid[e] || (resolved[e] && !open_writer[e]);
       last_word[e] = info_valid[e] && info_end[e] && (reader_word[e][2:0] == info_last[e]);
       if (info_valid[e]) begin
         readable[e] = !reader_word[e][3] && (!info_end[e] || (reader_word[e][2:0] <= info_last[e]));
       end else begin
         readable[e] = open_cell[e] && (reader_word[e] < open_count[e]);
       end
-      read_request[e] = active[e] && wants[e] && readable[e]
-        && !(pass_valid[e] && (last_word[e] || (reader_word[e] == 4'd7)));
+      read_request[e] = active[e] && !finishing[e] && wants[e] && readable[e];
       read_cell[e] = reader_cell[e];
       read_word[e] = reader_word[e][2:0];
 
@@ -712,7 +746,13 @@ module bufmgr
       take_bulk[e] = !active[e] && wants[e] && !queue_filled[e][1] && queue_filled[e][0];
       taken_descriptor[e] = queue_filled[e][1] ? queue_head[e][1] : queue_head[e][0];
 
-      step_now[e] = active[e] && (reader_word[e] == 4'd8) && info_valid[e] && !info_end[e] && !pass_valid[e];
+      // a cell is passed once it is closed and the bank has sampled every read of it by this reader
+      pass_wanted[e] = active[e] && (finishing[e] || reader_word[e][3]) && closed[e] && !pass_sent[e]
+        && !read_recent[e] && !pass_busy;
+      peek_wanted[e] = active[e] && !finishing[e] && !reader_word[e][3] && !info_valid[e] && !peek_busy[e]
+        && resolved[e] && !open_writer[e];
+      pass_answer[e] = data_valid && (data_op == OP_PASS) && (data_id == e[2:0]);
+      peek_answer[e] = data_valid && (data_op == OP_PEEK) && (data_id == e[2:0]);
     end
   end
 
@@ -721,8 +761,7 @@ module bufmgr
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
       resolve_wanted[e] = active[e] && !resolved[e];
-      cell_change[e] = take_priority[e] || take_bulk[e] || step_now[e]
-        || (read_grant[e] && !last_word[e] && (reader_word[e] == 4'd7) && info_valid[e]);
+      cell_change[e] = take_priority[e] || take_bulk[e] || (pass_answer[e] && !link_data[LINK_END]);
     end
   end
 
@@ -779,24 +818,25 @@ module bufmgr
     if (!rst_n) begin
       requests <= '0;
       active <= '0;
+      finishing <= '0;
       reader_cell <= '0;
       reader_word <= '0;
       sof_next <= '0;
       frame_stamp <= '0;
       info_valid <= '0;
-      info_next <= '0;
       info_end <= '0;
       info_last <= '0;
       info_bytes <= '0;
       info_error <= '0;
       info_stamp <= '0;
       peek_busy <= '0;
-      pass_valid <= '0;
-      pass_cell <= '0;
+      pass_sent <= '0;
+      read_recent <= '0;
       mark2_sof <= '0;
       mark2_eof <= '0;
       mark2_waited <= '0;
     end else begin
+      read_recent <= read_grant;
       for (int e = 0; e < PORTS; e++) begin
         requests[e] <= requests[e] + {1'b0, egr_req[e]} - {1'b0, read_grant[e]};
 
@@ -817,27 +857,22 @@ module bufmgr
             frame_stamp[e] <= info_valid[e] ? info_stamp[e] : open_stamp[e];
           end
           if (last_word[e]) begin
-            active[e] <= 1'b0;
-            pass_valid[e] <= 1'b1;
-            pass_cell[e] <= reader_cell[e];
-          end else if ((reader_word[e] == 4'd7) && info_valid[e]) begin
-            reader_cell[e] <= info_next[e];
-            reader_word[e] <= '0;
-            info_valid[e] <= 1'b0;
-            pass_valid[e] <= 1'b1;
-            pass_cell[e] <= reader_cell[e];
+            finishing[e] <= 1'b1;
           end else begin
             reader_word[e] <= reader_word[e] + 1'b1;
           end
-        end else if (step_now[e]) begin
-          reader_cell[e] <= info_next[e];
-          reader_word[e] <= '0;
-          info_valid[e] <= 1'b0;
-          pass_valid[e] <= 1'b1;
-          pass_cell[e] <= reader_cell[e];
-        end else if (data_valid && (data_op == OP_PEEK) && (data_id == e[2:0])) begin
+        end else if (pass_answer[e]) begin
+          // the next cell and the frame end come from the entry that the pass returns
+          if (link_data[LINK_END]) begin
+            active[e] <= 1'b0;
+            finishing[e] <= 1'b0;
+          end else begin
+            reader_cell[e] <= link_data[7:0];
+            reader_word[e] <= '0;
+            info_valid[e] <= 1'b0;
+          end
+        end else if (peek_answer[e]) begin
           info_valid[e] <= 1'b1;
-          info_next[e] <= link_data[7:0];
           info_end[e] <= link_data[LINK_END];
           info_last[e] <= link_data[5:3];
           info_bytes[e] <= link_data[2:0];
@@ -846,12 +881,14 @@ module bufmgr
         end
 
         // link operations issued and answered
-        if (!use_walker && reader_pick[e] && reader_pass[e]) begin
-          pass_valid[e] <= 1'b0;
+        if (!use_walker && reader_pick[e] && pass_wanted[e]) begin
+          pass_sent[e] <= 1'b1;
+        end else if (pass_answer[e]) begin
+          pass_sent[e] <= 1'b0;
         end
-        if (!use_walker && reader_pick[e] && !reader_pass[e]) begin
+        if (!use_walker && reader_pick[e] && !pass_wanted[e]) begin
           peek_busy[e] <= 1'b1;
-        end else if (data_valid && (data_op == OP_PEEK) && (data_id == e[2:0])) begin
+        end else if (peek_answer[e]) begin
           peek_busy[e] <= 1'b0;
         end
       end
@@ -895,8 +932,7 @@ module bufmgr
   // passes are serialized, so the read-modify-write of a reader count never overlaps another
   always_comb begin
     for (int e = 0; e < PORTS; e++) begin
-      reader_pass[e] = pass_valid[e] && !pass_busy;
-      reader_op[e] = reader_pass[e] || (active[e] && !info_valid[e] && !peek_busy[e] && resolved[e] && !open_writer[e]);
+      reader_op[e] = pass_wanted[e] || peek_wanted[e];
       walker_op[e] = walker_busy[e] && !walker_waiting[e];
     end
   end
@@ -942,7 +978,7 @@ module bufmgr
         if (use_walker && walker_pick[i]) begin
           issue_op <= (walker_cell[i] == walker_last[i]) ? OP_FREE : OP_WALK;
         end else if (!use_walker && reader_pick[i]) begin
-          issue_op <= reader_pass[i] ? OP_PASS : OP_PEEK;
+          issue_op <= pass_wanted[i] ? OP_PASS : OP_PEEK;
         end
       end
       macro_valid <= issue_valid;
@@ -959,7 +995,7 @@ module bufmgr
         issue_cell <= walker_cell[i];
       end else if (!use_walker && reader_pick[i]) begin
         issue_id <= i[2:0];
-        issue_cell <= reader_pass[i] ? pass_cell[i] : reader_cell[i];
+        issue_cell <= reader_cell[i];
       end
     end
     macro_op <= issue_op;
