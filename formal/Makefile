@@ -11,11 +11,11 @@ PLANTED := cell_protocol_close_before_link link_pipeline_no_write_bypass
 .SECONDARY:
 model: $(MODELS:%=$(BUILD)/%.pass)
 
-# one ingress port and three cells, from the same source as the two-port model
+# one ingress port, three cells and a reserve of two, from the same source as the two-port model
 $(BUILD)/cell_protocol_deep.m: cell_protocol.m
 	mkdir -p $(BUILD)
-	sed -e 's/^  PORTS: 2;/  PORTS: 1;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' $< > $@
-	grep -q '^  PORTS: 1;' $@ && grep -q '^  CELLS: 3;' $@
+	sed -e 's/^  PORTS: 2;/  PORTS: 1;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' -e 's/^  RESERVE: 1;/  RESERVE: 2;/' $< > $@
+	grep -q '^  PORTS: 1;' $@ && grep -q '^  CELLS: 3;' $@ && grep -q '^  RESERVE: 2;' $@
 
 $(BUILD)/%.m: %.m
 	mkdir -p $(BUILD)

@@ -35,7 +35,7 @@ type
   end;
 
   owner_t: record
-    state: enum { free_cell, spare, framed };
+    state: enum { free_cell, framed };
     port: port_t;
   end;
 
@@ -63,10 +63,12 @@ type
     final: boolean;
   end;
 
+  -- a held word is published only with its cell's end entry
   bank_write_t: record
     cell: cell_t;
     word: word_t;
     tag: tag_t;
+    hold: boolean;
   end;
 
   ingress_t: record
@@ -81,6 +83,8 @@ type
     index: index_t;
     enqueued: boolean;
     entry: entry_t;
+    entry_due: boolean;
+    ends: boolean;
     linked: boolean;
     drop: boolean;
   end;
@@ -93,7 +97,7 @@ type
   end;
 
   reader_state_t: record
-    phase: enum { waiting, reading, peeking, stepping };
+    phase: enum { waiting, reading, peeking };
     class: class_t;
     port: port_t;
     cell: cell_t;
@@ -101,6 +105,9 @@ type
     limit: fill_t;
     index: index_t;
     last_seen: boolean;
+    next: cell_t;
+    frame_end: boolean;
+    errored: boolean;
     read_pending: boolean;
     read_cell: cell_t;
     read_word: word_t;
@@ -143,7 +150,7 @@ begin
   if class = priority then
     return free_count() > 0;
   end;
-  return free_count() > RESERVE;
+  return free_count() >= RESERVE;
 end;
 
 procedure release_cell(c: cell_t);
@@ -226,11 +233,7 @@ procedure end_frame(p: port_t);
 begin
   alias i: ingress[p] do
     i.phase := idle;
-    if isundefined(i.next) then
-      undefine i.current;
-    else
-      i.current := i.next;
-    end;
+    undefine i.current;
     undefine i.next;
     undefine i.class;
     undefine i.accepted;
@@ -240,6 +243,8 @@ begin
     undefine i.index;
     undefine i.enqueued;
     undefine i.entry;
+    undefine i.entry_due;
+    undefine i.ends;
     undefine i.linked;
     undefine i.drop;
   end;
@@ -282,131 +287,159 @@ begin
   end;
 end;
 
--- ingress: classification and slot reservation
+-- ingress: first cell with the first word, then classification and slot reservation
 
-procedure start_frame(p: port_t; class: class_t; first: reader_t; both: boolean; c: cell_t);
-var n: readers_t;
-begin
-  alias i: ingress[p] do
-    i.class := class;
-    n := 0;
-    for e: reader_t do
-      i.accepted[e] := false;
-      if (both | e = first) & taken[e][class] < QUEUE_DEPTH then
-        i.accepted[e] := true;
-        taken[e][class] := taken[e][class] + 1;
-        n := n + 1;
-      end;
-    end;
-
-    -- a frame that no queue accepted, or that gets no first cell, is discarded whole
-    if n > 0 & isundefined(i.current) & may_allocate(class) then
+ruleset p: port_t; class: class_t; first: reader_t; both: boolean; c: cell_t do
+  rule "frame start"
+    ingress[p].phase = idle & free[c]
+  ==>
+  var n: readers_t;
+  var low: boolean;
+  begin
+    alias i: ingress[p] do
+      -- the class is known only after the first word, so a bulk frame takes its first cell below the reserve
+      -- and is dropped at its end
+      low := class = bulk & free_count() < RESERVE;
       free[c] := false;
-      owner[c].state := spare;
+      owner[c].state := framed;
       owner[c].port := p;
-      i.current := c;
-    end;
-    if n = 0 | isundefined(i.current) then
-      unreserve(p);
-      undefine i.class;
-      undefine i.accepted;
-    else
-      assert owner[i.current].state = spare & owner[i.current].port = p "first cell not held by its port";
-      owner[i.current].state := framed;
+
+      i.class := class;
+      n := 0;
+      for e: reader_t do
+        i.accepted[e] := false;
+        if !low & (both | e = first) & taken[e][class] < QUEUE_DEPTH then
+          i.accepted[e] := true;
+          taken[e][class] := taken[e][class] + 1;
+          n := n + 1;
+        end;
+      end;
+
       i.phase := writing;
       i.readers := n;
-      i.head := i.current;
+      i.head := c;
+      i.current := c;
       i.written := 0;
       i.index := 0;
       i.enqueued := false;
-      i.drop := false;
-      published[p].cell := i.current;
+      i.drop := low | n = 0;
+      published[p].cell := c;
       published[p].count := 0;
     end;
   end;
 end;
 
-ruleset p: port_t; class: class_t; first: reader_t; both: boolean do
-  rule "frame start"
-    ingress[p].phase = idle & !isundefined(ingress[p].current)
-  ==>
-  begin
-    start_frame(p, class, first, both, ingress[p].current);
-  end;
-end;
-
-ruleset p: port_t; class: class_t; first: reader_t; both: boolean; c: cell_t do
-  rule "frame start in a new cell"
-    ingress[p].phase = idle & isundefined(ingress[p].current) & free[c]
-  ==>
-  begin
-    start_frame(p, class, first, both, c);
-  end;
-end;
-
--- ingress: next cell allocated ahead, retried while refused
-
-ruleset p: port_t; c: cell_t do
-  rule "allocate next cell"
-    ingress[p].phase = writing & isundefined(ingress[p].next)
-    & ingress[p].written > 0 & free[c] & may_allocate(ingress[p].class)
-  ==>
-  begin
-    free[c] := false;
-    owner[c].state := spare;
-    owner[c].port := p;
-    ingress[p].next := c;
-  end;
-end;
-
 -- ingress: one word into the crossbar, the last word marked
 
-ruleset p: port_t; last: boolean; bad: boolean do
+procedure put_word(p: port_t; last: boolean; hold: boolean);
+var w: bank_write_t;
+begin
+  alias i: ingress[p] do
+    w.cell := i.current;
+    w.word := i.written;
+    w.tag.port := p;
+    w.tag.index := i.index;
+    w.tag.last := last;
+    w.hold := hold;
+    xbar[p].slot[xbar[p].count] := w;
+    xbar[p].count := xbar[p].count + 1;
+    i.written := i.written + 1;
+    i.index := i.index + 1;
+  end;
+end;
+
+procedure complete_cell(p: port_t);
+begin
+  alias i: ingress[p] do
+    i.phase := completing;
+    i.linked := false;
+    i.entry_due := true;
+    i.entry.readers := i.readers;
+    i.entry.errored := false;
+  end;
+end;
+
+function cell_ends(p: port_t): boolean;
+begin
+  return ingress[p].written = WORDS-1;
+end;
+
+ruleset p: port_t do
   rule "word"
     ingress[p].phase = writing & xbar[p].count < XBAR_DEPTH
-    & (last | ingress[p].index < MAX_WORDS-1)
-    & (!bad | last)
+    & ingress[p].index < MAX_WORDS-1 & !cell_ends(p)
   ==>
-  var w: bank_write_t;
+  begin
+    put_word(p, false, false);
+  end;
+end;
+
+-- the frame's last word fixes the end entry
+ruleset p: port_t; bad: boolean do
+  rule "last word"
+    ingress[p].phase = writing & xbar[p].count < XBAR_DEPTH
+  ==>
   begin
     alias i: ingress[p] do
-      w.cell := i.current;
-      w.word := i.written;
-      w.tag.port := p;
-      w.tag.index := i.index;
-      w.tag.last := last;
-      xbar[p].slot[xbar[p].count] := w;
-      xbar[p].count := xbar[p].count + 1;
-      i.written := i.written + 1;
-      i.index := i.index + 1;
-
-      -- cell complete: the entry is fixed by the last word of the cell or of the frame
-      if last | i.written = WORDS then
-        i.phase := completing;
-        i.linked := false;
-        i.entry.readers := i.readers;
-        i.entry.errored := false;
-        if last then
-          i.entry.frame_end := true;
-          i.entry.valid := i.written;
-          if bad then
-            if i.class = bulk then
-              i.drop := true;
-            else
-              i.entry.errored := true;
-            end;
-          end;
-        elsif !isundefined(i.next) then
-          i.entry.frame_end := false;
-          i.entry.next := i.next;
-        elsif i.class = bulk then
+      put_word(p, true, true);
+      complete_cell(p);
+      i.ends := true;
+      i.entry.frame_end := true;
+      i.entry.valid := i.written;
+      if bad then
+        if i.class = bulk | !i.enqueued then
           i.drop := true;
         else
-          -- priority frame without a cell: truncated and sent as errored
-          i.entry.frame_end := true;
-          i.entry.valid := i.written;
           i.entry.errored := true;
         end;
+      end;
+    end;
+  end;
+end;
+
+-- the last word of a full cell allocates the next cell, once
+ruleset p: port_t; c: cell_t do
+  rule "cell end, next cell allocated"
+    ingress[p].phase = writing & xbar[p].count < XBAR_DEPTH
+    & ingress[p].index < MAX_WORDS-1 & cell_ends(p)
+    & free[c] & may_allocate(ingress[p].class)
+  ==>
+  begin
+    alias i: ingress[p] do
+      put_word(p, false, false);
+      free[c] := false;
+      owner[c].state := framed;
+      owner[c].port := p;
+      i.next := c;
+      complete_cell(p);
+      i.ends := false;
+      i.entry.frame_end := false;
+      i.entry.next := c;
+    end;
+  end;
+end;
+
+-- refused: a bulk frame stops and is dropped, a priority frame is cut short with the error flag
+ruleset p: port_t do
+  rule "cell end, next cell refused"
+    ingress[p].phase = writing & xbar[p].count < XBAR_DEPTH
+    & ingress[p].index < MAX_WORDS-1 & cell_ends(p)
+    & !may_allocate(ingress[p].class)
+  ==>
+  begin
+    alias i: ingress[p] do
+      complete_cell(p);
+      i.ends := true;
+      if i.class = bulk then
+        put_word(p, false, false);
+        i.drop := true;
+        i.entry_due := false;
+        undefine i.entry;
+      else
+        put_word(p, false, true);
+        i.entry.frame_end := true;
+        i.entry.valid := WORDS;
+        i.entry.errored := true;
       end;
     end;
   end;
@@ -424,7 +457,9 @@ ruleset p: port_t do
       assert published[p].count = w.word "bank write out of order";
       assert owner[w.cell].state = framed & owner[w.cell].port = p "bank write to a cell of another frame";
       bank[w.cell][w.word] := w.tag;
-      published[p].count := published[p].count + 1;
+      if !w.hold then
+        published[p].count := published[p].count + 1;
+      end;
     end;
     for i := 0 to XBAR_DEPTH-1 do
       if i < XBAR_DEPTH-1 then
@@ -436,11 +471,11 @@ ruleset p: port_t do
   end;
 end;
 
--- ingress: link write of a complete cell
+-- ingress: link write of a complete cell, also for a frame to be dropped
 
 ruleset p: port_t do
   rule "link write"
-    ingress[p].phase = completing & !ingress[p].drop & !ingress[p].linked & link_space()
+    ingress[p].phase = completing & ingress[p].entry_due & !ingress[p].linked & link_space()
   ==>
   var r: link_request_t;
   begin
@@ -457,46 +492,47 @@ end;
 
 ruleset p: port_t do
   rule "close cell"
-    ingress[p].phase = completing & !ingress[p].drop & ingress[p].linked
-    & published[p].count = ingress[p].written
+    ingress[p].phase = completing & ingress[p].linked & xbar[p].count = 0
+    & !(ingress[p].ends & ingress[p].drop)
   ==>
   begin
     alias i: ingress[p] do
-      if i.entry.frame_end then
+      if i.ends then
         undefine published[p];
         if !i.enqueued then
           enqueue(p);
         end;
         end_frame(p);
       else
-        if i.class = priority & !i.enqueued then
+        if i.class = priority & !i.drop & !i.enqueued then
           enqueue(p);
         end;
         i.current := i.next;
         undefine i.next;
-        assert owner[i.current].state = spare & owner[i.current].port = p "next cell not held by its port";
-        owner[i.current].state := framed;
         published[p].cell := i.current;
         published[p].count := 0;
         i.written := 0;
         i.phase := writing;
         undefine i.entry;
+        undefine i.entry_due;
+        undefine i.ends;
         i.linked := false;
       end;
     end;
   end;
 end;
 
--- ingress: a bulk frame dropped once its bank writes are performed
+-- ingress: a dropped frame is walked back once its bank and link writes are performed
 
 ruleset p: port_t do
   rule "drop frame"
-    ingress[p].phase = completing & ingress[p].drop
-    & published[p].count = ingress[p].written & !walker[p].busy
+    ingress[p].phase = completing & ingress[p].ends & ingress[p].drop
+    & (ingress[p].linked | !ingress[p].entry_due)
+    & xbar[p].count = 0 & !walker[p].busy
   ==>
   begin
     alias i: ingress[p] do
-      assert i.class = bulk "priority frame dropped after it was enqueued";
+      assert !i.enqueued "frame dropped after it was enqueued";
       unreserve(p);
       walker[p].busy := true;
       walker[p].waiting := false;
@@ -538,35 +574,20 @@ begin
   walker[p].waiting := false;
 end;
 
+-- the peek gives the reader the next cell, the end flag and the valid count
 procedure peek_response(e: reader_t; d: entry_t);
 begin
   alias r: reader[e] do
     assert r.phase = peeking "peek data not expected";
+    r.frame_end := d.frame_end;
+    r.errored := d.errored;
     if d.frame_end then
       r.limit := d.valid;
     else
       r.limit := WORDS;
+      r.next := d.next;
     end;
     r.phase := reading;
-  end;
-end;
-
-procedure decrement_response(e: reader_t; d: entry_t);
-begin
-  alias r: reader[e] do
-    assert r.phase = stepping "decrement data not expected";
-    if d.frame_end then
-      assert r.word = d.valid "frame end does not match the words read";
-      assert d.errored | r.last_seen "good frame ended before its last word";
-      assert !d.errored | r.class = priority "errored bulk frame sent";
-      idle_reader(e);
-    else
-      assert !r.last_seen "frame continues after its last word";
-      r.cell := d.next;
-      r.word := 0;
-      undefine r.limit;
-      r.phase := reading;
-    end;
   end;
 end;
 
@@ -597,7 +618,6 @@ begin
       else
         link[r.cell].readers := e.readers - 1;
       end;
-      decrement_response(r.reader, e);
 
     case link_release:
       if !r.final then
@@ -693,11 +713,11 @@ ruleset e: reader_t do
   end;
 end;
 
--- egress reader: a closed cell is peeked for its end and byte count
+-- egress reader: every cell is peeked once it is closed
 
 ruleset e: reader_t do
   rule "peek"
-    reader[e].phase = reading & isundefined(reader[e].limit) & reader[e].word < WORDS
+    reader[e].phase = reading & isundefined(reader[e].limit)
     & closed(reader[e].port, reader[e].cell) & link_space()
   ==>
   var q: link_request_t;
@@ -711,13 +731,12 @@ ruleset e: reader_t do
   end;
 end;
 
--- egress reader: the cell is passed once its reads are performed
+-- egress reader: the cell is passed once its reads are performed, and the reader moves on without waiting
 
 ruleset e: reader_t do
   rule "step"
     reader[e].phase = reading & !reader[e].read_pending
-    & (reader[e].word = WORDS | (!isundefined(reader[e].limit) & reader[e].word = reader[e].limit))
-    & closed(reader[e].port, reader[e].cell) & link_space()
+    & !isundefined(reader[e].limit) & reader[e].word = reader[e].limit & link_space()
   ==>
   var q: link_request_t;
   begin
@@ -726,7 +745,21 @@ ruleset e: reader_t do
     q.cell := reader[e].cell;
     q.reader := e;
     link_push(q);
-    reader[e].phase := stepping;
+    alias r: reader[e] do
+      if r.frame_end then
+        assert r.errored | r.last_seen "good frame ended before its last word";
+        assert !r.errored | r.class = priority "errored bulk frame sent";
+        idle_reader(e);
+      else
+        assert !r.last_seen "frame continues after its last word";
+        r.cell := r.next;
+        r.word := 0;
+        undefine r.limit;
+        undefine r.next;
+        undefine r.frame_end;
+        undefine r.errored;
+      end;
+    end;
   end;
 end;
 
@@ -755,9 +788,7 @@ end;
 invariant "no leak once drained"
   drained() ->
     forall c: cell_t do
-      free[c] | (owner[c].state = spare
-                 & !isundefined(ingress[owner[c].port].current)
-                 & ingress[owner[c].port].current = c)
+      free[c]
     end;
 
 invariant "free list matches ownership"
