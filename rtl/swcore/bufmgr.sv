@@ -71,11 +71,12 @@ module bufmgr
   // a descriptor is the frame's first cell
   localparam int DESCRIPTOR = 8;
 
-  // link operations on the read port
-  localparam logic [1:0] OP_PEEK = 2'd0;
-  localparam logic [1:0] OP_PASS = 2'd1;
-  localparam logic [1:0] OP_WALK = 2'd2;
-  localparam logic [1:0] OP_FREE = 2'd3;
+  // link pipeline requests
+  localparam logic [2:0] OP_PEEK = 3'd0;
+  localparam logic [2:0] OP_PASS = 3'd1;
+  localparam logic [2:0] OP_WALK = 3'd2;
+  localparam logic [2:0] OP_FREE = 3'd3;
+  localparam logic [2:0] OP_WRITE = 3'd4;
 
   // free list
   logic                         allocate;
@@ -233,7 +234,7 @@ module bufmgr
   logic [PORTS-1:0]             mark4_eof;
   logic [PORTS-1:0]             mark4_waited;
 
-  // link RAM ports
+  // link pipeline
   logic [PORTS-1:0]             reader_op;
   logic [PORTS-1:0]             walker_op;
   logic [PORTS-1:0]             reader_pointer;
@@ -243,8 +244,8 @@ module bufmgr
   logic                         reader_any;
   logic                         walker_any;
   logic                         walker_turn;
+  logic                         use_reader;
   logic                         use_walker;
-  logic                         pass_busy;
   logic [PORTS-1:0]             link_ready;
   logic [PORTS-1:0]             link_pointer;
   logic [PORTS-1:0]             link_pick;
@@ -252,23 +253,26 @@ module bufmgr
   logic [PORTS-1:0]             link_grant;
 
   logic                         issue_valid;
-  logic [1:0]                   issue_op;
+  logic [2:0]                   issue_op;
   logic [2:0]                   issue_id;
   logic [7:0]                   issue_cell;
+  logic [15:0]                  issue_entry;
   logic                         macro_valid;
-  logic [1:0]                   macro_op;
+  logic [2:0]                   macro_op;
   logic [2:0]                   macro_id;
   logic [7:0]                   macro_cell;
+  logic [15:0]                  macro_entry;
   logic                         data_valid;
-  logic [1:0]                   data_op;
+  logic [2:0]                   data_op;
   logic [2:0]                   data_id;
   logic [7:0]                   data_cell;
+  logic [15:0]                  data_entry;
   logic                         pass_last;
-  logic                         write_back;
-  logic                         store_valid;
-  logic                         store_pass;
-  logic [7:0]                   store_cell;
-  logic [15:0]                  store_entry;
+  logic                         modify_write;
+  logic [15:0]                  modify_entry;
+  logic                         last_valid;
+  logic [7:0]                   last_cell;
+  logic [15:0]                  last_entry;
   logic [15:0]                  link_data;
   logic [15:0]                  macro_data;
 
@@ -748,7 +752,7 @@ module bufmgr
 
       // a cell is passed once it is closed and the bank has sampled every read of it by this reader
       pass_wanted[e] = active[e] && (finishing[e] || reader_word[e][3]) && closed[e] && !pass_sent[e]
-        && !read_recent[e] && !pass_busy;
+        && !read_recent[e];
       peek_wanted[e] = active[e] && !finishing[e] && !reader_word[e][3] && !info_valid[e] && !peek_busy[e]
         && resolved[e] && !open_writer[e];
       pass_answer[e] = data_valid && (data_op == OP_PASS) && (data_id == e[2:0]);
@@ -881,12 +885,12 @@ module bufmgr
         end
 
         // link operations issued and answered
-        if (!use_walker && reader_pick[e] && pass_wanted[e]) begin
+        if (use_reader && reader_pick[e] && pass_wanted[e]) begin
           pass_sent[e] <= 1'b1;
         end else if (pass_answer[e]) begin
           pass_sent[e] <= 1'b0;
         end
-        if (!use_walker && reader_pick[e] && !pass_wanted[e]) begin
+        if (use_reader && reader_pick[e] && !pass_wanted[e]) begin
           peek_busy[e] <= 1'b1;
         end else if (peek_answer[e]) begin
           peek_busy[e] <= 1'b0;
@@ -928,14 +932,29 @@ module bufmgr
     end
   end
 
-  // link RAM read port for the readers' peeks and passes and the walkers' steps
-  // passes are serialized, so the read-modify-write of a reader count never overlaps another
+  // link pipeline: one request a cycle into the request register, read on port A, read data
+  // register, then the modify stage, which writes port B and returns cells to the free list
   always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      link_ready[p] = link_pending[p] && classified[p];
+      if (link_end[p]) begin
+        link_entry[p] = {2'b00, stamped[p], link_error[p], copies[p], 1'b1, 2'b00, link_last[p], link_bytes[p]};
+      end else begin
+        link_entry[p] = {2'b00, stamped[p], 1'b0, copies[p], 1'b0, current_cell[p]};
+      end
+    end
     for (int e = 0; e < PORTS; e++) begin
       reader_op[e] = pass_wanted[e] || peek_wanted[e];
       walker_op[e] = walker_busy[e] && !walker_waiting[e];
     end
   end
+
+  round_robin #(.WIDTH(PORTS)) u_link_arbiter (
+    .requests (link_ready),
+    .pointer  (link_pointer),
+    .grant    (link_pick),
+    .any      (link_any)
+  );
 
   round_robin #(.WIDTH(PORTS)) u_reader_arbiter (
     .requests (reader_op),
@@ -951,12 +970,15 @@ module bufmgr
     .any      (walker_any)
   );
 
-  assign use_walker = walker_any && (!reader_any || walker_turn);
-  assign pass_busy = (issue_valid && (issue_op == OP_PASS)) || (macro_valid && (macro_op == OP_PASS))
-    || (data_valid && (data_op == OP_PASS)) || store_pass;
+  // link writes first, then readers and walkers in turn
+  // a cell closes when its link write wins the request register, so the link grant is this pick
+  assign link_grant = link_pick;
+  assign use_reader = !link_any && reader_any && (!walker_any || !walker_turn);
+  assign use_walker = !link_any && walker_any && (!reader_any || walker_turn);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      link_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
       reader_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
       walker_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
       walker_turn <= 1'b0;
@@ -964,36 +986,45 @@ module bufmgr
       issue_op <= OP_PEEK;
       macro_valid <= 1'b0;
       data_valid <= 1'b0;
+      last_valid <= 1'b0;
     end else begin
-      issue_valid <= reader_any || walker_any;
+      issue_valid <= link_any || reader_any || walker_any;
       issue_op <= OP_PEEK;
-      if (use_walker) begin
+      if (link_any) begin
+        link_pointer <= {link_pick[PORTS-2:0], link_pick[PORTS-1]};
+        issue_op <= OP_WRITE;
+      end else if (use_walker) begin
         walker_pointer <= {walker_pick[PORTS-2:0], walker_pick[PORTS-1]};
         walker_turn <= 1'b0;
-      end else if (reader_any) begin
+      end else if (use_reader) begin
         reader_pointer <= {reader_pick[PORTS-2:0], reader_pick[PORTS-1]};
         walker_turn <= walker_any;
       end
       for (int i = 0; i < PORTS; i++) begin
         if (use_walker && walker_pick[i]) begin
           issue_op <= (walker_cell[i] == walker_last[i]) ? OP_FREE : OP_WALK;
-        end else if (!use_walker && reader_pick[i]) begin
+        end else if (use_reader && reader_pick[i]) begin
           issue_op <= pass_wanted[i] ? OP_PASS : OP_PEEK;
         end
       end
       macro_valid <= issue_valid;
       data_valid <= macro_valid;
+      last_valid <= modify_write;
     end
   end
 
   always_ff @(posedge clk) begin
     issue_id <= '0;
     issue_cell <= '0;
+    issue_entry <= '0;
     for (int i = 0; i < PORTS; i++) begin
-      if (use_walker && walker_pick[i]) begin
+      if (link_any && link_pick[i]) begin
+        issue_cell <= link_cell[i];
+        issue_entry <= link_entry[i];
+      end else if (use_walker && walker_pick[i]) begin
         issue_id <= i[2:0];
         issue_cell <= walker_cell[i];
-      end else if (!use_walker && reader_pick[i]) begin
+      end else if (use_reader && reader_pick[i]) begin
         issue_id <= i[2:0];
         issue_cell <= reader_cell[i];
       end
@@ -1001,21 +1032,34 @@ module bufmgr
     macro_op <= issue_op;
     macro_id <= issue_id;
     macro_cell <= issue_cell;
+    macro_entry <= issue_entry;
     data_op <= macro_op;
     data_id <= macro_id;
     data_cell <= macro_cell;
+    data_entry <= macro_entry;
+    last_cell <= data_cell;
+    last_entry <= modify_entry;
   end
 
-  // link read register at the macro pins, loaded every cycle for the memory test too
+  // read data register with its two bypasses; the modify stage carries the younger entry
+  // the macro's read data is undefined when port A reads the entry that port B writes at the same edge
   always_ff @(posedge clk) begin
-    link_data <= macro_data;
+    if (modify_write && macro_valid && (data_cell == macro_cell)) begin
+      link_data <= modify_entry;
+    end else if (last_valid && macro_valid && (last_cell == macro_cell)) begin
+      link_data <= last_entry;
+    end else begin
+      link_data <= macro_data;
+    end
   end
 
   assign link_read_data = link_data;
 
-  // the last reader of a cell releases it instead of writing the count back
+  // modify stage: a link write stores its entry, a pass decrements the reader count,
+  // and the last reader of a cell releases it instead of writing the count back
   assign pass_last = (link_data[11:9] == 3'd1);
-  assign write_back = data_valid && (data_op == OP_PASS) && !pass_last;
+  assign modify_write = data_valid && ((data_op == OP_WRITE) || ((data_op == OP_PASS) && !pass_last));
+  assign modify_entry = (data_op == OP_WRITE) ? data_entry : {link_data[15:12], link_data[11:9] - 1'b1, link_data[8:0]};
 
   always_comb begin
     release_valid = 1'b0;
@@ -1030,66 +1074,14 @@ module bufmgr
     end
   end
 
-  // count write-backs take the write port ahead of the link entries of classified frames
-  // the entry carries the frame's reader count, so it waits for the classification
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      link_ready[p] = link_pending[p] && classified[p];
-      if (link_end[p]) begin
-        link_entry[p] = {2'b00, stamped[p], link_error[p], copies[p], 1'b1, 2'b00, link_last[p], link_bytes[p]};
-      end else begin
-        link_entry[p] = {2'b00, stamped[p], 1'b0, copies[p], 1'b0, current_cell[p]};
-      end
-    end
-  end
-
-  round_robin #(.WIDTH(PORTS)) u_link_arbiter (
-    .requests (link_ready),
-    .pointer  (link_pointer),
-    .grant    (link_pick),
-    .any      (link_any)
-  );
-
-  assign link_grant = write_back ? '0 : link_pick;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      link_pointer <= {{(PORTS-1){1'b0}}, 1'b1};
-      store_valid <= 1'b0;
-      store_pass <= 1'b0;
-    end else begin
-      store_valid <= write_back || link_any;
-      store_pass <= write_back;
-      if (!write_back && link_any) begin
-        link_pointer <= {link_pick[PORTS-2:0], link_pick[PORTS-1]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_back) begin
-      store_cell <= data_cell;
-      store_entry <= {link_data[15:12], link_data[11:9] - 1'b1, link_data[8:0]};
-    end else begin
-      store_cell <= '0;
-      store_entry <= '0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (link_pick[p]) begin
-          store_cell <= link_cell[p];
-          store_entry <= link_entry[p];
-        end
-      end
-    end
-  end
-
   sram_256x16 u_link (
     .clk             (clk),
-    .write_enable    (store_valid),
-    .write_address   (store_cell),
-    .write_data      (store_entry),
-    .read_enable     (issue_valid && (issue_op != OP_FREE)),
+    .read_enable     (issue_valid && ((issue_op == OP_PEEK) || (issue_op == OP_PASS) || (issue_op == OP_WALK))),
     .read_address    (issue_cell),
     .read_data       (macro_data),
+    .write_enable    (modify_write),
+    .write_address   (data_cell),
+    .write_data      (modify_entry),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
