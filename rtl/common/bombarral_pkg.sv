@@ -12,7 +12,7 @@ package bombarral_pkg;
   localparam logic [7:0] RESERVE_DEFAULT = 8'd56;
 
   // egress staging words in tx_mac, the sizing parameter (1 to 3)
-  localparam int EGRESS_DEPTH = 2;
+  localparam int EGRESS_DEPTH = 1;
 
   // frame kinds on igr<k>_kind
   localparam logic [1:0] KIND_BULK = 2'd0;
