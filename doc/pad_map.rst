@@ -32,7 +32,7 @@ cell). On the west and south rows the 22 pads are spread evenly between the corn
 rows the pads outside the keep-out's span are spread evenly from the corner to the keep-out's edge, and the slow
 pads evenly over the rest of the row. Gaps are filled with the kit's I/O fillers, so no two supply pads abut.
 
-The position is the pad centre along its row in um from the die's south-west corner, on the 2.56 mm die (see
+The position is the pad centre along its row in um from the die's south-west corner, on the 2.80 mm die (see
 the chip floorplan). Rows run from south to north on the west and east sides and from west to east on the south
 and north sides.
 
@@ -52,112 +52,112 @@ West side
      - ``scan_in[0]``
      - 
      - ``sg13g2_IOPadIn``
-     - 363
+     - 369
    * - 2
      - ``scan_in[1]``
      - 
      - ``sg13g2_IOPadIn``
-     - 450
+     - 467
    * - 3
      - ``rmii_rxd[0]``
      - 0
      - ``sg13g2_IOPadIn``
-     - 538
+     - 565
    * - 4
      - ``rmii_rxd[1]``
      - 0
      - ``sg13g2_IOPadIn``
-     - 625
+     - 663
    * - 5
      - ``rmii_crs_dv[0]``
      - 0
      - ``sg13g2_IOPadIn``
-     - 712
+     - 761
    * - 6
      - ``rmii_rx_er[0]``
      - 0
      - ``sg13g2_IOPadIn``
-     - 800
+     - 860
    * - 7
      - ``rmii_txd[0]``
      - 0
      - ``sg13g2_IOPadOut16mA``
-     - 887
+     - 958
    * - 8
      - ``rmii_txd[1]``
      - 0
      - ``sg13g2_IOPadOut16mA``
-     - 974
+     - 1056
    * - 9
      - ``rmii_tx_en[0]``
      - 0
      - ``sg13g2_IOPadOut16mA``
-     - 1061
+     - 1154
    * - 10
      - ``u_pad_iovdd_w``
      - 
      - ``sg13g2_IOPadIOVdd``
-     - 1149
+     - 1252
    * - 11
      - ``u_pad_vdd_w``
      - 
      - ``sg13g2_IOPadVdd``
-     - 1236
+     - 1350
    * - 12
      - ``u_pad_vss_w``
      - 
      - ``sg13g2_IOPadVss``
-     - 1323
+     - 1449
    * - 13
      - ``u_pad_iovss_w``
      - 
      - ``sg13g2_IOPadIOVss``
-     - 1410
+     - 1547
    * - 14
      - ``rmii_tx_en[1]``
      - 1
      - ``sg13g2_IOPadOut16mA``
-     - 1498
+     - 1645
    * - 15
      - ``rmii_txd[3]``
      - 1
      - ``sg13g2_IOPadOut16mA``
-     - 1585
+     - 1743
    * - 16
      - ``rmii_txd[2]``
      - 1
      - ``sg13g2_IOPadOut16mA``
-     - 1672
+     - 1841
    * - 17
      - ``rmii_rx_er[1]``
      - 1
      - ``sg13g2_IOPadIn``
-     - 1760
+     - 1940
    * - 18
      - ``rmii_crs_dv[1]``
      - 1
      - ``sg13g2_IOPadIn``
-     - 1847
+     - 2038
    * - 19
      - ``rmii_rxd[3]``
      - 1
      - ``sg13g2_IOPadIn``
-     - 1934
+     - 2136
    * - 20
      - ``rmii_rxd[2]``
      - 1
      - ``sg13g2_IOPadIn``
-     - 2021
+     - 2234
    * - 21
      - ``scan_out[0]``
      - 
      - ``sg13g2_IOPadOut16mA``
-     - 2109
+     - 2332
    * - 22
      - ``scan_out[1]``
      - 
      - ``sg13g2_IOPadOut16mA``
-     - 2196
+     - 2430
 
 South side
 ----------
@@ -175,112 +175,112 @@ South side
      - ``scan_en``
      - 
      - ``sg13g2_IOPadIn``
-     - 363
+     - 369
    * - 2
      - ``test_mode``
      - 
      - ``sg13g2_IOPadIn``
-     - 450
+     - 467
    * - 3
      - ``rmii_rxd[4]``
      - 2
      - ``sg13g2_IOPadIn``
-     - 538
+     - 565
    * - 4
      - ``rmii_rxd[5]``
      - 2
      - ``sg13g2_IOPadIn``
-     - 625
+     - 663
    * - 5
      - ``rmii_crs_dv[2]``
      - 2
      - ``sg13g2_IOPadIn``
-     - 712
+     - 761
    * - 6
      - ``rmii_rx_er[2]``
      - 2
      - ``sg13g2_IOPadIn``
-     - 800
+     - 860
    * - 7
      - ``rmii_txd[4]``
      - 2
      - ``sg13g2_IOPadOut16mA``
-     - 887
+     - 958
    * - 8
      - ``rmii_txd[5]``
      - 2
      - ``sg13g2_IOPadOut16mA``
-     - 974
+     - 1056
    * - 9
      - ``rmii_tx_en[2]``
      - 2
      - ``sg13g2_IOPadOut16mA``
-     - 1061
+     - 1154
    * - 10
      - ``u_pad_iovdd_s``
      - 
      - ``sg13g2_IOPadIOVdd``
-     - 1149
+     - 1252
    * - 11
      - ``u_pad_vdd_s``
      - 
      - ``sg13g2_IOPadVdd``
-     - 1236
+     - 1350
    * - 12
      - ``clk_ref``
      - 
      - ``sg13g2_IOPadIn``
-     - 1323
+     - 1449
    * - 13
      - ``u_pad_vss_s``
      - 
      - ``sg13g2_IOPadVss``
-     - 1410
+     - 1547
    * - 14
      - ``u_pad_iovss_s``
      - 
      - ``sg13g2_IOPadIOVss``
-     - 1498
+     - 1645
    * - 15
      - ``rmii_tx_en[3]``
      - 3
      - ``sg13g2_IOPadOut16mA``
-     - 1585
+     - 1743
    * - 16
      - ``rmii_txd[7]``
      - 3
      - ``sg13g2_IOPadOut16mA``
-     - 1672
+     - 1841
    * - 17
      - ``rmii_txd[6]``
      - 3
      - ``sg13g2_IOPadOut16mA``
-     - 1760
+     - 1940
    * - 18
      - ``rmii_rx_er[3]``
      - 3
      - ``sg13g2_IOPadIn``
-     - 1847
+     - 2038
    * - 19
      - ``rmii_crs_dv[3]``
      - 3
      - ``sg13g2_IOPadIn``
-     - 1934
+     - 2136
    * - 20
      - ``rmii_rxd[7]``
      - 3
      - ``sg13g2_IOPadIn``
-     - 2021
+     - 2234
    * - 21
      - ``rmii_rxd[6]``
      - 3
      - ``sg13g2_IOPadIn``
-     - 2109
+     - 2332
    * - 22
      - ``rst_n``
      - 
      - ``sg13g2_IOPadIn``
-     - 2196
+     - 2430
 
 East side
 ---------
@@ -298,112 +298,112 @@ East side
      - ``rmii_rxd[8]``
      - 4
      - ``sg13g2_IOPadIn``
-     - 363
+     - 369
    * - 2
      - ``rmii_rxd[9]``
      - 4
      - ``sg13g2_IOPadIn``
-     - 449
+     - 469
    * - 3
      - ``rmii_crs_dv[4]``
      - 4
      - ``sg13g2_IOPadIn``
-     - 535
+     - 568
    * - 4
      - ``rmii_rx_er[4]``
      - 4
      - ``sg13g2_IOPadIn``
-     - 621
+     - 668
    * - 5
      - ``rmii_txd[8]``
      - 4
      - ``sg13g2_IOPadOut16mA``
-     - 707
+     - 767
    * - 6
      - ``rmii_txd[9]``
      - 4
      - ``sg13g2_IOPadOut16mA``
-     - 793
+     - 866
    * - 7
      - ``rmii_tx_en[4]``
      - 4
      - ``sg13g2_IOPadOut16mA``
-     - 879
+     - 966
    * - 8
      - ``u_pad_iovdd_e``
      - 
      - ``sg13g2_IOPadIOVdd``
-     - 965
+     - 1065
    * - 9
      - ``u_pad_vdd_e``
      - 
      - ``sg13g2_IOPadVdd``
-     - 1051
+     - 1165
    * - 10
      - ``u_pad_vss_e``
      - 
      - ``sg13g2_IOPadVss``
-     - 1138
+     - 1264
    * - 11
      - ``u_pad_iovss_e``
      - 
      - ``sg13g2_IOPadIOVss``
-     - 1224
+     - 1364
    * - 12
      - ``rmii_tx_en[5]``
      - 5
      - ``sg13g2_IOPadOut16mA``
-     - 1310
+     - 1463
    * - 13
      - ``rmii_txd[11]``
      - 5
      - ``sg13g2_IOPadOut16mA``
-     - 1396
+     - 1563
    * - 14
      - ``rmii_txd[10]``
      - 5
      - ``sg13g2_IOPadOut16mA``
-     - 1482
+     - 1662
    * - 15
      - ``rmii_rx_er[5]``
      - 5
      - ``sg13g2_IOPadIn``
-     - 1568
+     - 1761
    * - 16
      - ``rmii_crs_dv[5]``
      - 5
      - ``sg13g2_IOPadIn``
-     - 1654
+     - 1861
    * - 17
      - ``rmii_rxd[11]``
      - 5
      - ``sg13g2_IOPadIn``
-     - 1740
+     - 1960
    * - 18
      - ``rmii_rxd[10]``
      - 5
      - ``sg13g2_IOPadIn``
-     - 1826
+     - 2060
    * - 19
      - ``u_pad_iovdd_e2``
      - 
      - ``sg13g2_IOPadIOVdd``
-     - 1916
+     - 2156
    * - 20
      - ``spi_cs_n``
      - 
      - ``sg13g2_IOPadIn``
-     - 2008
+     - 2248
    * - 21
      - ``spi_sck``
      - 
      - ``sg13g2_IOPadIn``
-     - 2101
+     - 2341
    * - 22
      - ``spi_mosi``
      - 
      - ``sg13g2_IOPadIn``
-     - 2193
+     - 2433
 
 North side
 ----------
@@ -421,112 +421,112 @@ North side
      - ``rmii_rxd[12]``
      - 6
      - ``sg13g2_IOPadIn``
-     - 360
+     - 367
    * - 2
      - ``rmii_rxd[13]``
      - 6
      - ``sg13g2_IOPadIn``
-     - 442
+     - 461
    * - 3
      - ``rmii_crs_dv[6]``
      - 6
      - ``sg13g2_IOPadIn``
-     - 523
+     - 555
    * - 4
      - ``rmii_rx_er[6]``
      - 6
      - ``sg13g2_IOPadIn``
-     - 605
+     - 649
    * - 5
      - ``rmii_txd[12]``
      - 6
      - ``sg13g2_IOPadOut16mA``
-     - 687
+     - 743
    * - 6
      - ``rmii_txd[13]``
      - 6
      - ``sg13g2_IOPadOut16mA``
-     - 768
+     - 838
    * - 7
      - ``rmii_tx_en[6]``
      - 6
      - ``sg13g2_IOPadOut16mA``
-     - 850
+     - 932
    * - 8
      - ``u_pad_iovdd_n``
      - 
      - ``sg13g2_IOPadIOVdd``
-     - 931
+     - 1026
    * - 9
      - ``u_pad_vdd_n``
      - 
      - ``sg13g2_IOPadVdd``
-     - 1013
+     - 1120
    * - 10
      - ``clk_core``
      - 
      - ``sg13g2_IOPadIn``
-     - 1095
+     - 1215
    * - 11
      - ``u_pad_vss_n``
      - 
      - ``sg13g2_IOPadVss``
-     - 1176
+     - 1309
    * - 12
      - ``u_pad_iovss_n``
      - 
      - ``sg13g2_IOPadIOVss``
-     - 1258
+     - 1403
    * - 13
      - ``rmii_tx_en[7]``
      - 7
      - ``sg13g2_IOPadOut16mA``
-     - 1339
+     - 1497
    * - 14
      - ``rmii_txd[15]``
      - 7
      - ``sg13g2_IOPadOut16mA``
-     - 1421
+     - 1591
    * - 15
      - ``rmii_txd[14]``
      - 7
      - ``sg13g2_IOPadOut16mA``
-     - 1502
+     - 1686
    * - 16
      - ``rmii_rx_er[7]``
      - 7
      - ``sg13g2_IOPadIn``
-     - 1584
+     - 1780
    * - 17
      - ``rmii_crs_dv[7]``
      - 7
      - ``sg13g2_IOPadIn``
-     - 1666
+     - 1874
    * - 18
      - ``rmii_rxd[15]``
      - 7
      - ``sg13g2_IOPadIn``
-     - 1747
+     - 1968
    * - 19
      - ``rmii_rxd[14]``
      - 7
      - ``sg13g2_IOPadIn``
-     - 1829
+     - 2062
    * - 20
      - ``u_pad_iovss_n2``
      - 
      - ``sg13g2_IOPadIOVss``
-     - 1931
+     - 2171
    * - 21
      - ``spi_miso``
      - 
      - ``sg13g2_IOPadOut16mA``
-     - 2055
+     - 2295
    * - 22
      - ``irq``
      - 
      - ``sg13g2_IOPadOut16mA``
-     - 2178
+     - 2418
 
 Supply pads
 -----------

@@ -14,7 +14,7 @@ BOMBARRAL_RTL = $(filter-out rtl/swcore/%,$(call bombarral_files,$(BOMBARRAL_FIL
 BOMBARRAL_PARTITION_RTL ?= $(wildcard rtl/common/*.sv rtl/swcore/*.sv)
 
 # stand-in views of the partition until its own flow writes them
-BOMBARRAL_PARTITION_SIZE ?= 1200
+BOMBARRAL_PARTITION_SIZE ?= 1500
 BOMBARRAL_PARTITION_LEF ?= $(BOMBARRAL_BUILD)/swcore.lef
 BOMBARRAL_PARTITION_LIB ?= $(BOMBARRAL_BUILD)/swcore.lib
 

@@ -7,7 +7,7 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # outline
-set die 2560.0
+set die 2800.0
 set margin 340.0
 set core_high [expr {$die - $margin}]
 initialize_floorplan -die_area "0 0 $die $die" -core_area "$margin $margin $core_high $core_high" -site CoreSite
