@@ -106,6 +106,9 @@ module regs
   logic [PORTS-1:0]             egr_record_load;
 
   logic [31:0]                  time_snapshot;
+  logic [3:0][3:0]              latency_pair;
+  logic [3:0]                   latency_south_west;
+  logic [3:0]                   latency_north_east;
   logic [3:0]                   latency_peak;
   logic [3:0]                   latency_all;
   logic                         partition_read;
@@ -119,7 +122,14 @@ module regs
   logic                         irq_bist_done;
   logic [IRQ_BITS-1:0]          irq_status;
   logic [IRQ_BITS-1:0]          irq_enable;
-  logic [31:0]                  read_value;
+  logic [31:0]                  control_value;
+  logic [PORTS-1:0][31:0]       port_value;
+  logic [31:0]                  control_read;
+  logic [PORTS-1:0][31:0]       port_read;
+  logic                         local_read_q;
+  logic                         control_read_q;
+  logic                         port_read_q;
+  logic [2:0]                   read_port;
 
   // address decode
   assign control_page = bus_addr[14:3] == 12'd0;
@@ -325,14 +335,20 @@ module regs
   end
 
   // time snapshot and largest read latency
-  always_comb begin
-    latency_peak = latency_max[0];
-    for (int k = 1; k < PORTS; k++) begin
-      if (latency_max[k] > latency_peak) begin
-        latency_peak = latency_max[k];
+  // the two ports of each side are compared first and registered there, then the four sides
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      latency_pair <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        latency_pair[s] <= latency_max[2*s] > latency_max[2*s+1] ? latency_max[2*s] : latency_max[2*s+1];
       end
     end
   end
+
+  assign latency_south_west = latency_pair[0] > latency_pair[1] ? latency_pair[0] : latency_pair[1];
+  assign latency_north_east = latency_pair[2] > latency_pair[3] ? latency_pair[2] : latency_pair[3];
+  assign latency_peak = latency_south_west > latency_north_east ? latency_south_west : latency_north_east;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -346,29 +362,60 @@ module regs
     end
   end
 
-  // local read data
+  // local read data over two cycles: the control page and each port's word first, then the page and port
   always_comb begin
-    read_value = '0;
-    if (control_page) begin
-      case (bus_addr[2:0])
-        WORD_ID: read_value = CHIP_ID;
-        WORD_CONTROL: read_value = {30'd0, rmii_reset, core_reset};
-        WORD_STATUS: read_value = {26'd0, bist_fail_q, bist_done_q, bist_busy_q, table_clear_busy, rmii_reset_active, core_reset_active};
-        WORD_IRQ_STATUS: read_value = {14'd0, irq_status};
-        WORD_IRQ_ENABLE: read_value = {14'd0, irq_enable};
-        WORD_TIME_LOW: read_value = time_now[47:16];
-        WORD_TIME_HIGH: read_value = time_snapshot;
-        default: read_value = {28'd0, latency_all};
-      endcase
-    end else if (counter_page) begin
-      read_value = {16'd0, counter[port_index][word_index]};
-    end else if (stamp_page) begin
-      case (word_index)
-        STAMP_IGR: read_value = {igr_record_valid[port_index], igr_record_missed[port_index], 22'd0, igr_record_valid[port_index] ? igr_record_tag[port_index] : 8'd0};
-        STAMP_IGR_TIME: read_value = igr_record_time[port_index];
-        STAMP_EGR: read_value = {egr_record_valid[port_index], egr_record_missed[port_index], 22'd0, egr_record_valid[port_index] ? egr_record_tag[port_index] : 8'd0};
-        STAMP_EGR_TIME: read_value = egr_record_time[port_index];
-      endcase
+    control_value = '0;
+    case (bus_addr[2:0])
+      WORD_ID: control_value = CHIP_ID;
+      WORD_CONTROL: control_value = {30'd0, rmii_reset, core_reset};
+      WORD_STATUS: control_value = {26'd0, bist_fail_q, bist_done_q, bist_busy_q, table_clear_busy, rmii_reset_active, core_reset_active};
+      WORD_IRQ_STATUS: control_value = {14'd0, irq_status};
+      WORD_IRQ_ENABLE: control_value = {14'd0, irq_enable};
+      WORD_TIME_LOW: control_value = time_now[47:16];
+      WORD_TIME_HIGH: control_value = time_snapshot;
+      default: control_value = {28'd0, latency_all};
+    endcase
+  end
+
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      port_value[k] = '0;
+      if (counter_page) begin
+        port_value[k] = {16'd0, counter[k][word_index]};
+      end else begin
+        case (word_index)
+          STAMP_IGR: port_value[k] = {igr_record_valid[k], igr_record_missed[k], 22'd0, igr_record_valid[k] ? igr_record_tag[k] : 8'd0};
+          STAMP_IGR_TIME: port_value[k] = igr_record_time[k];
+          STAMP_EGR: port_value[k] = {egr_record_valid[k], egr_record_missed[k], 22'd0, egr_record_valid[k] ? egr_record_tag[k] : 8'd0};
+          STAMP_EGR_TIME: port_value[k] = egr_record_time[k];
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      local_read_q <= 1'b0;
+      control_read_q <= 1'b0;
+      port_read_q <= 1'b0;
+      read_port <= '0;
+      control_read <= '0;
+      port_read <= '0;
+    end else begin
+      local_read_q <= local_read;
+      if (local_read) begin
+        control_read_q <= control_page;
+        port_read_q <= counter_page || stamp_page;
+        read_port <= port_index;
+      end
+      if (local_read && control_page) begin
+        control_read <= control_value;
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        if (local_read && (counter_page || stamp_page) && port_index == k[2:0]) begin
+          port_read[k] <= port_value[k];
+        end
+      end
     end
   end
 
@@ -397,9 +444,9 @@ module regs
         partition_read <= 1'b0;
       end
 
-      bus_read_done <= local_read || (reg_done && partition_read);
-      if (local_read) begin
-        bus_rdata <= read_value;
+      bus_read_done <= local_read_q || (reg_done && partition_read);
+      if (local_read_q) begin
+        bus_rdata <= control_read_q ? control_read : port_read_q ? port_read[read_port] : '0;
       end else if (reg_done && partition_read) begin
         bus_rdata <= reg_refused ? '0 : reg_rdata;
       end
