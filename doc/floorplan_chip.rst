@@ -1,10 +1,11 @@
 Chip floorplan
 ==============
 
-The chip level is a square die of 2.56 mm with a ring of 88 pads, the hardened partition ``swcore`` as a macro
+The chip level is a square die of 2.80 mm with a ring of 88 pads, the hardened partition ``swcore`` as a macro
 near the centre of the core, and the eight port units, the SPI slave, the registers, the time base and the reset
 and clock logic placed as standard cells in the ring of core between the partition and the pads. The pad order is
-given in the pad map.
+given in the pad map. The outline below is an estimate made before the RTL freeze, from the first synthesis of the
+partition's full RTL, and it is computed again from measured cell area when the RTL is frozen.
 
 Outline
 -------
@@ -15,45 +16,58 @@ rings 2 um apart, 2 um outside the core, and 4 um of spare), so the core starts 
 is the core plus 0.68 mm.
 
 Utilization is counted flat, over the core less the keep-out: all standard cells of both levels, fill and decap
-aside, plus the seven SRAMs. The figures come from the first synthesis of both levels.
+aside, plus the seven SRAMs. Scan is not yet inserted, and it adds about a tenth to the flip-flop area. The areas
+are those of the synthesis reports, less the pad cells at the chip level and the SRAMs in the partition.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Synthesis area (um2)
      - Area (mm2)
-   * - chip level standard cells (43,157 cells, pads aside)
-     - 0.759
-   * - ``swcore`` standard cells (9,132 cells)
-     - 0.169
+   * - chip level standard cells (33,339 cells)
+     - 1,964,569 less 1,267,200 of pads
+     - 0.697
+   * - ``swcore`` standard cells (24,230 cells)
+     - 1,314,764 less 817,370 of SRAMs
+     - 0.497
    * - SRAMs: four 512x64, two 512x32, one 256x16
+     - 817,370
      - 0.817
    * - total
-     - 1.745
+     -
+     - 2.012
 
-At 53% the cells need 3.29 mm2, which with the 0.1225 mm2 keep-out is a core of 1.85 mm and a die of 2.53 mm.
+At 53% the cells need 2.012 / 0.53 = 3.797 mm2, which with the 0.1225 mm2 keep-out is 3.919 mm2, a core of
+1.98 mm and a die of 2.66 mm.
 
-The pad ring needs more. Slow pads alone may face the keep-out, so on the north row the 19 pads that are not slow
+The pad ring needs less. Slow pads alone may face the keep-out, so on the north row the 19 pads that are not slow
 (14 RMII pads, four supply pads and ``clk_core``) must fit between the corner cell and the keep-out's west edge.
 The row starts 320 um inside the die and the keep-out starts 690 um inside the opposite edge (340 um core margin
 and 350 um keep-out). With a filler of at least 1 um beside each pad, 19 x 81 um = 1,539 um must fit in
-D - 1,010 um, so D is at least 2.549 mm. Without the keep-out rule the ring alone would need 2.40 mm
-(22 x 80 um plus two corners and their offsets).
+D - 1,010 um, so D is at least 2.549 mm.
 
-The die is therefore 2.56 mm square and the core 1.88 mm, with 3.412 mm2 outside the keep-out and a flat
-utilization of 51%. The outline is frozen with the RTL.
+The ring of core around the partition needs more than either. ``swcore`` is now planned at 1.45 to 1.55 mm square
+and stands in at 1.5 mm. It must stay 40 um clear of the keep-out, so its west and south sides lie
+1.5 + 0.35 + 0.04 = 1.89 mm from the core's east and north edges, and the west and south ring is the core less
+1.89 mm. Each port unit, with its share of the registers, places about 0.097 mm2 of cells in a fence about
+0.9 mm long on those sides. A 1.98 mm core leaves a 90 um ring, which cannot hold them. A 2.04 mm core (a 2.72 mm
+die) leaves 150 um, where the west and south fences were 78 to 84% full and detailed placement failed. A ring of
+230 um fills them to 42 to 50%, near the east and north fences, so the core is 1.5 + 0.39 + 0.23 = 2.12 mm and the
+die 2.80 mm. The flat utilization is then 2.012 / (4.494 - 0.1225) = 46%. Each 50 um of partition side moves the
+core and the die by the same 50 um, so a 1.55 mm partition needs a 2.85 mm die.
 
 Partition
 ---------
 
-``swcore`` is placed in R0 with its lower-left corner at (630, 631) um, so that it spans 630 to 1830 um in both
+``swcore`` is placed in R0 with its lower-left corner at (570, 570) um, so that it spans 570 to 2070 um in both
 directions. It starts centred on the core and is moved south-west until its north-east corner is 40 um clear of
 the keep-out in both directions, which leaves a 40 um channel for wires that pass the keep-out. The ring of core
-around it is 290 um wide on the west and south and 390 um wide on the east and north. The partition's pins for
+around it is 230 um wide on the west and south and 390 um wide on the east and north. The partition's pins for
 ports 0 and 1 face west, 2 and 3 south, 4 and 5 east and 6 and 7 north, each pair in the middle half of its side
 in front of the pinwheel's mouth, and ``clk_core`` is in the north mouth.
 
-Until the partition's own flow writes its views, the chip uses a stand-in of 1,200 um square made from the
+Until the partition's own flow writes its views, the chip uses a stand-in of 1,500 um square made from the
 partition's port list: pins on Metal3 (west, east) and Metal2 (south, north), Metal1 to Metal5 blocked, supply
 straps on TopMetal1, and a Liberty view in which each input has a register's setup and each output a register's
 clock-to-output.
@@ -62,7 +76,7 @@ Keep-out
 --------
 
 The 350 x 350 um keep-out for the next revision's process monitor covers the core's north-east corner, from
-(1870, 1870) to (2220, 2220) um. It is a hard placement blockage and a routing blockage on Metal1 to Metal4,
+(2110, 2110) to (2460, 2460) um. It is a hard placement blockage and a routing blockage on Metal1 to Metal4,
 and the standard-cell rows inside it are removed, so that neither cells nor Metal1 rails and their vias are drawn
 there. Metal5 and the top metals may cross it. Fill must stay out of it.
 
@@ -70,14 +84,52 @@ Placement of the units
 ----------------------
 
 Each port unit is fenced between its pads and the partition side that faces them. The fence spans the port's
-seven RMII pads along the side with 60 um to spare at each end (on the north and east sides it stops at the
-keep-out), and reaches from the core edge to 10 um short of the partition. A port unit's registers are found by
-their instance names (``u_port<k>``). The logic between them carries no unit name after synthesis, so each such
-cell joins the fence of the one port whose cells it alone connects to, found over signal nets of up to 16 pins;
-reset and clock pins are passed over, so that shared reset buffers stay free. Cells that serve several ports, the
-time base, the registers, the SPI slave and the reset logic are placed freely by timing-driven placement, which
-draws the SPI slave and the registers to the north-east, where the SPI pads and the partition's register pins
-are.
+seven RMII pads along the side with 120 um to spare at each end, within the span of the partition's side, and
+reaches from the core edge to 10 um short of the partition. The corners of the ring stay outside every fence. A port
+unit's registers are found by their instance names (``u_port<k>``), and the registers block's counters, stamp
+records and first read stage of port k join that port's fence. The logic between them carries no unit name after
+synthesis, so each such cell joins the fence of the one unit whose cells it alone connects to, found over signal
+nets of up to 16 pins; reset and clock pins are passed over, so that shared reset buffers stay free.
+
+The rest of the registers block, the SPI slave and the time base are fenced in the north ring between the fences
+of ports 6 and 7, and the reset logic in the east ring between the fences of ports 4 and 5. Placed freely, this
+logic was spread over the whole ring, and the time base's adder alone missed the clock by 9 ns. From the middle of
+the east side the reset trees reach round the ring both ways; in the south-east corner beside the ``rst_n`` pad
+the RMII reset, set from the registers in the north, took the long way and missed its bound by 0.5 to 1.5 ns.
+Cells that serve several units and the clock multiplexers are placed freely.
+
+The reset nets reach several thousand registers each. Before repair, the registers on each of them are grouped in
+tiles of 250 um and a buffer is put at the centre of each tile, so that the buffer tree grows from the tiles
+rather than as one chain along the ring. A buffer that a repair puts inside a fence joins that fence.
+
+Placement is timing-driven, followed by repair of slew, capacitance, fanout and wires longer than 1.5 mm, detailed
+placement, setup repair and a second detailed placement. The slack report is taken at the slow corner with the 5%
+derates of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Worst setup slack (ns)
+     - Worst endpoint
+   * - asynchronous (recovery)
+     - -0.046
+     - FIFO pointer registers of port 4 (``u_port4.u_rx_fifo``), from ``rst_n``
+   * - bounded crossings (``set_max_delay``)
+     - 0.354
+     - 
+   * - ``clk_core``
+     - 0.691
+     - ``u_port0.u_rx_mac.window_high[31]``
+   * - ``clk_ref``
+     - 2.001
+     - ``u_port3.u_rmii_rx.rxd[0]``
+   * - ``spi_sck``
+     - 7.554
+     - ``u_spi.write_data[0]``
+
+These slacks are from placement, with ideal clocks and estimated wires. The ``clk_ref`` trunk is not built yet,
+and its insertion delay will come off the transmit outputs' slack and the receive registers' hold margin.
 
 Power grid
 ----------

@@ -11,34 +11,53 @@ proc box_microns {box} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
 }
 
-# each port unit is fenced between its pads and the side of the partition that faces them
+proc fence_group {name box} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  odb::dbGroup_create $region $name
+}
+
+# each port unit is fenced between its pads and the side of the partition that faces them, within that side's
+# span, so the corners of the ring stay free
 set core [box_microns [$block getCoreArea]]
 lassign $core core_low - core_high -
 set partition [box_microns [[$block findInst u_swcore] getBBox]]
-set keepout_low [expr {$core_high - 350.0}]
 set gap 10.0
-set reach 60.0
+set reach 120.0
 foreach port {0 1 2 3 4 5 6 7} side {WEST WEST SOUTH SOUTH EAST EAST NORTH NORTH} {
   set along {}
   foreach pin [port_pins $port] {
     set box [box_microns [[$block findInst [pad_instance $pin]] getBBox]]
     lappend along {*}[expr {$side in {WEST EAST} ? [lmap i {1 3} { lindex $box $i }] : [lmap i {0 2} { lindex $box $i }]}]
   }
-  set from [expr {max($core_low, [tcl::mathfunc::min {*}$along] - $reach)}]
-  set to [expr {min($side in {EAST NORTH} ? $keepout_low : $core_high, [tcl::mathfunc::max {*}$along] + $reach)}]
+  set span [expr {$side in {WEST EAST} ? [lmap i {1 3} { lindex $partition $i }] : [lmap i {0 2} { lindex $partition $i }]}]
+  set from [expr {max([lindex $span 0], [tcl::mathfunc::min {*}$along] - $reach)}]
+  set to [expr {min([lindex $span 1], [tcl::mathfunc::max {*}$along] + $reach)}]
   switch $side {
     WEST { set fence [list $core_low $from [expr {[lindex $partition 0] - $gap}] $to] }
     EAST { set fence [list [expr {[lindex $partition 2] + $gap}] $from $core_high $to] }
     SOUTH { set fence [list $from $core_low $to [expr {[lindex $partition 1] - $gap}]] }
     NORTH { set fence [list $from [expr {[lindex $partition 3] + $gap}] $to $core_high] }
   }
-  set region [odb::dbRegion_create $block port$port]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $fence { ord::microns_to_dbu $value }]
-  dict set groups $port [odb::dbGroup_create $region port$port]
+  dict set fences $port $fence
+  dict set groups $port [fence_group port$port $fence]
 }
 
-# registers keep their unit's name, and the logic between them joins the one port that it alone serves;
+# registers, SPI slave and time base in the north ring between the fences of ports 6 and 7, where the control
+# logic would otherwise be spread over the whole ring with its adders and read multiplexers
+set control [list [expr {[lindex [dict get $fences 6] 2] + $gap}] [expr {[lindex $partition 3] + $gap}] \
+  [expr {[lindex [dict get $fences 7] 0] - $gap}] $core_high]
+dict set groups control [fence_group control $control]
+
+# reset control, the root of every reset tree, in the middle of the east ring between ports 4 and 5, from where
+# the trees reach round the ring both ways and the control bits from the north are near; in the south-east corner
+# beside the rst_n pad the RMII reset came from the control region by the same corner and missed by 0.5 to 1.5 ns
+set reset [list [expr {[lindex $partition 2] + $gap}] [expr {[lindex [dict get $fences 4] 3] + $gap}] \
+  $core_high [expr {[lindex [dict get $fences 5] 1] - $gap}]]
+dict set groups reset [fence_group reset $reset]
+
+# registers keep their unit's name, and the logic between them joins the one unit that it alone serves;
 # reset and clock pins are passed over, or the shared reset buffers would pull one port's fence across the die
 proc unit_neighbours {inst owner} {
   set found {}
@@ -54,14 +73,37 @@ proc unit_neighbours {inst owner} {
   lsort -unique $found
 }
 
+# the registers block keeps each port's counters, stamp records and first read stage beside that port;
+# flattened bus bits, escaped in the database, count the port in steps of the per-port width
+proc regs_port {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^u_regs\.gen_record\[(\d)\]} $name -> port]} {
+    return $port
+  }
+  foreach {register width} {counter 64 port_read 32 igr_record_valid 1 igr_record_missed 1
+      egr_record_valid 1 egr_record_missed 1} {
+    if {[regexp "^u_regs\\.$register\\\[(\\d+)\\\]" $name -> bit]} {
+      return [expr {$bit / $width}]
+    }
+  }
+  return ""
+}
+
 set owner [dict create]
 set loose {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isPad] || [$master isCover]} continue
-  if {[regexp {^u_port(\d)[./]} [$inst getName] -> port]} {
-    dict set owner [$inst getName] $port
-  } elseif {![regexp {^u_} [$inst getName]]} {
+  set name [$inst getName]
+  if {[regexp {^u_port(\d)[./]} $name -> port]} {
+    dict set owner $name $port
+  } elseif {[set port [regs_port $name]] ne ""} {
+    dict set owner $name $port
+  } elseif {[regexp {^u_(regs|spi|timebase)[./]} $name]} {
+    dict set owner $name control
+  } elseif {[regexp {^u_reset[./]} $name]} {
+    dict set owner $name reset
+  } elseif {![regexp {^u_} $name]} {
     lappend loose $inst
   }
 }
@@ -84,15 +126,77 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $owner $name]} { [dict get $groups [dict get $owner $name]] addInst $inst }
 }
-foreach port [dict keys $groups] {
-  puts "port$port fence: [llength [[dict get $groups $port] getInsts]] cells"
+dict for {name group} $groups {
+  puts "[$group getName] fence: [llength [$group getInsts]] cells"
 }
 
-# placement
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# a buffer that a repair puts inside a fence joins that fence, or legalization would push it out of the fence
+proc join_fences {groups} {
+  set boxes {}
+  foreach group $groups {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach {group box} $boxes {
+      lassign $box x_low y_low x_high y_high
+      if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences joined by $joined repair cells"
+}
+
+# a reset net reaches thousands of registers around the ring, and buffered as it stands it becomes a chain
+# along the ring; one buffer at the centre of the registers of each tile gives repair_design a tree to build on
+proc split_loads {net tile} {
+  set tile_dbu [ord::microns_to_dbu $tile]
+  set tiles [dict create]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    dict lappend tiles "[expr {$x / $tile_dbu}] [expr {$y / $tile_dbu}]" [list $pin $x $y]
+  }
+  dict for {key loads} $tiles {
+    set pins [lmap load $loads { lindex $load 0 }]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name reset_tile -net_name reset_tile
+  }
+  return [dict size $tiles]
+}
+
+proc tile_reset_nets {least} {
+  foreach net [[ord::get_db_block] getNets] {
+    set resets 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+    }
+    if {$resets < $least} continue
+    puts "[$net getName]: $resets reset pins over [split_loads $net 250.0] tiles"
+  }
+}
+
+# placement; the placer keeps the netlist as it is, so that the reset nets are still whole when they are tiled
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-repair_design
+tile_reset_nets 200
+
+# buffer trees on the resets and other wide nets, and repeaters on long wires
+repair_design -max_wire_length 1500
+join_fences [dict values $groups]
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -skip_pin_swap
+join_fences [dict values $groups]
 detailed_placement
 check_placement -verbose
 optimize_mirroring
