@@ -87,7 +87,16 @@ $(BOMBARRAL_BUILD)/placed.odb: $(BOMBARRAL_BUILD)/floorplan.odb $(BOMBARRAL_BUIL
 
 $(BOMBARRAL_BUILD)/placed.def: $(BOMBARRAL_BUILD)/placed.odb
 
-.PHONY: bombarral-synth bombarral-floorplan bombarral-place
+# the viewer only warns when it cannot write the picture
+$(BOMBARRAL_BUILD)/placed.png: $(BOMBARRAL_BUILD)/placed.def $(ROOT)/flow/bombarral/picture.tcl
+	@echo "bombarral: placement picture"
+	@rm -f $@
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(BOMBARRAL_PICTURE_RUN) flow/bombarral/picture.tcl \
+	  > $(BOMBARRAL_BUILD)/picture.log 2>&1 || { tail -20 $(BOMBARRAL_BUILD)/picture.log; exit 1; }
+	@test -s $@ || { tail -5 $(BOMBARRAL_BUILD)/picture.log; exit 1; }
+
+.PHONY: bombarral-synth bombarral-floorplan bombarral-place bombarral-picture
 bombarral-synth: $(BOMBARRAL_BUILD)/synth.v ## synthesize the chip level with swcore as a macro
 bombarral-floorplan: $(BOMBARRAL_BUILD)/floorplan.odb ## outline, pad ring, partition, keep-out and power grid
 bombarral-place: $(BOMBARRAL_BUILD)/placed.def ## placement of the chip level, written as DEF for sign-off
+bombarral-picture: $(BOMBARRAL_BUILD)/placed.png ## picture of the placed chip level
