@@ -325,7 +325,7 @@ package bombarral_model;
       f.fcs_expect = FCS_GOOD;
       f.drop_reason = "";
       if (f.kind == KIND_GOOSE || f.kind == KIND_SV) begin
-        found = lookup(f.appid);
+        found = f.data.size() >= f.type_offset() + 4 ? lookup(f.appid) : 0;
         f.listed = found[31];
         if (f.listed) begin
           f.mask = found[23:16];
@@ -341,9 +341,10 @@ package bombarral_model;
       if (f.good)
         reserve_slots(f);
 
-      // bad frames: bulk dropped, priority frames queued before their end leave with an inverted fcs
+      // bad frames: bulk dropped; a priority frame is queued with its first cell, or at its end when it is
+      // shorter, so it leaves with an inverted fcs
       if (!f.good) begin
-        if (f.priority_class && f.data.size() > CELL_BYTES && f.wire_bytes >= MIN_FRAME)
+        if (f.priority_class)
           f.fcs_expect = FCS_INVERTED;
         else
           f.mask = 0;

@@ -162,7 +162,7 @@ task automatic short_frame_end();
   frame f;
   int lengths[$];
   real t0;
-  lengths = '{8, 9, 14, 15, 16, 17, 18, 23, 31, 32, 40, 47, 55, 60, 61, 62, 63, 64, 64, 64};
+  lengths = '{8, 9, 14, 15, 18, 19, 20, 21, 23, 31, 32, 40, 47, 55, 60, 61, 62, 63, 64, 64};
   t0 = $realtime + 300.0;
   foreach (lengths[i])
     for (int p = 0; p < PORTS; p += 4) begin
@@ -726,7 +726,7 @@ task automatic test_errors();
   send(f);
   void'(queue_frame(0, KIND_BULK, 64));
 
-  // priority on port 1: bad multi-cell frames leave with an inverted fcs, bad one-cell frames drop
+  // priority on port 1: bad frames of every length leave with an inverted fcs
   f = new_frame(1, KIND_GOOSE, 200, 16'h0B01);
   f.fcs = f.fcs ^ 32'h0000_0100;
   send(f);
