@@ -2,8 +2,9 @@ Cell protocol check
 ===================
 
 The buffer manager (``bufmgr``) shares each 64-byte cell between one ingress writer and up to seven egress readers,
-and a reader may trail the writer by less than a word. The rules below were settled by two Murphi models, checked
-before the RTL of ``bufmgr`` was written. The RTL keeps every rule in this document, and each counterexample is
+and a reader may trail the writer by less than a word. The rules below are the cell protocol as the RTL of
+``bufmgr`` implements it, and the message model checks that protocol. The link pipeline model checks a pipeline
+with bypasses that differs from the RTL's, as described under What the models leave out. Each counterexample is
 taken up as a directed test of the top-level testbench.
 
 Rules for the RTL
@@ -11,63 +12,63 @@ Rules for the RTL
 
 Writing a cell:
 
-1. Each ingress port holds a current cell and a next cell. The next cell is requested when the first word of the
-   current cell is written and is retried every cycle while it is refused. A bulk request is granted only while
-   more free cells than ``RESERVE`` remain, so that ``RESERVE`` cells stay free afterwards. A priority request is
-   granted while any cell is free.
-2. The word that completes a cell, either its eighth word or the frame's last word, carries the frame-end mark and
-   the CRC status from the receive side. The link entry of the cell is therefore fixed by that word and is written
-   exactly once between the cell's allocation and its release.
-3. The published word count of a port is raised only when the bank write of that word has been performed, not
-   when the word enters the crossbar.
-4. A cell is closed, and the published position moves to the next cell, only when all its bank writes are performed
-   and its link write has won arbitration into the link pipeline's request register. Closing in the same cycle as
-   the grant is allowed; closing earlier is not (see the first counterexample).
-5. The published position of a port names a cell only while a frame is being written (a valid bit). At the frame's
-   end it is invalidated, so every reader of that frame sees its last cell closed.
-6. A priority frame is queued when its first cell is closed, or at its end if it has one cell. A bulk frame is
-   queued when its last cell is closed.
-7. If a frame continues past a full cell and the port has no next cell, a bulk frame is dropped. A priority frame is
-   truncated: its current cell gets an end entry with the error flag, the egress port sends it with its FCS
-   inverted, and the rest of the frame is discarded.
+1. A frame's first cell is allocated with the bank write of its first word if any cell is free, before the frame is
+   classified. A frame that finds no free cell is discarded whole and uses no cell.
+2. The next cell is allocated in the cycle in which the last word of the current cell is written, and only if the
+   frame continues. The request is made once and is not retried. A bulk frame, or one not yet classified, is granted
+   a cell while at least ``RESERVE`` cells are free (the count includes the cell to be taken). A priority frame is
+   granted a cell while any cell is free.
+3. If the next cell is refused, the frame stops at the end of its current cell. A bulk frame is dropped. A priority
+   frame is cut short: its current cell gets an end entry with all eight words valid and the error flag, the egress
+   port sends it with its FCS inverted, the rest of the frame is discarded, and the frame is counted in
+   ``PRIORITY_LOST``.
+4. A bulk frame that began while fewer than ``RESERVE`` cells were free, a frame that no queue accepted, and a bulk
+   frame that ends bad are still written, and are dropped at their end. A priority frame that ends bad is sent with
+   its FCS inverted if it was queued, and is dropped otherwise.
+5. The word that completes a cell, either its eighth word or the frame's last word, fixes the cell's link entry.
+   The link entry is written once between the cell's allocation and its release, also for a frame that is dropped
+   at its end. The last cell of a frame stopped by a refused allocation gets no link entry.
+6. The published word count of a port is raised with the grant of the word's bank write. The bank samples the
+   write one cycle later, and a read granted in that cycle reaches the bank one cycle after the write, so a reader
+   never reads ahead of the write.
+7. The frame's last word, and the last word of a cell that is cut short, are published only with the end entry. A
+   reader therefore reads them only after its peek.
+8. A cell is closed, and the published position moves to the next cell, when its link write is granted. The link
+   write waits until the cell's last word is granted its bank write and the frame is classified.
+9. The published position of a port names a cell only while a frame is being written or its last link write waits
+   (a valid bit). At the frame's end it is invalidated, so every reader of that frame sees its last cell closed.
+10. A priority frame is queued when its first cell is complete, or at its end if it has one cell. A bulk frame is
+    queued at its end once its last link write is granted.
 
 Reading a cell:
 
-8. A reader reads word w of cell c only if c is the published current cell of the frame's ingress port and w is
-   below the published count, or c is closed and w is below the cell's valid word count from its link entry.
-9. A reader that finds its cell closed before it has read all eight words first reads (peeks) the cell's link entry
-   for the end flag and the valid count. Without this, the words after the frame's end in its last cell would be
-   read.
-10. A reader passes a cell with one read-modify-write that decrements the reader count and returns the whole entry.
-    The next cell, the end flag and the error flag are taken from that returned entry, never from a separate read.
-11. The decrement is requested only when the cell is closed and every bank read of the cell by this reader has been
-    performed (sampled by the bank). A read still queued in the crossbar would otherwise see the cell after its
-    release and reuse.
+11. A reader that enters a cell compares it once with the published positions of all ports. It reads word w of an
+    open cell only while w is below that writer's published count, and treats the cell as closed from the grant
+    of that writer's next link write.
+12. A reader peeks the link entry of every cell once the cell is closed. The next cell, the end flag, the last valid
+    word and the error flag are taken from the peek.
+13. A reader passes a cell with one read-modify-write that decrements the reader count. The pass is issued after
+    the bank read of the cell's last word is granted, and the reader moves on to the next cell without waiting for
+    it. The release follows that bank read by at least three cycles.
 
 Releasing cells:
 
-12. Every return of a cell to the free list comes from the modify stage of the link pipeline: the decrement that
-    brings the count to zero, or a release of a dropped frame. The free list has exactly one write source.
-13. A dropped bulk frame is released only when all its bank writes are performed. Its cells are walked from the head
-    cell, each release returning the next cell from the entry it reads; the last cell, whose entry was not written,
-    is released without a read. One release walk per ingress port runs at a time; a second drop on the port waits,
-    while the port's next frame may start.
-14. A frame accepted by no queue, or that gets no first cell, is discarded whole and uses no cell.
+14. Every return of a cell to the free list comes from the data stage of the link pipeline: the pass that finds a
+    count of one, or a release of a dropped frame. The free list has exactly one write source.
+15. A dropped frame is released only when its last link write is granted. Its cells are walked from the head cell,
+    each release returning the next cell from the entry it reads. The last cell is released without a read. One
+    release walk per ingress port runs at a time, and a second drop on the port waits for it.
 
 Link pipeline:
 
-15. Requests (ingress link writes, peeks, decrements, releases) are arbitrated one per cycle into the request
-    register. The SRAM is read through port A from the request register. The read data is registered in the next
-    cycle, and the modify stage computes the new entry and writes it through port B one cycle after that.
-16. The pipeline has no stall. It has exactly two bypasses, both into the register that captures the SRAM read data:
-
-    * from the modify stage, when it writes the same entry (a link write or a decrement), with its new entry;
-    * from a last-write register that holds the cell and entry written in the previous cycle, when the read was
-      sampled at the same clock edge as that write. The 256x16 two-port SRAM's read data is taken as undefined when
-      port A reads the entry that port B writes in the same cycle.
-
-    The modify-stage bypass takes precedence, because it carries the younger value.
-17. A peek and a release write nothing and are never a bypass source. A final release neither reads nor writes.
+16. Reader and walker requests (peeks, passes, walk steps and final releases) are arbitrated one per cycle into the
+    issue register. The SRAM is read through its read port from the issue register, the read data is registered, and
+    in the data stage a pass computes its new count. The store register writes it through the write port one cycle
+    later. Ingress link writes enter the store register directly, behind count write-backs.
+17. The pipeline has no bypass. No pass is issued while another pass is in any stage up to the store register, so a
+    count is never read before the previous write-back of it. Peeks and walk steps are not held back. The 256x16
+    two-port SRAM's read data is taken as undefined when the read port reads the entry that the write port writes
+    in the same cycle.
 
 Models
 ------
@@ -80,7 +81,9 @@ every reachable state all traffic can drain.
 Message model (``cell_protocol.m``): ingress writers, their crossbar word buffers and bank writes, the allocator and
 free list, the published positions, the descriptor queues with slot reservation, the drop release walk, the link
 RAM as an ordered request queue whose requests are performed whole, and egress readers with one outstanding bank
-read each. A response or a write that its receiver does not expect in its state is an assertion failure. Each
+read each. A writer takes its first cell with its first word and its next cell with the last word of each full
+cell, once, and stops the frame when the cell is refused. A reader peeks every closed cell and moves on from the
+peeked entry without waiting for its pass. A response or a write that its receiver does not expect in its state is an assertion failure. Each
 written word carries its ingress port, its index in the frame and a last-word mark, and a released cell's words and
 entry are made undefined, so any read of an unwritten or recycled word fails.
 
@@ -100,57 +103,68 @@ ideal table would hold it at its grant, and the modify stage checks that it sees
      - Result
    * - ``cell_protocol``
      - 2 cells of 2 words, 2 ingress ports, 2 readers, frames of 1 to 3 words, queues 1 deep, ``RESERVE`` 1
-     - 232,793
+     - 292,078
      - 8 s
      - no error
    * - ``cell_protocol_deep``
-     - as above with 3 cells and 1 ingress port
-     - 3,474,410
-     - 95 s
+     - as above with 3 cells, 1 ingress port and ``RESERVE`` 2
+     - 3,511,836
+     - 91 s
      - no error
    * - ``link_pipeline``
      - 2 cells, 3 readers, frames of 1 or 2 cells
      - 478,100
-     - 37 s
+     - 33 s
      - no error
 
 Run times are for four threads on the build machine. The properties checked are the following:
 
-* ownership: a cell is allocated only from the free list, belongs to one frame, is written only by its own port,
-  is freed only while in a frame and never twice, and with all traffic drained every cell is free or held as a
-  port's spare cell;
-* data: a reader reads only written words of its own frame, in frame order, ends exactly at the frame's last word,
-  and sends an errored end entry only for a priority frame;
-* link entries: written once per allocation, never peeked, decremented or walked before they are written, and the
-  reader count never goes below zero;
-* pipeline: every peek, decrement and release sees the entry as it stood at its grant;
-* deadlock freedom and draining, as above.
+* Ownership. A cell is allocated only from the free list, belongs to one frame, is written only by its own port,
+  and is freed only while in a frame and never twice. With all traffic drained every cell is free.
+* Data. A reader reads only written words of its own frame, in frame order, ends exactly at the frame's last word,
+  and sends an errored end entry only for a priority frame.
+* Link entries. An entry is written once per allocation and never peeked, decremented or walked before it is
+  written, and the reader count never goes below zero.
+* Pipeline. Every peek, decrement and release sees the entry as it stood at its grant.
+* Deadlock freedom and draining, as above.
 
 What the models leave out
 -------------------------
 
-The two-port message model with three cells ran past five minutes (more than 17 million states after 150 s and still
-growing), so it was cut into the two configurations above. Cross-port cell reuse is covered with two cells, and a chain of
-three cells (two frames in the buffer while a third starts) with one port. No configuration has two ingress ports
-with three cells.
+The two-port message model with three cells runs past five minutes (more than 41 million states after 300 s, with
+no error found up to then), so it is cut into the two configurations above. Cross-port cell reuse is covered with
+two cells, and a chain of three cells (two frames in the buffer while a third starts) and the reserve with one port.
+No configuration has two ingress ports with three cells.
 
-* Frame order across frames is not checked; the descriptor queues are FIFOs by construction. Word order within a
+* Frame order across frames is not checked, since the descriptor queues are FIFOs by construction. Word order within a
   frame and along its cell chain is checked.
 * Written words carry no frame number, so a mix-up between two frames of the same port whose words have the same
   index would pass the data check. Released words and entries are made undefined, which catches every recycled
   word seen in these runs.
 * The byte count within the last word, the error flag's value for a frame that ended bad, the descriptor contents
   beyond port and head cell, PTP stamping and the CRC stomp are not modelled.
-* Crossbar arbitration is reduced to one word buffer per port and one outstanding read per reader; latency is free.
+* Crossbar arbitration is reduced to one word buffer per port and one outstanding read per reader, and latency is
+  free.
 * In the pipeline model a reader serves one frame at a time and frames start only when enough readers are idle.
-* The link pipeline's registers are checked in the pipeline model only; the message model treats each link request
-  as performed whole, in grant order, which is what the pipeline model proves.
+* The link pipeline's registers are checked in the pipeline model only. The message model treats each link request
+  as performed whole, in grant order.
+* The message model classifies a frame when it starts. A frame that the RTL has not classified by the end of its
+  first cell is given a cell as a bulk frame, and one whose link entry still waits for its class at the next cell
+  end is given up. Neither case is modelled.
+* The message model queues a priority frame when its first cell is closed. The RTL queues it when the cell is
+  complete, which may be before its link write is granted, and relies on rule 11 for its readers.
+* The message model issues a pass once the last bank read of the cell is performed. The RTL issues it at the read's
+  grant and relies on the latency of rule 13.
+* The pipeline model checks a pipeline with a request, read and modify stage and two bypasses, not the RTL's
+  pipeline of rules 16 and 17. The RTL's serialized passes, its store register and the ingress link writes that
+  enter it are not modelled, and no model covers a peek that reads an entry in the cycle in which a count
+  write-back writes it.
 
 Counterexamples and directed tests
 ----------------------------------
 
 Each bug below was planted in a copy of a model. ``make -C formal planted`` applies the patches in
-``formal/planted/``, runs the planted verifiers and prints which were caught. The target fails by design; its last
+``formal/planted/``, runs the planted verifiers and prints which were caught. The target fails by design, and its last
 line must read ``planted bugs caught: 2 of 2``.
 
 .. list-table::
@@ -159,18 +173,19 @@ line must read ``planted bugs caught: 2 of 2``.
    * - Planted bug
      - Failure
      - Trace
-   * - cell closed before its link write is granted (rule 4)
+   * - cell closed before its link write is granted (rule 8)
      - ``peek of an entry not yet written``
-     - a one-cell priority frame ending bad is closed and queued; its reader finds the cell closed and peeks before
-       the link RAM has performed the write
-   * - no last-write bypass (rule 16)
+     - a one-word priority frame is closed and queued before its link write is granted, and its reader finds the
+       cell closed and peeks before the link RAM has performed the write
+   * - no last-write bypass (pipeline model)
      - ``stale or undefined link data``
      - a two-cell frame's first link write is granted, one cycle stays idle, and the reader's decrement of that
        cell is granted two cycles after the write, so its read meets the write at one clock edge. A dropped
        two-cell frame whose release follows its link write by two cycles gives the same failure.
 
 Both traces become directed tests of the top-level testbench, run under full bank contention and also on idle
-ports:
+ports. The model found no counterexample with the allocation at the last word of a cell, and the two paths that
+allocation adds (a refused bulk cell and a cut priority frame) have their own tests.
 
 .. list-table::
    :header-rows: 1
@@ -181,18 +196,30 @@ ports:
    * - step right after close
      - A listed priority GOOSE frame on port 0 to idle ports 1, 2 and 3 (one entry, mask of three ports), in turn
        60, 64, 65, 120, 121 to 124 and 1,518 bytes long, and the same frames with a bad FCS. Egress ports are idle,
-       so each reader waits at every cell end and its decrement follows the link write by one or two cycles; the
+       so each reader waits at every cell end and its decrement follows the link write by one or two cycles. The
        three readers' decrements of one cell follow each other back to back.
-     - every copy is received on ports 1 to 3 unchanged (bad frames with an inverted FCS), no underrun, and
-       ``FREE_CELLS`` returns to its idle value after each frame
+     - every good copy is received on ports 1 to 3 unchanged, bad frames of more than 64 bytes leave with an
+       inverted FCS and bad frames of up to 64 bytes are dropped, no underrun, and ``FREE_CELLS`` returns to its
+       idle value after each frame
    * - short frame end
      - Priority frames of 8 to 64 bytes on ports 0 and 4 together, to idle ports 2 and 6, back to back at minimum
        gap, half of them with a bad FCS.
-     - no byte after a frame's end is sent; bad frames leave with an inverted FCS; ``FREE_CELLS`` returns to its
-       idle value
+     - no byte after a frame's end is sent, bad frames are dropped, and ``FREE_CELLS`` returns to its idle value
    * - drop release
      - Bulk frames of 65 to 128 bytes with a bad FCS on ports 0 and 1, interleaved with good bulk frames on the
        same ports to ports 2 and 3; then bulk frames from ports 0 to 3 into port 4 until the reserve stops bulk
        allocation, followed by a priority frame into port 4.
      - bad and reserve-refused frames are dropped and counted, every good frame is delivered, the priority frame
        is not lost, and ``FREE_CELLS`` returns to its idle value once traffic stops
+   * - bulk cell refused
+     - ``RESERVE`` set to 255, then bulk frames of 64, 65, 128, 129 and 1,518 bytes without FCS from port 0 to idle
+       port 1 (``BULK_MASK`` of port 0 names port 1 only), one at a time, then ``RESERVE`` set back to 56.
+     - frames of up to 128 bytes are delivered. The first cell end of a longer frame finds 255 free cells and
+       allocates, the second finds 254 and stops the frame, which is dropped and counted in ``RX_DROP``.
+       ``FREE_CELLS`` reads 256 after each frame.
+   * - priority cell refused
+     - Listed priority frames of 1,518 bytes from ports 1 to 7 to port 0 back to back at minimum gap, for ten frame
+       times, so the buffer runs out of cells.
+     - every frame on port 0 is either whole with a good FCS or cut at a multiple of 64 bytes with an inverted FCS.
+       ``PRIORITY_LOST`` counts each frame cut, lost without a first cell or without a queue slot, and
+       ``FREE_CELLS`` returns to 256 once traffic stops.
