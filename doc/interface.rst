@@ -216,8 +216,8 @@ port that sends its frame has passed it.
 
 Each egress port has a priority queue and a bulk queue of frame descriptors, ``PRIORITY_QUEUE_DEPTH`` = 22 and
 ``BULK_QUEUE_DEPTH`` = 18 entries deep. A slot is reserved in each target queue as soon as the frame is classified;
-a port whose queue is full is removed from the frame's mask (counted in ``DROPPED_COPIES``). Bulk allocation stops
-while fewer free cells than ``RESERVE`` remain, and priority frames may use every cell.
+a port whose queue is full is removed from the frame's mask (counted in ``DROPPED_COPIES``). A bulk frame gets a
+further cell only while more than ``RESERVE`` cells are free, and priority frames may use every cell.
 
 * A priority frame is queued when its first cell is complete, or at its end if it is shorter, and is sent
   cut-through. Its egress port reads each word only after it has been written, so the transmitter never underruns.
@@ -225,7 +225,8 @@ while fewer free cells than ``RESERVE`` remain, and priority frames may use ever
 * Each egress port sends queued priority frames first. It takes the next frame only at a frame boundary, so a
   priority frame passes queued bulk frames but never interrupts a frame on the wire.
 * A bulk frame that is bad, a runt, unlisted, or that meets the reserve is dropped and its cells are released. A
-  priority frame that ends bad after it has been queued is sent with its FCS inverted. A priority frame that finds
+  priority frame that ends bad after it has been queued is sent with its FCS inverted. One that ends bad before
+  it is queued (a frame of up to 64 bytes without FCS) is dropped like a bulk frame. A priority frame that finds
   no free cell is lost and counted in ``PRIORITY_LOST``.
 
 The priority traffic envelope for which no priority frame is lost, the reserve and the queue depths are derived in
