@@ -15,7 +15,9 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 set_load 0.02 [all_outputs]
 
-# outputs leave with a sharp edge, since the chip level adds its own wire to the port unit
+# long nets get buffers before their slew reaches the library's 2.5 ns, and outputs leave with a
+# sharper edge, since the chip level adds its own wire to the port unit
+set_max_transition 1.0 [current_design]
 set_max_transition 0.75 [all_outputs]
 
 set outside [at_mean_arrival clk_core]

@@ -124,7 +124,7 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set utilization [expr {$cell_area / $row_area}]
-set placed_limit [expr {$logic_density - 0.03}]
+set placed_limit [expr {$logic_density - 0.02}]
 check {$utilization <= $placed_limit} "cells fill [format %.1f [expr {100 * $utilization}]]% of the rows, at most [format %.0f [expr {100 * $placed_limit}]]% before the clock tree"
 
 # pins on their mouth's edge

@@ -64,10 +64,16 @@ set area_side [expr {sqrt($macro_room + $logic_room)}]
 
 set mouth [expr {ceil([tcl::mathfunc::max {*}[dict values $mouth_width]])}]
 set mouth_side [expr {2 * $edge_margin + $bank_width + $bank_length + $mouth}]
-set side [expr {$grid_step * ceil(max($area_side, $mouth_side) / $grid_step)}]
+set least_side [expr {$grid_step * ceil(max($area_side, $mouth_side) / $grid_step)}]
 puts [format "cells %.0f um2, logic room %.0f um2, macro room %.0f um2" $cell_area $logic_room $macro_room]
-puts [format "side %.1f um by area, %.1f um by the %.0f um mouth, partition side %.2f um, mouths %.1f um" \
-    $area_side $mouth_side $mouth $side [expr {$side - 2 * $edge_margin - $bank_width - $bank_length}]]
+puts [format "side %.1f um by area, %.1f um by the %.0f um mouth, at least %.2f um" $area_side $mouth_side $mouth $least_side]
+
+# the outline stays fixed while the RTL settles, since the chip level is planned around it
+set side $partition_side
+if {$least_side > $side} {
+    error "the cells need a side of $least_side um, more than the partition's $side um"
+}
+puts [format "partition side %.2f um, mouths %.1f um" $side [expr {$side - 2 * $edge_margin - $bank_width - $bank_length}]]
 
 initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list $rail_inset 0 [expr {$side - $rail_inset}] $side] -site CoreSite
 kit_tracks

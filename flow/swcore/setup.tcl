@@ -21,6 +21,7 @@ set filter_channel 60.0
 set bufmgr_channel 60.0
 set macro_keepout 5.0
 set pin_slack 5.0
+set partition_side 1421.28
 set cell_growth 0.15
 set logic_density 0.65
 set signal_layers Metal2-Metal5
