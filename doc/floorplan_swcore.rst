@@ -32,11 +32,11 @@ the south-east and bank 3 the south-west, so that each mouth opens onto one side
 Size
 ----
 
-The side follows from area. Synthesis gives 24,254 cells, 6,657 of them registers, and 0.494 mm2 of
+The side follows from area. Synthesis gives 24,237 cells, 6,739 of them registers, and 0.497 mm2 of
 standard cells by the library's figures. Once every flop becomes its scan twin (``sg13g2_sdfrbpq_1``
-is 63.5 um2 against 49.0 um2 for ``sg13g2_dfrbpq_1``) the cells cover 0.590 mm2 of cell outlines. The
-clock tree and design repair add about 15%, which gives 0.679 mm2, and at 65% density that needs
-1.044 mm2 of rows. The macros take 0.885 mm2 of the square with their 5 um keep-outs and the edge
+is 63.5 um2 against 49.0 um2 for ``sg13g2_dfrbpq_1``) the cells cover 0.595 mm2 of cell outlines. The
+clock tree and design repair add about 15%, which gives 0.685 mm2, and at 65% density that needs
+1.053 mm2 of rows. The macros take 0.885 mm2 of the square with their 5 um keep-outs and the edge
 margins outside the banks:
 
 ==================  =====  ===================  ==========
@@ -47,12 +47,13 @@ filter way          2      426.64 x 201.34      171,799
 link RAM            1      429.95 x 146.97       63,190
 ==================  =====  ===================  ==========
 
-The square therefore needs 1.930 mm2, a side of 1389.1 um, which is rounded up to 1391.04 um, the
+The square therefore needs 1.938 mm2, a side of 1392.3 um, which is rounded up to 1421.28 um, the
 next multiple of 30.24 um (the least common multiple of the 0.48 um site and the 3.78 um row). The
-first plan of 1.1 to 1.3 mm assumed about a third of the real cell count, and its mouth-bound side of
-1179 um leaves 0.497 mm2 of rows for 0.590 mm2 of cells, so placement cannot start there. The
-floorplan script takes the larger of this side and the one that the mouths need, from the same
-figures (``cell_growth`` and ``logic_density`` in the block's setup).
+outline is held at that value while the RTL settles, so the chip level keeps one plan, and the
+floorplan script stops if the cells ever need more. The first plan of 1.1 to 1.3 mm assumed about a
+third of the real cell count, and its mouth-bound side of 1179 um leaves 0.497 mm2 of rows for
+0.595 mm2 of cells, so placement cannot start there. The figures of the derivation are
+``cell_growth`` and ``logic_density`` in the block's setup, beside ``partition_side``.
 
 Mouths
 ------
@@ -66,17 +67,17 @@ and 81 egress outputs). The script counts the wires by querying the ports.
 ======  ======  =====  ==========================================  =========  ==========  =========
 Mouth   Edge    Wires  Pins                                        Tracks/um  Least (um)  Track use
 ======  ======  =====  ==========================================  =========  ==========  =========
-west    left    368    ports 0 and 1, ``scan_in``, ``scan_out``    4.76       128.8       19%
-south   bottom  369    ports 2 and 3, resets, ``test_mode``,       4.17       147.6       22%
+west    left    368    ports 0 and 1, ``scan_in``, ``scan_out``    4.76       128.8       18%
+south   bottom  369    ports 2 and 3, resets, ``test_mode``,       4.17       147.6       21%
                        ``scan_en``, ``igr_ready``
-east    right   364    ports 4 and 5                               4.76       127.4       19%
-north   top     448    ports 6 and 7, ``clk_core``, ``reg_*``,     4.17       179.2       27%
+east    right   364    ports 4 and 5                               4.76       127.4       18%
+north   top     448    ports 6 and 7, ``clk_core``, ``reg_*``,     4.17       179.2       25%
                        ``bist_*``
 ======  ======  =====  ==========================================  =========  ==========  =========
 
 With every strip anchored in a corner all four mouths have the same width, the side less two edge
-margins and one bank strip: 1391.04 - 2 x 7.56 - 191.34 - 784.48 = 400.1 um. Area, not wiring, sets
-that width, so each mouth uses between 19% and 27% of its tracks (last column).
+margins and one bank strip: 1421.28 - 2 x 7.56 - 191.34 - 784.48 = 430.3 um. Area, not wiring, sets
+that width, so each mouth uses between 18% and 25% of its tracks (last column).
 
 Inside each mouth the pins of a port take a stretch of the edge in proportion to their number, in the
 order of the table, with 5 um of overlap between neighbours. The register bus and the memory test
@@ -89,8 +90,8 @@ The two filter ways (416.64 x 191.34 um) and the link RAM (419.95 x 136.97 um) l
 centre of the crossbar area, clear of all four mouths. Way 1 (R0) sits above way 0 (MX), so that their
 pins face each other across a 60 um channel that holds the compare and way select. The link RAM
 stands upright (R270) east of the ways, its pins facing west across a 60 um channel that holds the
-buffer manager. Between the group and the bank faces a band of about 190 um (east and west) and
-275 um (north and south) remains for the bank registers and the crossbar.
+buffer manager. Between the group and the bank faces a band of about 205 um (east and west) and
+290 um (north and south) remains for the bank registers and the crossbar.
 
 Power
 -----
@@ -115,10 +116,11 @@ Placement
 
 Global placement is timing driven at a target density of 0.6, with the constraints of the functional
 mode less the case analysis, so that scan paths are timed too. Design repair follows the chain
-stitching and buffers the high-fanout nets (``scan_en``, the resets, the queue write selects), and
-the outputs get a 0.75 ns slew limit, since the chip level adds its own wire to the port unit. Timing
+stitching and buffers the high-fanout nets (``scan_en``, the resets, the queue write selects). A
+slew limit of 1.0 ns, well below the library's 2.5 ns, makes it buffer the long nets too, and the
+outputs get 0.75 ns, since the chip level adds its own wire to the port unit. Timing
 is read at the slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns of setup uncertainty and ideal
-clocks. Cells then fill about 62% of the rows, repair buffers included.
+clocks. Cells then fill 58.6% of the rows, repair buffers included.
 
 The filter's lookup path is the tightest by design: the way SRAM's ``A_DOUT`` arrives 6.8 ns after the
 clock, and the 16-bit compare, the way select and the result register share the remaining 1.2 ns.
@@ -143,7 +145,8 @@ Checks
 ``make swcore-place`` ends with ``scripts/check_floorplan.tcl``, which holds the placed design to this
 plan: a square of 1330 to 1460 um, the bank orientations and pin edges, each mouth between 180 and
 470 um and under 60% of its tracks, the inner macros inside the crossbar area, no cell over a macro,
-cells over at most 62% of the rows (the 65% aim less about 3 points for the clock tree), the pins of
+cells over at most 63% of the rows (the 65% aim less 2 points for the clock tree, whose 950 or so
+buffers at a fanout of 8 take about 14,000 um2), the pins of
 each mouth on their edge, supply pins on TopMetal1 and signal pins on Metal5 or below, both chains
 complete and of equal length, and the ``scan_en`` tree. ``make swcore-check-floorplan-fault`` turns
 bank 1 to R90 in a copy of the placed design and passes only if the check then fails. Placement and
