@@ -176,7 +176,7 @@ in its north mouth, 390 um south of the core's north edge; the chip tree is bala
 ``clk_ref`` enters at the middle of the south row and passes the test multiplexer ``u_refmux``, which is placed
 beside the pad. Its trunk runs in the ring of core, never across the partition: from the south pad west and east
 along the south side, up the west and east sides, and along the north side to the keep-out's west edge, about
-3 mm from the pad to the farthest north port. Taps along the trunk feed the RMII receive and transmit registers
+3.5 mm from the pad to the farthest north port. Taps along the trunk feed the RMII receive and transmit registers
 of each port, which sit beside their pads, and the taps are balanced so that all eight ports see the same
 insertion delay. The budget for the transmit path is 12 ns less 0.6 ns of uncertainty, the 16 mA pad (4.2 ns),
 the register's clock-to-output and the wire to the pad (about 0.7 ns together), which leaves about 6 ns for the
