@@ -225,8 +225,8 @@ further cell only while more than ``RESERVE`` cells are free, and priority frame
 * Each egress port sends queued priority frames first. It takes the next frame only at a frame boundary, so a
   priority frame passes queued bulk frames but never interrupts a frame on the wire.
 * A bulk frame that is bad, a runt, unlisted, or that meets the reserve is dropped and its cells are released. A
-  priority frame that ends bad after it has been queued is sent with its FCS inverted. One that ends bad before
-  it is queued (a frame of up to 64 bytes without FCS) is dropped like a bulk frame. A priority frame that finds
+  priority frame that ends bad is sent with its FCS inverted, also when it is short enough to be queued at its
+  end. A GOOSE or sampled-value frame that ends before its APPID is unlisted and dropped. A priority frame that finds
   no free cell is lost and counted in ``PRIORITY_LOST``.
 
 The priority traffic envelope for which no priority frame is lost, the reserve and the queue depths are derived in
