@@ -1,6 +1,7 @@
 # the checks that run on every landing, in about 20 minutes
-CI_STEPS := signoff-function-chip signoff-function-swcore swcore-place swcore-eqcheck \
-	check-floorplan signoff-early-swcore bombarral-synth signoff-early-chip xcheck
+CI_STEPS := signoff-function-chip signoff-function-swcore signoff-mutants xcheck \
+	swcore-place swcore-check-floorplan-fault swcore-eqcheck signoff-early-swcore \
+	bombarral-place signoff-early-chip
 
 .PHONY: ci
 ci: ## every check of continuous integration, with a pass and fail count

@@ -14,15 +14,15 @@ signoff-function-swcore: ## design and bench checks of the partition
 	$(SIGNOFF) run signoff/swcore.toml --only lock,design,bench --out build/signoff/swcore.function
 
 signoff-mutants: ## mutant draw against the bench
-	$(SIGNOFF) run signoff/bombarral.toml --only mutants --out build/signoff/bombarral.mutants
+	$(SIGNOFF) run signoff/bombarral.toml --only mutants -j $(THREADS) --out build/signoff/bombarral.mutants
 
 signoff-coverage: ## line and branch coverage of the bench
 	$(SIGNOFF) run signoff/bombarral.toml --only coverage --out build/signoff/bombarral.coverage
 
-signoff-early-swcore: build/swcore/placed.def ## constraints and taps of the placed partition
+signoff-early-swcore: $(BUILD)/swcore/placed.def ## constraints and taps of the placed partition
 	$(SIGNOFF) run signoff/swcore.toml --early build/swcore/placed.def
 
-signoff-early-chip: build/bombarral/placed.def ## constraints and taps of the placed chip
+signoff-early-chip: $(BUILD)/bombarral/placed.def swcore-views ## constraints and taps of the placed chip
 	$(SIGNOFF) run signoff/bombarral.toml --early build/bombarral/placed.def
 
 signoff-swcore: ## whole sign-off of the partition
