@@ -5,17 +5,17 @@ CC_FLAGS := -std=c11 -O2 -mcx16
 LIMIT := 300
 
 MODELS := cell_protocol cell_protocol_deep link_pipeline
-PLANTED := cell_protocol_close_before_link link_pipeline_no_write_bypass
+PLANTED := cell_protocol_close_before_link link_pipeline_no_write_bypass link_pipeline_no_data_bypass
 
 .PHONY: model planted clean
 .SECONDARY:
 model: $(MODELS:%=$(BUILD)/%.pass)
 
-# one ingress port, three cells and a reserve of two, from the same source as the two-port model
+# one ingress port, three cells and a reserve of one, from the same source as the two-port model
 $(BUILD)/cell_protocol_deep.m: cell_protocol.m
 	mkdir -p $(BUILD)
-	sed -e 's/^  PORTS: 2;/  PORTS: 1;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' -e 's/^  RESERVE: 1;/  RESERVE: 2;/' $< > $@
-	grep -q '^  PORTS: 1;' $@ && grep -q '^  CELLS: 3;' $@ && grep -q '^  RESERVE: 2;' $@
+	sed -e 's/^  PORTS: 2;/  PORTS: 1;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' -e 's/^  RESERVE: 0;/  RESERVE: 1;/' $< > $@
+	grep -q '^  PORTS: 1;' $@ && grep -q '^  CELLS: 3;' $@ && grep -q '^  RESERVE: 1;' $@
 
 $(BUILD)/%.m: %.m
 	mkdir -p $(BUILD)

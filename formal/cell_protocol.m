@@ -4,7 +4,7 @@ const
   PORTS: 2;
   READERS: 2;
   MAX_WORDS: 3;
-  RESERVE: 1;
+  RESERVE: 0;
   QUEUE_DEPTH: 1;
   LINK_DEPTH: 2;
   XBAR_DEPTH: 1;
@@ -150,7 +150,8 @@ begin
   if class = priority then
     return free_count() > 0;
   end;
-  return free_count() >= RESERVE;
+  -- a bulk cell leaves at least the reserve free
+  return free_count() > RESERVE;
 end;
 
 procedure release_cell(c: cell_t);
@@ -297,9 +298,9 @@ ruleset p: port_t; class: class_t; first: reader_t; both: boolean; c: cell_t do
   var low: boolean;
   begin
     alias i: ingress[p] do
-      -- the class is known only after the first word, so a bulk frame takes its first cell below the reserve
+      -- the class is known only after the first word, so a bulk frame takes its first cell within the reserve
       -- and is dropped at its end
-      low := class = bulk & free_count() < RESERVE;
+      low := class = bulk & free_count() <= RESERVE;
       free[c] := false;
       owner[c].state := framed;
       owner[c].port := p;

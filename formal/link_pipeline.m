@@ -6,8 +6,7 @@ type
   cell_t: scalarset(CELLS);
   reader_t: scalarset(READERS);
   readers_t: 0..READERS;
-  source_t: enum { from_ingress, from_walker, from_reader };
-  op_t: enum { link_write, link_peek, link_decrement, link_release };
+  op_t: enum { link_write, link_peek, link_pass, link_walk, link_free };
 
   entry_t: record
     next: cell_t;
@@ -19,8 +18,6 @@ type
     op: op_t;
     cell: cell_t;
     entry: entry_t;
-    final: boolean;
-    source: source_t;
     reader: reader_t;
   end;
 
@@ -48,18 +45,19 @@ type
     request: request_t;
   end;
 
+  -- a walker requests in every cycle in which it is walking
   walker_t: record
-    phase: enum { walker_idle, walking, releasing };
+    phase: enum { walker_idle, walking, waiting };
     cell: cell_t;
     last: cell_t;
-    requesting: boolean;
-    request: request_t;
   end;
 
+  -- info is the answered peek, done means every word of the cell has been read
   reader_state_t: record
     phase: enum { reader_idle, ready, busy };
     cell: cell_t;
-    peeked: boolean;
+    info: boolean;
+    done: boolean;
     requesting: boolean;
     request: request_t;
   end;
@@ -69,10 +67,11 @@ var
   table: array [cell_t] of entry_t;
   free: array [cell_t] of boolean;
   closed: array [cell_t] of boolean;
-  request: stage_t;
-  read: stage_t;
-  modify: stage_t;
-  last_write: write_t;
+  issue: stage_t;
+  macro: stage_t;
+  data: stage_t;
+  last: write_t;
+  walker_turn: boolean;
   ingress: ingress_t;
   walker: walker_t;
   reader: array [reader_t] of reader_state_t;
@@ -102,51 +101,32 @@ begin
     closed[r.cell] := true;
   case link_peek:
     assert !isundefined(table[r.cell].readers) "peek of an entry not yet written";
-  case link_decrement:
+  case link_pass:
+    assert !isundefined(table[r.cell].readers) "pass of an entry not yet written";
     assert table[r.cell].readers > 0 "reader count below zero";
     if table[r.cell].readers = 1 then
       undefine table[r.cell];
     else
       table[r.cell].readers := table[r.cell].readers - 1;
     end;
-  case link_release:
+  case link_walk:
+    assert !isundefined(table[r.cell].readers) "walk over an entry not yet written";
+    assert !table[r.cell].frame_end "walk past the frame end";
+  case link_free:
   end;
 end;
 
--- pipeline results returned to the requesters
-
-procedure respond(r: request_t; d: entry_t);
+function reads(op: op_t): boolean;
 begin
-  switch r.source
-  case from_ingress:
-    assert false "response to the ingress";
-  case from_walker:
-    assert walker.phase = releasing "release response not expected";
-    if r.final then
-      undefine walker;
-      walker.phase := walker_idle;
-      walker.requesting := false;
-    else
-      walker.cell := d.next;
-      walker.phase := walking;
-    end;
-  case from_reader:
-    alias e: reader[r.reader] do
-      assert e.phase = busy "link data not expected";
-      if r.op = link_peek then
-        e.peeked := true;
-        e.phase := ready;
-      elsif d.frame_end then
-        undefine e;
-        e.phase := reader_idle;
-        e.requesting := false;
-      else
-        e.cell := d.next;
-        e.peeked := false;
-        e.phase := ready;
-      end;
-    end;
+  return op = link_peek | op = link_pass | op = link_walk;
+end;
+
+function same(a: entry_t; b: entry_t): boolean;
+begin
+  if a.frame_end != b.frame_end | a.readers != b.readers then
+    return false;
   end;
+  return a.frame_end | a.next = b.next;
 end;
 
 startstate
@@ -157,17 +137,17 @@ begin
     free[c] := true;
     closed[c] := false;
   end;
-  clear_stage(request);
-  clear_stage(read);
-  clear_stage(modify);
-  undefine last_write;
-  last_write.valid := false;
+  clear_stage(issue);
+  clear_stage(macro);
+  clear_stage(data);
+  undefine last;
+  last.valid := false;
+  walker_turn := false;
   undefine ingress;
   ingress.phase := ingress_idle;
   ingress.requesting := false;
   undefine walker;
   walker.phase := walker_idle;
-  walker.requesting := false;
   for e: reader_t do
     undefine reader[e];
     reader[e].phase := reader_idle;
@@ -175,7 +155,7 @@ begin
   end;
 end;
 
-function waiting_readers(): readers_t;
+function idle_readers(): readers_t;
 var n: readers_t;
 begin
   n := 0;
@@ -191,7 +171,8 @@ end;
 
 ruleset first: cell_t; second: cell_t; two: boolean; readers: 1..READERS; drop: boolean do
   rule "frame start"
-    ingress.phase = ingress_idle & (drop | waiting_readers() >= readers) & free[first] & (two -> (free[second] & second != first))
+    ingress.phase = ingress_idle & (drop | idle_readers() >= readers) & free[first]
+    & (two -> (free[second] & second != first))
     & (drop -> walker.phase = walker_idle)
     & (two | first = second)
   ==>
@@ -209,7 +190,6 @@ ruleset first: cell_t; second: cell_t; two: boolean; readers: 1..READERS; drop: 
     undefine ingress.request;
     ingress.request.op := link_write;
     ingress.request.cell := first;
-    ingress.request.source := from_ingress;
     ingress.request.entry.readers := readers;
     if two then
       ingress.request.entry.next := second;
@@ -220,164 +200,7 @@ ruleset first: cell_t; second: cell_t; two: boolean; readers: 1..READERS; drop: 
   end;
 end;
 
--- readers: peek a closed cell, or pass it with a decrement
-
-ruleset e: reader_t; peek: boolean do
-  rule "reader request"
-    reader[e].phase = ready & !reader[e].requesting & closed[reader[e].cell]
-    & (peek -> !reader[e].peeked)
-  ==>
-  begin
-    alias r: reader[e] do
-      undefine r.request;
-      if peek then
-        r.request.op := link_peek;
-      else
-        r.request.op := link_decrement;
-      end;
-      r.request.cell := r.cell;
-      r.request.source := from_reader;
-      r.request.reader := e;
-      r.requesting := true;
-    end;
-  end;
-end;
-
-rule "walker request"
-  walker.phase = walking & !walker.requesting
-==>
-begin
-  undefine walker.request;
-  walker.request.op := link_release;
-  walker.request.cell := walker.cell;
-  walker.request.final := walker.cell = walker.last;
-  walker.request.source := from_walker;
-  walker.requesting := true;
-end;
-
-function same(a: entry_t; b: entry_t): boolean;
-begin
-  if a.frame_end != b.frame_end | a.readers != b.readers then
-    return false;
-  end;
-  return a.frame_end | a.next = b.next;
-end;
-
--- one clock cycle: the arbiter grants one requester, or none
-
-procedure grant(r: request_t);
-begin
-  request.valid := true;
-  request.request := r;
-  request.expected := table[r.cell];
-  perform(r);
-end;
-
-procedure cycle(choice: 0..3; e: reader_t);
-var captured: entry_t;
-var sram_data: entry_t;
-var writes: boolean;
-var result: entry_t;
-var m: stage_t;
-begin
-  -- modify stage input: the read stage captures SRAM data, with bypass
-  m := read;
-  if read.valid then
-    if modify.valid & modify.request.cell = read.request.cell
-       & (modify.request.op = link_write | modify.request.op = link_decrement) then
-      if modify.request.op = link_write then
-        m.data := modify.request.entry;
-      else
-        m.data := modify.data;
-        m.data.readers := modify.data.readers - 1;
-      end;
-    elsif last_write.valid & last_write.cell = read.request.cell then
-      m.data := last_write.entry;
-    end;
-  end;
-
-  -- read stage input: port A samples at the end of the request stage
-  undefine sram_data;
-  if request.valid then
-    if modify.valid & modify.request.cell = request.request.cell
-       & (modify.request.op = link_write | modify.request.op = link_decrement) then
-      -- same-address read and write in one cycle: read data is not defined
-      undefine sram_data;
-    else
-      sram_data := sram[request.request.cell];
-    end;
-  end;
-
-  -- modify stage: write through port B, answer, release
-  undefine last_write;
-  last_write.valid := false;
-  if modify.valid then
-    alias r: modify.request do
-      if r.op != link_write & !(r.op = link_release & r.final) then
-        assert !isundefined(modify.data.readers) "stale or undefined link data";
-        assert same(modify.data, modify.expected) "link data differs from the entry at grant";
-      end;
-      switch r.op
-      case link_write:
-        sram[r.cell] := r.entry;
-        last_write.valid := true;
-        last_write.cell := r.cell;
-        last_write.entry := r.entry;
-      case link_peek:
-        respond(r, modify.data);
-      case link_decrement:
-        result := modify.data;
-        result.readers := modify.data.readers - 1;
-        sram[r.cell] := result;
-        last_write.valid := true;
-        last_write.cell := r.cell;
-        last_write.entry := result;
-        if result.readers = 0 then
-          release_cell(r.cell);
-        end;
-        respond(r, modify.data);
-      case link_release:
-        release_cell(r.cell);
-        respond(r, modify.data);
-      end;
-    end;
-  end;
-
-  modify := m;
-  read := request;
-  if request.valid then
-    read.data := sram_data;
-  end;
-  clear_stage(request);
-
-  -- arbitration into the request register
-  if choice = 1 & ingress.requesting then
-    grant(ingress.request);
-    ingress.requesting := false;
-  elsif choice = 2 & walker.requesting then
-    grant(walker.request);
-    walker.requesting := false;
-    walker.phase := releasing;
-  elsif choice = 3 & reader[e].requesting then
-    grant(reader[e].request);
-    reader[e].requesting := false;
-    reader[e].phase := busy;
-  end;
-end;
-
-ruleset choice: 0..3; e: reader_t do
-  rule "cycle"
-    choice = 0
-    | (choice = 1 & ingress.requesting)
-    | (choice = 2 & walker.requesting)
-    | (choice = 3 & reader[e].requesting)
-  ==>
-  begin
-    cycle(choice, e);
-  end;
-end;
-
--- ingress after a granted write: the cell is closed and its readers start
+-- ingress after a granted link write: the cell is closed and its readers start
 
 rule "ingress progress"
   ingress.phase != ingress_idle & !ingress.requesting
@@ -390,7 +213,8 @@ begin
       if n < ingress.readers & reader[e].phase = reader_idle then
         reader[e].phase := ready;
         reader[e].cell := ingress.first;
-        reader[e].peeked := false;
+        reader[e].info := false;
+        reader[e].done := false;
         n := n + 1;
       end;
     end;
@@ -401,7 +225,6 @@ begin
     undefine ingress.request;
     ingress.request.op := link_write;
     ingress.request.cell := ingress.second;
-    ingress.request.source := from_ingress;
     ingress.request.entry.readers := ingress.readers;
     ingress.request.entry.frame_end := true;
   else
@@ -420,12 +243,201 @@ begin
   end;
 end;
 
+-- readers: the words of a frame's end cell are read only after its peek, while a full cell may be read whole
+-- before it is closed and then passed without a peek
+
+function end_cell(c: cell_t): boolean;
+begin
+  return !closed[c] | table[c].frame_end;
+end;
+
+ruleset e: reader_t do
+  rule "reader reads the cell"
+    reader[e].phase = ready & !reader[e].done & (reader[e].info | !end_cell(reader[e].cell))
+  ==>
+  begin
+    reader[e].done := true;
+  end;
+end;
+
+ruleset e: reader_t; pass: boolean do
+  rule "reader request"
+    reader[e].phase = ready & !reader[e].requesting & closed[reader[e].cell]
+    & (pass -> reader[e].done)
+    & (!pass -> (!reader[e].done & !reader[e].info))
+  ==>
+  begin
+    alias r: reader[e] do
+      undefine r.request;
+      if pass then
+        r.request.op := link_pass;
+      else
+        r.request.op := link_peek;
+      end;
+      r.request.cell := r.cell;
+      r.request.reader := e;
+      r.requesting := true;
+    end;
+  end;
+end;
+
+-- one clock cycle
+-- arbitration: the link write of an ingress port first, then walkers and readers in turn
+
+function reader_any(): boolean;
+begin
+  return exists f: reader_t do reader[f].requesting end;
+end;
+
+procedure grant(r: request_t);
+begin
+  issue.valid := true;
+  issue.request := r;
+  issue.expected := table[r.cell];
+  perform(r);
+end;
+
+procedure answer_reader(r: request_t; d: entry_t);
+begin
+  alias e: reader[r.reader] do
+    assert e.phase = busy "link data not expected";
+    if r.op = link_peek then
+      e.info := true;
+      e.phase := ready;
+    elsif d.frame_end then
+      undefine e;
+      e.phase := reader_idle;
+      e.requesting := false;
+    else
+      e.cell := d.next;
+      e.info := false;
+      e.done := false;
+      e.phase := ready;
+    end;
+  end;
+end;
+
+procedure cycle(e: reader_t);
+var use_ingress: boolean;
+var walker_any: boolean;
+var use_walker: boolean;
+var use_reader: boolean;
+var written: write_t;
+var captured: stage_t;
+var sampled: stage_t;
+var w: request_t;
+begin
+  -- requests as they stand before the clock edge
+  use_ingress := ingress.requesting;
+  walker_any := walker.phase = walking;
+  use_walker := !use_ingress & walker_any & (!reader_any() | walker_turn);
+  use_reader := !use_ingress & reader[e].requesting & (!walker_any | !walker_turn);
+
+  -- data stage: the modify write on port B, answers and releases
+  -- the last reader of a cell releases it and writes nothing back
+  undefine written;
+  written.valid := false;
+  if data.valid then
+    alias r: data.request do
+      if reads(r.op) then
+        assert !isundefined(data.data.readers) "stale or undefined link data";
+        assert same(data.data, data.expected) "link data differs from the entry at grant";
+      end;
+      switch r.op
+      case link_write:
+        written.valid := true;
+        written.cell := r.cell;
+        written.entry := r.entry;
+      case link_peek:
+        answer_reader(r, data.data);
+      case link_pass:
+        if data.data.readers = 1 then
+          release_cell(r.cell);
+        else
+          written.valid := true;
+          written.cell := r.cell;
+          written.entry := data.data;
+          written.entry.readers := data.data.readers - 1;
+        end;
+        answer_reader(r, data.data);
+      case link_walk:
+        assert walker.phase = waiting "walk answer not expected";
+        release_cell(r.cell);
+        walker.cell := data.data.next;
+        walker.phase := walking;
+      case link_free:
+        release_cell(r.cell);
+      end;
+    end;
+  end;
+
+  -- read data register: the data stage's write first, then the last write, else port A
+  captured := macro;
+  if macro.valid then
+    if written.valid & written.cell = macro.request.cell then
+      captured.data := written.entry;
+    elsif last.valid & last.cell = macro.request.cell then
+      captured.data := last.entry;
+    end;
+  end;
+
+  -- port A samples the issue register; a read of the entry that port B writes at the same edge is undefined
+  sampled := issue;
+  undefine sampled.data;
+  if issue.valid & reads(issue.request.op) & !(written.valid & written.cell = issue.request.cell) then
+    sampled.data := sram[issue.request.cell];
+  end;
+
+  -- clock edge
+  if written.valid then
+    sram[written.cell] := written.entry;
+  end;
+  last := written;
+  data := captured;
+  macro := sampled;
+  clear_stage(issue);
+
+  if use_ingress then
+    grant(ingress.request);
+    ingress.requesting := false;
+  elsif use_walker then
+    walker_turn := false;
+    undefine w;
+    w.cell := walker.cell;
+    if walker.cell = walker.last then
+      w.op := link_free;
+      grant(w);
+      undefine walker;
+      walker.phase := walker_idle;
+    else
+      w.op := link_walk;
+      grant(w);
+      walker.phase := waiting;
+    end;
+  elsif use_reader then
+    walker_turn := walker_any;
+    grant(reader[e].request);
+    reader[e].requesting := false;
+    reader[e].phase := busy;
+  end;
+end;
+
+-- the reader parameter names the reader that the round-robin arbiter picks, if any reader requests
+ruleset e: reader_t do
+  rule "cycle"
+    reader[e].requesting | !reader_any()
+  ==>
+  begin
+    cycle(e);
+  end;
+end;
+
 -- properties
 
 function drained(): boolean;
 begin
   return ingress.phase = ingress_idle & walker.phase = walker_idle
-    & !request.valid & !read.valid & !modify.valid
+    & !issue.valid & !macro.valid & !data.valid
     & forall e: reader_t do reader[e].phase = reader_idle end;
 end;
 
