@@ -12,11 +12,35 @@ proc stage_read_constraints {sdc} {
     }
 }
 
+# STA-3793 is expected where the mode's case analysis ties inputs of a macro, so it passes when every pin that
+# it names holds a constant traced back to a set_case_analysis; any other line is a gap
 proc stage_check_constraints {report} {
     check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
-    set text [string trim [read_text $report]]
-    if {$text ne ""} {
-        error "constraints leave gaps:\n$text"
+    set gaps {}
+    foreach line [split [string trim [read_text $report]] \n] {
+        if {[regexp {STA-3793\].*: ([^:]+)\.$} $line -> names]} {
+            set held 1
+            foreach name [split [string map {" " ""} $names] ,] {
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] != 1 || [sta::pin_sim_logic_value $pin] ni {0 1}} {
+                    set held 0
+                    continue
+                }
+                set cases [lmap start [get_fanin -to $pin -startpoints_only -trace_arcs all] {
+                    expr {[sta::pin_case_logic_value $start] ne "X"}
+                }]
+                if {1 ni $cases} {
+                    set held 0
+                }
+            }
+            if {$held} continue
+        }
+        if {[string trim $line] ne ""} {
+            lappend gaps $line
+        }
+    }
+    if {[llength $gaps]} {
+        error "constraints leave gaps:\n[join $gaps \n]"
     }
 }
 
