@@ -11,12 +11,11 @@ bombarral_files = $(shell files() { while read -r word path; do case "$$word" in
 
 # the partition is a macro at this level: its own sources stay out of the chip's synthesis
 BOMBARRAL_RTL = $(filter-out rtl/swcore/%,$(call bombarral_files,$(BOMBARRAL_FILELIST)))
-BOMBARRAL_PARTITION_RTL ?= $(wildcard rtl/common/*.sv rtl/swcore/*.sv)
 
-# stand-in views of the partition until its own flow writes them
-BOMBARRAL_PARTITION_SIZE ?= 1500
-BOMBARRAL_PARTITION_LEF ?= $(BOMBARRAL_BUILD)/swcore.lef
-BOMBARRAL_PARTITION_LIB ?= $(BOMBARRAL_BUILD)/swcore.lib
+# the partition is read as the abstract and slow timing view that its own flow writes
+BOMBARRAL_PARTITION_LEF := $(BUILD)/swcore/views/swcore.lef
+BOMBARRAL_PARTITION_LIB := $(BUILD)/swcore/views/swcore_slow.lib
+$(BOMBARRAL_PARTITION_LEF): $(BOMBARRAL_PARTITION_LIB)
 
 BOMBARRAL_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 BOMBARRAL_LIBERTY := $(BOMBARRAL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -37,19 +36,6 @@ endef
 
 .PHONY: FORCE
 FORCE:
-
-$(BOMBARRAL_BUILD)/partition.key: FORCE
-	$(call bombarral_stamp,$(BOMBARRAL_PARTITION_RTL) \
-	  $(ROOT)/flow/bombarral/partition_abstract.py $(ROOT)/tools/bombarral.mk,$(BOMBARRAL_PARTITION_SIZE))
-
-$(BOMBARRAL_BUILD)/swcore.lef: $(BOMBARRAL_BUILD)/partition.key
-	@echo "bombarral: stand-in views of swcore"
-	cd $(ROOT) && $(call bombarral_ports,swcore,$(BOMBARRAL_BUILD)/swcore_ports.json,$(BOMBARRAL_PARTITION_RTL)) \
-	  > $(BOMBARRAL_BUILD)/swcore_ports.log 2>&1 || { tail -20 $(BOMBARRAL_BUILD)/swcore_ports.log; exit 1; }
-	python3 $(ROOT)/flow/bombarral/partition_abstract.py --ports $(BOMBARRAL_BUILD)/swcore_ports.json \
-	  --size $(BOMBARRAL_PARTITION_SIZE) --lef $(BOMBARRAL_BUILD)/swcore.lef --lib $(BOMBARRAL_BUILD)/swcore.lib
-
-$(BOMBARRAL_BUILD)/swcore.lib: $(BOMBARRAL_BUILD)/swcore.lef
 
 $(BOMBARRAL_BUILD)/synth.key: FORCE $(BOMBARRAL_PARTITION_LIB)
 	$(call bombarral_stamp,$(BOMBARRAL_FILELIST) $(BOMBARRAL_RTL) $(ROOT)/tools/synth.tcl \

@@ -7,7 +7,7 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # outline
-set die 2800.0
+set die 2730.0
 set margin 340.0
 set core_high [expr {$die - $margin}]
 initialize_floorplan -die_area "0 0 $die $die" -core_area "$margin $margin $core_high $core_high" -site CoreSite
@@ -72,6 +72,11 @@ set clearance 40.0
 set centre [expr {($margin + $core_high) / 2.0}]
 set shift [expr {max(0.0, $centre + $size / 2.0 - ($keepout_low - $clearance))}]
 set corner [expr {$centre - $size / 2.0 - $shift}]
+# the port units west and south of the partition need a ring of 230 um
+set ring_least 230.0
+if {$corner - $margin < $ring_least} {
+  error "swcore of $size um leaves [format %.1f [expr {$corner - $margin}]] um for the port units west and south of it, less than $ring_least um"
+}
 macro_place $partition $corner $corner R0
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
