@@ -1,11 +1,11 @@
 Chip floorplan
 ==============
 
-The chip level is a square die of 2.80 mm with a ring of 88 pads, the hardened partition ``swcore`` as a macro
+The chip level is a square die of 2.73 mm with a ring of 88 pads, the hardened partition ``swcore`` as a macro
 near the centre of the core, and the eight port units, the SPI slave, the registers, the time base and the reset
 and clock logic placed as standard cells in the ring of core between the partition and the pads. The pad order is
-given in the pad map. The outline below is an estimate made before the RTL freeze, from the first synthesis of the
-partition's full RTL, and it is computed again from measured cell area when the RTL is frozen.
+given in the pad map. The outline below is derived from the synthesis of both levels and the partition's own
+abstract, and it is computed again from measured cell area when the RTL is frozen.
 
 Outline
 -------
@@ -17,7 +17,8 @@ is the core plus 0.68 mm.
 
 Utilization is counted flat, over the core less the keep-out: all standard cells of both levels, fill and decap
 aside, plus the seven SRAMs. Scan is not yet inserted, and it adds about a tenth to the flip-flop area. The areas
-are those of the synthesis reports, less the pad cells at the chip level and the SRAMs in the partition.
+are those of the synthesis reports, less the pad cells and the partition at the chip level and the SRAMs in the
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,9 @@ are those of the synthesis reports, less the pad cells at the chip level and the
    * - Item
      - Synthesis area (um2)
      - Area (mm2)
-   * - chip level standard cells (33,339 cells)
-     - 1,964,569 less 1,267,200 of pads
-     - 0.697
+   * - chip level standard cells (31,644 cells)
+     - 3,401,723 less 1,267,200 of pads and 1,478,541 of the partition
+     - 0.656
    * - ``swcore`` standard cells (24,230 cells)
      - 1,314,764 less 817,370 of SRAMs
      - 0.497
@@ -36,10 +37,10 @@ are those of the synthesis reports, less the pad cells at the chip level and the
      - 0.817
    * - total
      -
-     - 2.012
+     - 1.970
 
-At 53% the cells need 2.012 / 0.53 = 3.797 mm2, which with the 0.1225 mm2 keep-out is 3.919 mm2, a core of
-1.98 mm and a die of 2.66 mm.
+At 53% the cells need 1.970 / 0.53 = 3.717 mm2, which with the 0.1225 mm2 keep-out is 3.840 mm2, a core of
+1.96 mm and a die of 2.64 mm.
 
 The pad ring needs less. Slow pads alone may face the keep-out, so on the north row the 19 pads that are not slow
 (14 RMII pads, four supply pads and ``clk_core``) must fit between the corner cell and the keep-out's west edge.
@@ -47,36 +48,32 @@ The row starts 320 um inside the die and the keep-out starts 690 um inside the o
 and 350 um keep-out). With a filler of at least 1 um beside each pad, 19 x 81 um = 1,539 um must fit in
 D - 1,010 um, so D is at least 2.549 mm.
 
-The ring of core around the partition needs more than either. ``swcore`` is now planned at 1.45 to 1.55 mm square
-and stands in at 1.5 mm. It must stay 40 um clear of the keep-out, so its west and south sides lie
-1.5 + 0.35 + 0.04 = 1.89 mm from the core's east and north edges, and the west and south ring is the core less
-1.89 mm. Each port unit, with its share of the registers, places about 0.097 mm2 of cells in a fence about
-0.9 mm long on those sides. A 1.98 mm core leaves a 90 um ring, which cannot hold them. A 2.04 mm core (a 2.72 mm
-die) leaves 150 um, where the west and south fences were 78 to 84% full and detailed placement failed. A ring of
-230 um fills them to 42 to 50%, near the east and north fences, so the core is 1.5 + 0.39 + 0.23 = 2.12 mm and the
-die 2.80 mm. The flat utilization is then 2.012 / (4.494 - 0.1225) = 46%. Each 50 um of partition side moves the
-core and the die by the same 50 um, so a 1.55 mm partition needs a 2.85 mm die.
+The ring of core around the partition needs more than either. The partition's abstract is 1,421.28 um square,
+and it must stay 40 um clear of the keep-out, so its west and south sides lie 1.421 + 0.35 + 0.04 = 1.811 mm from
+the core's east and north edges, and the west and south ring is the core less 1.811 mm. Each port unit, with its
+share of the registers, places about 0.08 mm2 of cells in a fence on those sides, and a ring of 230 um is needed
+to hold them: a 150 um ring filled the west and south fences to 78 to 84%, and detailed placement failed. The core
+is therefore 1.811 + 0.23 = 2.041 mm, rounded up to 2.05 mm, and the die 2.73 mm. The flat utilization is then
+1.970 / (4.2025 - 0.1225) = 48%. The floorplan stops if a larger partition would leave less than 230 um.
 
 Partition
 ---------
 
-``swcore`` is placed in R0 with its lower-left corner at (570, 570) um, so that it spans 570 to 2070 um in both
-directions. It starts centred on the core and is moved south-west until its north-east corner is 40 um clear of
-the keep-out in both directions, which leaves a 40 um channel for wires that pass the keep-out. The ring of core
-around it is 230 um wide on the west and south and 390 um wide on the east and north. The partition's pins for
-ports 0 and 1 face west, 2 and 3 south, 4 and 5 east and 6 and 7 north, each pair in the middle half of its side
-in front of the pinwheel's mouth, and ``clk_core`` is in the north mouth.
+``swcore`` is placed in R0 with its lower-left corner at (578.88, 578.34) um, on the site and row grid, so that
+it spans to (2000.16, 1999.62) um. It starts centred on the core and is moved south-west until its north-east
+corner is 40 um clear of the keep-out in both directions, which leaves a 40 um channel for wires that pass the
+keep-out. The ring of core around it is 239 um wide on the west and south and 390 um wide on the east and north.
+The partition's pins for ports 0 and 1 face west, 2 and 3 south, 4 and 5 east and 6 and 7 north, and
+``clk_core`` is in the north mouth.
 
-Until the partition's own flow writes its views, the chip uses a stand-in of 1,500 um square made from the
-partition's port list: pins on Metal3 (west, east) and Metal2 (south, north), Metal1 to Metal5 blocked, supply
-straps on TopMetal1, and a Liberty view in which each input has a register's setup and each output a register's
-clock-to-output.
+The chip reads the partition as the abstract and the slow timing view that the partition's own flow writes from
+its placed layout, so the chip is rebuilt whenever those views change.
 
 Keep-out
 --------
 
 The 350 x 350 um keep-out for the next revision's process monitor covers the core's north-east corner, from
-(2110, 2110) to (2460, 2460) um. It is a hard placement blockage and a routing blockage on Metal1 to Metal4,
+(2040, 2040) to (2390, 2390) um. It is a hard placement blockage and a routing blockage on Metal1 to Metal4,
 and the standard-cell rows inside it are removed, so that neither cells nor Metal1 rails and their vias are drawn
 there. Metal5 and the top metals may cross it. Fill must stay out of it.
 
@@ -98,9 +95,22 @@ the east side the reset trees reach round the ring both ways; in the south-east 
 the RMII reset, set from the registers in the north, took the long way and missed its bound by 0.5 to 1.5 ns.
 Cells that serve several units and the clock multiplexers are placed freely.
 
+The reset network is assigned before the other logic. Every cell from which a reset pin is reached without
+passing a register (the test-mode bypasses of the reset synchronizers, the gates that join both sides' resets at
+each FIFO, and the inverters and buffers of synthesis between them) joins the fence of the one unit whose
+registers it resets, and a cell that resets several units joins the reset fence. Joined by their other pins
+instead, shared reset inverters went into the fences of single ports, and the FIFO reset of port 4 ran from the
+reset fence to port 2, back, round to port 0 and back again, which missed the ``rst_n`` bound by 0.45 ns with
+the partition's real views. With the reset network assigned, 162 cells, 55 of them in the reset fence, the
+recovery paths into port 4's FIFOs have 4.1 ns to spare, and the worst is now that to port 1, the farthest from
+the reset fence.
+
 The reset nets reach several thousand registers each. Before repair, the registers on each of them are grouped in
 tiles of 250 um and a buffer is put at the centre of each tile, so that the buffer tree grows from the tiles
 rather than as one chain along the ring. A buffer that a repair puts inside a fence joins that fence.
+
+The port fences hold about 0.08 mm2 of cells each. Those of ports 1 and 3 end at the partition's span before the
+keep-out and are filled to 63 and 76%, the others to 29 to 50%.
 
 Placement is timing-driven, followed by repair of slew, capacitance, fanout and wires longer than 1.5 mm, detailed
 placement, setup repair and a second detailed placement. The slack report is taken at the slow corner with the 5%
@@ -113,22 +123,24 @@ derates of the constraints.
      - Worst setup slack (ns)
      - Worst endpoint
    * - asynchronous (recovery)
-     - -0.046
-     - FIFO pointer registers of port 4 (``u_port4.u_rx_fifo``), from ``rst_n``
+     - 0.377
+     - FIFO pointer synchronizer of port 1 (``u_port1.u_rx_fifo``), from ``rst_n``
    * - bounded crossings (``set_max_delay``)
-     - 0.354
-     - 
+     - 0.752
+     - ``u_swcore/rst_switch_n``, from ``rst_n``
    * - ``clk_core``
-     - 0.691
-     - ``u_port0.u_rx_mac.window_high[31]``
+     - 0.793
+     - ``u_port3.u_rx_mac.window_high[31]``
    * - ``clk_ref``
-     - 2.001
+     - 2.002
      - ``u_port3.u_rmii_rx.rxd[0]``
    * - ``spi_sck``
-     - 7.554
-     - ``u_spi.write_data[0]``
+     - 7.506
+     - ``u_spi.address[0]``
 
-These slacks are from placement, with ideal clocks and estimated wires. The ``clk_ref`` trunk is not built yet,
+These slacks are from placement, with ideal clocks and estimated wires, and the partition's paths are those of
+its slow timing view. The bound of ``spi_cs_n`` into its synchronizer ``u_reset.u_select_sync``, 8.5 ns from the
+pad on ``clk_core``, is met by 5.96 ns, and the placement stops if it is missed. The ``clk_ref`` trunk is not built yet,
 and its insertion delay will come off the transmit outputs' slack and the receive registers' hold margin.
 
 Power grid
@@ -176,7 +188,7 @@ in its north mouth, 390 um south of the core's north edge; the chip tree is bala
 ``clk_ref`` enters at the middle of the south row and passes the test multiplexer ``u_refmux``, which is placed
 beside the pad. Its trunk runs in the ring of core, never across the partition: from the south pad west and east
 along the south side, up the west and east sides, and along the north side to the keep-out's west edge, about
-3.5 mm from the pad to the farthest north port. Taps along the trunk feed the RMII receive and transmit registers
+3.3 mm from the pad to the farthest north port. Taps along the trunk feed the RMII receive and transmit registers
 of each port, which sit beside their pads, and the taps are balanced so that all eight ports see the same
 insertion delay. The budget for the transmit path is 12 ns less 0.6 ns of uncertainty, the 16 mA pad (4.2 ns),
 the register's clock-to-output and the wire to the pad (about 0.7 ns together), which leaves about 6 ns for the

@@ -107,6 +107,58 @@ foreach inst [$block getInsts] {
     lappend loose $inst
   }
 }
+
+# the reset network: logic from which reset pins are reached without passing a register; each cell goes with the
+# one unit whose registers it resets, and one that resets several units goes to the reset fence, where the trees
+# start. Joined by their other pins, shared reset inverters went into the fences of single ports, and the reset
+# of port 4 ran from the reset fence to port 2, back, round to port 0 and back again
+proc reset_units {owner} {
+  set units [dict create]
+  set work {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $owner $name]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B} && [$iterm getNet] ne "NULL"} {
+        lappend work [$iterm getNet] [dict get $owner $name]
+      }
+    }
+  }
+  for {set next 0} {$next < [llength $work]} {incr next 2} {
+    set net [lindex $work $next]
+    set unit [lindex $work $next+1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isPad]} continue
+      if {[lsearch -regexp [lmap mterm [$master getMTerms] { $mterm getName }] {^(CLK|GATE|GATE_N)$}] >= 0} continue
+      set name [$inst getName]
+      if {[dict exists $units $name] && $unit in [dict get $units $name]} continue
+      dict lappend units $name $unit
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend work [$input getNet] $unit
+        }
+      }
+    }
+  }
+  return $units
+}
+
+set reset_cells [reset_units $owner]
+set shared 0
+dict for {name units} $reset_cells {
+  if {[llength $units] > 1} {
+    dict set owner $name reset
+    incr shared
+  } else {
+    dict set owner $name [lindex $units 0]
+  }
+}
+set loose [lmap inst $loose { if {[dict exists $owner [$inst getName]]} continue; set inst }]
+puts "reset network: [dict size $reset_cells] cells, $shared of them shared by several units"
+
 for {set round 0} {$round < 8} {incr round} {
   set joined {}
   set still {}
@@ -202,6 +254,17 @@ check_placement -verbose
 optimize_mirroring
 estimate_parasitics -placement
 stage_worst_slack $build/place_slack.rpt
+
+# the select's bound into its synchronizer, which sign-off's crossing check does not credit
+set select_ends [find_timing_paths -from [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}] -path_delay max]
+if {[llength $select_ends] != 1} {
+  error "[llength $select_ends] timed paths from spi_cs_n into u_reset.u_select_sync, where one was expected"
+}
+report_checks -from [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}] -path_delay max -digits 3 \
+  >> $build/place_slack.rpt
+if {[get_property $select_ends slack] < 0} {
+  error "spi_cs_n misses its bound into u_reset.u_select_sync by [expr {-[get_property $select_ends slack]}] ns"
+}
 report_design_area
 stage_save $build placed
 write_def $build/placed.def
