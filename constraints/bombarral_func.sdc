@@ -29,21 +29,33 @@ set_input_delay -clock spi_sck -max 90.0 $spi_inputs
 set_input_delay -clock spi_sck -min 10.0 $spi_inputs
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
-set_input_delay -clock clk_core -max 0.0 -add_delay [get_ports spi_cs_n]
-set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports spi_cs_n]
 # the select also clears the falling-edge shift-out register; released 10 ns before a rising SCK edge, it first
 # meets the falling edge half a period after that one, so recovery counts to the second falling edge
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 # removal of that clear is then checked against the falling edge before the release, half a period earlier
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
-# the select enters the core clock domain only through its synchronizer, which is timed from clk_core's own view
-set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk_core]
 
-# interrupt and test pins on clk_core
-set_output_delay -clock clk_core -max 0.0 [get_ports {irq scan_out[*]}]
-set_output_delay -clock clk_core -min 0.0 [get_ports {irq scan_out[*]}]
+# SPI select into the core clock: the select also releases the SPI reset through u_reset.u_select_sync, where it
+# is an asynchronous input, so it is referenced to clk_core as well
+set_input_delay -clock clk_core -max 0.0 -add_delay [get_ports spi_cs_n]
+set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports spi_cs_n]
+# the select reaches the core clock only at its synchronizer, bounded to one core period
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+# no hold check on the asynchronous select at its synchronizer
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+# the SCK-referenced select delays describe sampling by the SPI shift registers, not the synchronizer's first
+# stage, whose bound is the clk_core-referenced one above
+set_false_path -setup -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}]
+
+# interrupt on clk_core: the host takes it without a clock of the chip's, so it is timed from the core clock edge
+set_output_delay -clock clk_core -max 0.0 [get_ports irq]
+set_output_delay -clock clk_core -min 0.0 [get_ports irq]
+
+# scan pins: strapped on the board in normal operation, timed from the core clock edge
 set_input_delay -clock clk_core -max 0.0 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay -clock clk_core -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay -clock clk_core -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 
 # the asynchronous FIFOs and the SPI register window pass Gray pointers and held words through synchronizers, bounded to one core period
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks {clk_ref spi_sck}] -to [get_clocks clk_core]

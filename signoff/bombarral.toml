@@ -42,3 +42,57 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# the switch core partition, hardened by its own flow; its layout is added once it is routed
+[[macro]]
+name = "swcore"
+lef = "build/swcore/views/swcore.lef"
+lib = { slow = "build/swcore/views/swcore_slow.lib", typical = "build/swcore/views/swcore_typ.lib", fast = "build/swcore/views/swcore_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["u_pad_rmii_txd_*.u_cell/pad", "u_pad_rmii_tx_en_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
+reason = "the board's 10 pF on each output pad exceeds the 16 mA pad's Liberty max_capacitance of about 2.1 pF, while its delay and transition tables reach 15 pF"
+
+# scan pins in normal operation and memory test: strapped on the board, timed from the core clock edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+# interrupt: the host takes it without a clock of the chip's, so it is timed from the core clock edge
+[[timing.port]]
+name = "irq"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+# scan shift at 25 MHz: the tester drives and strobes the functional pins as it does the scan pins
+[[timing.port]]
+name = "rmii_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
