@@ -35,8 +35,8 @@ set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi
 # removal of that clear is then checked against the falling edge before the release, half a period earlier
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 
-# SPI select into the core clock: the select also releases the SPI reset through u_reset.u_select_sync, where it
-# is an asynchronous input, so it is referenced to clk_core as well
+# the select also releases the SPI reset through u_reset.u_select_sync on clk_core, where it is an asynchronous
+# input, so it is referenced to clk_core as well
 set_input_delay -clock clk_core -max 0.0 -add_delay [get_ports spi_cs_n]
 set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports spi_cs_n]
 # the select reaches the core clock only at its synchronizer, bounded to one core period
@@ -47,11 +47,11 @@ set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 # stage, whose bound is the clk_core-referenced one above
 set_false_path -setup -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}]
 
-# interrupt on clk_core: the host takes it without a clock of the chip's, so it is timed from the core clock edge
+# the host takes the interrupt without a clock of the chip's, so it is timed from the core clock edge
 set_output_delay -clock clk_core -max 0.0 [get_ports irq]
 set_output_delay -clock clk_core -min 0.0 [get_ports irq]
 
-# scan pins: strapped on the board in normal operation, timed from the core clock edge
+# scan pins are strapped on the board in normal operation and timed from the core clock edge
 set_input_delay -clock clk_core -max 0.0 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay -clock clk_core -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay -clock clk_core -max 0.0 [get_ports {scan_out[*]}]

@@ -16,7 +16,7 @@ set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay -clock clk_core -max 0.0 [get_ports test_mode]
 set_input_delay -clock clk_core -min 0.0 [get_ports test_mode]
 
-# functional pins: driven and strobed by the tester as the scan pins are, for capture cycles between shifts
+# the tester drives and strobes the functional pins as it does the scan pins, for capture cycles between shifts
 set functional_inputs [get_ports {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*] spi_mosi spi_cs_n}]
 set functional_outputs [get_ports {rmii_txd[*] rmii_tx_en[*] spi_miso irq}]
 set_input_delay -clock clk_core -max 10.0 $functional_inputs

@@ -53,7 +53,7 @@ lib = { slow = "build/swcore/views/swcore_slow.lib", typical = "build/swcore/vie
 name = ["u_pad_rmii_txd_*.u_cell/pad", "u_pad_rmii_tx_en_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
 reason = "the board's 10 pF on each output pad exceeds the 16 mA pad's Liberty max_capacitance of about 2.1 pF, while its delay and transition tables reach 15 pF"
 
-# scan pins in normal operation and memory test: strapped on the board, timed from the core clock edge
+# scan pins are strapped on the board in normal operation and memory test, and timed from the core clock edge
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]
@@ -64,13 +64,13 @@ name = "scan_out*"
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
-# interrupt: the host takes it without a clock of the chip's, so it is timed from the core clock edge
+# the host takes the interrupt without a clock of the chip's, so it is timed from the core clock edge
 [[timing.port]]
 name = "irq"
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
-# scan shift at 25 MHz: the tester drives and strobes the functional pins as it does the scan pins
+# in scan shift at 25 MHz the tester drives and strobes the functional pins as it does the scan pins
 [[timing.port]]
 name = "rmii_*"
 modes = ["shift"]

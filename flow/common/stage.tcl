@@ -12,8 +12,8 @@ proc stage_read_constraints {sdc} {
     }
 }
 
-# STA-3793 is expected where the mode's case analysis ties inputs of a macro, so it passes when every pin that
-# it names holds a constant traced back to a set_case_analysis; any other line is a gap
+# STA-3793 is expected where the mode's case analysis ties inputs of a macro. It passes when every pin that it
+# names holds a constant traced back to a set_case_analysis, and any other line is a gap
 proc stage_check_constraints {report} {
     check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
     set gaps {}
