@@ -1,0 +1,72 @@
+Runs
+====
+
+Figures are at the slow corner with 5% derates and the specification's uncertainty, ideal clocks and estimated
+wires unless the record says otherwise. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `swcore_place_01 <swcore_place_01.rst>`_
+     - swcore
+     - global placement, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.18 mm square, 117% utilization
+   * - `swcore_place_02 <swcore_place_02.rst>`_
+     - swcore
+     - detailed placement
+     - -0.050
+     - -0.077
+     - -
+     - -
+     - -
+     - 1.421 mm square, rows 58.6% full
+   * - `bombarral_place_01 <bombarral_place_01.rst>`_
+     - bombarral
+     - detailed placement
+     - -5.288
+     - -468.2
+     - -
+     - -
+     - -
+     - 2.56 mm die, stand-in partition
+   * - `bombarral_place_02 <bombarral_place_02.rst>`_
+     - bombarral
+     - detailed placement
+     - -0.046
+     - -0.51
+     - -
+     - -
+     - -
+     - 2.80 mm die, stand-in partition
+   * - `bombarral_place_03 <bombarral_place_03.rst>`_
+     - bombarral
+     - detailed placement
+     - +0.377
+     - 0.000
+     - -
+     - -
+     - -
+     - 2.73 mm die, 48% flat
+   * - `bench_01 <bench_01.rst>`_
+     - bombarral
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs after fixes
