@@ -9,3 +9,7 @@ read_def $build/placed.def
 # cells, blocks and fences only: the supply grid and the tracks would hide the placement
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Tracks/* false} $build/placed.png
+
+# a small copy for the README
+save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Tracks/* false} $build/placed_small.png
