@@ -1,0 +1,2 @@
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/cell_count.mk
