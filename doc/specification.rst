@@ -101,9 +101,10 @@ Cycle  Register                                        Level
 6      staging register in ``tx_mac``                  chip
 =====  ==============================================  ===========
 
-The staging register holds ``EGRESS_DEPTH`` = 2 words (1 to 3 accepted), and a port keeps at most three
-requests outstanding. A port needs one word every 75 cycles at line rate, so two staged words cover the
-worst wait of seven cycles at a bank shared by all eight ports.
+The staging register holds ``EGRESS_DEPTH`` = 1 word (1 to 3 accepted), and a port keeps at most that many
+requests outstanding. A port needs one word every 75 cycles at line rate, and the word being sent is held in the
+transmitter's output register, so one staged word covers the worst wait at a bank shared by all eight ports.
+The depth is the design's sizing parameter (section Size).
 
 The filter pipeline is request register, SRAM read, then compare and way select in the cycle of the
 registered read, then result register. Compare and select take about 1 ns and are placed beside the way
@@ -236,6 +237,33 @@ a cycle                                                           written, read 
 A stream is one port in one direction. Its word rate is highest with maximal frames: 1,514 bytes without FCS
 are 190 words per 1,538 byte times (123.0 us), 1.55 M words/s. A bank is shared by all 16 streams, so a request
 waits at most seven cycles for its bank. The buffer's cells are budgeted in the Buffer budget document.
+
+Size
+----
+
+Each unit was synthesized alone at the slow corner (``make cell-count``) and is compared below with the plan's
+estimate. The counts include the buffers that synthesis inserts.
+
+=====================================  ===========  =========  =======================================
+Unit                                   Estimate     Counted    Main contents
+=====================================  ===========  =========  =======================================
+port units (eight ``port_unit``)       21,000       24,736     3,092 each, about 850 registers each
+crossbar (``xbar``)                    3,500        4,976      1,476 registers of word buffers and
+                                                               read data
+buffer manager and filter              3,500        18,081     descriptor queues of 22 and 18 slots
+(``bufmgr``, ``filter``)                                       for eight ports (7,024), free list
+                                                               (1,807)
+memory BIST, SPI, registers, time      6,000        7,171      counters and stamp records (1,184
+base, resets, pads                                             registers in ``regs``)
+=====================================  ===========  =========  =======================================
+
+The flat synthesis of each level counts 24,237 cells in ``swcore`` and 33,339 at the chip level, 57,576 in all,
+against the estimate of 33,000. Most of the excess is the descriptor queues, whose depths the Buffer budget
+derives from the priority envelope and from line-rate bulk permutations with mixed frame sizes, and which the
+plan's estimate did not include at that depth. The sizing parameter ``EGRESS_DEPTH`` moves about 200 cells a
+port for each word of depth (3,081, 3,279 and 3,469 cells a port at 1, 2 and 3), so the smallest value, 1,
+comes nearest to the estimate. The partition holds 23,437 cells without buffers and ties, under the 24,000
+that the partition's ceiling of 16,000 allows at synthesis (1.5 times).
 
 Power
 -----
