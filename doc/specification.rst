@@ -253,8 +253,10 @@ crossbar (``xbar``)                    3,500        4,976      1,476 registers o
 buffer manager and filter              3,500        18,081     descriptor queues of 22 and 18 slots
 (``bufmgr``, ``filter``)                                       for eight ports (7,024), free list
                                                                (1,807)
-memory BIST, SPI, registers, time      6,000        7,171      counters and stamp records (1,184
+memory BIST, SPI, registers, time      5,000        7,261      counters and stamp records (1,184
 base, resets, pads                                             registers in ``regs``)
+partition port registers and its       none         1,192      input and output registers of every
+register file (``swcore`` top)                                 partition port
 =====================================  ===========  =========  =======================================
 
 The flat synthesis of each level counts 24,237 cells in ``swcore`` and 33,339 at the chip level, 57,576 in all,
