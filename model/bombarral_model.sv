@@ -75,6 +75,7 @@ package bombarral_model;
     bit [7:0] optional_mask;
     bit [7:0] expect_drop_mask;
     int fcs_expect;
+    bit cell_cut_ok;
     string drop_reason;
 
     real sfd_in_ns;
@@ -82,6 +83,7 @@ package bombarral_model;
     bit sent;
     bit [7:0] delivered;
     real sfd_out_ns[PORTS];
+    int sent_bytes[PORTS];
     bit [63:0] correction_out[PORTS];
 
     function new();
@@ -284,6 +286,25 @@ package bombarral_model;
         priority_lost++;
       if (lost && f.mask == 0)
         f.drop_reason = "queue full";
+    endfunction
+
+    // a bulk frame takes its first cell if any is free, and each further cell only while more than the reserve
+    // are free, the cell to be taken included
+    function bit bulk_fits(frame f, int free_cells);
+      if (free_cells < 1)
+        return 0;
+      for (int c = 1; c < f.cells(); c++)
+        if (free_cells - c <= reserve)
+          return 0;
+      return 1;
+    endfunction
+
+    // a good bulk frame that meets the reserve in a buffer with free_cells free at its start is dropped whole
+    function void apply_reserve(frame f, int free_cells);
+      if (f.good && !f.priority_class && f.mask != 0 && !bulk_fits(f, free_cells)) begin
+        f.mask = 0;
+        f.drop_reason = "reserve";
+      end
     endfunction
 
     // table address of an appid: way 0 unless its row is taken by another appid

@@ -385,6 +385,7 @@ module bombarral_tb;
     bit whole;
     bit inverted;
     bit cut_ok;
+    bit cell_cut;
     real sfd_ns;
     int offset;
     bit [63:0] added;
@@ -450,17 +451,27 @@ module bombarral_tb;
     f.sfd_out_ns[p] = sfd_ns;
     copies_seen++;
 
-    if (f.fcs_expect == FCS_GOOD && !whole)
-      mismatch($sformatf("port %0d: %s sent with an inverted fcs", p, f.name()));
-    if (f.fcs_expect == FCS_INVERTED && !inverted)
-      mismatch($sformatf("port %0d: bad %s sent with a good fcs", p, f.name()));
+    f.sent_bytes[p] = n;
+
+    // a priority frame refused its next cell leaves cut after a whole cell, with an inverted fcs
+    cell_cut = f.cell_cut_ok && n < f.data.size();
+    if (cell_cut) begin
+      if (n % CELL_BYTES != 0 || !inverted)
+        mismatch($sformatf("port %0d: %s cut to %0d bytes with a%s fcs", p, f.name(), n,
+                           inverted ? "n inverted" : " good"));
+    end else begin
+      if (f.fcs_expect == FCS_GOOD && !whole)
+        mismatch($sformatf("port %0d: %s sent with an inverted fcs", p, f.name()));
+      if (f.fcs_expect == FCS_INVERTED && !inverted)
+        mismatch($sformatf("port %0d: bad %s sent with a good fcs", p, f.name()));
+    end
 
     // length: a frame cut at the maximum length may leave at any length from 1,518 to 1,522 bytes
     expected = f.data;
     if (f.wire_bytes > MAX_FRAME) begin
       if (n < MAX_FRAME - 4 || n > MAX_FRAME)
         mismatch($sformatf("port %0d: %s cut to %0d bytes", p, f.name(), n));
-    end else if (n != f.data.size())
+    end else if (n != f.data.size() && !cell_cut)
       mismatch($sformatf("port %0d: %s sent with %0d bytes instead of %0d", p, f.name(), n, f.data.size()));
 
     // content, with the correction field of a PTP event message checked apart
@@ -514,6 +525,16 @@ module bombarral_tb;
                          sfd_ns - f.sfd_in_ns, latency_limit_ns[key]));
   endtask
 
+  // frame on the wire of each port, known from its source address, or -1
+  int tx_current[PORTS];
+  real tx_start_ns[PORTS];
+
+  function automatic byte unsigned dibits_byte(const ref bit [1:0] dibits[$], input int index);
+    int i;
+    i = 32 + 4 * index;
+    return {dibits[i + 3], dibits[i + 2], dibits[i + 1], dibits[i]};
+  endfunction
+
   task automatic monitor_port(int p);
     bit [1:0] dibits[$];
     bit active;
@@ -521,12 +542,14 @@ module bombarral_tb;
     real start_ns;
     active = 1'b0;
     idle = 1000;
+    tx_current[p] = -1;
     forever begin
       @(posedge clk_ref);
       if (!monitor_on) begin
         active = 1'b0;
         dibits.delete();
         idle = 1000;
+        tx_current[p] = -1;
       end else if (rmii_tx_en[p] === 1'b1) begin
         if (!active) begin
           active = 1'b1;
@@ -535,12 +558,17 @@ module bombarral_tb;
             mismatch($sformatf("port %0d: inter-frame gap of %0d dibits", p, idle));
         end
         dibits.push_back(rmii_txd[2*p +: 2]);
+        if (dibits.size() == 32 + 4 * 11) begin
+          tx_current[p] = dibits_byte(dibits, 8) * 65536 + {dibits_byte(dibits, 9), dibits_byte(dibits, 10)};
+          tx_start_ns[p] = start_ns;
+        end
         idle = 0;
       end else begin
         if (rmii_tx_en[p] !== 1'b0)
           mismatch($sformatf("port %0d: rmii_tx_en unknown", p));
         if (active) begin
           active = 1'b0;
+          tx_current[p] = -1;
           egress_frame(p, dibits, start_ns);
           dibits.delete();
         end
@@ -697,7 +725,7 @@ module bombarral_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    limit_us = 1500.0;
+    limit_us = 2500.0;
     void'($value$plusargs("limit_us=%f", limit_us));
 
     for (int p = 0; p < PORTS; p++)
