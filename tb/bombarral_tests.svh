@@ -174,6 +174,33 @@ task automatic short_frame_end();
     end
 endtask
 
+// bulk frames one at a time from port 0 to idle port 1 with all but the reserve free: a frame gets its second cell
+// and no third, so frames of more than two cells are dropped whole
+task automatic bulk_cell_refused();
+  frame f;
+  int sizes[$];
+  real sent_ns;
+  sizes = '{64, 65, 128, 129, 1518};
+  set_bulk_mask(0, 8'h02);
+  set_reserve(254);
+  foreach (sizes[i]) begin
+    f = new_frame(0, KIND_BULK, sizes[i] + 4);
+    f.start_ns = $realtime + 300.0;
+    send(f, 0);
+    model.apply_reserve(f, CELLS);
+    model.count(f);
+    wait (f.sent);
+    sent_ns = $realtime;
+    while ((f.mask & ~f.delivered) != 0 && $realtime < sent_ns + 20000.0)
+      #(200.0);
+    check(f.delivered == f.mask, $sformatf("%s reached ports 0x%02h, expected 0x%02h (%s)", f.name(), f.delivered,
+                                           f.mask, f.drop_reason));
+    #(1000.0);
+    reg_expect(REG_FREE_CELLS, CELLS, 32'h0000_01FF, $sformatf("FREE_CELLS after %s", f.name()));
+  end
+  check_port_counters(1, 4'b1000);
+endtask
+
 task automatic load_permutation(input int ports, input bit priority_entries);
   for (int p = 0; p < ports; p++) begin
     set_bulk_mask(p, 8'd1 << partner(p));
@@ -689,6 +716,7 @@ task automatic test_forwarding();
   void'(queue_frame(5, KIND_BULK, 100));
   void'(queue_frame(4, KIND_GOOSE, 300, 16'h0555, 0, 0, t0 + (320 + 120) * BYTE_NS + 500.0));
   drain();
+  bulk_cell_refused();
   set_reserve(56);
   reg_expect(REG_RESERVE, 56, 32'h0000_00FF, "RESERVE");
   check_port_counters(0, 4'b0101);
