@@ -1062,6 +1062,96 @@ task automatic test_overload();
   for (int p = 0; p < 4; p++)
     check_port_counters(p, 4'b0101);
   check_free_cells();
+  priority_cell_refused();
+endtask
+
+// priority frames of ports 1 to 7 into port 0 until the buffer runs out. Queued bulk frames for port 0 hold most
+// cells first, under a reserve lowered to 8, so that the priority frames are cut after a few cells and pass the
+// bulk frames. The bulk frames left behind are then discarded under the RMII reset, which frees their cells much
+// faster than sending them.
+task automatic priority_cell_refused();
+  frame f;
+  frame flood[$];
+  frame held[$];
+  real t0;
+  real idle_ns;
+  int cut;
+  int lost;
+  bit [31:0] value;
+  set_reserve(8);
+  for (int p = 1; p < PORTS; p++)
+    set_bulk_mask(p, 8'h01);
+  table_add(16'h0C00, 8'h01, 1'b1);
+
+  // 238 bulk cells, within the 248 that the reserve leaves them, then two priority frames a port back to back
+  t0 = $realtime + 300.0;
+  for (int p = 1; p < PORTS; p++) begin
+    held.push_back(queue_frame(p, KIND_BULK, 1518, 0, 0, 0, t0 + p * 200.0));
+    held.push_back(queue_frame(p, KIND_BULK, 640));
+    for (int i = 0; i < 2; i++) begin
+      f = new_frame(p, KIND_GOOSE, 1518, 16'h0C00, i);
+      f.cell_cut_ok = 1'b1;
+      send(f);
+      f.optional_mask = f.mask;
+      f.mask = 0;
+      flood.push_back(f);
+    end
+  end
+
+  // every priority frame has left once port 0 starts a bulk frame after the last frame came in
+  wait_ports_idle();
+  idle_ns = $realtime;
+  f = null;
+  while ((f == null || f.priority_class) && $realtime < idle_ns + 1000000.0) begin
+    @(posedge clk_ref);
+    f = null;
+    if (tx_current[0] >= 0 && tx_start_ns[0] > idle_ns && frames_by_id.exists(tx_current[0]))
+      f = frames_by_id[tx_current[0]];
+  end
+  check(f != null, "port 0 started no queued bulk frame after the priority frames");
+  foreach (held[i])
+    if (held[i].delivered == 0)
+      make_optional(held[i]);
+  cut_allowed_from = $realtime;
+  cut_allowed_to = $realtime + 50.0 + 48 * SCK_NS + 1000.0;
+  reg_write(REG_CONTROL, 32'h2);
+  #(1000.0);
+  quiet = 1'b1;
+  idle_ns = $realtime;
+  do begin
+    reg_read(REG_FREE_CELLS, value);
+    if (verbose)
+      $display("[%0t] FREE_CELLS %0d under the RMII reset", $realtime, value[8:0]);
+  end while (value[8:0] != CELLS && $realtime < idle_ns + 400000.0);
+  check(value[8:0] == CELLS, $sformatf("FREE_CELLS reads %0d after the queued bulk frames were discarded",
+                                       value[8:0]));
+  reg_write(REG_CONTROL, 32'h0);
+  quiet = 1'b0;
+  set_reserve(56);
+
+  // each cut or lost frame counts once in PRIORITY_LOST, and one lost without a cell in RX_DROP
+  cut = 0;
+  lost = 0;
+  foreach (flood[i]) begin
+    f = flood[i];
+    if (!f.delivered[0]) begin
+      lost++;
+      model.rx_drop[f.ingress]++;
+    end else if (f.sent_bytes[0] < f.data.size())
+      cut++;
+    if (verbose)
+      $display("[%0t] %s: %0d bytes sent", $realtime, f.name(), f.delivered[0] ? f.sent_bytes[0] : 0);
+  end
+  model.priority_lost += cut + lost;
+  check(cut + lost > 0, "bench: the buffer never ran out");
+  if (verbose)
+    $display("[%0t] %0d of %0d priority frames cut, %0d lost", $realtime, cut, flood.size(), lost);
+  reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST after the buffer ran out");
+  reg_expect(REG_DROPPED_COPIES, model.dropped_copies, 32'h0000_FFFF, "DROPPED_COPIES after the buffer ran out");
+  for (int p = 1; p < PORTS; p++)
+    check_port_counters(p, 4'b0101);
+  drain();
+  check_free_cells();
 endtask
 
 // ------------------------------------------------------------------------------------------------
