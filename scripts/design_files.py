@@ -62,7 +62,7 @@ def design(top, files, bench, old):
         "bench": bench,
         "spec": "doc/interface.rst",
         "model": "model/bombarral_model.sv",
-        "macros": MACROS,
+        "macros": MACROS + (["swcore"] if top == "bombarral" else []),
         "platform": "ihp-sg13g2",
         "flow": None,
         "goal": None,
