@@ -139,6 +139,17 @@ After every release of the core switching reset, the filter clears all 512 rows 
 cycles, ``STATUS.table_clear_busy``). The partition accepts no frame until the clear is done, so the table is empty
 when traffic starts, and after a BIST run too.
 
+Test mode
+---------
+
+With ``test_mode`` high, the RMII and SPI registers are clocked by ``clk_core`` in place of ``clk_ref`` and
+``spi_sck``, and every reset follows ``rst_n`` directly, without its synchronizer. ``CONTROL.core_reset`` and
+``CONTROL.rmii_reset`` then have no effect. With ``scan_en`` low every register keeps its functional path, so the
+chip works as in normal operation with all three clock domains on ``clk_core``: RMII dibits, MOSI and the select
+are sampled on the rising ``clk_core`` edge, MISO changes on its falling edge, and the select no longer clears the
+SPI bit counter, so only the first transaction after ``rst_n`` rises is framed. With ``scan_en`` high the
+registers form two scan chains from ``scan_in[1:0]`` to ``scan_out[1:0]``.
+
 Receiving a frame
 -----------------
 
@@ -260,7 +271,8 @@ Time base
 ---------
 
 The time base counts nanoseconds with 16 fractional bits in 64 bits (48 bits of ns), and advances by 0x882B9
-(8.510638 ns) each core cycle. It starts at zero at the chip reset and is never stepped. Each port keeps a copy
+(8.510638 ns) each core cycle. It starts at zero at the chip reset, counts from the fourth ``clk_core`` edge after
+``rst_n`` rises at the latest, and is never stepped. Each port keeps a copy
 of the counter, reset and stepped with the master, so no time bus crosses the die.
 
 SPI
