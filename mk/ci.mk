@@ -1,5 +1,5 @@
 # the checks that run on every landing, in about 20 minutes
-CI_STEPS := signoff-function-chip signoff-function-swcore signoff-mutants xcheck \
+CI_STEPS := signoff-function-chip signoff-function-swcore signoff-coverage signoff-mutants xcheck \
 	swcore-place swcore-check-floorplan-fault swcore-eqcheck signoff-early-swcore \
 	bombarral-place signoff-early-chip
 
