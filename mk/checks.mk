@@ -1,0 +1,32 @@
+# checks of the layout and the hand-off figures that sign-off does not measure
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_CHIP_DEF ?= build/bombarral/placed.def
+CHECK_PARTITION_DEF ?= build/swcore/placed.def
+CHECK_PARTITION_LEF ?= build/swcore/views/swcore.lef
+CHECK_ENV = CHECK_PARTITION_DEF=$(CHECK_PARTITION_DEF) CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF)
+CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
+
+# script, chip DEF, log: the script's own lines are printed, and the shell's status is the check's exit code
+check_run = cd $(ROOT) && $(CHECK_ENV) CHECK_CHIP_DEF=$(2) $(CHECK_OPENROAD) $(1) > $(3) 2>&1; status=$$?; \
+	grep -v '^\[' $(3)
+
+# case script, bad DEF: the bad input is made from the chip DEF, and its log names what was planted
+define check_case
+	@mkdir -p $(CHECKS_BUILD)
+	@cd $(ROOT) && $(CHECK_ENV) CHECK_CHIP_DEF=$(CHECK_CHIP_DEF) CHECK_BAD_DEF=$(2) $(CHECK_OPENROAD) $(1) \
+	  > $(2:.def=.log) 2>&1 || { tail -20 $(2:.def=.log); exit 1; }
+	@grep -v '^\[' $(2:.def=.log)
+endef
+
+.PHONY: check-utilization check-utilization-fault
+
+check-utilization: ## flat utilization of both levels over the core less the keep-out, against the outline's target
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call check_run,scripts/check_utilization.tcl,$(CHECK_CHIP_DEF),$(CHECKS_BUILD)/utilization.log); \
+	  test $$status -eq 0 && grep -q '^PASS' $(CHECKS_BUILD)/utilization.log
+
+check-utilization-fault: ## the utilization check must fail on the chip with its core cut by 350 um
+	$(call check_case,tests/cases/utilization_small_core.tcl,$(CHECKS_BUILD)/small_core.def)
+	@$(call check_run,scripts/check_utilization.tcl,$(CHECKS_BUILD)/small_core.def,$(CHECKS_BUILD)/utilization_fault.log); \
+	  test $$status -ne 0 && grep -q '^FAIL utilization: .* exceeds' $(CHECKS_BUILD)/utilization_fault.log
