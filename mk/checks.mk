@@ -19,7 +19,7 @@ define check_case
 	@grep -v '^\[' $(2:.def=.log)
 endef
 
-.PHONY: check-utilization check-utilization-fault
+.PHONY: check-utilization check-utilization-fault check-keepout check-keepout-fault
 
 check-utilization: ## flat utilization of both levels over the core less the keep-out, against the outline's target
 	@mkdir -p $(CHECKS_BUILD)
@@ -30,3 +30,18 @@ check-utilization-fault: ## the utilization check must fail on the chip with its
 	$(call check_case,tests/cases/utilization_small_core.tcl,$(CHECKS_BUILD)/small_core.def)
 	@$(call check_run,scripts/check_utilization.tcl,$(CHECKS_BUILD)/small_core.def,$(CHECKS_BUILD)/utilization_fault.log); \
 	  test $$status -ne 0 && grep -q '^FAIL utilization: .* exceeds' $(CHECKS_BUILD)/utilization_fault.log
+
+check-keepout: ## no cell, no Metal1 to Metal4 wire or via in the keep-out of the chip DEF, and its blockages in place
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call check_run,scripts/check_keepout.tcl,$(CHECK_CHIP_DEF),$(CHECKS_BUILD)/keepout.log); \
+	  test $$status -eq 0 && grep -q '^PASS' $(CHECKS_BUILD)/keepout.log
+
+check-keepout-fault: ## the keep-out check must name a cell moved into the keep-out and a wire and via drawn across it
+	$(call check_case,tests/cases/keepout_intrusion.tcl,$(CHECKS_BUILD)/keepout_intrusion.def)
+	@$(call check_run,scripts/check_keepout.tcl,$(CHECKS_BUILD)/keepout_intrusion.def,$(CHECKS_BUILD)/keepout_fault.log); \
+	  cell=$$(sed -n 's/^moved cell //p' $(CHECKS_BUILD)/keepout_intrusion.log); \
+	  net=$$(sed -n 's/^wired net //p' $(CHECKS_BUILD)/keepout_intrusion.log); \
+	  test $$status -ne 0 && test -n "$$cell" && test -n "$$net" \
+	  && grep -qF "  $$cell (" $(CHECKS_BUILD)/keepout_fault.log \
+	  && grep -qF "  $$net wire on Metal2" $(CHECKS_BUILD)/keepout_fault.log \
+	  && grep -qF "  $$net via on Metal2" $(CHECKS_BUILD)/keepout_fault.log
