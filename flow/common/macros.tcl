@@ -63,9 +63,11 @@ proc macro_keepouts {insts margin} {
     }
 }
 
-# Metal5 straps across the Metal4 supply pins of every instance of the masters, tied up to the core grid on TopMetal1
+# Metal5 straps across the upright Metal4 supply pins of the masters' unturned instances, tied up to the core
+# grid on TopMetal1; in R90 or R270 the pins run along the straps and need a grid of their own
 proc sram_grid {name masters pitch} {
-    define_pdn_grid -macro -name $name -cells [lmap master $masters {string cat ^ $master $}] -grid_over_boundary -halo {1 1}
+    define_pdn_grid -macro -name $name -cells [lmap master $masters {string cat ^ $master $}] -orient {R0 R180 MX MY} \
+        -grid_over_boundary -halo {1 1}
     add_pdn_stripe -grid $name -layer Metal5 -width 2.2 -pitch $pitch -offset [expr {$pitch / 2.0}] -snap_to_grid
     add_pdn_connect -grid $name -layers {Metal4 Metal5}
     add_pdn_connect -grid $name -layers {Metal5 TopMetal1}

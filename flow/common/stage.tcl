@@ -121,3 +121,54 @@ proc stage_check_macros {} {
         error "illegal macros:\n[join $faults \n]"
     }
 }
+
+# every supply pin shape of the named macros holds a via of its net's grid, since a strap that only runs
+# alongside a shape passes check_power_grid as long as one other shape of the pin is joined
+proc stage_check_macro_supplies {masters} {
+    set block [ord::get_db_block]
+    set vias {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                dict lappend vias [$net getName],[[$via getBottomLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    set shapes 0
+    set loose {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            foreach shape [$iterm getGeometries] {
+                lassign $shape layer rect
+                incr shapes
+                set key [[$iterm getNet] getName],[$layer getName]
+                set joined 0
+                if {[dict exists $vias $key]} {
+                    foreach box [dict get $vias $key] {
+                        lassign $box x0 y0 x1 y1
+                        if {$x0 < [$rect xMax] && $x1 > [$rect xMin] && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
+                            set joined 1
+                            break
+                        }
+                    }
+                }
+                if {!$joined} {
+                    lappend loose [format "%s/%s (%.2f %.2f)" [$inst getName] [[$iterm getMTerm] getName] \
+                        [ord::dbu_to_microns [$rect xMin]] [ord::dbu_to_microns [$rect yMin]]]
+                }
+            }
+        }
+    }
+    utl::info FLW 103 "[expr {$shapes - [llength $loose]}] of $shapes macro supply shapes hold a via"
+    if {[llength $loose]} {
+        error "[llength $loose] macro supply shapes hold no via:\n[join [lrange $loose 0 19] \n]"
+    }
+}

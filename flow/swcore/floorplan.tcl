@@ -123,6 +123,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 scan_swap $scan_twins scan_en
 
+set grid_joins_turned 0
 source flow/swcore/pdn.tcl
 stage_check_macros
 stage_check_supplies

@@ -25,6 +25,24 @@ stage_worst_slack $build/place_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
 report_design_area
 
+# the grid again, now with the turned macros joined, around cells that no longer move
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+set grid_joins_turned 1
+source flow/swcore/pdn.tcl
+stage_check_supplies
+stage_check_macro_supplies $macros
+
 stage_save $build place
 write_def $build/placed.def
 write_verilog $build/placed.v

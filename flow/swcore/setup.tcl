@@ -34,7 +34,9 @@ set mouths {
 
 # power
 set rail_pitch 75.6
+set strap_width 2.2
 set sram_strap_pitch 20.0
+set turned_orients {R90 R270 MXR90 MYR90}
 
 # placement
 set place_density 0.6
