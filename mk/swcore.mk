@@ -112,4 +112,43 @@ $(SWCORE_BUILD)/placed.png: $(SWCORE_BUILD)/placed.def $(ROOT)/flow/swcore/pictu
 
 swcore-picture: $(SWCORE_BUILD)/placed.png ## picture of the placed switch core
 
+SWCORE_CTS_INPUTS = $(SWCORE_BUILD)/place.odb $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl $(ROOT)/flow/swcore/clock.tcl \
+	$(ROOT)/scripts/clock_report.tcl $(SWCORE_SDC) $(ROOT)/tools/tools.mk
+SWCORE_ROUTE_INPUTS = $(SWCORE_BUILD)/cts.odb $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl $(ROOT)/flow/swcore/route.tcl \
+	$(SWCORE_SDC) $(ROOT)/tools/tools.mk
+SWCORE_CLOCK_REPORT = $(SWCORE_PNR_ENV) $(3) SWCORE_CLOCKED=$(2) SWCORE_CLOCK_REPORT=$(SWCORE_BUILD)/$(1).rpt $(PNR_RUN) \
+	-log $(SWCORE_BUILD)/$(1).log scripts/clock_report.tcl > /dev/null 2>&1
+
+$(SWCORE_BUILD)/cts.key: $(SWCORE_BUILD)/placed.def FORCE
+	$(call swcore_stamp,$(SWCORE_CTS_INPUTS),)
+
+$(SWCORE_BUILD)/cts.odb: $(SWCORE_BUILD)/cts.key
+	@echo "swcore: clock tree, timing repair at the slow and fast corners"
+	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/cts.log flow/swcore/clock.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SWCORE_BUILD)/cts.log; rm -f $@; exit 1; }
+	$(call SWCORE_CLOCK_REPORT,clock,$@) || { grep -E '^(FAIL|Error)' $(SWCORE_BUILD)/clock.log; rm -f $@; exit 1; }
+	@head -5 $(SWCORE_BUILD)/clock.rpt
+	@head -2 $(SWCORE_BUILD)/cts_timing.rpt
+
+$(SWCORE_BUILD)/route.key: $(SWCORE_BUILD)/cts.odb FORCE
+	$(call swcore_stamp,$(SWCORE_ROUTE_INPUTS),)
+
+$(SWCORE_BUILD)/route.odb: $(SWCORE_BUILD)/route.key
+	@echo "swcore: global route"
+	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/route.log flow/swcore/route.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SWCORE_BUILD)/route.log; rm -f $@; exit 1; }
+	@grep -E '^Total' $(SWCORE_BUILD)/route_overflow.rpt
+	@head -4 $(SWCORE_BUILD)/route_timing.rpt
+
+.PHONY: swcore-cts swcore-route swcore-clock-report-fault
+swcore-cts: $(SWCORE_BUILD)/cts.odb ## clock tree of the switch core, with the SRAM clock pins ahead of the registers, and timing repair
+
+swcore-route: $(SWCORE_BUILD)/route.odb ## global route of the switch core, with overflow and timing on its parasitics
+
+swcore-clock-report-fault: $(SWCORE_BUILD)/cts.odb ## the clock report must fail on the placed design and on an offset that the tree does not give
+	$(call SWCORE_CLOCK_REPORT,clock_fault,$(SWCORE_BUILD)/place.odb); test $$? -ne 0
+	@grep -E '^FAIL' $(SWCORE_BUILD)/clock_fault.log | head -3
+	$(call SWCORE_CLOCK_REPORT,clock_offset_fault,$<,SWCORE_SRAM_OFFSET='0.7 0.8'); test $$? -ne 0
+	@grep -E '^FAIL' $(SWCORE_BUILD)/clock_offset_fault.log
+
 include $(ROOT)/tools/eqcheck.mk

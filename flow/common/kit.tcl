@@ -52,6 +52,17 @@ proc kit_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# each corner's cells and macros under its own name, for repair and timing at several corners in one session
+proc kit_read_corners {macros corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $::kit_platform/lib/sg13g2_stdcell_[dict get $::kit_corners $corner].lib
+        foreach master $macros {
+            read_liberty -corner $corner [kit_view $master lib $corner]
+        }
+    }
+}
+
 proc kit_parasitics {} {
     source $::kit_platform/setRC.tcl
 }

@@ -122,6 +122,38 @@ proc stage_check_macros {} {
     }
 }
 
+# clock pins of the edge-triggered registers of a clock, without macros and clock gates
+proc stage_register_clock_pins {clock} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
+        set gate 0
+        foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+            if {[sta::is_clock $out]} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# the clock's arrival at each pin at one corner, midway between early and late, as {pin time}
+proc stage_clock_arrivals {pins clock corner} {
+    set found {}
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
+        }
+        lappend found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+    return $found
+}
+
 # every supply pin shape of the named macros holds a via of its net's grid, since a strap that only runs
 # alongside a shape passes check_power_grid as long as one other shape of the pin is joined
 proc stage_check_macro_supplies {masters} {
@@ -171,4 +203,36 @@ proc stage_check_macro_supplies {masters} {
     if {[llength $loose]} {
         error "[llength $loose] macro supply shapes hold no via:\n[join [lrange $loose 0 19] \n]"
     }
+}
+
+# worst and total slack of setup and hold, then each corner's worst paths by endpoint
+proc stage_timing_report {report corners} {
+    report_worst_slack -max -digits 3 > $report
+    report_worst_slack -min -digits 3 >> $report
+    report_tns -max -digits 3 >> $report
+    report_tns -min -digits 3 >> $report
+    foreach corner $corners {
+        foreach side {max min} {
+            set channel [open $report a]
+            puts $channel "\n$corner corner, [dict get {max setup min hold} $side]"
+            close $channel
+            report_checks -path_delay $side -scenes $corner -format slack_only -digits 3 >> $report
+            report_checks -path_delay $side -scenes $corner -group_path_count 10 -format end -digits 3 >> $report
+        }
+    }
+    report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 2 -fields {slew capacitance fanout} -digits 3 >> $report
+}
+
+# names of the pins of block instances whose pin names are listed, as instance/pin
+proc stage_macro_pins {names} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in $names} {
+                lappend found [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $found
 }

@@ -43,3 +43,26 @@ set place_density 0.6
 set scan_chains 2
 set scan_band 40.0
 set scan_twins $kit_flop_twins
+
+# clock tree
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_delay_buffer sg13g2_buf_2
+set leaf_fanout 8
+set leaf_diameter 100.0
+# no skew on purpose, so that timing repair keeps the tree as built
+set tree_skew 0
+set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
+set sram_offset 0.65
+set sram_offset_range {0.5 0.8}
+set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+set hold_margin 0.03
+set sram_hold_margin 0.1
+
+# repair has one hold margin, so the SRAM clock pins get the constraints' 0.05 ns of hold uncertainty and the
+# difference between the two margins on top
+set sram_hold_uncertainty [expr {0.05 + $sram_hold_margin - $hold_margin}]
+
+# global route
+set route_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
