@@ -97,9 +97,21 @@ Power
 -----
 
 Metal1 rails follow the rows and are joined to TopMetal1 straps at a 75.6 um pitch, which are also the
-supply pins of the partition. Metal5 straps at a 20 um pitch cross the Metal4 supply pins of every
-SRAM and join the TopMetal1 straps above. Signals route on Metal2 to Metal5; Metal1 carries the rails
-and the cells' own pins. Placement keeps 5 um clear of every macro.
+supply pins of the partition. In the upright SRAMs (banks 0 and 2 and both filter ways) the Metal4
+supply pins run north-south, and Metal5 straps at a 20 um pitch cross them and join the TopMetal1
+straps above. In the turned SRAMs (banks 1 and 3 and the link RAM) the same pins run east-west, along
+Metal5, so they are joined to the TopMetal1 straps directly by via stacks. The short pins at the pin
+edge of banks 1 and 3 (38.8 um long) fall between two VDD straps, and the grid adds one VDD strap
+through the span that they share (x = 1241.97 um for bank 1 and 179.61 um for bank 3). Signals route
+on Metal2 to Metal5; Metal1 carries the rails and the cells' own pins. Placement keeps 5 um clear of
+every macro.
+
+The floorplan builds the grid that placement was tuned on, with Metal5 straps over the turned SRAMs
+too, which join their pins only where a strap happens to lie on one. The placer reads the via stacks
+of the joined grid on the signal layers, and with that grid in place at the floorplan every cell
+moved. The placement stage therefore builds the grid again once the cells are placed, so that the
+cells stay where they were and only the grid changes. Every one of the 1,072 supply pin shapes of the
+seven SRAMs then holds a via of its net, where the earlier grid joined 720.
 
 Scan
 ----
@@ -129,6 +141,39 @@ the worst lookup path lie within about 100 um of each other. When the clock tree
 0.8 ns ahead of the register leaves, which returns that time to the read paths; their address and
 data inputs have about 5 ns to give.
 
+Clock tree
+----------
+
+``make swcore-cts`` builds the ``clk_core`` tree from the placed design. The sixteen clock pins of the
+seven SRAMs (``A_CLK``, ``A_BIST_CLK``, and ``B_CLK``, ``B_BIST_CLK`` of the link RAM) are first moved
+to a net of their own, so that the tree builder does not balance them against the registers. The
+register tree is built with leaves of at most eight pins within 100 um, the kit's fanout limit, from
+``sg13g2_buf_4``, ``_8`` and ``_16`` and with no skew on purpose, so that timing repair keeps it as
+built. The SRAM branch splits from the port beside the register tree's root and gets a small tree of
+its own.
+
+The SRAM pins are to lead the mean of the register clock pins by 0.5 to 0.8 ns at the slow corner, with
+0.65 ns as the aim. The script compares the two means and puts ``sg13g2_buf_2`` cells ahead of the root
+of whichever branch is early until the offset is within 0.06 ns of the aim or has passed it, and it
+stops if the offset lies outside the range. The constraints are then read again
+with the tree built, so that the port budgets count from the mean register arrival. Setup and hold are
+repaired with the slow and fast corners loaded, at a hold margin of 0.03 ns, and of 0.1 ns into the
+SRAMs, whose clock pins carry 0.12 ns of hold uncertainty in the flow for that reason.
+
+``scripts/clock_report.tcl`` measures the built tree. It fails on a tree net with more than eight
+loads, on an SRAM clock pin that shares a register leaf net, and on an offset outside the range at the
+slow corner.
+
+Global route
+------------
+
+``make swcore-route`` routes the tree and the signals on Metal2 to Metal5 with the tracks of the
+floorplan (0.48 um across, 0.42 um up). The capacity of Metal2 is cut by 0.65, of Metal3 by 0.5 and of
+Metal4 and Metal5 by 0.15, which leaves room for the detailed router. Timing is read on the global
+routes' parasitics at both corners, repaired with the margins of the tree stage, and read again after
+an incremental route. Antenna faults are then repaired with ``sg13g2_antennanp`` diodes at a ratio
+margin of 30%.
+
 Hand-off views
 --------------
 
@@ -149,6 +194,10 @@ cells over at most 63% of the rows (the 65% aim less 2 points for the clock tree
 buffers at a fanout of 8 take about 14,000 um2), the pins of
 each mouth on their edge, supply pins on TopMetal1 and signal pins on Metal5 or below, both chains
 complete and of equal length, and the ``scan_en`` tree. ``make swcore-check-floorplan-fault`` turns
-bank 1 to R90 in a copy of the placed design and passes only if the check then fails. Placement and
+bank 1 to R90 in a copy of the placed design and passes only if the check then fails. The placement
+stage also stops on an SRAM supply pin shape without a via. ``make swcore-clock-report-fault`` passes
+only if the clock report fails on the placed design, which has no tree, and on the built tree when an
+offset of 0.7 to 0.8 ns is required. ``make swcore-route-eqcheck`` proves the netlist after global
+routing, with its tree, repairs and diodes, equal to the RTL. Placement and
 each mode's constraint check also fail on an output without an output delay or an input without an
 input delay.

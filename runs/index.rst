@@ -34,6 +34,15 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - -
      - 1.421 mm square, rows 58.6% full
+   * - `swcore_cts_01 <swcore_cts_01.rst>`_
+     - swcore
+     - global route
+     - +0.236
+     - 0.000
+     - +0.038
+     - 5,879
+     - -
+     - 1.421 mm square, rows about 62% full
    * - `bombarral_place_01 <bombarral_place_01.rst>`_
      - bombarral
      - detailed placement
