@@ -45,3 +45,29 @@ check-keepout-fault: ## the keep-out check must name a cell moved into the keep-
 	  && grep -qF "  $$cell (" $(CHECKS_BUILD)/keepout_fault.log \
 	  && grep -qF "  $$net wire on Metal2" $(CHECKS_BUILD)/keepout_fault.log \
 	  && grep -qF "  $$net via on Metal2" $(CHECKS_BUILD)/keepout_fault.log
+
+include $(ROOT)/tools/checks.mk
+GATE_CHIP_NETLIST ?= $(BUILD)/bombarral/synth.v
+GATE_PARTITION_NETLIST ?= $(BUILD)/swcore/synth.v
+GATE_RUN = cd $(ROOT) && GATE_SIM=$(GATE_SIM_RUN) GATE_SIM_THREADS=$(CHECK_THREADS) scripts/gate_latency.sh
+
+# the netlists are made only where they are missing, since a new chip synthesis needs the partition's views
+define gate_netlists
+	@test -f $(GATE_CHIP_NETLIST) -a -f $(GATE_PARTITION_NETLIST) \
+	  || $(MAKE) --no-print-directory -C $(ROOT) swcore-synth bombarral-synth
+endef
+
+.PHONY: gate-latency gate-latency-fault
+
+gate-latency: ## worst bank-read latency of the bench's workload run on the synthesized netlists, at most 6 cycles
+	$(gate_netlists)
+	@$(GATE_RUN) $(CHECKS_BUILD)/gate_latency.txt $(GATE_CHIP_NETLIST) $(GATE_PARTITION_NETLIST) $(KIT_MODELS) \
+	  +period_ns=$(CORE_PERIOD)
+
+gate-latency-fault: ## the latency check must fail on a partition netlist whose egress outputs leave a cycle late
+	$(gate_netlists)
+	@mkdir -p $(CHECKS_BUILD)/late_egress
+	@tclsh tests/cases/late_egress.tcl $(GATE_PARTITION_NETLIST) $(CHECKS_BUILD)/late_egress/swcore.v
+	@$(GATE_RUN) $(CHECKS_BUILD)/late_egress/gate_latency.txt $(GATE_CHIP_NETLIST) $(CHECKS_BUILD)/late_egress/swcore.v \
+	  $(KIT_MODELS) +period_ns=$(CORE_PERIOD) | tee $(CHECKS_BUILD)/late_egress/gate_latency.out; \
+	  test $${PIPESTATUS[0]} -ne 0 && grep -q 'FAIL, read latency 7 cycles' $(CHECKS_BUILD)/late_egress/gate_latency.out
