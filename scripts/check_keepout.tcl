@@ -177,7 +177,7 @@ foreach obstruction [$block getObstructions] {
 }
 
 # fill is drawn into the GDS after this DEF is written, so it is not seen here
-puts "fill: not in the DEF, not checked here"
+puts "fill: not in the DEF, checked later on the GDS"
 
 foreach kind {cell wire blockage} {
   set found [expr {[dict exists $faults $kind] ? [llength [dict get $faults $kind]] : 0}]
