@@ -7,7 +7,7 @@ CHECK_PARTITION_LEF ?= build/swcore/views/swcore.lef
 CHECK_ENV = CHECK_PARTITION_DEF=$(CHECK_PARTITION_DEF) CHECK_PARTITION_LEF=$(CHECK_PARTITION_LEF)
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-# script, chip DEF, log: the script's own lines are printed, and the shell's status is the check's exit code
+# script, chip DEF, log: prints the script's own lines and leaves its exit code in status
 check_run = cd $(ROOT) && $(CHECK_ENV) CHECK_CHIP_DEF=$(2) $(CHECK_OPENROAD) $(1) > $(3) 2>&1; status=$$?; \
 	grep -v '^\[' $(3)
 
