@@ -63,7 +63,7 @@ $(BOMBARRAL_BUILD)/floorplan.odb: $(BOMBARRAL_BUILD)/floorplan.key
 
 $(BOMBARRAL_BUILD)/place.key: FORCE
 	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) \
-	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl place.tcl),)
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl repair.tcl place.tcl),)
 
 $(BOMBARRAL_BUILD)/placed.odb: $(BOMBARRAL_BUILD)/floorplan.odb $(BOMBARRAL_BUILD)/place.key
 	@echo "bombarral: placement"
@@ -80,6 +80,41 @@ $(BOMBARRAL_BUILD)/placed.png: $(BOMBARRAL_BUILD)/placed.def $(ROOT)/flow/bombar
 	cd $(ROOT) && $(BOMBARRAL_ENV) $(BOMBARRAL_PICTURE_RUN) flow/bombarral/picture.tcl \
 	  > $(BOMBARRAL_BUILD)/picture.log 2>&1 || { tail -20 $(BOMBARRAL_BUILD)/picture.log; exit 1; }
 	@test -s $@ || { tail -5 $(BOMBARRAL_BUILD)/picture.log; exit 1; }
+
+# scan: the placed flops become scan flops in place and are stitched by location into two chains through the partition
+$(BOMBARRAL_BUILD)/scan.key: FORCE
+	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) \
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl repair.tcl scan.tcl),)
+
+$(BOMBARRAL_BUILD)/scan.odb: $(BOMBARRAL_BUILD)/placed.odb $(BOMBARRAL_BUILD)/scan.key
+	@echo "bombarral: scan flops, chains and scan enable tree"
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/scan.tcl \
+	  > $(BOMBARRAL_BUILD)/scan.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/scan.log; rm -f $@; exit 1; }
+	@grep -E '^chain' $(BOMBARRAL_BUILD)/scan.log
+	@head -2 $(BOMBARRAL_BUILD)/scan_slack.rpt
+
+# the partition's own chains are traced in its placed database, then the chip's through it
+BOMBARRAL_PARTITION_DB := $(BUILD)/swcore/place.odb
+BOMBARRAL_SCAN_CHECK = cd $(ROOT) && SCAN_CHECK_LEVEL=partition SCAN_CHECKED=$(BOMBARRAL_PARTITION_DB) \
+	  SCAN_PARTITION_CHAINS=$(BOMBARRAL_BUILD)/$(1)_partition.txt $(PNR_RUN) scripts/scan_check.tcl \
+	  > $(BOMBARRAL_BUILD)/$(1)_partition.log 2>&1 || { grep -E '^(FAIL|Error)' $(BOMBARRAL_BUILD)/$(1)_partition.log; exit 1; }; \
+	SCAN_CHECK_LEVEL=chip SCAN_CHECKED=$(2) SCAN_PARTITION_CHAINS=$(BOMBARRAL_BUILD)/$(1)_partition.txt \
+	  $(PNR_RUN) scripts/scan_check.tcl > $(BOMBARRAL_BUILD)/$(1).log 2>&1
+
+$(BOMBARRAL_BUILD)/scan_fault.odb: $(BOMBARRAL_BUILD)/scan.odb $(ROOT)/tests/cases/bombarral_scan_sync_end.tcl
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) tests/cases/bombarral_scan_sync_end.tcl > $(BOMBARRAL_BUILD)/scan_fault.log 2>&1 \
+	  || { tail -20 $(BOMBARRAL_BUILD)/scan_fault.log; exit 1; }
+
+.PHONY: bombarral-scan bombarral-scan-check bombarral-scan-check-fault
+bombarral-scan: $(BOMBARRAL_BUILD)/scan.odb bombarral-scan-check ## scan flops, two chains through the partition and the scan enable tree
+
+bombarral-scan-check: $(BOMBARRAL_BUILD)/scan.odb ## hold the chip's chains to their count, length, crossings and ends
+	$(call BOMBARRAL_SCAN_CHECK,scan_check,$<) || { grep -E '^(FAIL|Error)' $(BOMBARRAL_BUILD)/scan_check.log; exit 1; }
+	@grep -E '^(chain|PASS)' $(BOMBARRAL_BUILD)/scan_check.log
+
+bombarral-scan-check-fault: $(BOMBARRAL_BUILD)/scan_fault.odb ## the scan check must fail where a chain ends on a synchronizer's first stage
+	$(call BOMBARRAL_SCAN_CHECK,scan_check_fault,$<); test $$? -ne 0
+	@grep -E '^FAIL' $(BOMBARRAL_BUILD)/scan_check_fault.log
 
 .PHONY: bombarral-synth bombarral-floorplan bombarral-place bombarral-picture
 bombarral-synth: $(BOMBARRAL_BUILD)/synth.v ## synthesize the chip level with swcore as a macro

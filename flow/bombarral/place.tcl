@@ -1,4 +1,5 @@
 source flow/bombarral/setup.tcl
+source flow/bombarral/repair.tcl
 read_db $build/floorplan.odb
 stage_read_constraints $sdc
 stage_check_constraints $build/place_constraints.rpt
@@ -25,6 +26,9 @@ lassign $core core_low - core_high -
 set partition [box_microns [[$block findInst u_swcore] getBBox]]
 set gap 10.0
 set reach 120.0
+# the north-west and south-east corners of the ring are free, and the fences of ports 1 and 3, whose pads reach
+# past the partition there, follow them in: with scan flops the fence of port 3 would otherwise be 90% full
+set corner_ports {1 3}
 foreach port {0 1 2 3 4 5 6 7} side {WEST WEST SOUTH SOUTH EAST EAST NORTH NORTH} {
   set along {}
   foreach pin [port_pins $port] {
@@ -32,6 +36,9 @@ foreach port {0 1 2 3 4 5 6 7} side {WEST WEST SOUTH SOUTH EAST EAST NORTH NORTH
     lappend along {*}[expr {$side in {WEST EAST} ? [lmap i {1 3} { lindex $box $i }] : [lmap i {0 2} { lindex $box $i }]}]
   }
   set span [expr {$side in {WEST EAST} ? [lmap i {1 3} { lindex $partition $i }] : [lmap i {0 2} { lindex $partition $i }]}]
+  if {$port in $corner_ports} {
+    lset span 1 $core_high
+  }
   set from [expr {max([lindex $span 0], [tcl::mathfunc::min {*}$along] - $reach)}]
   set to [expr {min([lindex $span 1], [tcl::mathfunc::max {*}$along] + $reach)}]
   switch $side {
@@ -182,49 +189,6 @@ dict for {name group} $groups {
   puts "[$group getName] fence: [llength [$group getInsts]] cells"
 }
 
-# a buffer that a repair puts inside a fence joins that fence, or legalization would push it out of the fence
-proc join_fences {groups} {
-  set boxes {}
-  foreach group $groups {
-    foreach box [[$group getRegion] getBoundaries] {
-      lappend boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set joined 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    foreach {group box} $boxes {
-      lassign $box x_low y_low x_high y_high
-      if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "fences joined by $joined repair cells"
-}
-
-# a reset net reaches thousands of registers around the ring, and buffered as it stands it becomes a chain
-# along the ring; one buffer at the centre of the registers of each tile gives repair_design a tree to build on
-proc split_loads {net tile} {
-  set tile_dbu [ord::microns_to_dbu $tile]
-  set tiles [dict create]
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    dict lappend tiles "[expr {$x / $tile_dbu}] [expr {$y / $tile_dbu}]" [list $pin $x $y]
-  }
-  dict for {key loads} $tiles {
-    set pins [lmap load $loads { lindex $load 0 }]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name reset_tile -net_name reset_tile
-  }
-  return [dict size $tiles]
-}
-
 proc tile_reset_nets {least} {
   foreach net [[ord::get_db_block] getNets] {
     set resets 0
@@ -232,7 +196,7 @@ proc tile_reset_nets {least} {
       if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
     }
     if {$resets < $least} continue
-    puts "[$net getName]: $resets reset pins over [split_loads $net 250.0] tiles"
+    puts "[$net getName]: $resets reset pins over [split_loads $net 250.0 reset_tile] tiles"
   }
 }
 
