@@ -84,7 +84,7 @@ $(BOMBARRAL_BUILD)/placed.png: $(BOMBARRAL_BUILD)/placed.def $(ROOT)/flow/bombar
 # scan: the placed flops become scan flops in place and are stitched by location into two chains through the partition
 $(BOMBARRAL_BUILD)/scan.key: FORCE
 	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) \
-	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl repair.tcl scan.tcl),)
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl repair.tcl clocks.tcl scan.tcl),)
 
 $(BOMBARRAL_BUILD)/scan.odb: $(BOMBARRAL_BUILD)/placed.odb $(BOMBARRAL_BUILD)/scan.key
 	@echo "bombarral: scan flops, chains and scan enable tree"

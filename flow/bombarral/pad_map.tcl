@@ -49,3 +49,7 @@ proc port_pins {port} {
   list rmii_rxd\[$low\] rmii_rxd\[$high\] rmii_crs_dv\[$port\] rmii_rx_er\[$port\] \
     rmii_txd\[$low\] rmii_txd\[$high\] rmii_tx_en\[$port\]
 }
+
+proc pad_pin {name pin} {
+  [[ord::get_db_block] findInst [pad_instance $name]] findITerm $pin
+}
