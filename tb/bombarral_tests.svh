@@ -257,6 +257,25 @@ task automatic test_workload();
   check_free_cells();
   check_port_counters(0, 4'b0101);
   check_port_counters(5, 4'b1000);
+
+  // read latency of each egress port alone: one frame after a clear, six register stages to its staging register
+  for (int e = 0; e < PORTS; e++) begin
+    frame f;
+    reg_write(REG_LATENCY, 32'h0);
+    f = queue_frame((e + PORTS - 3) % PORTS, KIND_BULK, 64, 0, 0, 0, $realtime + 100.0);
+    while (!f.delivered[e])
+      #(200.0);
+    reg_expect(REG_LATENCY, 6, 32'h0000_000F, $sformatf("LATENCY after a frame out of port %0d alone", e));
+  end
+
+  // the buffer held deeply: a frame of 24 cells from every port at once, so that 192 cells are taken together
+  t0 = $realtime + 300.0;
+  for (int p = 0; p < PORTS; p++)
+    void'(queue_frame(p, KIND_BULK, 1518, 0, p % 2, 0, t0 + p * 60.0));
+  drain();
+  check_free_cells();
+  for (int p = 0; p < PORTS; p++)
+    check_port_counters(p, 4'b1000);
 endtask
 
 // ------------------------------------------------------------------------------------------------
@@ -339,6 +358,114 @@ task automatic test_reset_chip();
   check_port_counters(4, 4'b0101);
   check_port_counters(2, 4'b0001);
   check_free_cells();
+
+  // test mode with the scan enable low, then a chip reset back to normal operation
+  monitor_on = 1'b0;
+  test_mode = 1'b1;
+  scan_en = 1'b0;
+  core_clocked_read(REG_ID, value);
+  check(value == CHIP_ID, $sformatf("first read in test mode gave 0x%08h", value));
+  test_mode = 1'b0;
+  chip_reset();
+  reg_expect(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after leaving test mode");
+endtask
+
+// the select no longer clears the bit counter, so the transaction is framed from rst_n: its first bit is taken
+// at the first rising clk_core edge after rst_n rises, and each further bit one cycle later. MOSI changes on
+// the falling edge, and MISO is taken before the rising one.
+task automatic core_clocked_read(input int address, output bit [31:0] data);
+  bit [55:0] out_bits;
+  bit [55:0] in_bits;
+  out_bits = {1'b0, 15'(address), 8'h00, 32'h0};
+  rst_n = 1'b1;
+  #(10.0);
+  rst_n = 1'b0;
+  #(50.0);
+  check(rmii_tx_en === 8'h00, "rmii_tx_en not low during the chip reset in test mode");
+  check(irq === 1'b0, "irq not low during the chip reset in test mode");
+  check(spi_miso === 1'b0, "spi_miso not low during the chip reset in test mode");
+  spi_cs_n = 1'b0;
+  spi_mosi = out_bits[55];
+  @(negedge clk_core);
+  #(core_period_ns / 8.0);
+  rst_n = 1'b1;
+  reset_release_ns = $realtime;
+  in_bits = {55'd0, spi_miso};
+  for (int i = 1; i < 56; i++) begin
+    @(negedge clk_core);
+    spi_mosi = out_bits[55 - i];
+    #(core_period_ns / 4.0);
+    in_bits = {in_bits[54:0], spi_miso};
+  end
+  @(negedge clk_core);
+  spi_cs_n = 1'b1;
+  spi_mosi = 1'b0;
+  check(in_bits[55:32] == 0, $sformatf("MISO not low before the data of a read in test mode: %06h",
+                                        in_bits[55:32]));
+  data = in_bits[31:0];
+endtask
+
+// a bulk frame into port 0 with a dibit each clk_core cycle, out of every other port by its reset mask
+task automatic core_clocked_frame();
+  frame f;
+  bytes_t line;
+  bit [1:0] expected[$];
+  bit [1:0] seen[PORTS][$];
+  bit ended;
+  int idle;
+  f = new_frame(0, KIND_BULK, 64);
+  line = f.data;
+  append_fcs(line, f.fcs);
+  for (int i = 0; i < 32; i++)
+    expected.push_back(i == 31 ? 2'b11 : 2'b01);
+  for (int i = 0; i < line.size() * 4; i++)
+    expected.push_back(2'(line[i / 4] >> (2 * (i % 4))));
+
+  fork
+    begin
+      foreach (expected[i]) begin
+        @(negedge clk_core);
+        rx_valid[0] = 1'b1;
+        rx_dibit[0] = expected[i];
+      end
+      @(negedge clk_core);
+      rx_valid[0] = 1'b0;
+      rx_dibit[0] = 2'b00;
+    end
+    begin
+      ended = 0;
+      idle = 0;
+      repeat (3 * expected.size() + 200) begin
+        @(negedge clk_core);
+        for (int p = 1; p < PORTS; p++)
+          if (rmii_tx_en[p] === 1'b1) begin
+            seen[p].push_back(rmii_txd[2*p +: 2]);
+            check(!ended, $sformatf("port %0d in test mode: rmii_tx_en rose again", p));
+          end else if (seen[p].size() != 0)
+            ended = 1;
+      end
+    end
+  join
+  check(rmii_tx_en === 8'h00, "rmii_tx_en still high at the end of the test-mode frame");
+  for (int p = 1; p < PORTS; p++)
+    check(seen[p] == expected, $sformatf("port %0d in test mode sent %0d dibits, not the frame of %0d", p,
+                                         seen[p].size(), expected.size()));
+endtask
+
+// ------------------------------------------------------------------------------------------------
+// test mode with the scan enable low: the chip as in normal operation, with every domain on clk_core
+
+task automatic test_test_mode();
+  bit [31:0] value;
+  test_mode = 1'b1;
+  scan_en = 1'b0;
+  core_clocked_read(REG_IRQ_ENABLE, value);
+  check(value == 0, $sformatf("IRQ_ENABLE read first in test mode gave 0x%08h", value));
+  wait_until(reset_release_ns + CLEAR_NS);
+  core_clocked_frame();
+  test_mode = 1'b0;
+  chip_reset();
+  reg_expect(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after leaving test mode");
 endtask
 
 // ------------------------------------------------------------------------------------------------
@@ -485,15 +612,38 @@ task automatic test_reset_rmii();
   check_free_cells();
 endtask
 
+// TIME_LOW then TIME_HIGH; the counter starts at the fourth clk_core edge after rst_n rises at the latest and
+// is sampled in the dummy byte, after the last address bit and before the first data bit, which bounds the
+// number of steps it holds
+task automatic time_snapshot(output longint unsigned steps, output real read_ns);
+  bit [31:0] low;
+  bit [31:0] high;
+  bit [63:0] count;
+  longint earliest;
+  longint latest;
+  read_ns = $realtime;
+  reg_read(REG_TIME_LOW, low);
+  reg_read(REG_TIME_HIGH, high);
+  count = {high[15:0], low, high[31:16]};
+  steps = count / TIME_STEP;
+  earliest = longint'((read_ns + 50.0 + 15 * SCK_NS - reset_release_ns) / core_period_ns) - 5;
+  latest = longint'((read_ns + 50.0 + 23.5 * SCK_NS - reset_release_ns) / core_period_ns) + 2;
+  check(count % TIME_STEP == 0, $sformatf("time base snapshot 0x%016h is no whole number of steps", count));
+  check(steps >= earliest && steps <= latest,
+        $sformatf("time base snapshot holds %0d steps (%.1f ns), expected %0d to %0d", steps, steps * CORE_NS,
+                  earliest, latest));
+endtask
+
 // ------------------------------------------------------------------------------------------------
 // SPI: first transaction after rst_n, back-to-back transactions at the select limits
 
 task automatic test_spi();
   bit [31:0] value;
-  bit [31:0] snapshot;
   bit [55:0] in_bits;
-  real read_ns;
-  real expected_ns;
+  longint unsigned first_count;
+  longint unsigned second_count;
+  real first_ns;
+  real second_ns;
   frame f;
 
   // first transaction 100 ns after rst_n rises, at eight phases of clk_core; odd phases start with a write
@@ -555,11 +705,15 @@ task automatic test_spi();
   model.bulk_mask[4] = 8'h03;
   model.reserve = 77;
 
-  // table window
+  // table window: two rows of each way, each read back after the other was written
   table_write(10'h155, 32'h80AB_1234);
   table_write(10'h3AA, 32'h4055_4321);
+  table_write(10'h0CC, 32'h2012_00CC);
+  table_write(10'h2BB, 32'hC0F0_4BBB);
   reg_expect(REG_TABLE + 10'h155, 32'h80AB_1234, 32'hFFFF_FFFF, "table entry 0x155");
   reg_expect(REG_TABLE + 10'h3AA, 32'h4055_4321, 32'hFFFF_FFFF, "table entry 0x3AA");
+  reg_expect(REG_TABLE + 10'h0CC, 32'h2012_00CC, 32'hFFFF_FFFF, "table entry 0x0CC");
+  reg_expect(REG_TABLE + 10'h2BB, 32'hC0F0_4BBB, 32'hFFFF_FFFF, "table entry 0x2BB");
 
   // early end performs nothing; bits after the last byte are ignored
   spi_transfer(48, {8'd0, 1'b1, 15'(REG_IRQ_ENABLE), 32'h0000_0001}, in_bits, 10.0, 10.0, 100.0, 40);
@@ -574,14 +728,14 @@ task automatic test_spi();
   reg_expect(16'h0100, 0, 32'hFFFF_FFFF, "unlisted address");
   reg_expect(16'h0810, 0, 32'hFFFF_FFFF, "unlisted partition address");
 
-  // time base snapshot, within a microsecond of the dummy byte
-  read_ns = $realtime;
-  reg_read(REG_TIME_LOW, snapshot);
-  expected_ns = (read_ns + 50.0 + 20 * SCK_NS - reset_release_ns) * CORE_NS / core_period_ns;
-  check($itor(snapshot) > expected_ns - 1500.0 && $itor(snapshot) < expected_ns + 1500.0,
-        $sformatf("TIME_LOW reads %0d ns, expected about %.0f", snapshot, expected_ns));
-  reg_read(REG_TIME_HIGH, value);
-  check(value[15:0] == 0, $sformatf("TIME_HIGH ns bits read 0x%04h", value[15:0]));
+  // time base: two snapshots, each a whole number of steps since the chip reset, taken in the dummy byte
+  time_snapshot(first_count, first_ns);
+  #(3000.0);
+  time_snapshot(second_count, second_ns);
+  check(second_count - first_count >= longint'((second_ns - first_ns - 8 * SCK_NS) / core_period_ns) - 1 &&
+        second_count - first_count <= longint'((second_ns - first_ns + 8 * SCK_NS) / core_period_ns) + 1,
+        $sformatf("time base advanced %0d steps between snapshots %.0f ns apart", second_count - first_count,
+                  second_ns - first_ns));
 
   // counters clear on any write; latency is zero before any frame
   reg_expect(REG_LATENCY, 0, 32'h0000_000F, "LATENCY before traffic");
@@ -780,12 +934,32 @@ task automatic test_errors();
   f = new_frame(6, KIND_BULK, 1523, 0, 1);
   send(f);
   void'(queue_frame(6, KIND_BULK, 64));
+
+  // and on the remaining ports, each followed by a good frame
+  f = new_frame(0, KIND_BULK, 1526, 0, 1);
+  send(f);
+  void'(queue_frame(0, KIND_BULK, 64));
+  f = new_frame(1, KIND_GOOSE, 1600, 16'h0B01);
+  send(f);
+  void'(queue_frame(1, KIND_GOOSE, 64, 16'h0B01, 1));
+  f = new_frame(2, KIND_BULK, 1524);
+  send(f);
+  void'(queue_frame(2, KIND_BULK, 70));
+  f = new_frame(5, KIND_BULK, 1530, 0, 1);
+  send(f);
+  void'(queue_frame(5, KIND_BULK, 64));
+  f = new_frame(7, KIND_BULK, 1550);
+  send(f);
+  void'(queue_frame(7, KIND_BULK, 64));
   drain();
   check_port_counters(0, 4'b0011);
   check_port_counters(1, 4'b0011);
+  check_port_counters(2, 4'b0011);
   check_port_counters(3, 4'b0010);
-  check_port_counters(5, 4'b1000);
+  check_port_counters(4, 4'b0010);
+  check_port_counters(5, 4'b1011);
   check_port_counters(6, 4'b0011);
+  check_port_counters(7, 4'b0011);
   check_free_cells();
 endtask
 
@@ -1065,11 +1239,12 @@ task automatic test_overload();
   priority_cell_refused();
 endtask
 
-// priority frames of ports 1 to 7 into port 0 until the buffer runs out. Queued bulk frames for port 0 hold most
-// cells first, under a reserve lowered to 8, so that the priority frames are cut after a few cells and pass the
-// bulk frames. The bulk frames left behind are then discarded under the RMII reset, which frees their cells much
-// faster than sending them.
+// priority frames of every other port into port 1 until the buffer runs out. Queued bulk frames for port 1 hold
+// most cells first, under a reserve lowered to 8, so that the priority frames are cut after a few cells and pass
+// the bulk frames. The bulk frames left behind are then discarded under the RMII reset, which frees their cells
+// much faster than sending them.
 task automatic priority_cell_refused();
+  localparam int SINK = 1;
   frame f;
   frame flood[$];
   frame held[$];
@@ -1079,17 +1254,20 @@ task automatic priority_cell_refused();
   int lost;
   bit [31:0] value;
   set_reserve(8);
-  for (int p = 1; p < PORTS; p++)
-    set_bulk_mask(p, 8'h01);
-  table_add(16'h0C00, 8'h01, 1'b1);
+  for (int p = 0; p < PORTS; p++)
+    if (p != SINK)
+      set_bulk_mask(p, 8'd1 << SINK);
+  table_add(16'h0C01, 8'd1 << SINK, 1'b1);
 
   // 238 bulk cells, within the 248 that the reserve leaves them, then two priority frames a port back to back
   t0 = $realtime + 300.0;
-  for (int p = 1; p < PORTS; p++) begin
+  for (int p = 0; p < PORTS; p++) begin
+    if (p == SINK)
+      continue;
     held.push_back(queue_frame(p, KIND_BULK, 1518, 0, 0, 0, t0 + p * 200.0));
     held.push_back(queue_frame(p, KIND_BULK, 640));
     for (int i = 0; i < 2; i++) begin
-      f = new_frame(p, KIND_GOOSE, 1518, 16'h0C00, i);
+      f = new_frame(p, KIND_GOOSE, 1518, 16'h0C01, i);
       f.cell_cut_ok = 1'b1;
       send(f);
       f.optional_mask = f.mask;
@@ -1098,17 +1276,17 @@ task automatic priority_cell_refused();
     end
   end
 
-  // every priority frame has left once port 0 starts a bulk frame after the last frame came in
+  // every priority frame has left once the sink starts a bulk frame after the last frame came in
   wait_ports_idle();
   idle_ns = $realtime;
   f = null;
   while ((f == null || f.priority_class) && $realtime < idle_ns + 1000000.0) begin
     @(posedge clk_ref);
     f = null;
-    if (tx_current[0] >= 0 && tx_start_ns[0] > idle_ns && frames_by_id.exists(tx_current[0]))
-      f = frames_by_id[tx_current[0]];
+    if (tx_current[SINK] >= 0 && tx_start_ns[SINK] > idle_ns && frames_by_id.exists(tx_current[SINK]))
+      f = frames_by_id[tx_current[SINK]];
   end
-  check(f != null, "port 0 started no queued bulk frame after the priority frames");
+  check(f != null, $sformatf("port %0d started no queued bulk frame after the priority frames", SINK));
   foreach (held[i])
     if (held[i].delivered == 0)
       make_optional(held[i]);
@@ -1134,13 +1312,13 @@ task automatic priority_cell_refused();
   lost = 0;
   foreach (flood[i]) begin
     f = flood[i];
-    if (!f.delivered[0]) begin
+    if (!f.delivered[SINK]) begin
       lost++;
       model.rx_drop[f.ingress]++;
-    end else if (f.sent_bytes[0] < f.data.size())
+    end else if (f.sent_bytes[SINK] < f.data.size())
       cut++;
     if (verbose)
-      $display("[%0t] %s: %0d bytes sent", $realtime, f.name(), f.delivered[0] ? f.sent_bytes[0] : 0);
+      $display("[%0t] %s: %0d bytes sent", $realtime, f.name(), f.delivered[SINK] ? f.sent_bytes[SINK] : 0);
   end
   model.priority_lost += cut + lost;
   check(cut + lost > 0, "bench: the buffer never ran out");
@@ -1148,8 +1326,9 @@ task automatic priority_cell_refused();
     $display("[%0t] %0d of %0d priority frames cut, %0d lost", $realtime, cut, flood.size(), lost);
   reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST after the buffer ran out");
   reg_expect(REG_DROPPED_COPIES, model.dropped_copies, 32'h0000_FFFF, "DROPPED_COPIES after the buffer ran out");
-  for (int p = 1; p < PORTS; p++)
-    check_port_counters(p, 4'b0101);
+  for (int p = 0; p < PORTS; p++)
+    if (p != SINK)
+      check_port_counters(p, 4'b0101);
   drain();
   check_free_cells();
 endtask
@@ -1167,6 +1346,8 @@ task automatic test_ptp();
   frame stamped;
   frame second;
   real t0;
+  bit [15:0] patterns[$];
+  bit [15:0] remaining;
   start_chip();
   set_bulk_mask(0, 8'h10);
   set_bulk_mask(1, 8'h10);
@@ -1235,6 +1416,53 @@ task automatic test_ptp();
                   stamped.sfd_out_ns[5] - stamped.sfd_in_ns));
   check_port_counters(4, 4'b1000);
   check_free_cells();
+
+  // a stamped frame cut through from port 5 to every other port, each of them idle
+  table_add(16'h0D10, 8'hFF, 1'b1, 1'b1);
+  stamped = queue_frame(5, KIND_GOOSE, 200, 16'h0D10, 1, 0, $realtime + 300.0);
+  drain();
+  reg_read(REG_IGR_STAMP + 4 * 5, igr_record);
+  reg_read(REG_EGR_STAMP, egr_record);
+  check(igr_record[31:30] == 2'b10 && egr_record[31:30] == 2'b10 && igr_record[7:0] == egr_record[7:0],
+        $sformatf("records of a frame from port 5 to port 0 read 0x%08h and 0x%08h", igr_record, egr_record));
+  reg_read(REG_IGR_STAMP_TIME + 4 * 5, igr_time);
+  reg_read(REG_EGR_STAMP_TIME, egr_time);
+  check($itor(egr_time - igr_time) > stamped.sfd_out_ns[0] - stamped.sfd_in_ns - 40.0 &&
+        $itor(egr_time - igr_time) < stamped.sfd_out_ns[0] - stamped.sfd_in_ns + 40.0,
+        $sformatf("stamp times differ by %0d ns, the frame took %.1f ns to port 0", egr_time - igr_time,
+                  stamped.sfd_out_ns[0] - stamped.sfd_in_ns));
+
+  // every port: event and general messages to the next port, and a stamped frame to all others; sequence
+  // numbers from 0xD5, so that the first frame of each port carries the delimiter's value in its source address
+  for (int p = 0; p < PORTS; p++) begin
+    set_bulk_mask(p, 8'd1 << ((p + 1) % PORTS));
+    next_seq[p] = next_seq[p] < 'hD5 ? 'hD5 : next_seq[p] + 256 - next_seq[p] % 256 + 'hD5;
+  end
+  t0 = $realtime + 300.0;
+  for (int p = 0; p < PORTS; p++) begin
+    void'(queue_frame(p, KIND_PTP, 70 + 4 * p, 0, p % 2, p % 4, t0 + p * 50.0));
+    void'(queue_frame(p, KIND_PTP, 66, 0, p % 2 == 0, (p + 1) % 4));
+    void'(queue_frame(p, KIND_PTP, 64, 0, p % 2, 8 + p % 4));
+    void'(queue_frame(p, KIND_GOOSE, 64, 16'h0D10, p % 2));
+  end
+  drain();
+  reg_expect(REG_IRQ_STATUS, 32'h0000_FFFF, 32'h0003_FFFF, "stamp records of every port");
+
+  // records cleared through IRQ_STATUS in overlapping groups, so that each bit clears only its own record
+  patterns = '{16'h5555, 16'h2222, 16'h0808, 16'h8000, 16'h0080};
+  remaining = 16'hFFFF;
+  foreach (patterns[i]) begin
+    reg_write(REG_IRQ_STATUS, {16'h0, patterns[i]});
+    remaining = remaining & ~patterns[i];
+    reg_expect(REG_IRQ_STATUS, {16'h0, remaining}, 32'h0003_FFFF,
+               $sformatf("after clearing 0x%04h", patterns[i]));
+  end
+  reg_expect(REG_EGR_STAMP, 0, 32'h8000_0000, "egress record of port 0 after clearing");
+  reg_expect(REG_IGR_STAMP + 4 * 7, 0, 32'h8000_0000, "ingress record of port 7 after clearing");
+  check(irq === 1'b0, "irq high after every record was cleared");
+  for (int p = 0; p < PORTS; p++)
+    check_port_counters(p, 4'b1000);
+  check_free_cells();
 endtask
 
 // each run in a process of its own, which keeps the simulator's build small
@@ -1256,6 +1484,15 @@ initial begin
   if (test_name == "reset_chip") begin
     test_found = 1'b1;
     test_reset_chip();
+    finish_run();
+  end
+end
+
+initial begin
+  @(tests_start);
+  if (test_name == "test_mode") begin
+    test_found = 1'b1;
+    test_test_mode();
     finish_run();
   end
 end
