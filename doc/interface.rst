@@ -144,10 +144,11 @@ Test mode
 
 With ``test_mode`` high, the RMII and SPI registers are clocked by ``clk_core`` in place of ``clk_ref`` and
 ``spi_sck``, and every reset follows ``rst_n`` directly, without its synchronizer. ``CONTROL.core_reset`` and
-``CONTROL.rmii_reset`` then have no effect. With ``scan_en`` low every register keeps its functional path, so the
-chip works as in normal operation with all three clock domains on ``clk_core``: RMII dibits, MOSI and the select
-are sampled on the rising ``clk_core`` edge, MISO changes on its falling edge, and the select no longer clears the
-SPI bit counter, so only the first transaction after ``rst_n`` rises is framed. With ``scan_en`` high the
+``CONTROL.rmii_reset`` then have no effect. Every clock gate is held open by ``test_mode``, so a register behind a
+gate loads on every ``clk_core`` edge and frame forwarding is not defined in test mode. The SPI slave and the
+register read path have no gated register: with ``scan_en`` low, MOSI and the select are sampled on the rising
+``clk_core`` edge, MISO changes on its falling edge, and the select no longer clears the SPI bit counter, so the
+first transaction after ``rst_n`` rises is served and later ones are not framed. With ``scan_en`` high the
 registers form two scan chains from ``scan_in[1:0]`` to ``scan_out[1:0]``.
 
 Receiving a frame
