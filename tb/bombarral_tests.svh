@@ -411,8 +411,8 @@ task automatic core_clocked_frame();
   bytes_t line;
   bit [1:0] expected[$];
   bit [1:0] seen[PORTS][$];
-  bit ended;
-  int idle;
+  bit [PORTS-1:0] ended;
+  string wrong;
   f = new_frame(0, KIND_BULK, 64);
   line = f.data;
   append_fcs(line, f.fcs);
@@ -434,22 +434,24 @@ task automatic core_clocked_frame();
     end
     begin
       ended = 0;
-      idle = 0;
       repeat (3 * expected.size() + 200) begin
         @(negedge clk_core);
         for (int p = 1; p < PORTS; p++)
           if (rmii_tx_en[p] === 1'b1) begin
             seen[p].push_back(rmii_txd[2*p +: 2]);
-            check(!ended, $sformatf("port %0d in test mode: rmii_tx_en rose again", p));
+            check(!ended[p], $sformatf("port %0d in test mode: rmii_tx_en rose again", p));
           end else if (seen[p].size() != 0)
-            ended = 1;
+            ended[p] = 1'b1;
       end
     end
   join
   check(rmii_tx_en === 8'h00, "rmii_tx_en still high at the end of the test-mode frame");
+  wrong = "";
   for (int p = 1; p < PORTS; p++)
-    check(seen[p] == expected, $sformatf("port %0d in test mode sent %0d dibits, not the frame of %0d", p,
-                                         seen[p].size(), expected.size()));
+    if (seen[p] != expected)
+      wrong = {wrong, $sformatf(" %0d (%0d dibits)", p, seen[p].size())};
+  check(wrong == "", $sformatf("a frame of %0d dibits into port 0 in test mode left wrong on ports%s",
+                               expected.size(), wrong));
 endtask
 
 // ------------------------------------------------------------------------------------------------
