@@ -1,0 +1,293 @@
+set corners {slow fast}
+source flow/bombarral/setup.tcl
+source flow/bombarral/clocks.tcl
+read_db $build/scan.odb
+stage_read_constraints $sdc
+kit_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# the fences have done their work at placement and are lifted, so that tree buffers may stand beside the registers
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set trunk_buffer sg13g2_buf_8
+set trunk_step 300.0
+set leaf_fanout 8
+set leaf_diameter 100.0
+set tree_skew 0.15
+set tolerance 0.1
+set hold_margin 0.03
+
+proc microns {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+  return $found
+}
+
+# the partition's own insertion delay: the clock tree path of its view's clock pin at a sharp edge, the latest
+# of which is that of its registers (its SRAMs are clocked ahead of them by design)
+proc view_insertion {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*(?:index_1\s*\([^)]*\);\s*)?values\(\s*"\s*([-0-9.]+)} $text -> late]} {
+    error "no clock tree path of the partition's clock pin in $path"
+  }
+  return $late
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# a delay cell ahead of a pin, the largest that does not overshoot the gap at the slow corner
+proc delay_ahead {pin gap name} {
+  set cell sg13g2_buf_1
+  foreach {least master} {0.7 sg13g2_dlygate4sd3_1 0.42 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2} {
+    if {$gap >= $least} {
+      set cell $master
+      break
+    }
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [microns $iterm] x y
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] -buffer_name $name -net_name $name
+}
+
+# a trunk of repeaters from root along each arm's points; the loads of root move to taps at the repeater nearest
+# them, one for registers and one for clock gates, each buffer's net the root of a leaf tree, so that registers
+# behind a gate are not a gate's delay and a gated tree later than the rest; returns {leaf net name} {tap} and the trunk
+proc build_trunk {root arms name} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set trunk {}
+  foreach {arm points} $arms {
+    lappend trunk {*}[lay_repeaters $root $points $::trunk_buffer $::trunk_step ${name}_$arm]
+  }
+  set assigned {}
+  foreach iterm $loads {
+    set kind [expr {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+    dict lappend assigned [list [nearest_repeater $trunk {*}[microns $iterm]] $kind] $iterm
+  }
+  set taps {}
+  set master [[ord::get_db] findMaster $::trunk_buffer]
+  dict for {key iterms} $assigned {
+    lassign $key source kind
+    set index [dict size $taps]
+    set tap [odb::dbInst_create $block $master ${name}_tap_$index]
+    set leaf [odb::dbNet_create $block ${name}_leaf_$index]
+    [$tap findITerm A] connect $source
+    [$tap findITerm X] connect $leaf
+    foreach iterm $iterms {
+      $iterm connect $leaf
+    }
+    lassign [repeater_place $trunk $source] x y
+    $tap setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $tap setPlacementStatus PLACED
+    dict set taps [$leaf getName] $tap
+  }
+  puts "$name: [llength $trunk] repeaters, [dict size $taps] taps for [llength $loads] loads"
+  list $taps $trunk
+}
+
+proc leaf_nets {taps} {
+  set nets {}
+  dict for {leaf tap} $taps {
+    set net [[ord::get_db_block] findNet $leaf]
+    lappend nets $leaf {*}[lmap gated [gated_nets $net] { $gated getName }]
+  }
+  return $nets
+}
+
+# taps are evened out to the latest one with delay ahead of the earlier ones; a tap's lead is added to its
+# arrival (the partition's insertion delay at its clock pin), and some registers of each tap are timed
+proc balance_taps {clock taps leads name} {
+  set block [ord::get_db_block]
+  set members {}
+  dict for {leaf tap} $taps {
+    dict for {sink edge} [clock_sinks [$block findNet $leaf]] {
+      dict set members [string map {\\ {}} $sink] $leaf
+    }
+  }
+  set sampled {}
+  foreach pin [stage_register_clock_pins $clock] {
+    set sink [string map {\\ {}} [get_full_name [$pin instance]]]
+    if {![dict exists $members $sink]} continue
+    set leaf [dict get $members $sink]
+    dict lappend sampled $leaf $pin
+  }
+  set sampled [dict map {leaf pins} $sampled {
+    set step [expr {max(1, [llength $pins] / 32)}]
+    set picked {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend picked [lindex $pins $index]
+    }
+    set picked
+  }]
+  dict for {leaf pins} $leads {
+    dict set sampled $leaf [lindex $pins 0]
+  }
+  for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    set arrival {}
+    dict for {leaf pins} $sampled {
+      set times [dict values [stage_clock_arrivals $pins $clock slow]]
+      set lead [expr {[dict exists $leads $leaf] ? [lindex [dict get $leads $leaf] 1] : 0.0}]
+      dict set arrival $leaf [expr {[mean $times] + $lead}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
+    set early [dict filter $arrival script {leaf time} { expr {$latest - $time > $::tolerance} }]
+    puts [format "%s round %d: taps from %.3f to %.3f ns, %d early" $clock $round $earliest $latest [dict size $early]]
+    if {$round == 0} {
+      puts [join [lmap {leaf time} $arrival { format "  %s %.3f" $leaf $time }] \n]
+    }
+    if {![dict size $early] || $round == 16} break
+    dict for {leaf time} $early {
+      delay_ahead [[dict get $taps $leaf] getName]/A [expr {$latest - $time}] ${name}_delay
+    }
+  }
+  if {[dict size $early]} {
+    write_db $::build/cts_unbalanced.odb
+    error "$clock taps still early: [dict keys $early]"
+  }
+  return $latest
+}
+
+set core_pin [pad_pin clk_core p2c]
+set core_net [$core_pin getNet]
+lassign [microns $core_pin] pad_x pad_y
+set partition [$block findInst u_swcore]
+set partition_clock [$partition findITerm clk_core]
+set reference_mux [$block findInst u_refmux.u_cell]
+set spi_mux [$block findInst u_sckmux.u_cell]
+lassign [microns [$reference_mux findITerm X]] mux_x mux_y
+
+# clk_core: a trunk from the pad in the middle of the ring both ways round the partition, through the channel
+# between the partition and the keep-out on the east; the test clock multiplexers and the partition's clock pin
+# take their own taps
+set core_arms [list west [list $pad_x 2380.0 $pad_x 2195.0 455.0 2195.0 455.0 455.0 1300.0 455.0] \
+  east [list $pad_x 2380.0 $pad_x 2195.0 2020.0 2195.0 2020.0 2020.0 2200.0 2020.0 2200.0 455.0 1300.0 455.0]]
+set test_pins [list [$spi_mux findITerm A1] [$reference_mux findITerm A1]]
+foreach pin $test_pins {
+  $pin disconnect
+}
+lassign [build_trunk $core_net $core_arms clk_core] core_taps core_trunk
+foreach pin $test_pins {
+  $pin connect [nearest_repeater $core_trunk {*}[microns $pin]]
+}
+set partition_tap ""
+dict for {leaf tap} $core_taps {
+  if {[llength [[$block findNet $leaf] getITerms]] == 2 && [[$partition_clock getNet] getName] eq $leaf} {
+    set partition_tap $leaf
+  }
+}
+# the partition's pin takes a tap of its own, driven from the trunk where its nearest registers are, and its
+# driver stands at the pin, which a view written before the partition's tree loads with all of its registers
+if {$partition_tap eq ""} {
+  set shared [[$partition_clock getNet] getName]
+  set tap [dict get $core_taps $shared]
+  set own [odb::dbInst_create $block [[ord::get_db] findMaster $tree_root_buffer] clk_core_tap_partition]
+  set partition_tap clk_core_leaf_partition
+  set leaf [odb::dbNet_create $block $partition_tap]
+  [$own findITerm A] connect [[$tap findITerm A] getNet]
+  [$own findITerm X] connect $leaf
+  $partition_clock disconnect
+  $partition_clock connect $leaf
+  lassign [$partition_clock getAvgXY] found x y
+  $own setLocation $x [expr {$y + [ord::microns_to_dbu 10.0]}]
+  $own setPlacementStatus PLACED
+  dict set core_taps $partition_tap $own
+}
+detailed_placement
+
+# the libraries' fanout limit of 8 binds the trees' upper levels too
+set_max_fanout $leaf_fanout [current_design]
+
+set register_taps [dict remove $core_taps $partition_tap]
+clock_tree_synthesis -clk_nets [leaf_nets $register_taps] -buf_list $tree_buffers \
+  -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -max_skew $tree_skew -apply_ndr none
+
+# the chip's registers are clocked the partition's insertion delay after its clock pin
+set partition_insertion [view_insertion $::env(BOMBARRAL_PARTITION_LIB)]
+puts [format "partition insertion delay from its slow view: %.3f ns" $partition_insertion]
+set core_latest [balance_taps clk_core $core_taps [dict create $partition_tap [list [get_pins u_swcore/clk_core] $partition_insertion]] clk_core]
+
+# clk_ref: a trunk from u_refmux beside the pads, west and east along the south side, up both sides and along the
+# north side to the keep-out, with taps where it passes the RMII registers of each port
+set reference_net [[$reference_mux findITerm X] getNet]
+set reference_arms [list west [list $mux_x 380.0 380.0 380.0 380.0 2360.0 2030.0 2360.0] \
+  east [list $mux_x 380.0 2360.0 380.0 2360.0 2030.0]]
+lassign [build_trunk $reference_net $reference_arms clk_ref] reference_taps reference_trunk
+detailed_placement
+clock_tree_synthesis -clk_nets [leaf_nets $reference_taps] -buf_list $tree_buffers \
+  -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -max_skew $tree_skew -apply_ndr none
+set reference_latest [balance_taps clk_ref $reference_taps {} clk_ref]
+
+# spi_sck: the rising-edge flops on the multiplexer's net, the falling-edge MISO register behind its inverter
+set spi_net [[$spi_mux findITerm X] getNet]
+set spi_nets [list $spi_net]
+foreach iterm [$spi_net getITerms] {
+  if {[string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
+    lappend spi_nets [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+clock_tree_synthesis -clk_nets [lmap net $spi_nets { $net getName }] -buf_list $tree_buffers \
+  -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -max_skew $tree_skew -apply_ndr none
+
+global_connect
+detailed_placement
+
+# the trees stay as built through repair
+set tree_cells 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[sta::is_clock [get_pins [$inst getName]/X]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr tree_cells
+  }
+}
+puts "$tree_cells clock tree cells held"
+
+# port budgets follow the built trees; the select's clk_core delay is taken off first, since the SCK delay ahead
+# of it in the constraints would oust it with a warning
+set ::clock_tree_built 1
+unset_input_delay -clock clk_core [get_ports spi_cs_n]
+stage_read_constraints $sdc
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+stage_check_constraints $build/cts_constraints.rpt
+stage_check_supplies
+estimate_parasitics -placement
+stage_timing_report $build/cts_timing.rpt {slow fast}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.rpt
+report_design_area
+stage_save $build cts
+write_def $build/cts.def
