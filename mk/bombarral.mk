@@ -116,6 +116,45 @@ bombarral-scan-check-fault: $(BOMBARRAL_BUILD)/scan_fault.odb ## the scan check 
 	$(call BOMBARRAL_SCAN_CHECK,scan_check_fault,$<); test $$? -ne 0
 	@grep -E '^FAIL' $(BOMBARRAL_BUILD)/scan_check_fault.log
 
+# clock trees: clk_core balanced to the partition's insertion delay, the clk_ref trunk round the ring, the SPI tree
+$(BOMBARRAL_BUILD)/cts.key: FORCE
+	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) $(BOMBARRAL_PARTITION_LIB) \
+	  $(ROOT)/scripts/clock_tree_report.tcl \
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl clocks.tcl clock.tcl),)
+
+BOMBARRAL_CLOCK_REPORT = cd $(ROOT) && $(BOMBARRAL_ENV) CLOCK_TREE_CHECKED=$(2) CLOCK_TREE_REPORT=$(BOMBARRAL_BUILD)/$(1).rpt \
+	  $(PNR_RUN) scripts/clock_tree_report.tcl > $(BOMBARRAL_BUILD)/$(1).log 2>&1
+
+$(BOMBARRAL_BUILD)/cts.odb: $(BOMBARRAL_BUILD)/scan.odb $(BOMBARRAL_BUILD)/cts.key
+	@echo "bombarral: clock trees, timing repair at the slow and fast corners"
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/clock.tcl \
+	  > $(BOMBARRAL_BUILD)/cts.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/cts.log; rm -f $@; exit 1; }
+	$(call BOMBARRAL_CLOCK_REPORT,clock_tree,$@) || { grep -E '^(FAIL|Error)' $(BOMBARRAL_BUILD)/clock_tree.log; rm -f $@; exit 1; }
+	@grep -E '^(clk_|spi_)' $(BOMBARRAL_BUILD)/clock_tree.rpt | head -12
+	@head -2 $(BOMBARRAL_BUILD)/cts_timing.rpt
+
+.PHONY: bombarral-cts bombarral-clock-report-fault
+bombarral-cts: $(BOMBARRAL_BUILD)/cts.odb ## clock trees of the chip level and timing repair after them
+
+bombarral-clock-report-fault: $(BOMBARRAL_BUILD)/scan.odb ## the clock tree report must fail on the scanned design, which has no trees
+	$(call BOMBARRAL_CLOCK_REPORT,clock_tree_fault,$<); test $$? -ne 0
+	@grep -E '^(FAIL|Error)' $(BOMBARRAL_BUILD)/clock_tree_fault.log
+
+# global route on Metal2 to Metal5 around the keep-out, with repair on the routed parasitics
+$(BOMBARRAL_BUILD)/route.key: FORCE
+	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) $(BOMBARRAL_PARTITION_LIB) \
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl route.tcl),)
+
+$(BOMBARRAL_BUILD)/route.odb: $(BOMBARRAL_BUILD)/cts.odb $(BOMBARRAL_BUILD)/route.key
+	@echo "bombarral: global route, timing repair on its parasitics"
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/route.tcl \
+	  > $(BOMBARRAL_BUILD)/route.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/route.log; rm -f $@; exit 1; }
+	@grep -E '^Total' $(BOMBARRAL_BUILD)/route_overflow.rpt
+	@head -4 $(BOMBARRAL_BUILD)/route_timing.rpt
+
+.PHONY: bombarral-route
+bombarral-route: $(BOMBARRAL_BUILD)/route.odb ## global route of the chip level, with overflow, timing and RMII budgets on its parasitics
+
 .PHONY: bombarral-synth bombarral-floorplan bombarral-place bombarral-picture
 bombarral-synth: $(BOMBARRAL_BUILD)/synth.v ## synthesize the chip level with swcore as a macro
 bombarral-floorplan: $(BOMBARRAL_BUILD)/floorplan.odb ## outline, pad ring, partition, keep-out and power grid
