@@ -16,9 +16,9 @@ rings 2 um apart, 2 um outside the core, and 4 um of spare), so the core starts 
 is the core plus 0.68 mm.
 
 Utilization is counted flat, over the core less the keep-out: all standard cells of both levels, fill and decap
-aside, plus the seven SRAMs. Scan is not yet inserted, and it adds about a tenth to the flip-flop area. The areas
-are those of the synthesis reports, less the pad cells and the partition at the chip level and the SRAMs in the
-partition.
+aside, plus the seven SRAMs. The areas are those of the synthesis reports, less the pad cells and the partition at
+the chip level and the SRAMs in the partition. Scan is inserted after placement, and the 8,723 scan flops of the
+chip level (63.5 um2 against 49.0 um2) add 0.127 mm2 to the table's figures.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,9 @@ Placement of the units
 
 Each port unit is fenced between its pads and the partition side that faces them. The fence spans the port's
 seven RMII pads along the side with 120 um to spare at each end, within the span of the partition's side, and
-reaches from the core edge to 10 um short of the partition. The corners of the ring stay outside every fence. A port
+reaches from the core edge to 10 um short of the partition. The north-west and south-east corners of the ring are
+free, and the fences of ports 1 and 3, whose pads reach past the partition there, follow them into the corner.
+The other corners stay outside every fence. A port
 unit's registers are found by their instance names (``u_port<k>``), and the registers block's counters, stamp
 records and first read stage of port k join that port's fence. The logic between them carries no unit name after
 synthesis, so each such cell joins the fence of the one unit whose cells it alone connects to, found over signal
@@ -109,8 +111,9 @@ The reset nets reach several thousand registers each. Before repair, the registe
 tiles of 250 um and a buffer is put at the centre of each tile, so that the buffer tree grows from the tiles
 rather than as one chain along the ring. A buffer that a repair puts inside a fence joins that fence.
 
-The port fences hold about 0.08 mm2 of cells each. Those of ports 1 and 3 end at the partition's span before the
-keep-out and are filled to 63 and 76%, the others to 29 to 50%.
+The port fences hold about 0.08 mm2 of cells each, filled to 29 to 50% when placed. Ending at the partition's
+span, the fence of port 3 was filled to 76%, and 90% once its flops became scan flops, too full to legalize; in
+the corner it is filled to 41%, and to 50% with scan. After scan the fences are 34 to 60% full.
 
 Placement is timing-driven, followed by repair of slew, capacitance, fanout and wires longer than 1.5 mm, detailed
 placement, setup repair and a second detailed placement. The slack report is taken at the slow corner with the 5%
@@ -123,25 +126,24 @@ derates of the constraints.
      - Worst setup slack (ns)
      - Worst endpoint
    * - asynchronous (recovery)
-     - 0.377
+     - 0.597
      - FIFO pointer synchronizer of port 1 (``u_port1.u_rx_fifo``), from ``rst_n``
    * - bounded crossings (``set_max_delay``)
-     - 0.752
-     - ``u_swcore/rst_switch_n``, from ``rst_n``
+     - 0.484
+     - ``u_swcore/rst_core_n``, from ``rst_n``
    * - ``clk_core``
-     - 0.793
-     - ``u_port3.u_rx_mac.window_high[31]``
+     - 0.783
+     - ``u_port0.u_rx_mac.window_high[31]``
    * - ``clk_ref``
-     - 2.002
-     - ``u_port3.u_rmii_rx.rxd[0]``
+     - 2.023
+     - ``u_port4.u_rmii_rx.rxd[0]``
    * - ``spi_sck``
-     - 7.506
-     - ``u_spi.address[0]``
+     - 7.406
+     - ``u_spi.write_data[0]``
 
 These slacks are from placement, with ideal clocks and estimated wires, and the partition's paths are those of
 its slow timing view. The bound of ``spi_cs_n`` into its synchronizer ``u_reset.u_select_sync``, 8.5 ns from the
-pad on ``clk_core``, is met by 5.96 ns, and the placement stops if it is missed. The ``clk_ref`` trunk is not built yet,
-and its insertion delay will come off the transmit outputs' slack and the receive registers' hold margin.
+pad on ``clk_core``, is met, and the placement stops if it is missed.
 
 Power grid
 ----------
@@ -182,18 +184,106 @@ from TopMetal2 down to them, so the chip's TopMetal2 straps feed the partition. 
 Clocks
 ------
 
-``clk_core`` enters at the middle of the north row and feeds the chip's core tree and the partition's clock pin
-in its north mouth, 390 um south of the core's north edge; the chip tree is balanced to the partition's insertion delay.
+``clk_core`` enters at the middle of the north row and reaches the chip's registers over a trunk of
+``sg13g2_buf_8`` repeaters, one every 300 um along the middle of the ring. From the pad it runs west and east
+along the north side, down both sides (on the east through the 40 um channel between the partition and the
+keep-out) and along the south side, where the two arms end. Each load of the pad net moves to a tap buffer at the
+repeater nearest it, one tap for the registers and another for the clock gates there, and a leaf tree of at most
+eight loads a net is built below each tap. The clock gates get taps of their own so that the registers behind a
+gate are not later than the others by the gate and its branch. The partition's clock pin in its north mouth has
+its own tap. The taps are then evened out to the latest one with delay cells ahead of the earlier ones. The
+partition's pin counts its own insertion delay, the clock tree path of its slow view's clock pin, so that the
+chip's registers are clocked that long after the pin, as the partition's registers are.
 
-``clk_ref`` enters at the middle of the south row and passes the test multiplexer ``u_refmux``, which is placed
-beside the pad. Its trunk runs in the ring of core, never across the partition: from the south pad west and east
-along the south side, up the west and east sides, and along the north side to the keep-out's west edge, about
-3.3 mm from the pad to the farthest north port. Taps along the trunk feed the RMII receive and transmit registers
-of each port, which sit beside their pads, and the taps are balanced so that all eight ports see the same
-insertion delay. The budget for the transmit path is 12 ns less 0.6 ns of uncertainty, the 16 mA pad (4.2 ns),
-the register's clock-to-output and the wire to the pad (about 0.7 ns together), which leaves about 6 ns for the
-input pad, the multiplexer and the trunk. The same insertion delay lowers receive hold margin one for one, and
-that hold is repaired on the data side, where setup has about 4 ns to spare.
+``clk_ref`` enters at the middle of the south row and passes the test multiplexer ``u_refmux`` beside the pad.
+Its trunk runs in the ring of core beside the pads, never across the partition: from ``u_refmux`` west and east
+along the south side, up the west and east sides, and along the north side to the keep-out's west edge. Taps along
+it feed the RMII receive and transmit registers of each port, and they are evened out as those of ``clk_core``, so
+that the eight ports see the same insertion delay. The RMII budgets count from the mean clock arrival at the
+registers. From the pad, where the board sees the edge, the insertion delay lowers receive hold margin and uses up
+transmit time one for one; the global route report gives both. In test mode the multiplexers take ``clk_core``
+from the nearest repeater of its trunk.
 
-The ``spi_sck`` tree starts at ``u_sckmux``, which is to be placed beside the east SPI pads, and serves only the
-SPI slave in the north-east of the ring.
+The ``spi_sck`` tree starts at ``u_sckmux``, beside the east SPI pads at the keep-out, and serves only the SPI
+slave in the north ring. The falling-edge MISO register hangs from its own branch behind an inverter.
+
+The fences are lifted before the trees are built, since tree buffers barred from them had to stand in the gaps
+between fences and the partition, and cells pushed out of those gaps were moved to the far side of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - Insertion, fast (ns)
+     - Skew, fast (ns)
+   * - ``clk_core`` registers
+     - 3.50
+     - 0.53
+     - 1.55
+     - 0.27
+   * - ``clk_ref`` registers, all ports
+     - 3.82
+     - 0.16
+     - 1.69
+     - 0.14
+   * - ``spi_sck`` rising-edge registers
+     - 1.36
+     - 0.01
+     - 0.60
+     - 0.01
+
+The figures are those of the clock tree report on estimated wires, with the partition's views written after its
+own tree (1.494 ns of insertion at the slow corner); the chip's registers are clocked 1.473 ns after the
+partition's clock pin. The ``clk_ref`` port means lie within 0.08 ns of each other at the slow corner and 0.10 ns
+at the fast one.
+
+Scan
+----
+
+Scan flops replace the plain flops in place after placement, and two chains are stitched by location. Each runs
+from its ``scan_in`` pad at the south end of the west row, through a segment of chip flops to the partition's
+``scan_in`` pin on its west edge, through the partition's own chain, and from its ``scan_out`` pin through a
+second segment to the ``scan_out`` pad at the north end of the west row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - To the partition
+     - Partition
+     - From the partition
+     - Flops
+   * - 0
+     - 3,422 core flops, outer half of the ring, counter-clockwise from the south-west
+     - 3,369
+     - lockup latch on ``clk_core``, then the 939 ``clk_ref`` flops round the ring
+     - 7,730
+   * - 1
+     - 2,835 core flops, inner half of the ring
+     - 3,370
+     - 1,406 core flops west of the partition, south and back north, then the 32 MISO flops and the 89 rising
+       SPI flops
+     - 7,732
+
+In shift all flops are clocked from ``clk_core``, the ``clk_ref`` and SPI flops through the test multiplexers and
+so later than the rest. Each chain therefore starts on core flops and changes clock domain only near its end,
+where a late clock does no harm to the scan output. Chain 0 passes from the partition to the ``clk_ref`` flops
+through a lockup latch (``sg13g2_dllrq_1``, reset tied high) open while ``clk_core`` is low, which holds the bit
+through the next rising edge however late the reference tree delivers it. Chain 1 passes from the core flops to
+the falling-edge MISO register, which takes each bit half a period after the edge that launched it and hands it
+on to the rising SPI flops half a period before their edge, so that neither step depends on the trees' skew. The
+first MISO flop adds no shift cycle, so chain 1 shifts in one cycle fewer than it has flops. Every synchronizer's
+first stage is stitched right ahead of its own second stage, so that its output reaches nothing else and no chain
+or segment ends on it. ``scan_en`` is split into 250 um tiles, each with a buffer at the centre of its flops, and
+buffered into a tree of at most eight loads a net.
+
+Global route
+------------
+
+Signals and the trees are routed on Metal2 to Metal5 over the cells' Metal1 pins, with capacity cuts of 0.65,
+0.5, 0.15 and 0.15 on Metal2 to Metal5. The keep-out's blockage on Metal1 to Metal4 holds, and the stage stops
+if a route guide enters it beyond the routing cell at its edge. The SPI and interrupt pads that face the keep-out
+cross it on Metal5. After the first route the stage repairs slew, setup and hold on the routes' parasitics and
+routes again.

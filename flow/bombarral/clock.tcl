@@ -174,6 +174,13 @@ proc balance_taps {clock taps leads name} {
   return $latest
 }
 
+# a partition's view written before its own tree gives no insertion delay and puts all its registers' load on the pin
+set partition_insertion [view_insertion $::env(BOMBARRAL_PARTITION_LIB)]
+puts [format "partition insertion delay from its slow view: %.3f ns" $partition_insertion]
+if {$partition_insertion <= 0.0} {
+  error "the partition's slow view gives its clock pin no insertion delay, so it was written before the partition's clock tree"
+}
+
 set core_pin [pad_pin clk_core p2c]
 set core_net [$core_pin getNet]
 lassign [microns $core_pin] pad_x pad_y
@@ -196,14 +203,13 @@ lassign [build_trunk $core_net $core_arms clk_core] core_taps core_trunk
 foreach pin $test_pins {
   $pin connect [nearest_repeater $core_trunk {*}[microns $pin]]
 }
+# the partition's pin takes a tap of its own beside it, driven from the trunk where its nearest registers are
 set partition_tap ""
 dict for {leaf tap} $core_taps {
   if {[llength [[$block findNet $leaf] getITerms]] == 2 && [[$partition_clock getNet] getName] eq $leaf} {
     set partition_tap $leaf
   }
 }
-# the partition's pin takes a tap of its own, driven from the trunk where its nearest registers are, and its
-# driver stands at the pin, which a view written before the partition's tree loads with all of its registers
 if {$partition_tap eq ""} {
   set shared [[$partition_clock getNet] getName]
   set tap [dict get $core_taps $shared]
@@ -229,8 +235,6 @@ clock_tree_synthesis -clk_nets [leaf_nets $register_taps] -buf_list $tree_buffer
   -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -max_skew $tree_skew -apply_ndr none
 
 # the chip's registers are clocked the partition's insertion delay after its clock pin
-set partition_insertion [view_insertion $::env(BOMBARRAL_PARTITION_LIB)]
-puts [format "partition insertion delay from its slow view: %.3f ns" $partition_insertion]
 set core_latest [balance_taps clk_core $core_taps [dict create $partition_tap [list [get_pins u_swcore/clk_core] $partition_insertion]] clk_core]
 
 # clk_ref: a trunk from u_refmux beside the pads, west and east along the south side, up both sides and along the
