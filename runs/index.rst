@@ -70,6 +70,15 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - -
      - 2.73 mm die, 48% flat
+   * - `bombarral_cts_01 <bombarral_cts_01.rst>`_
+     - bombarral
+     - global route
+     - +0.417
+     - 0.000
+     - +0.069
+     - 53
+     - -
+     - 2.73 mm die, scan, three trees
    * - `bench_01 <bench_01.rst>`_
      - bombarral
      - RTL bench

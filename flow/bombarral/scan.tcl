@@ -4,7 +4,6 @@ source flow/bombarral/clocks.tcl
 source flow/common/scan.tcl
 read_db $build/placed.odb
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # flops keep their place, orientation and fence through the swap
 set kept {}
@@ -31,6 +30,7 @@ dict for {name place} $kept {
   }
 }
 
+# clock domain and edge of each scan flop
 set core_net [[pad_pin clk_core p2c] getNet]
 set reference_mux [$block findInst u_refmux.u_cell]
 set spi_mux [$block findInst u_sckmux.u_cell]
