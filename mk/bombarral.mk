@@ -143,7 +143,7 @@ bombarral-clock-report-fault: $(BOMBARRAL_BUILD)/scan.odb ## the clock tree repo
 # global route on Metal2 to Metal5 around the keep-out, with repair on the routed parasitics
 $(BOMBARRAL_BUILD)/route.key: FORCE
 	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) $(BOMBARRAL_PARTITION_LIB) \
-	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl route.tcl),)
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl keepout.tcl route.tcl),)
 
 $(BOMBARRAL_BUILD)/route.odb: $(BOMBARRAL_BUILD)/cts.odb $(BOMBARRAL_BUILD)/route.key
 	@echo "bombarral: global route, timing repair on its parasitics"
@@ -152,8 +152,12 @@ $(BOMBARRAL_BUILD)/route.odb: $(BOMBARRAL_BUILD)/cts.odb $(BOMBARRAL_BUILD)/rout
 	@grep -E '^Total' $(BOMBARRAL_BUILD)/route_overflow.rpt
 	@head -4 $(BOMBARRAL_BUILD)/route_timing.rpt
 
-.PHONY: bombarral-route
+.PHONY: bombarral-route bombarral-keepout-check-fault
 bombarral-route: $(BOMBARRAL_BUILD)/route.odb ## global route of the chip level, with overflow, timing and RMII budgets on its parasitics
+
+bombarral-keepout-check-fault: $(BOMBARRAL_BUILD)/route.odb ## the route stage's keep-out check must fail on a guide across the keep-out
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) tests/cases/bombarral_keepout_guide.tcl > $(BOMBARRAL_BUILD)/keepout_fault.log 2>&1; test $$? -ne 0
+	@grep -A1 'guides enter the keep-out' $(BOMBARRAL_BUILD)/keepout_fault.log
 
 .PHONY: bombarral-synth bombarral-floorplan bombarral-place bombarral-picture
 bombarral-synth: $(BOMBARRAL_BUILD)/synth.v ## synthesize the chip level with swcore as a macro

@@ -102,7 +102,8 @@ Global route
 
 No guide enters the keep-out's blockage on Metal1 to Metal4 beyond the 7.2 um routing cell at its edge. A first
 form of that check, which counted the edge cells, stopped the stage on 39 guides of the SPI and interrupt pads'
-nets, whose wires stay outside the blockage there and cross it on Metal5.
+nets, whose wires stay outside the blockage there and cross it on Metal5. On a copy of the routed database with
+one guide planted on Metal3 across the keep-out's middle (``make bombarral-keepout-check-fault``) it fails.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,6 @@ Open
 - The lockup latch is a latch, which the sign-off configuration's structure check must be told of.
 - Four partition outputs exceed their slew limit by up to 0.06 ns, and ``check_antennas`` reports faults on 115
   nets, with no antenna repair yet.
-- The keep-out check was seen to fail on the first route's edge cells only, not on a route through the blockage.
 - Neither the scan shift simulation nor the equivalence check was run on the scanned netlist, and sign-off was run
   on the placed DEF alone. The scan check finds synchronizer stages by their names (``stage1``, ``stage2``).
 - Chain 1 shifts in 7,731 cycles, one fewer than it has flops.
