@@ -147,8 +147,9 @@ With ``test_mode`` high, the RMII and SPI registers are clocked by ``clk_core`` 
 ``CONTROL.rmii_reset`` then have no effect. Every clock gate is held open by ``test_mode``, so a register behind a
 gate loads on every ``clk_core`` edge and frame forwarding is not defined in test mode. The SPI slave and the
 register read path have no gated register: with ``scan_en`` low, MOSI and the select are sampled on the rising
-``clk_core`` edge, MISO changes on its falling edge, and the select no longer clears the SPI bit counter, so the
-first transaction after ``rst_n`` rises is served and later ones are not framed. With ``scan_en`` high the
+``clk_core`` edge, MISO changes on its falling edge, and the select no longer clears the SPI bit counter. The
+counter runs on every ``clk_core`` edge from the first one after ``rst_n`` rises, whatever the select, so the
+transaction whose first bit meets that edge is served and later ones are not framed. With ``scan_en`` high the
 registers form two scan chains from ``scan_in[1:0]`` to ``scan_out[1:0]``.
 
 Receiving a frame
@@ -308,8 +309,8 @@ A write is performed once its last bit has been sampled, within 10 core cycles, 
 risen. A transaction that ends early performs nothing, and bits after the last byte are ignored. The select must
 stay high for at least 100 ns between transactions, and for at least 100 ns after ``rst_n`` rises, because the
 SPI logic leaves its reset on the core clock only while the select is high. SCK may toggle while the select is
-high and is then ignored. A read returns the register as it was sampled during the dummy
-byte.
+high and is then ignored. A read returns the register as it was sampled between the last
+address bit and the first data bit.
 
 Registers
 ---------
@@ -346,7 +347,7 @@ Addresses are word addresses. Counters are 16 bits wide in bits [15:0], wrap, an
      - R, write 1 to clear
      - 0
      - [7:0] ingress stamp record of port k valid, [15:8] egress stamp record of port k valid, [16] a write was
-       refused, [17] BIST done
+       refused, [17] BIST done. Writing 1 to a bit of [15:0] clears that stamp record.
    * - 0x0004
      - ``IRQ_ENABLE``
      - RW
@@ -541,6 +542,7 @@ k runs from 0 to 7.
      - BIST state, held until the next start or chip reset
 
 An egress request for a word that is already written, of a frame already dequeued, meets no other request for its
-bank and reaches the staging register of the port within six core cycles: the request register in the port (0),
+bank reaches the staging register of the port exactly six core cycles after the request register, and
+``LATENCY`` then reads 6: the request register in the port (0),
 the partition input register (1), the arbitration and bank address register (2), the SRAM (3), the bank read
 register (4), the partition output register (5) and the staging register (6).
