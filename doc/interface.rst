@@ -541,8 +541,8 @@ k runs from 0 to 7.
      - out
      - BIST state, held until the next start or chip reset
 
-An egress request for a word that is already written, of a frame already dequeued, meets no other request for its
-bank reaches the staging register of the port exactly six core cycles after the request register, and
+An egress request for a word that is already written, of a frame already dequeued, and meeting no other request
+for its bank reaches the staging register of the port exactly six core cycles after the request register, and
 ``LATENCY`` then reads 6: the request register in the port (0),
 the partition input register (1), the arbitration and bank address register (2), the SRAM (3), the bank read
 register (4), the partition output register (5) and the staging register (6).
