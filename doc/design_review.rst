@@ -124,3 +124,31 @@ runs are named by their ``+test`` name and flow runs by their make target.
      - Records are held until the host clears them. A later frame sets ``missed`` and leaves the record, and
        both records carry the frame's tag, its first cell number.
      - ``ptp``
+   * - F
+     - The partition planned at 1.1 to 1.3 mm cannot hold its real cells: placement of the RTL in 1.18 mm stops
+       at 117% utilization, since the derived queue depths and the scan flops were not in the estimate.
+     - serious
+     - The side is derived from the placed cell area after scan, at 65% row density beside the SRAMs and their
+       halos: 1,421.28 um. The chip outline follows from the ring the port units need around it.
+     - runs swcore_place_01, swcore_place_02, bombarral_place_03
+   * - G
+     - The select falls 30 ns after ``rst_n`` rises. The SPI logic is still in reset at the first SCK edges, so
+       the first read returns its data one bit late.
+     - serious
+     - The host keeps the select high for 100 ns after ``rst_n`` rises, as between transactions; the interface
+       states it.
+     - ``spi``, ``reset_chip``
+   * - H
+     - A peek of a link entry meets the write of that entry's new reader count in the same cycle. The two-port
+       SRAM gives no defined read data then, though its behavioural model returns the old data.
+     - serious
+     - A last-write bypass takes the written value; the pipeline model checks the RTL's link pipeline with both
+       bypasses, and a model without them fails.
+     - make -C formal model, ``cut_through``, ``forwarding``
+   * - I
+     - With ``test_mode`` high and ``scan_en`` low, the clock gates' test enable holds them open, so the RX FIFO
+       entries are overwritten on every edge and no frame is received.
+     - minor
+     - None in the design: every gate is held open in test mode so that shift and capture clock all registers.
+       The interface states that forwarding is not defined in test mode and which SPI transaction is served.
+     - ``reset_chip`` (SPI in test mode); the ``test_mode`` run of make sim fails and is listed in the README
