@@ -10,3 +10,6 @@ swcore-route-eqcheck: $(SWCORE_BUILD)/route.odb ## prove the globally routed swi
 	cd $(ROOT) && EQ_RTL='$(SWCORE_RTL)' EQ_LIBERTY='$(SWCORE_LIBERTY)' EQ_THREADS=$(TOOL_THREADS) EQ_WALL_S=1200 \
 	  EQ_CLOCKS=clk_core EQ_CONSTANTS='scan_en=0' EQ_REMOVE='scan_out' \
 	  $(EQUIV_RUN) swcore $(SWCORE_BUILD)/routed.v $(SWCORE_BUILD)/stages $$(realpath $(SWCORE_BUILD))/eqcheck_route
+
+.PHONY: swcore-equivalence
+swcore-equivalence: swcore-eqcheck ## the equivalence step of continuous integration, by its tool-free name

@@ -22,7 +22,7 @@ done
 
 mkdir -p "$out_dir"
 log=$out_dir/xcheck.log
-simulator=${SIMULATOR:-poppy}
+simulator=poppy
 if ! command -v "$simulator" >/dev/null; then
   echo "xcheck: FAIL, the simulator ($simulator) is not installed"
   exit 1
