@@ -1,6 +1,6 @@
 # the checks that run on every landing, in about 20 minutes
 CI_STEPS := signoff-function-chip signoff-function-swcore signoff-coverage signoff-mutants xcheck \
-	swcore-place swcore-check-floorplan-fault swcore-eqcheck signoff-early-swcore \
+	swcore-place swcore-check-floorplan-fault swcore-equivalence signoff-early-swcore \
 	bombarral-place signoff-early-chip
 
 .PHONY: ci

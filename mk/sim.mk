@@ -13,7 +13,7 @@ BENCH_FILES := model/bombarral_model.sv tb/bombarral_tb.sv
 BENCH_RUNS := workload reset_chip reset_core reset_rmii spi cut_through forwarding errors filter bist overload ptp test_mode
 CORE_PERIOD := 8.51
 
-.PHONY: sim sim-build sim-random sim-poppy xcheck
+.PHONY: sim sim-build sim-random xcheck
 
 $(SIM_DIR)/verilator/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh $(wildcard rtl/*/*.sv)
 	@mkdir -p $(SIM_DIR)
@@ -61,17 +61,6 @@ sim-random: $(RANDOM_DIR)/Vbombarral_tb ## every bench run from random starts an
 	echo "sim-random: $$((total - failed)) passed, $$failed failed of $$((total)) runs"; \
 	[ $$failed -eq 0 ] && [ $$total -eq $$(( $(words $(BENCH_RUNS)) * $(words $(RANDOM_STARTS)) )) ]
 
-sim-poppy: ## every bench run in the four-state simulator
-	@mkdir -p $(SIM_DIR)/poppy
-	@failed=0; for run in $(BENCH_RUNS); do \
-		poppy sim --top bombarral_tb -I. --timescale 1ns/1ps -nospecify $(addprefix -v ,$(KIT_MODELS)) \
-			$(CHIP_FILES) $(BENCH_FILES) +test=$$run +period_ns=$(CORE_PERIOD) >$(SIM_DIR)/poppy/$$run.log 2>&1; \
-		last=$$(grep -v -i warning $(SIM_DIR)/poppy/$$run.log | tail -n 1); \
-		printf '%-12s %s\n' $$run "$$last"; \
-		[ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	done; \
-	echo "sim-poppy: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
-
 xcheck: ## four-state run from an unknown start: no control output unknown after reset
-	scripts/xcheck.sh $(SIM_DIR)/xcheck $(KIT_MODELS) -- $(CHIP_FILES)
+	tools/xcheck.sh $(SIM_DIR)/xcheck $(KIT_MODELS) -- $(CHIP_FILES)
+include $(ROOT)/tools/sim.mk
