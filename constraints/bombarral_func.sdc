@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 create_clock -name clk_core -period 8.51 [get_ports clk_core]
 create_clock -name clk_ref -period 20.0 [get_ports clk_ref]
@@ -15,27 +13,23 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/bombarral_board.sdc
 
-# port budgets count from each clock's mean arrival at its registers once the trees are built
-set core_outside [at_mean_arrival clk_core]
-set reference_outside [at_mean_arrival clk_ref]
-set spi_outside [at_mean_arrival spi_sck]
-
+# the board's budgets count from each clock's edge at its pad, so the trees' insertion delay is part of every port path
 # RMII receive: valid from 4 ns before to 2 ns after the clk_ref edge at the pads
 set rmii_inputs [get_ports {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*]}]
-set_input_delay {*}$reference_outside -max 16.0 $rmii_inputs
-set_input_delay {*}$reference_outside -min 2.0 $rmii_inputs
+set_input_delay -clock clk_ref -max 16.0 $rmii_inputs
+set_input_delay -clock clk_ref -min 2.0 $rmii_inputs
 
 # RMII transmit: valid 12 ns after the clk_ref edge at the pads, held 2 ns
 set rmii_outputs [get_ports {rmii_txd[*] rmii_tx_en[*]}]
-set_output_delay {*}$reference_outside -max 8.0 $rmii_outputs
-set_output_delay {*}$reference_outside -min -2.0 $rmii_outputs
+set_output_delay -clock clk_ref -max 8.0 $rmii_outputs
+set_output_delay -clock clk_ref -min -2.0 $rmii_outputs
 
 # SPI mode 0: select and MOSI held 10 ns around the rising SCK edge, MISO valid 40 ns after the falling one
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_outside -max 90.0 $spi_inputs
-set_input_delay {*}$spi_outside -min 10.0 $spi_inputs
-set_output_delay {*}$spi_outside -max 10.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -max 90.0 $spi_inputs
+set_input_delay -clock spi_sck -min 10.0 $spi_inputs
+set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 # the select also clears the falling-edge shift-out register; released 10 ns before a rising SCK edge, it first
 # meets the falling edge half a period after that one, so recovery counts to the second falling edge
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
@@ -44,8 +38,8 @@ set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_
 
 # the select also releases the SPI reset through u_reset.u_select_sync on clk_core, where it is an asynchronous
 # input, so it is referenced to clk_core as well
-set_input_delay {*}$core_outside -max 0.0 -add_delay [get_ports spi_cs_n]
-set_input_delay {*}$core_outside -min 0.0 -add_delay [get_ports spi_cs_n]
+set_input_delay -clock clk_core -max 0.0 -add_delay [get_ports spi_cs_n]
+set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports spi_cs_n]
 # the select reaches the core clock only at its synchronizer, bounded to one core period
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 # no hold check on the asynchronous select at its synchronizer
@@ -55,14 +49,14 @@ set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 set_false_path -setup -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}]
 
 # the host takes the interrupt without a clock of the chip's, so it is timed from the core clock edge
-set_output_delay {*}$core_outside -max 0.0 [get_ports irq]
-set_output_delay {*}$core_outside -min 0.0 [get_ports irq]
+set_output_delay -clock clk_core -max 0.0 [get_ports irq]
+set_output_delay -clock clk_core -min 0.0 [get_ports irq]
 
 # scan pins are strapped on the board in normal operation and timed from the core clock edge
-set_input_delay {*}$core_outside -max 0.0 [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk_core -max 0.0 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay -clock clk_core -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 
 # the asynchronous FIFOs and the SPI register window pass Gray pointers and held words through synchronizers, bounded to one core period
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks {clk_ref spi_sck}] -to [get_clocks clk_core]

@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks: the core clock pad shifts every chain, through the test clock multiplexers for the RMII and SPI registers
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
@@ -10,24 +8,22 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/bombarral_board.sdc
 
-# tester timing counts from the core clock's mean arrival at the registers once the tree is built
-set core_outside [at_mean_arrival clk_core]
-
-# tester: inputs settle within a quarter period, outputs are strobed a quarter period before the next edge
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 0.0 [get_ports test_mode]
-set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
+# tester: inputs settle within a quarter period of the core clock's edge at its pad, outputs are strobed a quarter
+# period before the next edge
+set_input_delay -clock clk_core -max 10.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*] scan_en}]
+set_output_delay -clock clk_core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk_core -max 0.0 [get_ports test_mode]
+set_input_delay -clock clk_core -min 0.0 [get_ports test_mode]
 
 # the tester drives and strobes the functional pins as it does the scan pins, for capture cycles between shifts
 set functional_inputs [get_ports {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*] spi_mosi spi_cs_n}]
 set functional_outputs [get_ports {rmii_txd[*] rmii_tx_en[*] spi_miso irq}]
-set_input_delay {*}$core_outside -max 10.0 $functional_inputs
-set_input_delay {*}$core_outside -min 0.0 $functional_inputs
-set_output_delay {*}$core_outside -max 10.0 $functional_outputs
-set_output_delay {*}$core_outside -min 0.0 $functional_outputs
+set_input_delay -clock clk_core -max 10.0 $functional_inputs
+set_input_delay -clock clk_core -min 0.0 $functional_inputs
+set_output_delay -clock clk_core -max 10.0 $functional_outputs
+set_output_delay -clock clk_core -min 0.0 $functional_outputs
 
 # rst_n reaches the registers directly with the synchronizers bypassed; it is asynchronous, bounded to one core period
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
