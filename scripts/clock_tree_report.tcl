@@ -2,8 +2,8 @@ set corners {slow fast}
 source flow/bombarral/setup.tcl
 source flow/bombarral/clocks.tcl
 read_db $::env(CLOCK_TREE_CHECKED)
-set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 kit_parasitics
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -112,9 +112,11 @@ foreach {clock root stops} [list clk_core $core_root [list $reference_mux $spi_m
   check {$most <= 8} "$clock tree: [dict size $nets] nets, widest $most loads ($name)"
 }
 
-# arrivals at the clock pins of the rising-edge registers, at each corner
+# arrivals at the clock pins of the rising-edge registers at each corner, the interrupt register with its early tap apart
+set interrupt_pins [get_pins {u_regs.irq$_DFF_PP0_/CLK}]
 set core_pins [lmap pin [stage_register_clock_pins clk_core] {
   if {[dict exists $others [string map {\\ {}} [get_full_name [$pin instance]]]]} continue
+  if {[get_full_name $pin] eq [get_full_name $interrupt_pins]} continue
   set pin
 }]
 set reference_pins [stage_register_clock_pins clk_ref]
@@ -131,7 +133,7 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*(?:
 say [format "%-8s %-6s %-22s %6s %9s %9s %9s %7s" clock corner sinks count insertion earliest latest skew]
 foreach corner $corners {
   foreach {clock label mark pins} [list clk_core registers ^ $core_pins clk_ref registers ^ $reference_pins \
-      spi_sck rising ^ $spi_pins spi_sck "MISO, falling" v $miso_pins] {
+      spi_sck rising ^ $spi_pins spi_sck "MISO, falling" v $miso_pins clk_core "interrupt register" ^ $interrupt_pins] {
     set times [dict values [arrivals $pins $clock $mark $corner]]
     lassign [spread $times] average earliest latest
     dict set figures $clock,$label,$corner [list $average $earliest $latest]

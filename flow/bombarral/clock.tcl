@@ -237,6 +237,25 @@ clock_tree_synthesis -clk_nets [leaf_nets $register_taps] -buf_list $tree_buffer
 # the chip's registers are clocked the partition's insertion delay after its clock pin
 set core_latest [balance_taps clk_core $core_taps [dict create $partition_tap [list [get_pins u_swcore/clk_core] $partition_insertion]] clk_core]
 
+# the interrupt register takes a tap of its own off the trunk ahead of the balanced taps: counted from the
+# clk_core pad, the balanced insertion delay and the pad into the board's 10 pF miss the core period by 0.5 ns
+set interrupt [$block findInst {u_regs.irq$_DFF_PP0_}]
+if {$interrupt eq "NULL"} {
+  error "no interrupt register u_regs.irq"
+}
+set interrupt_clock [$interrupt findITerm CLK]
+set interrupt_tap [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clk_core_tap_interrupt]
+set interrupt_leaf [odb::dbNet_create $block clk_core_leaf_interrupt]
+[$interrupt_tap findITerm A] connect [nearest_repeater $core_trunk {*}[microns $interrupt_clock]]
+[$interrupt_tap findITerm X] connect $interrupt_leaf
+$interrupt_clock disconnect
+$interrupt_clock connect $interrupt_leaf
+$interrupt_tap setLocation {*}[$interrupt getLocation]
+$interrupt_tap setPlacementStatus PLACED
+estimate_parasitics -placement
+puts [format "interrupt register clocked at %.3f ns, the balanced taps at %.3f ns" \
+  [lindex [stage_clock_arrivals [get_pins {u_regs.irq$_DFF_PP0_/CLK}] clk_core slow] 1] $core_latest]
+
 # clk_ref: a trunk from u_refmux beside the pads, west and east along the south side, up both sides and along the
 # north side to the keep-out, with taps where it passes the RMII registers of each port
 set reference_net [[$reference_mux findITerm X] getNet]
@@ -274,12 +293,8 @@ foreach inst [$block getInsts] {
 }
 puts "$tree_cells clock tree cells held"
 
-# port budgets follow the built trees; the select's clk_core delay is taken off first, since the SCK delay ahead
-# of it in the constraints would oust it with a warning
-set ::clock_tree_built 1
-unset_input_delay -clock clk_core [get_ports spi_cs_n]
-stage_read_constraints $sdc
-set_dont_use $dont_use
+# the board's port budgets count from the pads, so the ports are timed through the built trees
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
