@@ -4,15 +4,8 @@ source flow/bombarral/keepout.tcl
 read_db $build/cts.odb
 kit_parasitics
 
-# the constraints are read as before the tree and timed once, so that the warning on the partition's tied test
-# pins comes before the second reading, which measures the trees for the port budgets; the select's clk_core
-# delay is taken off first, since the SCK delay ahead of it in the constraints would oust it with a warning
 stage_read_constraints $sdc
-estimate_parasitics -placement
-report_worst_slack -max > /dev/null
-set ::clock_tree_built 1
-unset_input_delay -clock clk_core [get_ports spi_cs_n]
-stage_read_constraints $sdc
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set hold_margin 0.03
@@ -32,25 +25,54 @@ proc route_with_report {name} {
   close $channel
 }
 
-# the RMII ports, timed from the mean clk_ref arrival as the constraints give them and also from the clk_ref
-# pad, where the board sees the edge: the tree's insertion delay comes off receive hold and transmit setup
+# the RMII ports against the board's budgets at the clk_ref pad, and the trunk's insertion delay that they carry
 proc rmii_budgets {report corners} {
   set inputs [get_ports {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*]}]
   set outputs [get_ports {rmii_txd[*] rmii_tx_en[*]}]
+  set registers [stage_register_clock_pins clk_ref]
   set channel [open $report a]
-  puts $channel "\nRMII port budgets (ns): slack against the mean clk_ref arrival, and against the clk_ref pad"
-  puts $channel [format "%-6s %10s %14s %14s %14s %14s" corner insertion "rx hold" "rx setup" "tx setup" "tx hold"]
+  puts $channel "\nRMII port slack (ns) from the clk_ref pad, and the mean clk_ref insertion delay at the registers"
+  puts $channel [format "%-6s %10s %9s %9s %9s %9s" corner insertion "rx hold" "rx setup" "tx setup" "tx hold"]
   foreach corner $corners {
-    set insertion [mean_clock_arrival clk_ref $corner]
-    set rx_hold [get_property [lindex [find_timing_paths -from $inputs -path_delay min -scene $corner] 0] slack]
-    set rx_setup [get_property [lindex [find_timing_paths -from $inputs -path_delay max -scene $corner] 0] slack]
-    set tx_setup [get_property [lindex [find_timing_paths -to $outputs -path_delay max -scene $corner] 0] slack]
-    set tx_hold [get_property [lindex [find_timing_paths -to $outputs -path_delay min -scene $corner] 0] slack]
-    puts $channel [format "%-6s %10.3f %6.3f/%6.3f %6.3f/%6.3f %6.3f/%6.3f %6.3f/%6.3f" $corner $insertion \
-      $rx_hold [expr {$rx_hold - $insertion}] $rx_setup [expr {$rx_setup + $insertion}] \
-      $tx_setup [expr {$tx_setup - $insertion}] $tx_hold [expr {$tx_hold + $insertion}]]
+    set times [dict values [stage_clock_arrivals $registers clk_ref $corner]]
+    set insertion [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set slacks {}
+    foreach {direction delay} [list -from min -from max -to max -to min] {
+      set ports [expr {$direction eq "-from" ? $inputs : $outputs}]
+      lappend slacks [get_property [lindex [find_timing_paths $direction $ports -path_delay $delay -scene $corner] 0] slack]
+    }
+    puts $channel [format "%-6s %10.3f %9.3f %9.3f %9.3f %9.3f" $corner $insertion {*}$slacks]
   }
   close $channel
+}
+
+# the partition's abstract carries no antenna values, so its inputs and the gates that its outputs drive each get
+# a diode beside them before the second route, where repair_antennas cannot see the need
+proc partition_diodes {partition} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk_core"} continue
+    if {[$iterm isInputSignal]} {
+      set places [list $iterm]
+    } else {
+      set places [lmap load [$net getITerms] {
+        if {[$load getInst] eq $partition || ![$load isInputSignal]} continue
+        set load
+      }]
+    }
+    foreach place $places {
+      lassign [$place getAvgXY] found x y
+      set diode [odb::dbInst_create $block $master partition_diode_$count]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+  puts "partition diodes: $count"
 }
 
 # first route, as the tree and placement left it
@@ -58,6 +80,10 @@ route_with_report route_first
 check_keepout
 estimate_parasitics -global_routing
 stage_timing_report $build/route_first_timing.rpt $corners
+puts "antenna nets on the first route: [check_antennas -report_file $build/route_first_antennas.rpt]"
+
+partition_diodes [$block findInst u_swcore]
+global_connect
 
 # repair on the routed parasitics, then route again; the long wires into the partition's pins break its views'
 # slew limits on the routes
@@ -68,12 +94,17 @@ detailed_placement
 check_placement
 route_with_report route
 check_keepout
+
+# the ratios are kept 30% under the rule's, since the detailed routes come out longer than the guides
+repair_antennas sg13g2_antennanp -ratio_margin 30
+global_connect
+check_placement
+puts "antenna nets after repair: [check_antennas -report_file $build/route_antennas.rpt]"
 estimate_parasitics -global_routing
 
 stage_check_constraints $build/route_constraints.rpt
 stage_timing_report $build/route_timing.rpt $corners
 rmii_budgets $build/route_timing.rpt $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_electrical.rpt
-check_antennas -report_file $build/route_antennas.rpt
 report_design_area
 stage_save $build route
