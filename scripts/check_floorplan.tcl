@@ -94,7 +94,7 @@ foreach inst [concat $ways $link] {
     check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "[$inst getName] is fixed"
 }
 check {[pin_edge [macro_by_index $ways way 0]] eq "north" && [pin_edge [macro_by_index $ways way 1]] eq "south"} "filter ways face each other"
-check {[pin_edge $link] eq "west"} "link RAM faces the filter and buffer manager"
+check {[pin_edge $link] eq "south"} "link RAM faces the south band, under way 0"
 
 # keep-outs
 set macro_boxes [lmap inst [concat $banks $ways $link] {$inst getBBox}]

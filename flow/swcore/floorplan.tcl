@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 # room lost to the macros, their keep-outs and the edge margins outside the banks
 lassign [macro_size [lindex $banks 0] R0] bank_length bank_width
 lassign [macro_size [lindex $ways 0] R0] way_length way_width
-lassign [macro_size $link R270] link_width link_length
+lassign [macro_size $link R0] link_length link_width
 set macro_room [expr {4 * ($bank_length + $edge_margin + $macro_keepout) * ($bank_width + $edge_margin + $macro_keepout) \
     + 2 * ($way_length + 2 * $macro_keepout) * ($way_width + 2 * $macro_keepout) \
     + ($link_width + 2 * $macro_keepout) * ($link_length + 2 * $macro_keepout)}]
@@ -75,7 +75,7 @@ if {$least_side > $side} {
 }
 puts [format "partition side %.2f um, mouths %.1f um" $side [expr {$side - 2 * $edge_margin - $bank_width - $bank_length}]]
 
-initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list $rail_inset 0 [expr {$side - $rail_inset}] $side] -site CoreSite
+initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list $rail_inset $row_inset [expr {$side - $rail_inset}] [expr {$side - $row_inset}]] -site CoreSite
 kit_tracks
 
 set inner_near [expr {$edge_margin + $bank_width}]
@@ -86,35 +86,42 @@ macro_place [macro_by_index $banks bank 1] $inner_far [expr {$outer_far - $bank_
 macro_place [macro_by_index $banks bank 2] [expr {$outer_far - $bank_length}] $edge_margin MX
 macro_place [macro_by_index $banks bank 3] $edge_margin $edge_margin R90
 
+# the link RAM faces the south band under way 0, and the group stands east of the centre
 set centre [expr {$side / 2.0}]
-set group_width [expr {$way_length + $bufmgr_channel + $link_width}]
-set group_height [expr {2 * $way_width + $filter_channel}]
-set group_x [expr {$centre - $group_width / 2}]
+set group_height [expr {$link_width + 2 * $macro_keepout + 2 * $way_width + $filter_channel}]
 set group_y [expr {$centre - $group_height / 2}]
-macro_place [macro_by_index $ways way 0] $group_x $group_y MX
-macro_place [macro_by_index $ways way 1] $group_x [expr {$group_y + $way_width + $filter_channel}] R0
-macro_place $link [expr {$group_x + $way_length + $bufmgr_channel}] [expr {$centre - $link_length / 2}] R270
+set way_x [expr {$centre - $way_length / 2 + $group_offset}]
+set way_y [expr {$group_y + $link_width + 2 * $macro_keepout}]
+macro_place $link [expr {$way_x + ($way_length - $link_length) / 2}] $group_y R0
+macro_place [macro_by_index $ways way 0] $way_x $way_y MX
+macro_place [macro_by_index $ways way 1] $way_x [expr {$way_y + $way_width + $filter_channel}] R0
 
-set mouth_span [dict create \
-    west [list [expr {$edge_margin + $bank_length}] $inner_far] \
-    south [list $inner_near [expr {$outer_far - $bank_length}]] \
-    east [list $inner_near [expr {$outer_far - $bank_length}]] \
-    north [list [expr {$edge_margin + $bank_length}] $inner_far]]
-foreach {mouth spec} $mouths {
-    lassign $spec edge
-    lassign [dict get $mouth_span $mouth] begin end
-    set groups [dict get $mouth_ports $mouth]
-    set wires [llength [concat {*}$groups]]
-    set at $begin
-    foreach names $groups {
-        set share [expr {($end - $begin) * [llength $names] / $wires}]
-        set low [expr {max($begin, $at - $pin_slack)}]
-        set high [expr {min($end, $at + $share + $pin_slack)}]
-        set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $low]-[format %.2f $high]
-        set at [expr {$at + $share}]
+# Once recorded from the hand-off views, the pins keep their places, since the chip level is planned around them.
+# Without a record, each port takes a stretch of its mouth in proportion to its wires
+if {[file exists flow/swcore/pins.tcl]} {
+    source flow/swcore/pins.tcl
+} else {
+    set mouth_span [dict create \
+        west [list [expr {$edge_margin + $bank_length}] $inner_far] \
+        south [list $inner_near [expr {$outer_far - $bank_length}]] \
+        east [list $inner_near [expr {$outer_far - $bank_length}]] \
+        north [list [expr {$edge_margin + $bank_length}] $inner_far]]
+    foreach {mouth spec} $mouths {
+        lassign $spec edge
+        lassign [dict get $mouth_span $mouth] begin end
+        set groups [dict get $mouth_ports $mouth]
+        set wires [llength [concat {*}$groups]]
+        set at $begin
+        foreach names $groups {
+            set share [expr {($end - $begin) * [llength $names] / $wires}]
+            set low [expr {max($begin, $at - $pin_slack)}]
+            set high [expr {min($end, $at + $share + $pin_slack)}]
+            set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $low]-[format %.2f $high]
+            set at [expr {$at + $share}]
+        }
     }
+    place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 }
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 
 set all_macros [concat $banks $ways $link]
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout

@@ -36,7 +36,21 @@ repair_design
 global_connect
 detailed_placement
 check_placement
+utl::teeStringBegin
 global_route -end_incremental
+set text [utl::teeStringEnd]
+
+# the overflow that the detailed router inherits, against the cut capacity and against the real tracks
+set over 0
+set edges 0
+set short 0
+foreach {line edges over} [regexp -all -inline {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $text] {}
+if {![regexp {all have free tracks} $text] && $over > 0} {
+    set short 1
+}
+set channel [open $build/route_overflow.rpt a]
+puts $channel "final overflow $over tracks on $edges gcell edges, short of real tracks: [expr {$short ? "yes" : "no"}]"
+close $channel
 
 repair_antennas sg13g2_antennanp -ratio_margin 30
 global_connect

@@ -14,11 +14,14 @@ set macros [list $bank_master $way_master $link_master]
 set grid_step 30.24
 set edge_margin 7.56
 set rail_inset 0.96
+# one row clear of the top and bottom edges, so that the grid's via stacks on the outer rails miss the pins there
+set row_inset 3.78
 set track_share 0.6
 set vertical_tracks_per_um [expr {2 / 0.48}]
 set horizontal_tracks_per_um [expr {2 / 0.42}]
-set filter_channel 60.0
-set bufmgr_channel 60.0
+set filter_channel 100.0
+# the band beside bank 3 carries more north-south wires than the band beside bank 1
+set group_offset 100.0
 set macro_keepout 5.0
 set pin_slack 5.0
 set partition_side 1421.28
@@ -40,6 +43,11 @@ set turned_orients {R90 R270 MXR90 MYR90}
 
 # placement
 set place_density 0.6
+# of the draws 1 to 9, the one with the least overflow at global route
+set place_seed 8
+set port_depth 100.0
+set channel_exit 40.0
+set mux_padding 6
 set scan_chains 2
 set scan_band 40.0
 set scan_twins $kit_flop_twins
@@ -65,4 +73,13 @@ set sram_hold_uncertainty [expr {0.05 + $sram_hold_margin - $hold_margin}]
 
 # global route
 set route_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep a reserve for the ways into the pins; the upper layers, which reach no cell pin, keep 5%
+set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.05 Metal5 0.05}
+
+# detailed route
+set detail_overflow_limit 20
+set detail_setup_floor -0.1
+set detail_hold_floor -0.05
+set detail_iterations 64
+set detail_time_limit 2700
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
