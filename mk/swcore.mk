@@ -48,7 +48,7 @@ swcore-synth: $(SWCORE_BUILD)/synth.v ## synthesize the switch core partition
 
 SWCORE_PNR_ENV = cd $(ROOT) && SWCORE_BUILD=$(SWCORE_BUILD) SWCORE_THREADS=$(TOOL_THREADS)
 SWCORE_FLOORPLAN_INPUTS = $(SWCORE_BUILD)/synth.v $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl \
-	$(ROOT)/flow/swcore/floorplan.tcl $(ROOT)/flow/swcore/pdn.tcl $(SWCORE_SDC)
+	$(ROOT)/flow/swcore/floorplan.tcl $(wildcard $(ROOT)/flow/swcore/pins.tcl) $(ROOT)/flow/swcore/pdn.tcl $(SWCORE_SDC)
 SWCORE_PLACE_INPUTS = $(SWCORE_BUILD)/floorplan.odb $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl \
 	$(ROOT)/flow/swcore/place.tcl $(ROOT)/flow/swcore/constraints.tcl $(SWCORE_SDC)
 
@@ -92,8 +92,10 @@ swcore-check-floorplan-fault: $(SWCORE_BUILD)/placed.def ## the floorplan check 
 SWCORE_VIEWS := $(SWCORE_BUILD)/views
 SWCORE_CORNERS := slow typical fast
 
-# one corner a session, since a model written with several corners loaded takes the slow clock-to-output
-$(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/placed.def $(ROOT)/flow/swcore/views.tcl $(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC)
+# One corner a session, since a model written with several corners loaded takes the slow clock-to-output.
+# The routed design is used once it is newer than the placement, else the placed one
+$(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/placed.def $(wildcard $(SWCORE_BUILD)/final.odb) $(ROOT)/flow/swcore/views.tcl \
+		$(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC)
 	@echo "swcore: abstract and timing views"
 	@mkdir -p $(SWCORE_VIEWS)
 	@for corner in $(SWCORE_CORNERS); do \
@@ -102,8 +104,12 @@ $(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/placed.def $(ROOT)/flow/swcore/
 	done
 	@ls $(SWCORE_VIEWS)/swcore.lef $(SWCORE_VIEWS)/swcore_typ.lib $(SWCORE_VIEWS)/swcore_fast.lib > /dev/null
 
-.PHONY: swcore-views swcore-picture
-swcore-views: $(SWCORE_VIEWS)/swcore_slow.lib ## abstract LEF and slow, typical and fast Liberty of the placed switch core
+.PHONY: swcore-views swcore-views-final swcore-picture
+swcore-views: $(SWCORE_VIEWS)/swcore_slow.lib ## abstract LEF and slow, typical and fast Liberty, from the routed switch core once it exists, else the placed one
+	@grep -h '^views of' $(SWCORE_VIEWS)/views_*.log
+
+swcore-views-final: $(SWCORE_BUILD)/final.odb ## views of the routed switch core, with its clock tree and extracted wires
+	@$(MAKE) --no-print-directory swcore-views
 
 $(SWCORE_BUILD)/placed.png: $(SWCORE_BUILD)/placed.def $(ROOT)/flow/swcore/picture.tcl
 	$(SWCORE_PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) -log $(SWCORE_BUILD)/picture.log \
@@ -152,3 +158,51 @@ swcore-clock-report-fault: $(SWCORE_BUILD)/cts.odb ## the clock report must fail
 	@grep -E '^FAIL' $(SWCORE_BUILD)/clock_offset_fault.log
 
 include $(ROOT)/tools/eqcheck.mk
+
+SWCORE_DETAIL_INPUTS = $(SWCORE_BUILD)/route.odb $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl $(ROOT)/flow/swcore/detail.tcl \
+	$(SWCORE_SDC) $(ROOT)/tools/tools.mk
+SWCORE_ECO_INPUTS = $(SWCORE_BUILD)/detail.odb $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl $(ROOT)/flow/swcore/eco.tcl \
+	$(SWCORE_SDC) $(ROOT)/tools/tools.mk
+
+$(SWCORE_BUILD)/detail.key: $(SWCORE_BUILD)/route.odb FORCE
+	$(call swcore_stamp,$(SWCORE_DETAIL_INPUTS),)
+
+$(SWCORE_BUILD)/detail.odb: $(SWCORE_BUILD)/detail.key
+	@echo "swcore: detailed route, antennas and fill"
+	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/detail.log flow/swcore/detail.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SWCORE_BUILD)/detail.log; rm -f $@; exit 1; }
+	@echo "router markers: $$(grep -c '^violation type' $(SWCORE_BUILD)/detail_drc.rpt)"
+	@head -2 $(SWCORE_BUILD)/detail_timing.rpt
+
+$(SWCORE_BUILD)/eco.key: $(SWCORE_BUILD)/detail.odb FORCE
+	$(call swcore_stamp,$(SWCORE_ECO_INPUTS),)
+
+# the final database, DEF and netlist come from the ECO stage, which copies the routed design when timing is met
+$(SWCORE_BUILD)/final.odb: $(SWCORE_BUILD)/eco.key
+	@echo "swcore: timing ECO on the routed design"
+	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/eco.log flow/swcore/eco.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SWCORE_BUILD)/eco.log; rm -f $@; exit 1; }
+	@echo "router markers: $$(grep -c '^violation type' $(SWCORE_BUILD)/final_drc.rpt)"
+	@head -4 $(SWCORE_BUILD)/final_timing.rpt
+
+SWCORE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SWCORE_GDS_LEF = $(SWCORE_PLATFORM)/lef/sg13g2_tech.lef $(SWCORE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(SWCORE_MACROS),$(call swcore_view,$(m),lef,.lef))
+SWCORE_GDS_CELLS = $(SWCORE_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SWCORE_MACROS),$(call swcore_view,$(m),gds,.gds))
+# the SRAMs' bit cell arrays hold these empty cells in the kit's own layouts
+SWCORE_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(SWCORE_BUILD)/final.gds: $(SWCORE_BUILD)/final.odb $(ROOT)/tools/stream_gds.py
+	@echo "swcore: GDS with the kit's cell and SRAM layouts"
+	cd $(ROOT) && $(SWCORE_PYTHON) tools/stream_gds.py $(SWCORE_PLATFORM)/sg13g2.lyt $(SWCORE_PLATFORM)/sg13g2.map swcore \
+	  $(SWCORE_BUILD)/final.def $(@:.gds=.new.gds) --lef $(SWCORE_GDS_LEF) --gds $(SWCORE_GDS_CELLS) --allow-empty '$(SWCORE_GDS_EMPTY)' \
+	  > $(SWCORE_BUILD)/gds.log 2>&1 || { tail -20 $(SWCORE_BUILD)/gds.log; rm -f $(@:.gds=.new.gds); exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+	@tail -1 $(SWCORE_BUILD)/gds.log
+
+.PHONY: swcore-detail swcore-eco swcore-gds
+swcore-detail: $(SWCORE_BUILD)/detail.odb ## detailed route of the switch core, after a global route without overflow and with timing nearly met
+
+swcore-eco: $(SWCORE_BUILD)/final.odb ## timing ECO of the routed switch core, and its final database, DEF and netlist
+
+swcore-gds: $(SWCORE_BUILD)/final.gds ## final GDS of the switch core with the kit's cell and SRAM layouts
