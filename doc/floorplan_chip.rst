@@ -199,10 +199,16 @@ chip's registers are clocked that long after the pin, as the partition's registe
 Its trunk runs in the ring of core beside the pads, never across the partition: from ``u_refmux`` west and east
 along the south side, up the west and east sides, and along the north side to the keep-out's west edge. Taps along
 it feed the RMII receive and transmit registers of each port, and they are evened out as those of ``clk_core``, so
-that the eight ports see the same insertion delay. The RMII budgets count from the mean clock arrival at the
-registers. From the pad, where the board sees the edge, the insertion delay lowers receive hold margin and uses up
-transmit time one for one; the global route report gives both. In test mode the multiplexers take ``clk_core``
-from the nearest repeater of its trunk.
+that the eight ports see the same insertion delay. The port budgets count from each clock's edge at its pad, where
+the board sees it, so the insertion delay lowers receive hold margin and uses up transmit time one for one. Hold
+repair therefore delays the receive inputs, and at the slow corner a transmit output keeps 1.35 ns of its 12 ns
+after 3.5 ns of trunk and 4.6 ns of pad into 10 pF. In test mode the multiplexers take ``clk_core`` from the
+nearest repeater of its trunk.
+
+The interrupt register is the one chip register off the balanced taps. Timed from the ``clk_core`` pad, the
+balanced insertion delay and the pad into 10 pF left ``irq`` 0.5 ns short of the core period, so the register
+takes a tap of its own off the trunk repeater nearest it and is clocked 2.8 ns ahead of the other registers at
+the slow corner.
 
 The ``spi_sck`` tree starts at ``u_sckmux``, beside the east SPI pads at the keep-out, and serves only the SPI
 slave in the north ring. The falling-edge MISO register hangs from its own branch behind an inverter.
@@ -287,3 +293,7 @@ Signals and the trees are routed on Metal2 to Metal5 over the cells' Metal1 pins
 if a route guide enters it beyond the routing cell at its edge. The SPI and interrupt pads that face the keep-out
 cross it on Metal5. After the first route the stage repairs slew, setup and hold on the routes' parasitics and
 routes again.
+
+The partition's abstract carries no antenna values, so before the second route a diode is placed beside each of
+its signal inputs and beside each gate that its outputs drive. After the second route, antenna repair adds diodes
+wherever a net comes within 30% of the rules' ratios.

@@ -79,6 +79,15 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - 53
      - -
      - 2.73 mm die, scan, three trees
+   * - `bombarral_route_01 <bombarral_route_01.rst>`_
+     - bombarral
+     - global route
+     - +0.327
+     - 0.000
+     - +0.006
+     - 105
+     - -
+     - 2.73 mm die, budgets from the pads, antennas repaired
    * - `bench_01 <bench_01.rst>`_
      - bombarral
      - RTL bench
