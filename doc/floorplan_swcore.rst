@@ -81,26 +81,38 @@ that width, so each mouth uses between 18% and 25% of its tracks (last column).
 
 Inside each mouth the pins of a port take a stretch of the edge in proportion to their number, in the
 order of the table, with 5 um of overlap between neighbours. The register bus and the memory test
-pins therefore sit at the east end of the north mouth, and ``clk_core`` just west of them.
+pins therefore sit at the east end of the north mouth, and ``clk_core`` just west of them. The pins were
+placed so once, and the chip level is planned around them. ``flow/swcore/record_pins.tcl`` wrote their
+places from the hand-off abstract into ``flow/swcore/pins.tcl``, and the floorplan places them from that
+file whenever it exists, so that changes inside the partition leave them where they are.
 
 Inner macros
 ------------
 
-The two filter ways (416.64 x 191.34 um) and the link RAM (419.95 x 136.97 um) lie as one group at the
-centre of the crossbar area, clear of all four mouths. Way 1 (R0) sits above way 0 (MX), so that their
-pins face each other across a 60 um channel that holds the compare and way select. The link RAM
-stands upright (R270) east of the ways, its pins facing west across a 60 um channel that holds the
-buffer manager. Between the group and the bank faces a band of about 205 um (east and west) and
-290 um (north and south) remains for the bank registers and the crossbar.
+The two filter ways (416.64 x 191.34 um) and the link RAM (419.95 x 136.97 um) stand as one column, 420 um
+wide, clear of all four mouths. Way 1 (R0) sits above way 0 (MX), so that their pins face each other across
+a 100 um channel that holds the compare and way select. The link RAM (R0) sits under way 0, 10 um below it,
+with its pins facing the south band, where the buffer manager lies. The column stands 100 um east of the
+centre, which leaves a band of 401 um between it and bank 3 and of 202 um between it and bank 1, and of
+about 190 um to banks 0 and 2.
+
+Every north-south wire in the middle of the partition passes beside the column, since the SRAMs block
+Metal1 to Metal4, while east-west wires can cross the SRAMs on Metal5. The column is therefore as narrow as
+the ways allow. A channel between two SRAMs is a pipe whose wires leave only at its ends, so the link RAM
+faces open rows rather than a second channel, and the filter channel is taller than its logic needs. The
+band beside bank 3 gets the larger share, since it carries more north-south wires than the band beside
+bank 1 (bank 3's read data and the word buffers of ports 0 to 3). Global routing measured each of these
+choices (run ``swcore_route_01``).
 
 Power
 -----
 
 Metal1 rails follow the rows and are joined to TopMetal1 straps at a 75.6 um pitch, which are also the
-supply pins of the partition. In the upright SRAMs (banks 0 and 2 and both filter ways) the Metal4
-supply pins run north-south, and Metal5 straps at a 20 um pitch cross them and join the TopMetal1
-straps above. In the turned SRAMs (banks 1 and 3 and the link RAM) the same pins run east-west, along
-Metal5, so they are joined to the TopMetal1 straps directly by via stacks. The short pins at the pin
+supply pins of the partition. The rows stop one row (3.78 um) short of the top and bottom edges, since the
+via stacks on rails at the edge would touch the signal pins there. In the upright SRAMs (banks 0 and 2,
+both filter ways and the link RAM) the Metal4 supply pins run north-south, and Metal5 straps at a 20 um
+pitch cross them and join the TopMetal1 straps above. In the turned banks 1 and 3 the same pins run
+east-west, along Metal5, so they are joined to the TopMetal1 straps directly by via stacks. The short pins at the pin
 edge of banks 1 and 3 (38.8 um long) fall between two VDD straps, and the grid adds one VDD strap
 through the span that they share (x = 1241.97 um for bank 1 and 179.61 um for bank 3). Signals route
 on Metal2 to Metal5; Metal1 carries the rails and the cells' own pins. Placement keeps 5 um clear of
@@ -127,7 +139,14 @@ Placement
 ---------
 
 Global placement is timing driven at a target density of 0.6, with the constraints of the functional
-mode less the case analysis, so that scan paths are timed too. Design repair follows the chain
+mode less the case analysis, so that scan paths are timed too. Three measures keep wires out of the bands
+beside the column. The 128 word buffer and egress data registers of each port are held within 100 um of
+the port's pins by a region, since a register that drifts towards the crossbar drags its 64 port wires
+across the partition. Cells keep 40 um clear of either side of each end of the filter channel, through
+which all of its wires leave. The first two levels of the write multiplexer (512 inputs) and of the
+distribution of bank read data to the ports and the memory test (256 inputs each) get 6 sites of padding
+on each side, which spreads the wires that converge on them. The placer's seed is the one of nine draws
+that left the least overflow at global route. Design repair follows the chain
 stitching and buffers the high-fanout nets (``scan_en``, the resets, the queue write selects). A
 slew limit of 1.0 ns, well below the library's 2.5 ns, makes it buffer the long nets too, and the
 outputs get 0.75 ns, since the chip level adds its own wire to the port unit. Timing
@@ -136,7 +155,7 @@ clocks. Cells then fill 58.6% of the rows, repair buffers included.
 
 The filter's lookup path is the tightest by design: the way SRAM's ``A_DOUT`` arrives 6.8 ns after the
 clock, and the 16-bit compare, the way select and the result register share the remaining 1.2 ns.
-The placer keeps that logic in the 60 um channel between the ways' pin edges, where the cells of
+The placer keeps that logic in the 100 um channel between the ways' pin edges, where the cells of
 the worst lookup path lie within about 100 um of each other. When the clock tree is built, the clock pins of the seven SRAMs are to be fed 0.5 to
 0.8 ns ahead of the register leaves, which returns that time to the read paths; their address and
 data inputs have about 5 ns to give.
@@ -168,29 +187,46 @@ Global route
 ------------
 
 ``make swcore-route`` routes the tree and the signals on Metal2 to Metal5 with the tracks of the
-floorplan (0.48 um across, 0.42 um up). The capacity of Metal2 is cut by 0.65, of Metal3 by 0.5 and of
-Metal4 and Metal5 by 0.15, which leaves room for the detailed router. Timing is read on the global
+floorplan (0.48 um across, 0.42 um up). The capacity of Metal2 is cut by 0.5 and of Metal3 by 0.35, which
+leaves room for the ways into the cell pins, and of Metal4 and Metal5, which reach no cell pin, by 0.05.
+The stage records the overflow of the first route and of the incremental route after repair in
+``route_overflow.rpt``. Timing is read on the global
 routes' parasitics at both corners, repaired with the margins of the tree stage, and read again after
 an incremental route. Antenna faults are then repaired with ``sg13g2_antennanp`` diodes at a ratio
 margin of 30%.
 
+Detailed route
+--------------
+
+``make swcore-detail`` starts from the global route only when it leaves at most 20 tracks over the cut
+capacity, on gcell edges that still have free tracks, and when setup slack is at least -0.1 ns and hold
+slack at least -0.05 ns. The router runs at most 64 iterations and stops after 2,700 s with its markers
+left in the report. Antennas that it leaves get diodes and one more route. Plain fill cells
+(``sg13g2_fill_1`` to ``_8``) follow, and no decap cells, which break the Metal1 spacing to their
+neighbours' rails. ``make swcore-eco`` extracts the routed design and repairs setup and hold only where a
+corner misses. It then writes the final database, ``final.def`` and the final netlist, and
+``make swcore-gds`` streams the DEF with KLayout and merges in the kit's cell and SRAM layouts. The pin
+shapes come out on the kit's pin datatype with their labels.
+
 Hand-off views
 --------------
 
-``make swcore-views`` writes the abstract LEF and a Liberty model at the slow, typical and fast
-corners from the placed design, each corner in a session of its own. The views are read with the
-constraints of ``swcore_views.sdc``, which leave out the port drivers, because a model counts the
-clock port's driver into every arc. Until the tree is built the model carries ideal clock
-latency. The LEF keeps the signal pins on their mouths (Metal2 to Metal5) and the supply pins on
-the TopMetal1 straps. ``make swcore-picture`` draws the placed design.
+``make swcore-views`` writes the abstract LEF and a Liberty model at the slow, typical and fast corners,
+each corner in a session of its own. Once the routed database is newer than the placement the views come
+from it, with the clock tree propagated and the wires extracted, so that the chip level can balance its
+tree against the partition's insertion delay. Before that they come from the placed design with ideal
+clock latency. ``make swcore-views-final`` builds the routed design first. The views are read with the
+constraints of ``swcore_views.sdc``, which leave out the port drivers, because a model counts the clock
+port's driver into every arc. The LEF keeps the signal pins on their mouths (Metal2 to Metal5) and the
+supply pins on the TopMetal1 straps. ``make swcore-picture`` draws the placed design.
 
 Checks
 ------
 
 ``make swcore-place`` ends with ``scripts/check_floorplan.tcl``, which holds the placed design to this
 plan: a square of 1330 to 1460 um, the bank orientations and pin edges, each mouth between 180 and
-470 um and under 60% of its tracks, the inner macros inside the crossbar area, no cell over a macro,
-cells over at most 63% of the rows (the 65% aim less 2 points for the clock tree, whose 950 or so
+470 um and under 60% of its tracks, the inner macros inside the crossbar area with the link RAM's
+pins facing south, no cell over a macro, cells over at most 63% of the rows (the 65% aim less 2 points for the clock tree, whose 950 or so
 buffers at a fanout of 8 take about 14,000 um2), the pins of
 each mouth on their edge, supply pins on TopMetal1 and signal pins on Metal5 or below, both chains
 complete and of equal length, and the ``scan_en`` tree. ``make swcore-check-floorplan-fault`` turns

@@ -43,6 +43,15 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - 5,879
      - -
      - 1.421 mm square, rows about 62% full
+   * - `swcore_route_01 <swcore_route_01.rst>`_
+     - swcore
+     - detailed route, fill, GDS
+     - +0.614
+     - 0.000
+     - +0.046
+     - 13 (1,140 at the earlier cuts)
+     - 0 router markers
+     - 1.421 mm square, rows about 62% full
    * - `bombarral_place_01 <bombarral_place_01.rst>`_
      - bombarral
      - detailed placement
