@@ -53,6 +53,12 @@ lib = { slow = "build/swcore/views/swcore_slow.lib", typical = "build/swcore/vie
 name = ["u_pad_rmii_txd_*.u_cell/pad", "u_pad_rmii_tx_en_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
 reason = "the board's 10 pF on each output pad exceeds the 16 mA pad's Liberty max_capacitance of about 2.1 pF, while its delay and transition tables reach 15 pF"
 
+# the interrupt register is clocked off the clk_core trunk ahead of the balanced taps, 2.8 ns before the other
+# registers at the slow corner, since from the pad the balanced insertion delay and the pad into 10 pF exceed the period
+[[timing.offset]]
+name = ["u_regs.irq"]
+reason = "clocked early so that irq, timed from the clk_core pad into the board's 10 pF, meets the core period"
+
 # scan pins are strapped on the board in normal operation and memory test, and timed from the core clock edge
 [[timing.port]]
 name = "scan_in*"
@@ -96,3 +102,92 @@ output_ns = [0.0, 10.0]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# scan, added after placement
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch of scan chain 0, open while clk_core is low, between the partition's chain and the clk_ref flops"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and both chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_reset.u_select_sync.stage1"]
+reason = "the select releases the SPI reset on clk_core through u_reset.u_select_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port*.u_rx_fifo.u_fifo.read_gray", "u_port*.u_rx_fifo.u_fifo.write_gray", "u_port*.u_tx_fifo.u_fifo.read_gray", "u_port*.u_tx_fifo.u_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each bit through the two stages of the pointer synchronizers u_read_pointer and u_write_pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port*.u_rx_fifo.u_sfd.toggle", "u_port*.u_tx_fifo.u_sfd.toggle"]
+reason = "start-of-frame events cross as a level toggle through the event synchronizer's u_toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi.read_toggle", "u_spi.write_toggle", "u_spi.read_ack"]
+reason = "SPI register requests cross to clk_core as toggles through u_spi.u_request_sync, and the read acknowledge returns through u_spi.u_ack_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_port*.u_rx_fifo.u_fifo.read_up", "u_port*.u_rx_fifo.u_fifo.write_up", "u_port*.u_tx_fifo.u_fifo.read_up", "u_port*.u_tx_fifo.u_fifo.write_up", "u_reset.ref_running"]
+reason = "each side's out-of-reset flag, set once its reset synchronizer has released it, passes to the other side through a synchronizer (u_read_sees_write, u_write_sees_read, u_reset.u_ref_status_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port*.u_rx_fifo.u_fifo.g_store[*].entry", "u_port*.u_tx_fifo.u_fifo.g_store[*].entry"]
+to = ["u_port*.u_rx_fifo.u_fifo.read_data", "u_port*.u_tx_fifo.u_fifo.read_data"]
+reason = "a FIFO entry is read only after its write pointer has passed the pointer synchronizer, and it is held until the read pointer passes back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.write_data", "u_spi.address"]
+to = ["u_spi.bus_wdata", "u_spi.bus_addr"]
+reason = "SPI write data and address are held on spi_sck until the request toggle has crossed u_spi.u_request_sync, which enables their capture on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata"]
+to = ["u_spi.shift_out"]
+reason = "SPI read data is held on clk_core from the read acknowledge, and the shift-out register loads it only after the acknowledge has crossed u_spi.u_ack_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_swcore.rst_core_n", "u_swcore.rst_switch_n"]
+modes = ["func", "bist"]
+reason = "the partition's resets are asserted at once from rst_n and released on clk_core by u_reset.u_core_sync and the switching reset register, so the partition takes them as synchronous inputs at its pins"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset.spi_release"]
+modes = ["func", "bist"]
+reason = "the SPI reset is released on clk_core only while u_reset.u_select_sync sees the select high, when the host keeps SCK still"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_regs.rmii_reset", "u_reset.switch_release", "u_reset.u_ref_sync.stage2"]
+modes = ["func", "bist"]
+reason = "the chip reset, the register-set RMII reset and the switching reset are asserted at once and released through the reset synchronizers of each domain (u_reset.u_core_sync, u_reset.u_ref_sync and each FIFO's u_write_reset and u_read_reset)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset from the pin and holds it through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port1.u_rmii_rx.crs_dv", "u_spi.bit_count[1]"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "the last flop of each scan chain drives its scan_out pad, which the board leaves unread outside scan test"
