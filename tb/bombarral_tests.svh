@@ -222,6 +222,8 @@ task automatic test_workload();
   int forwarded;
   int lost;
   real t0;
+  frame blocker[PORTS];
+  frame behind[PORTS][$];
   start_chip();
   load_permutation(PORTS, 1);
   table_add(16'h3000, 8'd1 << partner(0), 1'b0);
@@ -269,11 +271,38 @@ task automatic test_workload();
     reg_expect(REG_LATENCY, 6, 32'h0000_000F, $sformatf("LATENCY after a frame out of port %0d alone", e));
   end
 
-  // the buffer held deeply: a frame of 19 cells from every port at once, so that 152 cells are taken together
+  // every egress port has just started a maximal bulk frame when minimal GOOSE frames of the permutation start at
+  // line rate behind it, and they come for longer than the bulk frame takes on the wire. About 18 frames queue
+  // behind each bulk frame, the buffer holds about 8 x 25 cells at the worst moment, and none may be lost.
   t0 = $realtime + 300.0;
   for (int p = 0; p < PORTS; p++)
-    void'(queue_frame(p, KIND_BULK, 1200, 0, p % 2, 0, t0 + p * 60.0));
+    blocker[p] = queue_frame(p, KIND_BULK, MAX_FRAME, 0, p % 2, 0, t0 + p * 40.0);
+  for (int p = 1; p < PORTS; p += 2)
+    table_add(16'h1000 + p, 8'd1 << partner(p), 1'b1);
+  for (int p = 0; p < PORTS; p++)
+    for (int i = 0; i < 20; i++)
+      behind[p].push_back(queue_frame(p, KIND_GOOSE, MIN_FRAME, 16'h1000 + p, i % 2));
+
+  // sampled while each egress port has read at most its first bulk cell
+  wait (blocker[PORTS - 1].sent);
+  reg_read(REG_FREE_CELLS, value);
+  if (verbose)
+    $display("[%0t] FREE_CELLS %0d as the maximal bulk frames leave", $realtime, value[8:0]);
+  check(value[8:0] <= CELLS - PORTS * 23,
+        $sformatf("FREE_CELLS reads %0d as the maximal bulk frames leave, expected at most %0d", value[8:0],
+                  CELLS - PORTS * 23));
+  wait_ports_idle();
+  reg_expect(REG_PRIORITY_LOST, model.priority_lost, 32'h0000_FFFF, "PRIORITY_LOST behind the maximal bulk frames");
   drain();
+  for (int p = 0; p < PORTS; p++) begin
+    int e;
+    e = partner(p);
+    foreach (behind[p][i])
+      check(behind[p][i].sfd_out_ns[e] > blocker[p].sfd_out_ns[e],
+            $sformatf("port %0d: %s left before %s", e, behind[p][i].name(), blocker[p].name()));
+    check(behind[p][$].end_in_ns > blocker[p].sfd_out_ns[e] + (MAX_FRAME + 20) * BYTE_NS,
+          $sformatf("bench: the GOOSE frames of port %0d ended before its bulk frame had left", p));
+  end
   check_free_cells();
   for (int p = 0; p < PORTS; p++)
     check_port_counters(p, 4'b1000);
