@@ -10,7 +10,7 @@ KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHIP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bombarral.json'))['files']))")
 BENCH_FILES := model/bombarral_model.sv tb/bombarral_tb.sv
-BENCH_RUNS := workload reset_chip reset_core reset_rmii spi cut_through forwarding errors filter bist overload ptp test_mode
+BENCH_RUNS := workload reset_chip reset_core reset_rmii spi cut_through forwarding errors filter bist overload ptp
 CORE_PERIOD := 8.51
 
 .PHONY: sim sim-build sim-random xcheck

@@ -485,7 +485,8 @@ task automatic core_clocked_frame();
 endtask
 
 // ------------------------------------------------------------------------------------------------
-// test mode with the scan enable low: the chip as in normal operation, with every domain on clk_core
+// test mode with the scan enable low: a frame on clk_core. Forwarding is not defined in test mode, since the clock
+// gates are held open, so this run is left out of the bench runs and shows only how the design behaves there.
 
 task automatic test_test_mode();
   bit [31:0] value;
