@@ -156,9 +156,13 @@ Open
 ----
 
 - The reset entry of the crossing check fails as above, and the whole run needs the pad and bond pad LEFs.
-- Scan shift timed from the ``clk_core`` pad misses hold by up to 4.94 ns at ``scan_en`` into the scan enable
-  pins of the flops clocked through ``u_refmux`` and ``u_sckmux``, and by up to 1.42 ns at the removal of the
-  FIFO reset synchronizers. Shift is not repaired by the flow.
+- Scan shift, timed from the ``clk_core`` pad on the repaired route, misses hold at the slow corner at 4,215 scan
+  enable pins (up to 4.94 ns, 2.26 ns at the fast corner), at the 48 RMII inputs (up to 3.43 ns), at the FIFO
+  pointers, flags and words from core flops into flops clocked through ``u_refmux`` (up to 2.52 ns), at the SPI
+  request and data (up to 1.12 ns) and at the removal of the switching reset (1.42 ns). The flow repairs only
+  the func mode.
+- The reset entry was also run with ``test_mode`` held low at its pad's core pin, and fails alike, so the
+  synchronizers' test bypass is not the cause.
 - ``make bombarral-cts`` still stops until the partition's views are written after its own tree.
 - One partition input exceeds its slew limit by 0.09 ns, and the output pads exceed their Liberty limits under the
   board's 10 pF, as the sign-off configuration lists.
