@@ -142,7 +142,8 @@ Global placement is timing driven at a target density of 0.6, with the constrain
 mode less the case analysis, so that scan paths are timed too. Three measures keep wires out of the bands
 beside the column. The 128 word buffer and egress data registers of each port are held within 100 um of
 the port's pins by a region, since a register that drifts towards the crossbar drags its 64 port wires
-across the partition. Cells keep 40 um clear of either side of each end of the filter channel, through
+across the partition. The regions steer only this placement and are taken off after it, since later
+repairs add their buffers to a region's group wherever they stand. Cells keep 40 um clear of either side of each end of the filter channel, through
 which all of its wires leave. The first two levels of the write multiplexer (512 inputs) and of the
 distribution of bank read data to the ports and the memory test (256 inputs each) get 6 sites of padding
 on each side, which spreads the wires that converge on them. The placer's seed is the one of nine draws

@@ -46,10 +46,10 @@ wires unless the record says otherwise. A dash means the run did not reach that 
    * - `swcore_route_01 <swcore_route_01.rst>`_
      - swcore
      - detailed route, fill, GDS
-     - +0.614
+     - +0.615
      - 0.000
-     - +0.046
-     - 13 (1,140 at the earlier cuts)
+     - +0.058
+     - 18 (1,251 at the earlier cuts)
      - 0 router markers
      - 1.421 mm square, rows about 62% full
    * - `bombarral_place_01 <bombarral_place_01.rst>`_

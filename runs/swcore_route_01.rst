@@ -60,9 +60,9 @@ first route is named.
    * - link RAM facing out, group 100 um east, filter channel 100 um, its ends clear
      - 732 and 823
    * - final placement, cuts as before, first route
-     - 1,140
+     - 1,251
    * - final placement, new cuts
-     - 13 (first route 13)
+     - 18 (first route 13)
 
 Soft blockages over the whole of both bands made it worse (7,858), because the banks' own interface logic
 was pushed into the north and south bands. Routability-driven placement made each arrangement that it was tried on
@@ -71,9 +71,8 @@ against 795). Cuts of 0.5 and 0.35 on the original placement would have
 left 1,759 tracks (run ``swcore_cts_01``).
 
 None of these measures brought the overflow to zero. With the cuts left at 0.65, 0.5 and 0.15, the final
-placement leaves 1,140 tracks over on 1,011 gcell edges. The new cuts leave 13 tracks on 13 edges, one track
-each, most of them at the north-west corner of way 1 and the rest at the group's east side, in the band
-beside bank 3 and at the south edge. Every
+placement leaves 1,251 tracks over on 1,113 gcell edges. The new cuts leave 18 tracks on 18 edges, one track
+each, around the corners of way 1 and the link RAM, in the band beside bank 3 and at the south edge. Every
 one of those edges still has free tracks. The detailed route was started on that result and closed without a
 marker.
 
@@ -89,15 +88,21 @@ route, with the rails at the edges, the grid's via stacks on the outermost rails
 spacing) against the pins there. That
 shortens the TopMetal1 supply pins by 3.78 um at each end, and it leaves the signal pins unchanged.
 
+The port regions are taken off once placement is done. In the first sign-off run the region check failed on
+a hold buffer of port 7, which repair had added to that port's group and placed where the regions of
+ports 6 and 7 overlap. The regions only steer global placement, and the layout carries none.
+
 Detailed route
 --------------
 
 ``make swcore-detail`` starts only when global routing leaves at most 20 tracks over the cut on edges that
 keep free tracks, and when setup slack is at least -0.1 ns and hold at least -0.05 ns. The router ran 64
-iterations at most with a limit of 2,700 s, and it took 18 s. Its own antenna repair added 17 diodes, and
-``check_antennas`` then found nothing. Plain fill cells (``sg13g2_fill_1`` to ``_8``, 47,529 of them) were
-placed after routing, without decap cells. ``make swcore-eco`` found no violation on the extracted wires
-and wrote the final database unchanged. ``make swcore-gds`` streams the final DEF with KLayout and merges the
+iterations at most with a limit of 2,700 s, and it took 10 s. Its own antenna repair added 14 diodes to the
+66 of global routing, and ``check_antennas`` then found nothing. Plain fill cells (``sg13g2_fill_1`` to
+``_8``, 47,704 of them) were placed after routing, without decap cells. ``make swcore-eco`` found no
+violation on the extracted wires and wrote the final database unchanged. Its repair branch was tried on a
+copy with the clock at 7.85 ns, where setup missed by 0.046 ns. It resized cells and added 96 hold buffers,
+and left -0.015 ns with no router marker. ``make swcore-gds`` streams the final DEF with KLayout and merges the
 kit's cell and SRAM layouts. The pin shapes come out on the kit's pin datatype (2) with their labels (25), so
 no copy to another datatype is needed.
 
@@ -109,34 +114,34 @@ no copy to another datatype is needed.
      - This run
    * - overflow, cuts 0.65, 0.5, 0.15, 0.15 (tracks)
      - 5,879
-     - 1,140 (first route)
+     - 1,251 (first route)
    * - overflow, cuts 0.5, 0.35, 0.05, 0.05 (tracks)
      - -
-     - 13
+     - 18
    * - setup, placement, ideal clocks (ns)
      - -0.050
      - -0.004
    * - setup, slow, global route (ns)
      - +0.236
-     - +0.617
+     - +0.575
    * - hold, fast, global route (ns)
      - +0.038
-     - +0.046
+     - +0.043
    * - setup, slow, extracted (ns)
      - -
-     - +0.614
+     - +0.615
    * - hold, slow, extracted (ns)
      - -
-     - +0.105
+     - +0.073
    * - setup, fast, extracted (ns)
      - -
-     - +2.949
+     - +2.927
    * - hold, fast, extracted (ns)
      - -
-     - +0.046
+     - +0.058
    * - recovery and removal, worst (ns)
      - -
-     - +1.274, +0.204
+     - +1.359, +0.183
    * - router markers after fill
      - -
      - 0
@@ -145,13 +150,13 @@ no copy to another datatype is needed.
      - 0, 0
    * - clock insertion and skew, slow (ns)
      - 1.495, 0.101
-     - 1.569, 0.101
+     - 1.571, 0.098
    * - SRAM clock offset, slow (ns)
      - 0.592
-     - 0.696
+     - 0.698
    * - design area, macros included (um2)
      - 1,515,625
-     - 1,514,847
+     - 1,515,765
 
 Hold slacks into the SRAMs count the flow's 0.12 ns of hold uncertainty on their clock pins. The extraction
 uses the platform's rules with one model for both corners, so sign-off's corner extraction is the reference.
@@ -168,8 +173,9 @@ Failed, open and unchecked
 --------------------------
 
 Overflow against the original cuts was not brought to zero by placement, and the cuts were lowered. The
-placement seed was chosen among nine draws (13 to 55 tracks over with the new cuts). The ECO stage's repair
-branch has not run on this design, since nothing failed. The final netlist, with its 47,529 fill cells and
-78 diodes, was proven equal to the RTL by the equivalence check with the settings of
+placement seed was chosen among nine draws (13 to 55 tracks over with the new cuts, before the regions
+were taken off). The ECO stage's repair
+branch has not run on this design, since nothing failed. The final netlist, with its 47,704 fill cells and
+80 diodes, was proven equal to the RTL by the equivalence check with the settings of
 ``make swcore-route-eqcheck``, run by hand on ``final.v``, since no make target covers it yet. Sign-off is
 recorded in run ``swcore_signoff_01``.

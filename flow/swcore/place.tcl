@@ -91,6 +91,15 @@ repair_design
 detailed_placement
 check_placement
 
+# The port regions only steer this placement. Later repairs add their buffers to a region's group wherever they
+# stand, and the regions of neighbouring ports overlap, which a region check reads as a fault
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 stage_check_constraints $build/place_constraints.rpt
 stage_check_input_delays $build/place_input_delays.rpt
 stage_check_macros
