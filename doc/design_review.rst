@@ -99,7 +99,8 @@ runs are named by their ``+test`` name and flow runs by their make target.
      - No header word is stored: a 60-byte frame takes one cell, the ingress time travels inside the PTP
        correction field and the stamp time stays at the port. The envelope counts cell rounding and includes the
        blocking of one maximal bulk frame.
-     - ``workload``, ``overload``
+     - ``workload`` (the case itself: every egress port starts a maximal bulk frame and 64-byte GOOSE frames
+       follow at line rate), ``overload``
    * - B
      - A multicast frame meets one full descriptor queue.
      - serious
@@ -151,4 +152,5 @@ runs are named by their ``+test`` name and flow runs by their make target.
      - minor
      - None in the design: every gate is held open in test mode so that shift and capture clock all registers.
        The interface states that forwarding is not defined in test mode and which SPI transaction is served.
-     - ``reset_chip`` (SPI in test mode); the ``test_mode`` run of make sim fails and is listed in the README
+     - ``reset_chip`` (SPI in test mode). The bench keeps a test of forwarding in test mode, which fails on the
+       design and is not run, since the interface leaves forwarding there undefined.
