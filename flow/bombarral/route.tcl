@@ -1,6 +1,7 @@
 set corners {slow fast}
 source flow/bombarral/setup.tcl
 source flow/bombarral/keepout.tcl
+source flow/bombarral/budgets.tcl
 read_db $build/cts.odb
 kit_parasitics
 
@@ -22,27 +23,11 @@ proc route_with_report {name} {
   set text [utl::teeStringEnd]
   set channel [open $::build/${name}_overflow.rpt w]
   puts $channel [join [regexp -all -inline -line {^(?:Layer|-{10}|Metal\d|TopMetal\d|Total|\[INFO GRT-0(?:018|096|097|103|104|105|106)\]).*$} $text] \n]
-  close $channel
-}
-
-# the RMII ports against the board's budgets at the clk_ref pad, and the trunk's insertion delay that they carry
-proc rmii_budgets {report corners} {
-  set inputs [get_ports {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*]}]
-  set outputs [get_ports {rmii_txd[*] rmii_tx_en[*]}]
-  set registers [stage_register_clock_pins clk_ref]
-  set channel [open $report a]
-  puts $channel "\nRMII port slack (ns) from the clk_ref pad, and the mean clk_ref insertion delay at the registers"
-  puts $channel [format "%-6s %10s %9s %9s %9s %9s" corner insertion "rx hold" "rx setup" "tx setup" "tx hold"]
-  foreach corner $corners {
-    set times [dict values [stage_clock_arrivals $registers clk_ref $corner]]
-    set insertion [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-    set slacks {}
-    foreach {direction delay} [list -from min -from max -to max -to min] {
-      set ports [expr {$direction eq "-from" ? $inputs : $outputs}]
-      lappend slacks [get_property [lindex [find_timing_paths $direction $ports -path_delay $delay -scene $corner] 0] slack]
-    }
-    puts $channel [format "%-6s %10.3f %9.3f %9.3f %9.3f %9.3f" $corner $insertion {*}$slacks]
-  }
+  set over 0
+  set edges 0
+  set short 0
+  foreach {line over edges short} [regexp -all -inline {Overflow: (\d+) tracks on (\d+) gcell edges, (\d+) edges short of tracks} $text] {}
+  puts $channel "final overflow $over tracks on $edges gcell edges, $short edges short of real tracks"
   close $channel
 }
 
