@@ -29,10 +29,27 @@ stage_timing_report $build/route_timing_first.rpt {slow fast}
 set sram_sinks [get_pins [stage_macro_pins $sram_clock_pins]]
 global_route -start_incremental
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_sinks
+
+# every port that switches meets a buffer
+buffer_ports -inputs -outputs
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair leaves alone the buffer trees that carry a tie cell's constant to the unused resets of flops and the
+# SRAMs' bit masks, but sign-off holds those nets to the slew limit too, so their buffers and inverters get the
+# drive of size 4
+set constant_drivers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} continue
+    set output [get_pins -quiet [list [$inst getName]/[expr {$kind eq "buf" ? "X" : "Y"}]]]
+    if {[llength $output] != 1 || [sta::pin_sim_logic_value $output] ni {0 1}} continue
+    replace_cell [get_cells [list [$inst getName]]] sg13g2_${kind}_4
+    incr constant_drivers
+}
+puts "$constant_drivers drivers of constant nets set to size 4"
 global_connect
 detailed_placement
 check_placement

@@ -73,6 +73,9 @@ set sram_hold_uncertainty [expr {0.05 + $sram_hold_margin - $hold_margin}]
 
 # global route
 set route_layers Metal2-Metal5
+# slew and load kept 10% under their limits on the routes' estimates, which sign-off's extraction exceeds
+set slew_margin 10
+set cap_margin 10
 # Metal2 and Metal3 keep a reserve for the ways into the pins; the upper layers, which reach no cell pin, keep 5%
 set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 
