@@ -193,7 +193,10 @@ leaves room for the ways into the cell pins, and of Metal4 and Metal5, which rea
 The stage records the overflow of the first route and of the incremental route after repair in
 ``route_overflow.rpt``. Timing is read on the global
 routes' parasitics at both corners, repaired with the margins of the tree stage, and read again after
-an incremental route. Antenna faults are then repaired with ``sg13g2_antennanp`` diodes at a ratio
+an incremental route. Before that repair every port that switches gets a buffer, and repair keeps 10% of
+the slew and load limits in hand for sign-off's extraction. The trees that carry a tie cell's constant to
+the unused resets of flops and the SRAMs' bit masks are left alone by repair, so their buffers and
+inverters are set to size 4, which holds those nets under the slew limit. Antenna faults are then repaired with ``sg13g2_antennanp`` diodes at a ratio
 margin of 30%.
 
 Detailed route

@@ -46,10 +46,10 @@ wires unless the record says otherwise. A dash means the run did not reach that 
    * - `swcore_route_01 <swcore_route_01.rst>`_
      - swcore
      - detailed route, fill, GDS
-     - +0.615
+     - +0.629
      - 0.000
-     - +0.058
-     - 18 (1,251 at the earlier cuts)
+     - +0.085
+     - 13 (1,251 at the earlier cuts)
      - 0 router markers
      - 1.421 mm square, rows about 62% full
    * - `bombarral_place_01 <bombarral_place_01.rst>`_
@@ -97,6 +97,15 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - 105
      - -
      - 2.73 mm die, budgets from the pads, antennas repaired
+   * - `bombarral_detail_01 <bombarral_detail_01.rst>`_
+     - bombarral
+     - detailed route, fill, GDS
+     - -1.840 (extracted, pad paths; +0.242 between registers)
+     - -63.65
+     - +0.005
+     - 55
+     - 0 router markers
+     - 2.73 mm die, 70% of the core, routed partition views
    * - `bench_01 <bench_01.rst>`_
      - bombarral
      - RTL bench

@@ -62,7 +62,7 @@ first route is named.
    * - final placement, cuts as before, first route
      - 1,251
    * - final placement, new cuts
-     - 18 (first route 13)
+     - 13 (first route 13)
 
 Soft blockages over the whole of both bands made it worse (7,858), because the banks' own interface logic
 was pushed into the north and south bands. Routability-driven placement made each arrangement that it was tried on
@@ -71,7 +71,7 @@ against 795). Cuts of 0.5 and 0.35 on the original placement would have
 left 1,759 tracks (run ``swcore_cts_01``).
 
 None of these measures brought the overflow to zero. With the cuts left at 0.65, 0.5 and 0.15, the final
-placement leaves 1,251 tracks over on 1,113 gcell edges. The new cuts leave 18 tracks on 18 edges, one track
+placement leaves 1,251 tracks over on 1,113 gcell edges. The new cuts leave 13 tracks on 13 edges, one track
 each, around the corners of way 1 and the link RAM, in the band beside bank 3 and at the south edge. Every
 one of those edges still has free tracks. The detailed route was started on that result and closed without a
 marker.
@@ -92,14 +92,22 @@ The port regions are taken off once placement is done. In the first sign-off run
 a hold buffer of port 7, which repair had added to that port's group and placed where the regions of
 ports 6 and 7 overlap. The regions only steer global placement, and the layout carries none.
 
+Two more sign-off items of the first layouts were mended in the route stage. Every port that switches now
+meets a buffer (771 inputs and 768 outputs), where 923 ports met logic directly. The flops without a reset
+and the SRAMs' bit masks take a constant from tie cells through trees of ``sg13g2_buf_1`` and ``inv_1``,
+which repair leaves alone because the nets hold a constant. At the slow corner 160 of their pins reached
+1.67 ns of slew against the limit of 1.0 ns, so the 829 drivers of constant nets are set to size 4. Repair
+also keeps 10% of the slew and load limits in hand, since sign-off's extraction read two nets at 1.06 ns at
+the typical corner and one SRAM output at 65.9 fF against its 64 fF limit.
+
 Detailed route
 --------------
 
 ``make swcore-detail`` starts only when global routing leaves at most 20 tracks over the cut on edges that
 keep free tracks, and when setup slack is at least -0.1 ns and hold at least -0.05 ns. The router ran 64
-iterations at most with a limit of 2,700 s, and it took 10 s. Its own antenna repair added 14 diodes to the
-66 of global routing, and ``check_antennas`` then found nothing. Plain fill cells (``sg13g2_fill_1`` to
-``_8``, 47,704 of them) were placed after routing, without decap cells. ``make swcore-eco`` found no
+iterations at most with a limit of 2,700 s, and it took 7 s. Its own antenna repair added 7 diodes to the
+4 of global routing, and ``check_antennas`` then found nothing. Plain fill cells (``sg13g2_fill_1`` to
+``_8``, 46,463 of them) were placed after routing, without decap cells. ``make swcore-eco`` found no
 violation on the extracted wires and wrote the final database unchanged. Its repair branch was tried on a
 copy with the clock at 7.85 ns, where setup missed by 0.046 ns. It resized cells and added 96 hold buffers,
 and left -0.015 ns with no router marker. ``make swcore-gds`` streams the final DEF with KLayout and merges the
@@ -123,25 +131,25 @@ no copy to another datatype is needed.
      - -0.004
    * - setup, slow, global route (ns)
      - +0.236
-     - +0.575
+     - +0.493
    * - hold, fast, global route (ns)
      - +0.038
-     - +0.043
+     - +0.087
    * - setup, slow, extracted (ns)
      - -
-     - +0.615
+     - +0.629
    * - hold, slow, extracted (ns)
      - -
-     - +0.073
+     - +0.160
    * - setup, fast, extracted (ns)
      - -
-     - +2.927
+     - +2.893
    * - hold, fast, extracted (ns)
      - -
-     - +0.058
+     - +0.085
    * - recovery and removal, worst (ns)
      - -
-     - +1.359, +0.183
+     - +1.240, +0.182
    * - router markers after fill
      - -
      - 0
@@ -156,7 +164,7 @@ no copy to another datatype is needed.
      - 0.698
    * - design area, macros included (um2)
      - 1,515,625
-     - 1,515,765
+     - 1,527,840
 
 Hold slacks into the SRAMs count the flow's 0.12 ns of hold uncertainty on their clock pins. The extraction
 uses the platform's rules with one model for both corners, so sign-off's corner extraction is the reference.
@@ -175,7 +183,7 @@ Failed, open and unchecked
 Overflow against the original cuts was not brought to zero by placement, and the cuts were lowered. The
 placement seed was chosen among nine draws (13 to 55 tracks over with the new cuts, before the regions
 were taken off). The ECO stage's repair
-branch has not run on this design, since nothing failed. The final netlist, with its 47,704 fill cells and
-80 diodes, was proven equal to the RTL by the equivalence check with the settings of
+branch has not run on this design, since nothing failed. The final netlist, with its 46,463 fill cells and
+11 diodes, was proven equal to the RTL by the equivalence check with the settings of
 ``make swcore-route-eqcheck``, run by hand on ``final.v``, since no make target covers it yet. Sign-off is
 recorded in run ``swcore_signoff_01``.
