@@ -143,7 +143,7 @@ bombarral-clock-report-fault: $(BOMBARRAL_BUILD)/scan.odb ## the clock tree repo
 # global route on Metal2 to Metal5 around the keep-out, with repair on the routed parasitics
 $(BOMBARRAL_BUILD)/route.key: FORCE
 	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) $(BOMBARRAL_PARTITION_LIB) \
-	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl keepout.tcl route.tcl),)
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl keepout.tcl budgets.tcl route.tcl),)
 
 $(BOMBARRAL_BUILD)/route.odb: $(BOMBARRAL_BUILD)/cts.odb $(BOMBARRAL_BUILD)/route.key
 	@echo "bombarral: global route, timing repair on its parasitics"
@@ -164,3 +164,73 @@ bombarral-synth: $(BOMBARRAL_BUILD)/synth.v ## synthesize the chip level with sw
 bombarral-floorplan: $(BOMBARRAL_BUILD)/floorplan.odb ## outline, pad ring, partition, keep-out and power grid
 bombarral-place: $(BOMBARRAL_BUILD)/placed.def ## placement of the chip level, written as DEF for sign-off
 bombarral-picture: $(BOMBARRAL_BUILD)/placed.png ## picture of the placed chip level
+
+# detailed route, antennas and fill, after a global route within its reserve and with timing nearly met
+$(BOMBARRAL_BUILD)/detail.key: FORCE
+	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) $(BOMBARRAL_PARTITION_LIB) \
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl budgets.tcl detail.tcl),)
+
+$(BOMBARRAL_BUILD)/detail.odb: $(BOMBARRAL_BUILD)/route.odb $(BOMBARRAL_BUILD)/detail.key
+	@echo "bombarral: detailed route, antennas and fill"
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/detail.tcl \
+	  > $(BOMBARRAL_BUILD)/detail.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/detail.log; rm -f $@; exit 1; }
+	@echo "router markers: $$(grep -c '^violation type' $(BOMBARRAL_BUILD)/detail_drc.rpt)"
+	@head -2 $(BOMBARRAL_BUILD)/detail_timing.rpt
+
+# the final database, DEF and netlist come from the ECO stage, which keeps the routed design when timing is met
+$(BOMBARRAL_BUILD)/eco.key: FORCE
+	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) $(BOMBARRAL_PARTITION_LIB) \
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl budgets.tcl eco.tcl),)
+
+$(BOMBARRAL_BUILD)/final.def: $(BOMBARRAL_BUILD)/detail.odb $(BOMBARRAL_BUILD)/eco.key
+	@echo "bombarral: timing ECO on the routed design, final DEF and netlist"
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/eco.tcl \
+	  > $(BOMBARRAL_BUILD)/eco.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/eco.log; rm -f $@; exit 1; }
+	@echo "router markers: $$(grep -c '^violation type' $(BOMBARRAL_BUILD)/final_drc.rpt)"
+	@head -4 $(BOMBARRAL_BUILD)/final_timing.rpt
+
+.PHONY: bombarral-detail bombarral-eco
+bombarral-detail: $(BOMBARRAL_BUILD)/detail.odb ## detailed route of the chip level with antenna repair and fill cells
+bombarral-eco: $(BOMBARRAL_BUILD)/final.def ## timing ECO of the routed chip level, and its final database, DEF and netlist
+
+# GDS: the kit's cell and pad layouts and the partition's own GDS, with markers that keep fill out of the keep-out;
+# then the seal ring, and metal fill by the kit's scripts, which fill only inside the ring
+BOMBARRAL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BOMBARRAL_PARTITION_GDS := $(BUILD)/swcore/final.gds
+BOMBARRAL_KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+BOMBARRAL_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+BOMBARRAL_GDS_LEF = $(BOMBARRAL_LEF) $(BOMBARRAL_PLATFORM)/lef/sg13g2_io.lef $(BOMBARRAL_PLATFORM)/lef/bondpad_70x70.lef \
+	$(BOMBARRAL_PARTITION_LEF)
+BOMBARRAL_GDS_CELLS = $(BOMBARRAL_PLATFORM)/gds/sg13g2_stdcell.gds $(BOMBARRAL_PLATFORM)/gds/sg13g2_io.gds \
+	$(BOMBARRAL_PLATFORM)/gds/bondpad_70x70.gds
+# the SRAMs' bit cell arrays in the partition hold these empty cells in the kit's own layouts
+BOMBARRAL_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BOMBARRAL_BUILD)/merged.gds: $(BOMBARRAL_BUILD)/final.def $(BOMBARRAL_PARTITION_GDS) $(ROOT)/flow/bombarral/gds.py
+	@echo "bombarral: GDS with the kit's cell and pad layouts and the partition"
+	cd $(ROOT) && $(BOMBARRAL_PYTHON) flow/bombarral/gds.py $(BOMBARRAL_PLATFORM)/sg13g2.lyt $(BOMBARRAL_PLATFORM)/sg13g2.map bombarral \
+	  $(BOMBARRAL_BUILD)/final.def $(@:.gds=.new.gds) --lef $(BOMBARRAL_GDS_LEF) --gds $(BOMBARRAL_GDS_CELLS) \
+	  --partition $(BOMBARRAL_PARTITION_GDS) --allow-empty '$(BOMBARRAL_GDS_EMPTY)' \
+	  > $(BOMBARRAL_BUILD)/gds.log 2>&1 || { tail -20 $(BOMBARRAL_BUILD)/gds.log; rm -f $(@:.gds=.new.gds); exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+	@tail -1 $(BOMBARRAL_BUILD)/gds.log
+
+$(BOMBARRAL_BUILD)/sealed.gds: $(BOMBARRAL_BUILD)/merged.gds
+	@echo "bombarral: seal ring"
+	@rm -f $@
+	read -r width height < <(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' $(BOMBARRAL_BUILD)/final.def) && \
+	$(BOMBARRAL_KLAYOUT) -r $(BOMBARRAL_KLAYOUT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
+	  -rd width=$$width -rd height=$$height > $(BOMBARRAL_BUILD)/sealring.log 2>&1 || { tail -20 $(BOMBARRAL_BUILD)/sealring.log; exit 1; }
+	@test -s $@
+
+# The kit's Activ and GatPoly fill had not ended after half an hour on a die of this size, so the metals alone are
+# filled here
+$(BOMBARRAL_BUILD)/final.gds: $(BOMBARRAL_BUILD)/sealed.gds
+	@echo "bombarral: metal fill"
+	@rm -f $@
+	$(BOMBARRAL_KLAYOUT) -r $(BOMBARRAL_KLAYOUT_SCRIPTS)/filler.py -rd output_file=$(@:.gds=.new.gds) -rd no_activ $< \
+	  > $(BOMBARRAL_BUILD)/fill.log 2>&1 || { tail -20 $(BOMBARRAL_BUILD)/fill.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+
+.PHONY: bombarral-gds
+bombarral-gds: $(BOMBARRAL_BUILD)/final.gds ## final GDS of the chip: kit layouts, the partition, seal ring and metal fill
