@@ -193,6 +193,22 @@ $(BOMBARRAL_BUILD)/final.def: $(BOMBARRAL_BUILD)/detail.odb $(BOMBARRAL_BUILD)/e
 bombarral-detail: $(BOMBARRAL_BUILD)/detail.odb ## detailed route of the chip level with antenna repair and fill cells
 bombarral-eco: $(BOMBARRAL_BUILD)/final.def ## timing ECO of the routed chip level, and its final database, DEF and netlist
 
+# A timing ECO of the final layout on the parasitics of the last sign-off timing run (make bombarral-eco, then
+# signoff run --only slack,electrical,clocks --out build/signoff/chip.timing). It rewrites the final database, DEF
+# and netlist; the parasitics are copied first, since each sign-off run empties its folder
+BOMBARRAL_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/chip.timing/parasitics
+
+.PHONY: bombarral-signoff-eco
+bombarral-signoff-eco: $(BOMBARRAL_BUILD)/final.def ## timing ECO of the final chip layout on the parasitics of a sign-off timing run
+	@test -s $(BOMBARRAL_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef -a -s $(BOMBARRAL_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	  || { echo "no sign-off parasitics in $(BOMBARRAL_SIGNOFF_PARASITICS)"; exit 1; }
+	@rm -rf $(BOMBARRAL_BUILD)/signoff_parasitics
+	cp -r $(BOMBARRAL_SIGNOFF_PARASITICS) $(BOMBARRAL_BUILD)/signoff_parasitics
+	cd $(ROOT) && $(BOMBARRAL_ENV) BOMBARRAL_SIGNOFF_PARASITICS=$(BOMBARRAL_BUILD)/signoff_parasitics $(PNR_RUN) \
+	  flow/bombarral/signoff_eco.tcl > $(BOMBARRAL_BUILD)/signoff_eco.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/signoff_eco.log; exit 1; }
+	@echo "router markers: $$(grep -c '^violation type' $(BOMBARRAL_BUILD)/final_drc.rpt)"
+	@head -4 $(BOMBARRAL_BUILD)/signoff_eco_before.rpt
+
 # GDS: the kit's cell and pad layouts and the partition's own GDS, with markers that keep fill out of the keep-out;
 # then the seal ring, and metal fill by the kit's scripts, which fill only inside the ring
 BOMBARRAL_PYTHON ?= $(or $(PYTHON_EXE),python3)

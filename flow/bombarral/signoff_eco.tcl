@@ -1,0 +1,83 @@
+set corners {slow fast}
+source flow/bombarral/setup.tcl
+source flow/bombarral/budgets.tcl
+
+read_db $build/final.odb
+kit_parasitics
+stage_read_constraints $sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set hold_margin 0.05
+set iterations 64
+set time_limit 2700
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Sign-off's own parasitics drive the repair. The flow's extraction counts the bond pads' stacked plates on each
+# port net as 1.6 pF of wire, which sign-off does not, so repair on it chases misses that sign-off never sees
+set parasitics $::env(BOMBARRAL_SIGNOFF_PARASITICS)
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+stage_timing_report $build/signoff_eco_before.rpt $corners
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# the router keeps the wires of a net whose pins it is not told have changed or moved
+set touched 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "nets rerouted after the repair: $touched"
+global_route -end_incremental
+detailed_route -output_drc $build/signoff_eco_drc.rpt -droute_end_iter $iterations -droute_time_limit $time_limit
+
+check_antennas -report_file $build/signoff_eco_antennas.rpt
+if {[file size $build/signoff_eco_antennas.rpt] > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  global_connect
+  detailed_placement
+  detailed_route -output_drc $build/signoff_eco_drc.rpt -droute_end_iter $iterations -droute_time_limit $time_limit
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+stage_check_supplies
+stage_check_macros
+
+check_antennas -report_file $build/final_antennas.rpt
+detailed_route -check_only -output_drc $build/final_drc.rpt
+check_wiring > $build/final_wiring.rpt
+
+stage_save $build final
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+report_design_area
