@@ -43,10 +43,23 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
-# the switch core partition, hardened by its own flow; its layout is added once it is routed
+# the pad ring's cells, corner cells and I/O fillers, read from the LEF that the layout was made with
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+# the flow platform's bond pad, on each pad's outer side
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+# the switch core partition, hardened by its own flow
 [[macro]]
 name = "swcore"
 lef = "build/swcore/views/swcore.lef"
+gds = "build/swcore/final.gds"
 lib = { slow = "build/swcore/views/swcore_slow.lib", typical = "build/swcore/views/swcore_typ.lib", fast = "build/swcore/views/swcore_fast.lib" }
 
 [[timing.macro_pin]]
@@ -56,7 +69,7 @@ reason = "the board's 10 pF on each output pad exceeds the 16 mA pad's Liberty m
 # the interrupt register is clocked off the clk_core trunk ahead of the balanced taps, 2.8 ns before the other
 # registers at the slow corner, since from the pad the balanced insertion delay and the pad into 10 pF exceed the period
 [[timing.offset]]
-name = ["u_regs.irq"]
+name = ["u_regs.irq$_DFF_PP0_"]
 reason = "clocked early so that irq, timed from the clk_core pad into the board's 10 pF, meets the core period"
 
 # scan pins are strapped on the board in normal operation and memory test, and timed from the core clock edge
