@@ -66,8 +66,9 @@ keep-out. The ring of core around it is 239 um wide on the west and south and 39
 The partition's pins for ports 0 and 1 face west, 2 and 3 south, 4 and 5 east and 6 and 7 north, and
 ``clk_core`` is in the north mouth.
 
-The chip reads the partition as the abstract and the slow timing view that the partition's own flow writes from
-its placed layout, so the chip is rebuilt whenever those views change.
+The chip reads the partition as the abstract and the timing views that the partition's own flow writes, from its
+routed layout once that exists and else from its placed one, so the chip is rebuilt whenever those views change.
+The clock stage balances the chip's tree to the insertion delay of the routed views (1.473 ns at the slow corner).
 
 Keep-out
 --------
@@ -297,3 +298,20 @@ routes again.
 The partition's abstract carries no antenna values, so before the second route a diode is placed beside each of
 its signal inputs and beside each gate that its outputs drive. After the second route, antenna repair adds diodes
 wherever a net comes within 30% of the rules' ratios.
+
+Detailed route and layout
+-------------------------
+
+The detailed route starts only from a global route whose overflow stays within 200 tracks of the cut capacity,
+with free real tracks on every edge, and whose setup and hold are no worse than -0.1 and -0.05 ns. The router
+cures antenna faults with jumpers, and any net still over the rules gets diodes and one more route. Fill takes
+plain cells only, since decap cells break Metal1 spacing against their neighbours' rails, and the keep-out, which
+has no rows, takes none. The timing ECO repairs on extracted wires where hold or setup between registers misses,
+and writes the final database, DEF and netlist. The flow's extraction counts the stacked plates of each bond pad
+on its port net as about 1.6 pF of wire, where sign-off counts about 0.24 pF, so a second ECO repairs the final
+layout on the parasitics of a sign-off timing run.
+
+The GDS holds the kit's cell, pad and bond pad layouts and the partition's own GDS, whose copies of the kit's
+cells and vias replace those of the same name. Markers over the keep-out keep the kit's fill scripts out of it on
+every layer. The kit's seal ring runs 32.2 to 36.4 um inside the die edge, and the metals are filled inside it by
+the kit's script, without its Activ and GatPoly step.

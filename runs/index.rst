@@ -100,12 +100,12 @@ wires unless the record says otherwise. A dash means the run did not reach that 
    * - `bombarral_detail_01 <bombarral_detail_01.rst>`_
      - bombarral
      - detailed route, fill, GDS
-     - -1.840 (extracted, pad paths; +0.242 between registers)
-     - -63.65
-     - +0.005
+     - -0.166 (sign-off, func)
+     - -0.166
+     - -0.069 (sign-off, fast)
      - 55
      - 0 router markers
-     - 2.73 mm die, 70% of the core, routed partition views
+     - 2.73 mm die, 71% of the core, routed partition views
    * - `bench_01 <bench_01.rst>`_
      - bombarral
      - RTL bench
