@@ -235,6 +235,11 @@ Open
   into the partition's ingress inputs (33 endpoints at the fast corner) and the ``clk_ref`` port skew of port 7's
   transmit registers (0.621 ns against 0.6). The flow's timing differs from sign-off's on the same parasitics,
   and the cause is not found.
+- A second round of the ECO was run into a scratch folder with 0.45 ns more setup uncertainty at the 216 clock
+  gates and 0.15 ns more hold uncertainty at the partition's clock pin, the gaps between the flow's clock arrivals
+  and sign-off's. In the flow's view it met the clock gate enable with 1,296 buffers and the hold margins with 684
+  hold buffers, at 0 router markers. It was not timed by sign-off, since a whole sign-off of the partition was
+  running, and it is not part of the final layout or of the ECO stage.
 - The flow's extraction counts the bond pads' stacked plates on every port net, so its port paths read up to
   1.8 ns worse than sign-off's. The ECO therefore repairs on sign-off's parasitics.
 - Activ and GatPoly fill are not drawn, so the density rules of Activ and GatPoly are not met by this GDS.
