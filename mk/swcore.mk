@@ -206,3 +206,14 @@ swcore-detail: $(SWCORE_BUILD)/detail.odb ## detailed route of the switch core, 
 swcore-eco: $(SWCORE_BUILD)/final.odb ## timing ECO of the routed switch core, and its final database, DEF and netlist
 
 swcore-gds: $(SWCORE_BUILD)/final.gds ## final GDS of the switch core with the kit's cell and SRAM layouts
+
+# One round on the final layout with sign-off's own parasitics, for limits that its extraction finds broken
+# where the flow's does not; the GDS and views follow the changed layout
+.PHONY: swcore-signoff-eco
+swcore-signoff-eco: $(SWCORE_BUILD)/final.odb ## repair the final switch core where sign-off's parasitics break slew or load limits
+	@echo "swcore: ECO on sign-off's parasitics"
+	$(SWCORE_PNR_ENV) SWCORE_SIGNOFF_PARASITICS=$(BUILD)/signoff/swcore/parasitics $(PNR_RUN) -log $(SWCORE_BUILD)/signoff_eco.log \
+	  flow/swcore/signoff_eco.tcl > /dev/null 2>&1 || { tail -20 $(SWCORE_BUILD)/signoff_eco.log; exit 1; }
+	@echo "limits broken before: $$(grep -c VIOLATED $(SWCORE_BUILD)/signoff_eco_before.rpt), router markers: $$(grep -c '^violation type' $(SWCORE_BUILD)/final_drc.rpt)"
+	@head -2 $(SWCORE_BUILD)/final_timing.rpt
+	@$(MAKE) --no-print-directory swcore-gds swcore-views
