@@ -20,6 +20,15 @@ read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 stage_timing_report $build/signoff_eco_before.rpt $corners
 
+# On the same parasitics the flow clocks the clock gates about 0.4 ns later at the slow corner than sign-off does,
+# and the partition's clock pin about 0.14 ns later at the fast corner, so both get that much more uncertainty
+set gate_setup_margin 0.45
+set partition_hold_margin 0.15
+set gate_clocks [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == CLK"]
+set_clock_uncertainty -setup [expr {0.25 + $gate_setup_margin}] $gate_clocks
+set_clock_uncertainty -hold [expr {0.05 + $partition_hold_margin}] [get_pins u_swcore/clk_core]
+puts "clock gates with more setup uncertainty: [llength $gate_clocks]"
+
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
