@@ -52,6 +52,15 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - 13 (1,251 at the earlier cuts)
      - 0 router markers
      - 1.421 mm square, rows about 62% full
+   * - `swcore_signoff_01 <swcore_signoff_01.rst>`_
+     - swcore
+     - sign-off, failed (electrical, equiv, rtl, mutants, record)
+     - +0.411
+     - 0.000
+     - +0.065
+     - -
+     - 0 markers, LVS clean
+     - 1.421 mm square, cells 710,470 um2
    * - `bombarral_place_01 <bombarral_place_01.rst>`_
      - bombarral
      - detailed placement
@@ -100,9 +109,9 @@ wires unless the record says otherwise. A dash means the run did not reach that 
    * - `bombarral_detail_01 <bombarral_detail_01.rst>`_
      - bombarral
      - detailed route, fill, GDS
-     - -0.166 (sign-off, func)
-     - -0.166
-     - -0.069 (sign-off, fast)
+     - met (sign-off, func)
+     - 0.000
+     - met (sign-off, func)
      - 55
      - 0 router markers
      - 2.73 mm die, 71% of the core, routed partition views
