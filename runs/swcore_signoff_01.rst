@@ -58,7 +58,9 @@ The flow's own extraction reads these nets under the limits, even with 15% in ha
 slow corner takes the extracted capacitance times 1.12. ``make swcore-signoff-eco`` repairs the final
 layout on sign-off's own parasitics. On this layout it added 7 buffers and resized 3 cells, with no router
 marker afterwards, and a run of the electrical, slack and routing checks alone on the repaired layout
-passed all three (28 of 28, 63 of 63 and 6 of 6; setup slack 0.405 ns, hold slack 0.064 ns).
+passed all three (28 of 28, 63 of 63 and 6 of 6; setup slack 0.405 ns, hold slack 0.064 ns). The same
+round on the build's final layout, whose netlist the equivalence check again proves equal to the RTL,
+passed the placement, electrical, slack and routing checks alike.
 
 **Equivalence and RTL.** Both checks compare the layout's netlist without knowing of the scan chains that
 the flow stitches after placement:
