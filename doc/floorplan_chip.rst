@@ -309,7 +309,9 @@ plain cells only, since decap cells break Metal1 spacing against their neighbour
 has no rows, takes none. The timing ECO repairs on extracted wires where hold or setup between registers misses,
 and writes the final database, DEF and netlist. The flow's extraction counts the stacked plates of each bond pad
 on its port net as about 1.6 pF of wire, where sign-off counts about 0.24 pF, so a second ECO repairs the final
-layout on the parasitics of a sign-off timing run.
+layout on the parasitics of a sign-off timing run. On the same parasitics the flow clocks the clock gates and the
+partition's clock pin later than sign-off does, so that ECO adds 0.45 ns of setup uncertainty at the clock gates
+and 0.15 ns of hold uncertainty at the partition's clock pin.
 
 The GDS holds the kit's cell, pad and bond pad layouts and the partition's own GDS, whose copies of the kit's
 cells and vias replace those of the same name. Markers over the keep-out keep the kit's fill scripts out of it on

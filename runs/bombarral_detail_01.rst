@@ -4,7 +4,7 @@ Chip detailed route 1: routed partition views, detailed route and GDS
 The chip was rebuilt from synthesis on the views that the partition's flow writes from its routed design, with
 its clock tree and extracted wires, and taken through the clock trees, global route, detailed route, antenna
 repair, fill and the timing ECO to a final DEF, netlist and GDS (``make bombarral-eco``, ``make bombarral-gds``),
-followed by a second ECO on sign-off's own parasitics (``make bombarral-signoff-eco``).
+followed by two rounds of a second ECO on sign-off's own parasitics (``make bombarral-signoff-eco``).
 Timing is read in the func mode with propagated clocks at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 corners, on global-route estimates up to the route stage and on extracted wires after it.
 
@@ -171,7 +171,7 @@ slew, setup and hold (0.05 ns margin) and reroutes the 4,081 nets whose pins cha
 buffers and 2,244 hold buffers and resized 15 cells, and the layout stayed at 0 router markers, 0 antenna nets
 and 0 wiring faults, with 96,096 fill cells and a design area of 2,968,718 um2 (71%).
 
-Sign-off's timing of the final layout, in the func mode (bist alike):
+Sign-off's timing after this first round, in the func mode (bist alike):
 
 .. code-block:: text
 
@@ -180,28 +180,52 @@ Sign-off's timing of the final layout, in the func mode (bist alike):
          fail hold/func/typ_1p20V_25C: -0.021207 ns (at least 0), u_port3.u_rx_mac.g_lane[3].lane_byte[4]$_DFF_P_/Q to u_swcore/igr3_data[28]; 2 of 18223 endpoints miss
          fail hold/func/fast_1p32V_m40C: -0.069296 ns (at least 0), u_port3.u_rx_mac.g_lane[3].lane_byte[4]$_DFF_P_/Q to u_swcore/igr3_data[28]; 33 of 18223 endpoints miss
    PASS  electrical   28 of 28 items passed
+
+On sign-off's parasitics the flow still read the enable at +0.160 ns and that hold path at +0.074 ns: it clocks
+the clock gate 0.42 ns later at the slow corner than sign-off does, and the partition's clock pin 0.07 ns and the
+launching registers 0.2 ns later at the fast corner. The second round therefore adds 0.45 ns of setup uncertainty
+at the 216 clock gates and 0.15 ns of hold uncertainty at the partition's clock pin. It added 1,304 buffers and
+684 hold buffers, resized 370 cells and rerouted 4,239 nets, at 0 router markers, 0 antenna nets and 0 wiring
+faults, with 95,062 fill cells and a design area of 2,986,174 um2 (71%). Sign-off's timing of the final layout:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_swcore/reg_rdata[19] 1.002 ns (at most 1)
+   FAIL  slack        65 of 72 items passed
+         fail recovery/shift/slow_1p08V_125C: -0.40728 ns (at least 0), rst_n to u_port6.u_rx_fifo.u_fifo.u_read_pointer.stage1[0]$_DFF_PP0_/RESET_B; 29 of 4339 endpoints miss
+         fail removal/shift/slow_1p08V_125C: -0.58137 ns (at least 0), u_reset.switch_release$_DFF_PP0_/Q to u_port5.u_rx_fifo.u_fifo.u_write_reset.stage2$_DFF_PN0_/RESET_B; 11 of 4335 endpoints miss
+         fail hold/shift/slow_1p08V_125C: -3.7168 ns (at least 0), scan_en to u_port0.u_tx_fifo.u_fifo.u_write_pointer.stage2[1]$_DFF_PP0_/SCE; 3421 of 27098 endpoints miss
+         (and the same three at the typical and fast corners)
    FAIL  clocks       23 of 27 items passed
-         fail port_skew/func/slow_1p08V_125C/clk_ref: 0.62068 ns (at most 0.6), u_port7.u_rmii_tx.rmii_txd[0]$_DFF_PP0_/CLK at 2.605, mean 3.226; 6 of 56 port registers over
+         fail port_skew/func/slow_1p08V_125C/clk_ref: 0.6207 ns (at most 0.6), u_port7.u_rmii_tx.rmii_txd[0]$_DFF_PP0_/CLK at 2.605, mean 3.226; 6 of 56 port registers over
+         fail port_skew/shift/slow_1p08V_125C/clk_core: 1.9211 ns (at most 1.2), 775 of 8722 port registers over
 
 .. list-table::
    :header-rows: 1
 
    * - Item, func mode
      - Before the ECO
-     - After it
+     - First round
+     - Second round
    * - setup, slow corner (ns)
      - -0.165 (1 endpoint)
      - -0.166 (1 endpoint)
+     - met
    * - hold, typical corner (ns)
      - -0.052 (5 endpoints)
      - -0.021 (2 endpoints)
+     - met
    * - hold, fast corner (ns)
      - -0.088 (79 endpoints)
      - -0.069 (33 endpoints)
+     - met
    * - slew
      - 18 partition inputs over
      - passed
+     - ``u_swcore/reg_rdata[19]`` at 1.002 ns
    * - ``clk_ref`` port skew, slow corner (ns)
+     - 0.621
      - 0.621
      - 0.621
 
@@ -222,7 +246,7 @@ partition's own GDS over them, so that its copies of the kit's cells and of the 
 name rather than doubling their shapes. The SRAMs' layouts come with the partition. Over the keep-out the top
 cell carries the markers that keep the kit's fill out (``NoMetFiller`` and the Activ, GatPoly and top metal
 no-fill layers). The seal ring from the kit's script lies 32.2 to 36.4 um inside the die edge, 33.6 um clear of
-the bond pads. The merged layout has 416 cells and measures 2,730 um square. The pins stay on the kit's pin
+the bond pads. The merged layout has 414 cells and measures 2,730 um square. The pins stay on the kit's pin
 datatype 2, which the kit's decks read, so they are not copied to another datatype.
 
 Metal fill runs with the kit's script for the metals and top metals alone (``no_activ``), since its Activ and
@@ -231,17 +255,13 @@ GatPoly step is known to take over half an hour on a die of this size.
 Open
 ----
 
-- Sign-off's func setup miss at the clock gate enable of ``u_regs.gen_record[2]`` (-0.166 ns), its hold misses
-  into the partition's ingress inputs (33 endpoints at the fast corner) and the ``clk_ref`` port skew of port 7's
-  transmit registers (0.621 ns against 0.6). The flow's timing differs from sign-off's on the same parasitics,
-  and the cause is not found.
-- A second round of the ECO was run into a scratch folder with 0.45 ns more setup uncertainty at the 216 clock
-  gates and 0.15 ns more hold uncertainty at the partition's clock pin, the gaps between the flow's clock arrivals
-  and sign-off's. In the flow's view it met the clock gate enable with 1,296 buffers and the hold margins with 684
-  hold buffers, at 0 router markers. It was not timed by sign-off, since a whole sign-off of the partition was
-  running, and it is not part of the final layout or of the ECO stage.
+- One partition input, ``u_swcore/reg_rdata[19]``, is 0.002 ns over its view's 1 ns slew limit at the slow corner.
+- The ``clk_ref`` port skew of port 7's transmit registers (0.621 ns against 0.6) in the func and bist modes.
+- The flow's clock arrivals differ from sign-off's on the same parasitics, and the cause is not found; the ECO's
+  uncertainties at the clock gates and the partition's clock pin stand in for the gap.
 - The flow's extraction counts the bond pads' stacked plates on every port net, so its port paths read up to
   1.8 ns worse than sign-off's. The ECO therefore repairs on sign-off's parasitics.
+- The shift mode's recovery (now 29 endpoints), removal, ``scan_en`` hold and ``clk_core`` port skew, and the
+  reset entry of the crossing check, as run ``bombarral_route_01`` lists them.
 - Activ and GatPoly fill are not drawn, so the density rules of Activ and GatPoly are not met by this GDS.
-- Scan shift hold and the reset entry of the crossing check stay as run ``bombarral_route_01`` lists them.
 - The kit's decks have not been run on the GDS.
