@@ -236,7 +236,9 @@ listed name, which now carries its netlist suffix.
 The partition was routed again while this run went on. The chip's tree was balanced to the views of the
 earlier partition layout (1.473 ns), and sign-off read the later ones (1.479 ns). The final DEF, read with the
 later abstract, gave 0 router markers and 0 wiring faults, so the final layout and GDS take the later partition.
-The chip's synthesis netlist was written again from the later views, after the layout was made.
+The chip's synthesis netlist was written again from the later views, after the layout was made. The final GDS
+takes the partition's GDS after its own sign-off ECO (7 buffers and 3 resized cells), while the chip's sign-off
+timing above read the partition's views from before that ECO.
 
 GDS
 ---
