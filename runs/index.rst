@@ -61,6 +61,15 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, LVS clean
      - 1.421 mm square, cells 710,470 um2
+   * - `swcore_signoff_02 <swcore_signoff_02.rst>`_
+     - swcore
+     - sign-off, OPEN (its mutant draw)
+     - +0.405
+     - 0.000
+     - +0.064
+     - -
+     - 0 markers, DRC and LVS clean
+     - 1.421 mm square, 76% utilization
    * - `bombarral_place_01 <bombarral_place_01.rst>`_
      - bombarral
      - detailed placement

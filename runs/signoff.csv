@@ -1,0 +1,16 @@
+name,figure,value
+swcore,bench_priority_lost,0
+swcore,bench_read_latency_cycles,6
+swcore,bench_throughput_pct,100
+swcore,cell_area_um2,710510
+swcore,core_area_um2,2.00658e+06
+swcore,die_area_um2,2.02004e+06
+swcore,excepted_endpoints,0
+swcore,exceptions,5
+swcore,hold_slack_ns,0.063915
+swcore,period_ns,8.51
+swcore,power_mw,27.3106
+swcore,setup_slack_ns,0.404968
+swcore,synth_cells,24230
+swcore,timed_endpoints,59458
+swcore,wire_length_um,3.65895e+06
