@@ -8,17 +8,92 @@ every synchronizer. These notes cover how the two levels are joined.
 Placement and pins
 ------------------
 
-``swcore`` is a square of about 1.18 mm placed in R0 near the centre of the core, with its north-east corner kept
-clear of the keep-out (Chip floorplan, section Partition). Its pins stand in the four mouths of the bank
-pinwheel: ports 0 and 1 on the west side, 2 and 3 south, 4 and 5 east, 6 and 7 north, with ``clk_core``, the
-register bus and the BIST pins in the north mouth (Switch core floorplan, section Mouths). Each port unit at the
-chip level lies between its pads and the partition side that faces them, so every boundary wire runs straight
-from the ring into its mouth.
+``swcore`` is a square of 1,421.28 um. In the chip's final DEF the instance ``u_swcore`` is FIXED in R0 (DEF
+orientation N) with its lower-left corner at (725.28, 725.76) um, so it spans to (2146.56, 2147.04) um and its
+north-east corner stays clear of the keep-out (Chip floorplan, section Partition). Its signal pins stand in the
+four mouths of the bank pinwheel (Switch core floorplan, section Mouths). Each port unit at the chip level lies
+between its pads and the partition side that faces them, so every boundary wire runs straight from the ring
+into its mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mouth
+     - Pins
+     - Span in the chip (um)
+     - Layers
+     - Pin groups
+   * - west
+     - 368
+     - y = 1,552.74 to 1,940.82
+     - Metal3, Metal5
+     - ports 0 and 1, ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - south
+     - 369
+     - x = 965.28 to 1,354.08
+     - Metal2, Metal4
+     - ports 2 and 3, ``rst_core_n``, ``rst_switch_n``, ``test_mode``, ``scan_en``, ``igr_ready``
+   * - east
+     - 364
+     - y = 929.46 to 1,354.92
+     - Metal3, Metal5
+     - ports 4 and 5
+   * - north
+     - 448
+     - x = 1,517.76 to 1,939.68
+     - Metal2, Metal4
+     - ports 6 and 7, ``clk_core`` at (1,862.40, 2,147.04), ``reg_*``, ``bist_*``
+
+The figures are read from the final DEFs of both levels by ``make doc-partition-pins`` (run
+``bombarral_signoff_02`` for the chip, ``swcore_signoff_03`` for the partition). A span runs from the first to
+the last pin centre of the mouth, and the 1,549 signal pins are all on Metal5 or below. The supply pins are the
+TopMetal1 straps over the whole partition (section Power).
 
 Every partition input is captured by a register and every output is driven by one. A boundary wire therefore
-gets most of a core period, and the partition's port budgets are set from the mean clock arrival at its
-boundary registers. Ingress words may cross narrower than 64 bits, since a port needs one word every 75 cycles,
-but the egress path keeps its full width because the six-cycle read pipeline has no spare stage.
+gets most of a core period. Ingress words may cross narrower than 64 bits, since a port needs one word every 75
+cycles, but the egress path keeps its full width because the six-cycle read pipeline has no spare stage.
+
+Boundary budgets
+----------------
+
+The partition's constraints time every port from the mean clock arrival at its own registers, and give the
+chip level a fixed share of each period outside the pins. The period and the uncertainties are those of the
+Specification, section Clocks and modes, and the derates are 5% early and late on cells and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``, ``bist`` (8.51 ns)
+     - ``shift`` (40 ns)
+   * - input delay, max (0.45 of the period)
+     - 3.83 ns
+     - 18.0 ns
+   * - input delay, min
+     - 0.1 ns
+     - 0.1 ns
+   * - output delay, max (0.45 of the period)
+     - 3.83 ns
+     - 18.0 ns
+   * - output delay, min
+     - 0.0 ns
+     - 0.0 ns
+   * - setup and hold uncertainty of ``clk_core``
+     - 0.25, 0.05 ns
+     - 0.25, 0.05 ns
+   * - input driver, output load
+     - ``sg13g2_buf_4``, 0.02 pF
+     - ``sg13g2_buf_4``, 0.02 pF
+   * - transition limit at the outputs, elsewhere
+     - 0.75 ns, 1.0 ns
+     - 0.75 ns, 1.0 ns
+
+The budgets apply to every signal port but ``clk_core``: the resets, ``test_mode``, ``scan_en``, the scan pins,
+the ingress and egress ports, the register bus and the memory test pins. ``test_mode`` and ``scan_en`` are held
+at 0 in ``func`` and ``bist``, and ``test_mode`` at 1 in ``shift``. The timing views are written from the same
+constraints without the input driver, since a model would count the driver into every arc. The chip's sign-off
+times each boundary path through these views, that is against the partition's own paths behind its pins, so the
+budgets bind the partition's sign-off and the chip is held to what the views report.
 
 Power
 -----
@@ -33,9 +108,55 @@ Clocks
 
 ``clk_core`` enters at the middle of the north row. The chip tree feeds the partition's clock pin in its north
 mouth and the chip's own core registers, and it is balanced to the partition's insertion delay, which the
-partition's timing view reports. The boundary registers on both sides then see the same clock within the skew of
-the two trees. ``clk_ref`` and ``spi_sck`` never enter the partition. In the shift mode the chip's test clock
-multiplexers clock the ``clk_ref`` and ``spi_sck`` registers from ``clk_core``.
+partition's slow timing view gives as 1.484 ns. ``clk_ref`` and ``spi_sck`` never enter the partition. In the
+shift mode the chip's test clock multiplexers clock the ``clk_ref`` and ``spi_sck`` registers from ``clk_core``.
+
+Insertion delays of the final layout in the ``func`` mode, from each clock's pad, as the mean arrival with its
+earliest and latest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Count
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk_core``, partition clock pin ``u_swcore/clk_core``
+     - 1
+     - 3.940
+     - 1.673
+   * - ``clk_core``, inside the partition from its pin to its registers
+     - 6,739
+     - 1.473 (1.397 to 1.660)
+     - 0.660 (0.622 to 0.778)
+   * - ``clk_core``, inside the partition from its pin to the SRAM clock pins
+     - 16
+     - 0.696 (0.680 to 0.710)
+     - 0.333 (0.321 to 0.348)
+   * - ``clk_core``, chip registers
+     - 7,662
+     - 5.268 (4.843 to 5.643)
+     - 2.232 (2.045 to 2.399)
+   * - ``clk_core``, interrupt register on the early trunk
+     - 1
+     - 1.941
+     - 0.818
+   * - ``clk_ref``, chip registers
+     - 939
+     - 4.108 (3.692 to 4.409)
+     - 1.722 (1.553 to 1.835)
+
+The figures come from ``make doc-clock-insertion``, which reads the final database of each level with the
+kit's Liberty of one corner in each session and sign-off's parasitics of run ``bombarral_signoff_02`` (chip)
+and run ``swcore_signoff_03`` (partition). The chip's means agree with the clock arrivals that sign-off reports
+in its own run to 1 ps. Inside the partition the tree is timed from an ideal edge at its pin.
+
+The clock stage balanced the tree on estimated wires, where the chip's registers came 1.462 ns after the
+partition's pin (Chip floorplan, section Clocks). On sign-off's parasitics they come 1.328 ns after it at the slow
+corner, 0.156 ns short of the view's insertion delay. The partition's registers are therefore 0.145 ns later than
+the mean of the chip's registers at the slow corner and 0.101 ns later at the fast one, and the views carry that
+skew into the chip's timing of every boundary path. The interrupt register is clocked 3.3 ns
+ahead of the others at the slow corner (Chip floorplan, section Clocks).
 
 Resets
 ------
@@ -72,18 +193,22 @@ Hand-off views
      - abstract: outline, pins, Metal1 to Metal5 blockage, TopMetal1 supply pins
      - not needed
    * - Liberty
-     - timing view of the boundary registers, slow and fast corners
+     - timing view of the boundary registers, slow, typical and fast corners
      - not needed
+   * - DEF
+     - not needed
+     - the final layout
    * - netlist
      - routed Verilog with the SRAMs as cells
      - routed Verilog with ``swcore`` and the pads as cells
    * - SPEF
-     - extracted parasitics, slow and fast corners
-     - extracted parasitics of the chip level
+     - sign-off's extracted parasitics, slow, typical and fast corners
+     - sign-off's extracted parasitics of the chip level, the same corners
    * - SDC
      - constraints by mode: ``func``, ``shift``, ``bist``
      - constraints by mode and the board timing
 
 The chip level reads the partition's LEF and Liberty views, never its netlist, and the flat timing of the two
-levels together uses both netlists and both SPEF files. Until the partition's flow writes its views, the chip
-uses a stand-in of the same outline and pins.
+levels together uses both netlists and both SPEF files. The final chip layout was built on the routed views of
+the partition's final layout (run ``swcore_signoff_03``). The files that leave the project are listed in the
+Hand-off notes.
