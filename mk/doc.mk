@@ -14,7 +14,8 @@ doc_insertion = cd $(ROOT) && $(DOC_ENV) DOC_LEVEL=$(1) DOC_CORNER=$(2) DOC_ODB=
 	DOC_REPORT=$(DOC_BUILD)/$(5).rpt laypnr -exit -no_splash -threads $(DOC_THREADS) scripts/doc_clock_insertion.tcl \
 	> $(DOC_BUILD)/$(5).log 2>&1
 
-.PHONY: doc-clock-insertion doc-clock-insertion-fault doc-partition-pins doc-switching-estimate doc-figures
+.PHONY: doc-clock-insertion doc-clock-insertion-fault doc-partition-pins doc-switching-estimate \
+	doc-switching-estimate-fault doc-figures
 
 doc-clock-insertion: ## insertion delay of clk_core and clk_ref at the partition's pin and the registers, slow and fast
 	@mkdir -p $(DOC_BUILD)
@@ -46,5 +47,16 @@ doc-partition-pins: ## the partition's place and orientation in the chip and its
 doc-switching-estimate: ## I/O supply noise of the 24 RMII transmit outputs against its budget
 	@mkdir -p $(DOC_BUILD)
 	@cd $(ROOT) && python3 scripts/switching_estimate.py | tee $(DOC_BUILD)/switching_estimate.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# a pad table without the south IOVSS pad leaves that side's transmit group without its return
+doc-switching-estimate-fault: ## the switching estimate must fail on the 30 mA cell, 5 nH a connection, 20 pF and a side without its IOVSS pad
+	@mkdir -p $(DOC_BUILD)
+	@sed 's/u_pad_iovss_s/u_pad_spare_s/' $(ROOT)/doc/pad_positions.rst > $(DOC_BUILD)/pads_without_iovss_s.rst
+	@cd $(ROOT) && for case in "--cell sg13g2_IOPadOut30mA" "--inductance-nh 5" "--load-pf 20" \
+	    "--pad-positions $(DOC_BUILD)/pads_without_iovss_s.rst"; do \
+	  python3 scripts/switching_estimate.py $$case > $(DOC_BUILD)/switching_fault.log; status=$$?; \
+	  echo "$$case: $$(grep '^FAIL' $(DOC_BUILD)/switching_fault.log)"; \
+	  test $$status -ne 0 && grep -q '^FAIL' $(DOC_BUILD)/switching_fault.log || exit 1; \
+	done
 
 doc-figures: doc-clock-insertion doc-partition-pins doc-switching-estimate ## every figure above

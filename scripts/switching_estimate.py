@@ -4,27 +4,46 @@
 Every transmit output switches in the same direction into 10 pF at once. Each
 output draws a triangular current pulse (peak 1.1 C V / t_r over a base of
 1.8 t_r), so its current rises at i_peak / (0.9 t_r). The I/O supply noise is
-the package inductance of one supply connection times the summed di/dt of the
-outputs that return through it. Exits 1 when a figure exceeds the budget.
+the inductance of a supply connection times the summed di/dt of the outputs
+that return through it. Each connection is the bond wire from its pad on the
+final die to its QFN-88 lead, plus the lead and board land. Exits 1 when a
+figure exceeds the budget.
 """
 
 import argparse
 import math
+import re
 import sys
 
 LOAD_PF = 10.0
 OUTPUTS = 24
 OUTPUTS_PER_SIDE = 6
 
-# package: 3 mm bond wire at about 1 nH/mm, lead and board land 0.5 nH
-SUPPLY_INDUCTANCE_NH = 3.5
+# die and pad ring: bond pad centres 70 um seal-ring offset plus half the 70 um bond pad inside the die edge
+DIE_MM = 2.88
+BOND_PAD_INSET_MM = 0.105
+
+# package, until its drawing is fixed: 22 leads a side at 0.4 mm, centred on the side, each wire bonded to the
+# lead of its own slot; the bond lands on a square 8.3 mm across, 3 mm beyond the bond pads of the 2.5 mm die
+# the estimate first assumed
+LEADS_PER_SIDE = 22
+LEAD_PITCH_MM = 0.4
+LEAD_LANDING_MM = 4.15
+# the loop's rise and fall over the straight span
+WIRE_LOOP_FACTOR = 1.1
+WIRE_NH_PER_MM = 1.0
+LEAD_AND_LAND_NH = 0.5
+
+PAD_POSITIONS = "doc/pad_positions.rst"
+SIDES = ("west", "south", "east", "north")
+# the extra IOVDD (east) and IOVSS (north) stand at the keep-out ends of their rows, away from the transmit groups,
+# so the side figure leaves them out
+SIDE_PADS = {"IOVDD": {side: f"u_pad_iovdd_{side[0]}" for side in SIDES},
+             "IOVSS": {side: f"u_pad_iovss_{side[0]}" for side in SIDES}}
 
 # quiet-output glitch budget: half of the 0.8 V input-low threshold of a 3.3 V receiver
 BUDGET_MV = 400.0
 
-# I/O supply pads per rail: one per side, plus IOVDD east and IOVSS north
-PADS_PER_RAIL = 5
-PADS_PER_SIDE_USED = 1
 
 # Liberty transition times (ns, 10% to 90%) at input slew 0.1 ns, at the two load
 # points around 10 pF, taken from the pad library's typical, slow and fast views
@@ -55,30 +74,87 @@ def at_load(loads, values, load):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def noise_mv(didt_ma_per_ns, outputs, pads, inductance_nh):
-    return inductance_nh * outputs * didt_ma_per_ns / pads
+def supply_pads(path):
+    """{pad: (side, slot, position um)} of the I/O supply pads in the generated pad table."""
+    pads = {}
+    side = None
+    slot = None
+    name = None
+    for line in open(path):
+        heading = re.match(r"(West|South|East|North) side$", line.strip())
+        if heading:
+            side = heading.group(1).lower()
+            continue
+        number = re.match(r"\s+\* - (\d+)$", line)
+        if number:
+            slot, name = int(number.group(1)), None
+            continue
+        pad = re.match(r"\s+- ``(u_pad_iov(?:dd|ss)_\w+)``$", line)
+        if pad:
+            name = pad.group(1)
+            continue
+        position = re.match(r"\s+- (\d+)$", line)
+        if position and name:
+            if side is None or slot is None:
+                raise ValueError(f"{path}: pad {name} outside a side's table")
+            pads[name] = (side, slot, float(position.group(1)))
+            name = None
+    if not pads:
+        raise ValueError(f"{path}: no I/O supply pads found")
+    return pads
+
+
+def wire_mm(slot, position_um):
+    """Bond wire from a pad to the landing of its slot's lead, with the loop."""
+    pad_along = position_um / 1000.0 - DIE_MM / 2
+    lead_along = (slot - (LEADS_PER_SIDE + 1) / 2) * LEAD_PITCH_MM
+    across = LEAD_LANDING_MM - (DIE_MM / 2 - BOND_PAD_INSET_MM)
+    return WIRE_LOOP_FACTOR * math.hypot(across, lead_along - pad_along)
+
+
+def connections(path, uniform_nh):
+    """{rail: {pad: (side, slot, position, wire mm, nH)}}."""
+    rails = {"IOVDD": {}, "IOVSS": {}}
+    for name, (side, slot, position) in sorted(supply_pads(path).items()):
+        length = wire_mm(slot, position)
+        inductance = uniform_nh if uniform_nh is not None else WIRE_NH_PER_MM * length + LEAD_AND_LAND_NH
+        rails["IOVDD" if "iovdd" in name else "IOVSS"][name] = (side, slot, position, length, inductance)
+    for rail, pads in rails.items():
+        missing = [pad for pad in SIDE_PADS[rail].values() if pad not in pads]
+        if missing:
+            raise ValueError(f"{path}: {rail} has no pad on a side ({', '.join(missing)})")
+    return rails
+
+
+def parallel_nh(inductances):
+    return 1.0 / sum(1.0 / value for value in inductances)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--cell", default="sg13g2_IOPadOut16mA", choices=sorted(CELLS))
-    parser.add_argument("--inductance-nh", type=float, default=SUPPLY_INDUCTANCE_NH)
-    parser.add_argument("--pads", type=int, default=PADS_PER_RAIL, help="I/O supply pads per rail")
+    parser.add_argument("--inductance-nh", type=float, help="one figure for every supply connection")
+    parser.add_argument("--pad-positions", default=PAD_POSITIONS)
     parser.add_argument("--load-pf", type=float, default=LOAD_PF)
     parser.add_argument("--budget-mv", type=float, default=BUDGET_MV)
     args = parser.parse_args()
 
-    if args.pads < 4:
-        print(f"FAIL: {args.pads} pads per rail leaves a side without its own I/O supply pad")
-        return 1
+    rails = connections(args.pad_positions, args.inductance_nh)
+    print(f"{'pad':16} {'side':6} {'slot':>4} {'at um':>6} {'wire mm':>8} {'L nH':>6}")
+    for rail, pads in rails.items():
+        for name, (side, slot, position, length, inductance) in pads.items():
+            print(f"{name:16} {side:6} {slot:4} {position:6.0f} {length:8.2f} {inductance:6.2f}")
+    ring_nh = {rail: parallel_nh([pad[4] for pad in pads.values()]) for rail, pads in rails.items()}
+    side_nh = {rail: max((rails[rail][pad][4], side) for side, pad in SIDE_PADS[rail].items()) for rail in rails}
+    for rail in rails:
+        print(f"{rail}: {len(rails[rail])} pads, {ring_nh[rail]:.3f} nH in parallel; "
+              f"side figure {side_nh[rail][0]:.2f} nH ({side_nh[rail][1]})")
 
-    print(f"cell {args.cell}, {OUTPUTS} outputs into {args.load_pf:g} pF, "
-          f"{args.inductance_nh:g} nH per supply connection, {args.pads} pads per rail, "
-          f"budget {args.budget_mv:g} mV")
+    print(f"cell {args.cell}, {OUTPUTS} outputs into {args.load_pf:g} pF, budget {args.budget_mv:g} mV")
     print(f"{'view':8} {'edge':5} {'t_r ns':>7} {'i_pk mA':>8} {'di/dt mA/ns':>12} "
           f"{'ring mV':>8} {'side mV':>8} {'delay ns':>9}")
 
-    worst = 0.0
+    worst = (0.0, "")
     for view, table in CELLS[args.cell].items():
         delay = at_load(table["loads"], table["delay"], args.load_pf)
         charge_pc = args.load_pf * table["iovdd"]
@@ -86,19 +162,15 @@ def main():
             edge_ns = at_load(table["loads"], table[edge], args.load_pf)
             peak_ma = 1.1 * charge_pc / edge_ns
             didt = peak_ma / (0.9 * edge_ns)
-            ring = noise_mv(didt, OUTPUTS, args.pads, args.inductance_nh)
-            side = noise_mv(didt, OUTPUTS_PER_SIDE, PADS_PER_SIDE_USED, args.inductance_nh)
-            worst = max(worst, ring, side)
+            ring = ring_nh[rail] * OUTPUTS * didt
+            side = side_nh[rail][0] * OUTPUTS_PER_SIDE * didt
+            worst = max(worst, (ring, f"{view} {edge}, ring"), (side, f"{view} {edge}, {side_nh[rail][1]} side"))
             print(f"{view:8} {edge:5} {edge_ns:7.2f} {peak_ma:8.1f} {didt:12.2f} "
                   f"{ring:8.0f} {side:8.0f} {delay:9.2f}   {rail}")
 
-    needed = math.ceil(OUTPUTS * max(
-        1.1 * args.load_pf * t["iovdd"] / (0.9 * at_load(t["loads"], t[e], args.load_pf) ** 2)
-        for t in CELLS[args.cell].values() for e in ("rise", "fall")) * args.inductance_nh / args.budget_mv)
-    print(f"worst noise {worst:.0f} mV against {args.budget_mv:g} mV; "
-          f"pads per rail needed by the shared-ring figure: {needed}, by the side figure: 4")
-
-    if worst > args.budget_mv:
+    print(f"worst noise {worst[0]:.0f} mV ({worst[1]}) against {args.budget_mv:g} mV, "
+          f"margin {args.budget_mv - worst[0]:.0f} mV")
+    if worst[0] > args.budget_mv:
         print("FAIL: switching noise exceeds the budget")
         return 1
     print("PASS")
@@ -108,6 +180,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except ValueError as error:
+    except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         sys.exit(1)
