@@ -144,13 +144,63 @@ Test mode
 
 With ``test_mode`` high, the RMII and SPI registers are clocked by ``clk_core`` in place of ``clk_ref`` and
 ``spi_sck``, and every reset follows ``rst_n`` directly, without its synchronizer. ``CONTROL.core_reset`` and
-``CONTROL.rmii_reset`` then have no effect. Every clock gate is held open by ``test_mode``, so a register behind a
-gate loads on every ``clk_core`` edge and frame forwarding is not defined in test mode. The SPI slave and the
-register read path have no gated register: with ``scan_en`` low, MOSI and the select are sampled on the rising
-``clk_core`` edge, MISO changes on its falling edge, and the select no longer clears the SPI bit counter. The
-counter runs on every ``clk_core`` edge from the first one after ``rst_n`` rises, whatever the select, so the
-transaction whose first bit meets that edge is served and later ones are not framed. With ``scan_en`` high the
-registers form two scan chains from ``scan_in[1:0]`` to ``scan_out[1:0]``.
+``CONTROL.rmii_reset`` then have no effect. The SPI slave and the register read path have no gated register:
+with ``scan_en`` low, MOSI and the select are sampled on the rising ``clk_core`` edge, MISO changes on its falling
+edge, and the select no longer clears the SPI bit counter. The counter runs on every ``clk_core`` edge from the
+first one after ``rst_n`` rises, whatever the select, so the transaction whose first bit meets that edge is served
+and later ones are not framed. With ``scan_en`` high the registers form two scan chains from ``scan_in[1:0]`` to
+``scan_out[1:0]``.
+
+Every clock gate takes ``test_mode`` as its test enable, so in test mode each gate is open and every register
+behind one loads on every ``clk_core`` edge, whatever its enable. This holds the RMII FIFO stores, the CRC,
+window and lane registers of the MACs, the ingress and egress time registers, the transmit staging register, the
+stamp records, and the partition's frame marks, classification, word buffers, descriptor queues and register
+bus inputs. A FIFO entry is therefore overwritten on every edge and no frame is received, so frame forwarding is not
+defined in test mode (Design review, row I). To return to normal operation, ``test_mode`` is lowered while
+``rst_n`` is held low, and the chip reset then clears every register before traffic starts.
+
+Scan test
+---------
+
+Scan shift runs at 25 MHz on ``clk_core`` with ``test_mode`` high. Chain 0 takes 7,730 shift cycles and chain 1
+7,731, since the falling-edge MISO register in chain 1 adds no cycle (Chip floorplan, section Scan). The tester
+times every pin from the rising ``clk_core`` edge at its pad, with 10 pF on each output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Tester timing in the 40 ns cycle
+   * - ``clk_core``
+     - in
+     - rises at 0 ns, falls at 20 ns
+   * - ``test_mode``
+     - in
+     - held high through shift and capture
+   * - ``scan_en``, ``scan_in[1:0]``
+     - in
+     - change at 0 ns or later, settled by 10 ns, held until the next edge
+   * - ``scan_out[1:0]``
+     - out
+     - strobed from 30 ns (10 ns before the next edge) to 40 ns
+   * - ``rmii_rxd[15:0]``, ``rmii_crs_dv[7:0]``, ``rmii_rx_er[7:0]``, ``spi_mosi``, ``spi_cs_n``
+     - in
+     - change at 20 ns or later, while ``clk_core`` is low, settled by 30 ns, held until 20 ns of the next cycle
+   * - ``rmii_txd[15:0]``, ``rmii_tx_en[7:0]``, ``spi_miso``, ``irq``
+     - out
+     - strobed from 36 ns (4 ns before the next edge) to 40 ns
+   * - ``rst_n``
+     - in
+     - held through shift and capture; it reaches the registers within 8.5 ns of the pin and has no hold check
+   * - ``clk_ref``, ``spi_sck``
+     - in
+     - not used, since the test clock multiplexers pass ``clk_core``; held at a constant level
+
+The functional inputs change half a period after the edge because the tree behind the pad is about 6 ns long,
+and changed at the edge they would need hold delay on every RMII input. ``spi_miso`` leaves on the falling edge,
+so the functional outputs are strobed late in the cycle. Sign-off times the shift mode with these figures at the
+slow, typical and fast corners (run ``bombarral_signoff_02``), with 0.004 ns of hold slack at the fast corner.
 
 Receiving a frame
 -----------------
