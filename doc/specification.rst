@@ -241,31 +241,68 @@ waits at most seven cycles for its bank. The buffer's cells are budgeted in the 
 Size
 ----
 
-Each unit was synthesized alone at the slow corner (``make cell-count``) and is compared below with the plan's
-estimate. The counts include the buffers that synthesis inserts.
+Each unit of the frozen RTL was synthesized alone at the slow corner (``make cell-count``) and is compared below
+with the plan's estimate. The counts include the buffers that synthesis inserts.
 
-=====================================  ===========  =========  =======================================
-Unit                                   Estimate     Counted    Main contents
-=====================================  ===========  =========  =======================================
-port units (eight ``port_unit``)       21,000       24,736     3,092 each, about 850 registers each
-crossbar (``xbar``)                    3,500        4,976      1,476 registers of word buffers and
-                                                               read data
-buffer manager and filter              3,500        18,081     descriptor queues of 22 and 18 slots
-(``bufmgr``, ``filter``)                                       for eight ports (7,024), free list
-                                                               (1,807)
-memory BIST, SPI, registers, time      5,000        7,261      counters and stamp records (1,184
-base, resets, pads                                             registers in ``regs``)
-partition port registers and its       none         1,192      input and output registers of every
-register file (``swcore`` top)                                 partition port
-=====================================  ===========  =========  =======================================
+.. list-table::
+   :header-rows: 1
 
-The flat synthesis of the frozen RTL counts 24,237 cells in ``swcore`` and 31,909 at the chip level, 56,146 in all,
-against the estimate of 33,000. Most of the excess is the descriptor queues, whose depths the Buffer budget
-derives from the priority envelope and from line-rate bulk permutations with mixed frame sizes, and which the
-plan's estimate did not include at that depth. The sizing parameter ``EGRESS_DEPTH`` moves about 200 cells a
-port for each word of depth (3,081, 3,279 and 3,469 cells a port at 1, 2 and 3), so the smallest value, 1,
-comes nearest to the estimate. The partition holds 23,437 cells without buffers and ties, under the 24,000
-that the partition's ceiling of 16,000 allows at synthesis (1.5 times).
+   * - Unit
+     - Estimate
+     - Frozen RTL
+     - Registers
+     - Main contents
+   * - port units (eight ``port_unit``)
+     - 21,000
+     - 24,496
+     - 6,832
+     - 3,062 cells and 854 registers each
+   * - crossbar (``xbar``)
+     - 3,500
+     - 4,976
+     - 1,476
+     - word buffers and read data
+   * - buffer manager and filter (``bufmgr``, ``filter``)
+     - 3,500
+     - 18,081
+     - 4,594
+     - ``bufmgr`` 17,449 cells: descriptor queues, free list, writers, readers, drop walkers, link pipeline;
+       ``filter`` 632 cells
+   * - memory BIST, SPI, registers, time base, resets, pads
+     - 5,000
+     - 7,259
+     - 1,949
+     - counters and stamp records (1,184 of the 1,639 registers in ``regs``), 88 pad cells
+   * - partition port registers and its register file (``swcore`` top)
+     - none
+     - 1,192
+     -
+     - input and output registers of every partition port
+
+The flat synthesis of the frozen RTL counts 24,237 cells in ``swcore`` and 31,909 at the chip level, 56,146 in
+all, against the estimate of 33,000. The final layouts hold 35,527 cells in the partition (run
+``swcore_signoff_03``) and 48,172 at the chip level (run ``bombarral_signoff_02``) as sign-off counts its placed
+cells, scan, the clock trees, repair and hold cells included.
+
+The buffer manager is five times its share of the estimate, and it carries most of the excess:
+
+* Descriptor queues. 2,816 of its 4,449 registers are queue slots: 22 priority and 18 bulk slots of one 8-bit
+  descriptor (the frame's first cell) for each of the eight egress ports, each slot behind its own clock gate and
+  each queue read through a 22- or 18-way multiplexer. The depths are those that the Buffer budget derives from
+  the priority envelope and from line-rate bulk permutations with mixed frame sizes. The plan's estimate did not
+  provide for queues of that depth; at the first package value of 8 slots they would hold 1,024 slot registers.
+* The rest of the buffer manager. The other 1,633 registers are the 256-bit free map with its search for the
+  first free cell in sixteen groups of sixteen, and the state of eight ingress writers, eight egress readers and
+  eight drop walkers (current, first, link, reader and walker cells of 8 bits each per port), with the word-by-word
+  gating of every reader on the published write position of every writer, the link pipeline with its reader
+  counts, and the frame marks carried beside the bank pipeline.
+
+The crossbar is 42% over its estimate, in its 1,476 registers of word buffers and read data, and the registers
+group is 45% over, mostly in the counters and stamp records. The port
+units are within 17% of theirs. The sizing parameter ``EGRESS_DEPTH`` moves about 200 cells a port for each word
+of depth (3,081, 3,279 and 3,469 cells a port at 1, 2 and 3, counted while the RTL settled), so the smallest value, 1, comes
+nearest to the estimate. The partition holds 23,437 cells without buffers and ties, under the 24,000 that the
+partition's ceiling of 16,000 allows at synthesis (1.5 times).
 
 Power
 -----
