@@ -16,4 +16,5 @@ with a 117.5 MHz core clock. The documents below specify it and record how it is
    floorplan_chip
    protocol_check
    integration
+   handoff
    design_review

@@ -1,0 +1,114 @@
+Hand-off notes
+==============
+
+The hand-off package holds the layouts, netlists, parasitics, constraints and views of both levels of
+Bombarral-PBS, the chip ``bombarral`` and its partition ``swcore``. ``make handoff`` gathers it from the final
+layouts and the last whole sign-off run of each level into ``build/handoff/``, and writes
+``manifest.sha256`` with the SHA-256 of every file. The target stops if a sign-off parasitics file or the routed
+read latency is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - run
+     - release run
+   * - commit
+     - release run
+   * - sign-off
+     - the whole runs of both levels in ``build/signoff/bombarral`` and ``build/signoff/swcore``
+
+Package
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Corner or mode
+     - Make target
+   * - ``bombarral/final.gds``
+     - chip layout with seal ring, the partition's layout, metal, Activ and GatPoly fill
+     -
+     - ``make bombarral-gds``
+   * - ``bombarral/final.def``
+     - chip placement and routing, fill cells included, metal fill not
+     -
+     - ``make bombarral-eco``
+   * - ``bombarral/final.v``
+     - routed chip netlist, ``swcore`` and the pads as cells
+     -
+     - ``make bombarral-eco``
+   * - ``bombarral/final_<corner>.spef``
+     - sign-off's extracted parasitics of the chip level
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - ``make signoff-chip``
+   * - ``bombarral/bombarral_func.sdc``, ``bombarral_shift.sdc``, ``bombarral_bist.sdc``
+     - chip constraints
+     - ``func``, ``shift``, ``bist``
+     - none (source)
+   * - ``bombarral/bombarral_board.sdc``
+     - board load, input driver and derates, read by each mode
+     - every mode
+     - none (source)
+   * - ``bombarral/pad_map.rst``
+     - pad order, rules and supply pads
+     -
+     - none (source)
+   * - ``bombarral/pad_positions.rst``
+     - pad positions on the die, generated from the chip floorplan
+     -
+     - ``make doc-pad-map``
+   * - ``swcore/final.gds``
+     - partition layout with the kit's cell and SRAM layouts
+     -
+     - ``make swcore-gds``
+   * - ``swcore/final.v``
+     - routed partition netlist, the SRAMs as cells
+     -
+     - ``make swcore-eco``
+   * - ``swcore/swcore.lef``
+     - abstract: outline, signal pins on Metal2 to Metal5, TopMetal1 supply pins, blockages
+     -
+     - ``make swcore-views``
+   * - ``swcore/swcore_slow.lib``, ``swcore_typ.lib``, ``swcore_fast.lib``
+     - timing views of the routed partition
+     - slow, typical, fast
+     - ``make swcore-views``
+   * - ``swcore/final_<corner>.spef``
+     - sign-off's extracted parasitics of the partition
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - ``make signoff-swcore``
+   * - ``swcore/swcore_common.sdc``, ``swcore_func.sdc``, ``swcore_shift.sdc``, ``swcore_bist.sdc``
+     - partition constraints and port budgets
+     - ``func``, ``shift``, ``bist``
+     - none (source)
+   * - ``read_latency.txt``
+     - bank read latency of the routed netlists of both levels
+     -
+     - ``make gate-latency-routed``
+
+The chip's SDC files source ``bombarral_board.sdc`` and the partition's mode files source
+``swcore_common.sdc``, both by a path under ``constraints/``, so they are read from a folder that keeps that
+name. The partition's constraints source the sign-off command's own ``sdc.tcl`` for the mean clock arrival of
+its port budgets.
+
+What no check saw
+-----------------
+
+The chip's sign-off is OPEN on the crossing check's listed fault alone (run ``bombarral_signoff_02``). Besides
+that, the following lie outside every check:
+
+* Coupling to the metal fill. The fill is added to the GDS only, after the final DEF is written, and sign-off
+  extracts its parasitics from the DEF, so no timing figure counts the fill's capacitance.
+* The pad cells' inside. DRC and LVS take the kit's pad, corner, filler and bond pad cells as black boxes (and
+  the partition, which its own run checks). The 1,013 markers inside them where a bond pad meets its I/O cell
+  (rules ``Pad.fR_M2`` to ``Pad.fR_M5``, ``Pad.fR_TM1`` and ``Pad.fR_TM2``) are not counted (run
+  ``bombarral_signoff_02``).
+* The I/O supplies in the IR drop. The static IR drop is fed at the four VDD and four VSS pads, does not analyse
+  ``IOVDD`` and ``IOVSS``, and leaves out the pads' own current.
+* The package. The I/O supply noise of the Switching estimate rests on an assumed QFN-88 lead geometry and
+  1 nH/mm of bond wire, not on the package drawing, and leaves 25 mV of its 400 mV budget. It must be repeated
+  with the package's inductances.
