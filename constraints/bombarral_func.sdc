@@ -36,17 +36,13 @@ set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi
 # removal of that clear is then checked against the falling edge before the release, half a period earlier
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 
-# the select also releases the SPI reset through u_reset.u_select_sync on clk_core, where it is an asynchronous
-# input, so it is referenced to clk_core as well
-set_input_delay -clock clk_core -max 0.0 -add_delay [get_ports spi_cs_n]
-set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports spi_cs_n]
-# the select reaches the core clock only at its synchronizer, bounded to one core period
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+# the select also releases the SPI reset through u_reset.u_select_sync on clk_core. Its bound there counts from
+# the SCK edge that the host's select timing refers to: the 90 ns board delay above plus 8.5 ns, one core period,
+# for the pad and the wire to the synchronizer's first stage
+set_max_delay 98.5 -ignore_clock_latency -from [get_clocks spi_sck] -through [get_ports spi_cs_n] \
+    -to [get_pins {u_reset.u_select_sync.stage1*/D}]
 # no hold check on the asynchronous select at its synchronizer
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
-# the SCK-referenced select delays describe sampling by the SPI shift registers, not the synchronizer's first
-# stage, whose bound is the clk_core-referenced one above
-set_false_path -setup -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}]
 
 # the host takes the interrupt without a clock of the chip's, so it is timed from the core clock edge
 set_output_delay -clock clk_core -max 0.0 [get_ports irq]

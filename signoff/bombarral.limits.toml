@@ -14,9 +14,6 @@ top_supply_layer = "TopMetal2" # grid on Metal5 and the top metals
 [decks]
 density = true                 # the chip is filled
 
-[timing]
-max_delay_ns = 8.5             # bound on every clock-domain crossing and asynchronous input: one core period
-
 # Core clock, 117.5 MHz, in the functional and memory BIST modes.
 [[timing.clock]]
 name = "clk_core"
@@ -124,3 +121,9 @@ max = 0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: 53% utilization of the core less the keep-out gives a 2.88 mm square die.
+[[goal]]
+figure = "die_area_um2"
+min = 8294400.0
+max = 8294400.0

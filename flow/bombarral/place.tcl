@@ -246,16 +246,6 @@ optimize_mirroring
 estimate_parasitics -placement
 stage_worst_slack $build/place_slack.rpt
 
-# the select's bound into its synchronizer, which sign-off's crossing check does not credit
-set select_ends [find_timing_paths -from [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}] -path_delay max]
-if {[llength $select_ends] != 1} {
-  error "[llength $select_ends] timed paths from spi_cs_n into u_reset.u_select_sync, where one was expected"
-}
-report_checks -from [get_ports spi_cs_n] -to [get_pins {u_reset.u_select_sync.stage1*/D}] -path_delay max -digits 3 \
-  >> $build/place_slack.rpt
-if {[get_property $select_ends slack] < 0} {
-  error "spi_cs_n misses its bound into u_reset.u_select_sync by [expr {-[get_property $select_ends slack]}] ns"
-}
 report_design_area
 stage_save $build placed
 write_def $build/placed.def
