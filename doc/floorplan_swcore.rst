@@ -207,19 +207,20 @@ capacity, on gcell edges that still have free tracks, and when setup slack is at
 slack at least -0.05 ns. The router runs at most 64 iterations and stops after 2,700 s with its markers
 left in the report. Antennas that it leaves get diodes and one more route. Plain fill cells
 (``sg13g2_fill_1`` to ``_8``) follow, and no decap cells, which break the Metal1 spacing to their
-neighbours' rails. ``make swcore-eco`` extracts the routed design and repairs setup and hold only where a
-corner misses. It then writes the final database, ``final.def`` and the final netlist, and
-``make swcore-gds`` streams the DEF with KLayout and merges in the kit's cell and SRAM layouts. The pin
+neighbours' rails. ``make swcore-routed`` extracts the routed design and repairs setup and hold only where a
+corner misses. Sign-off then extracts and times that layout (``signoff run`` with ``--only parasitics,slack``),
+and ``make swcore-eco`` repairs on its parasitics, where its extraction breaks a slew or load limit that the
+flow's does not, and where hold is under 0.05 ns, the margin kept for the metal fill's coupling. It writes
+the final database, ``final.def`` and the final netlist, and ``make swcore-gds`` streams the DEF with KLayout and merges in the kit's cell and SRAM layouts. The pin
 shapes come out on the kit's pin datatype with their labels.
 
 Hand-off views
 --------------
 
 ``make swcore-views`` writes the abstract LEF and a Liberty model at the slow, typical and fast corners,
-each corner in a session of its own. Once the routed database is newer than the placement the views come
-from it, with the clock tree propagated and the wires extracted, so that the chip level can balance its
-tree against the partition's insertion delay. Before that they come from the placed design with ideal
-clock latency. ``make swcore-views-final`` builds the routed design first. The views are read with the
+each corner in a session of its own, because a model written with several corners loaded takes the slow
+corner's clock-to-output. They come from the final layout, with the clock tree propagated and the wires
+extracted, so that the chip level can balance its tree against the partition's insertion delay. The views are read with the
 constraints of ``swcore_views.sdc``, which leave out the port drivers, because a model counts the clock
 port's driver into every arc. The LEF keeps the signal pins on their mouths (Metal2 to Metal5) and the
 supply pins on the TopMetal1 straps. ``make swcore-picture`` draws the placed design.
@@ -237,7 +238,7 @@ complete and of equal length, and the ``scan_en`` tree. ``make swcore-check-floo
 bank 1 to R90 in a copy of the placed design and passes only if the check then fails. The placement
 stage also stops on an SRAM supply pin shape without a via. ``make swcore-clock-report-fault`` passes
 only if the clock report fails on the placed design, which has no tree, and on the built tree when an
-offset of 0.7 to 0.8 ns is required. ``make swcore-route-eqcheck`` proves the netlist after global
+offset of 0.7 to 0.8 ns is required. ``make swcore-route-equivalence`` proves the netlist after global
 routing, with its tree, repairs and diodes, equal to the RTL. Placement and
 each mode's constraint check also fail on an output without an output delay or an input without an
 input delay.

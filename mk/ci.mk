@@ -3,6 +3,9 @@ CI_STEPS := signoff-function-chip signoff-function-swcore signoff-coverage signo
 	swcore-place swcore-check-floorplan-fault swcore-equivalence signoff-early-swcore \
 	bombarral-place signoff-early-chip
 
+# the chip is placed against the placed partition's views, since the partition is not routed here
+ci: export SWCORE_VIEWS_FROM := placed
+
 .PHONY: ci
 ci: ## every check of continuous integration, with a pass and fail count
 	scripts/run_steps.sh $(CI_STEPS)

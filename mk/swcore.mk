@@ -93,23 +93,25 @@ SWCORE_VIEWS := $(SWCORE_BUILD)/views
 SWCORE_CORNERS := slow typical fast
 
 # One corner a session, since a model written with several corners loaded takes the slow clock-to-output.
-# The routed design is used once it is newer than the placement, else the placed one
-$(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/placed.def $(wildcard $(SWCORE_BUILD)/final.odb) $(ROOT)/flow/swcore/views.tcl \
-		$(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC)
+# The views come from the final layout, with its tree and extracted wires; continuous integration, which
+# places the chip without routing the partition, takes them from the placed partition with ideal clocks
+SWCORE_VIEWS_FROM ?= final
+SWCORE_VIEWS_SOURCE := $(SWCORE_BUILD)/$(if $(filter placed,$(SWCORE_VIEWS_FROM)),place,final).odb
+$(SWCORE_BUILD)/views.key: $(SWCORE_VIEWS_SOURCE) FORCE
+	$(call swcore_stamp,$(SWCORE_VIEWS_SOURCE) $(ROOT)/flow/swcore/views.tcl $(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC),$(SWCORE_CORNERS) $(SWCORE_VIEWS_FROM))
+
+$(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/views.key
 	@echo "swcore: abstract and timing views"
 	@mkdir -p $(SWCORE_VIEWS)
 	@for corner in $(SWCORE_CORNERS); do \
-	  $(SWCORE_PNR_ENV) SWCORE_CORNER=$$corner $(PNR_RUN) -log $(SWCORE_VIEWS)/views_$$corner.log flow/swcore/views.tcl \
+	  $(SWCORE_PNR_ENV) SWCORE_CORNER=$$corner SWCORE_VIEWS_FROM=$(SWCORE_VIEWS_FROM) $(PNR_RUN) -log $(SWCORE_VIEWS)/views_$$corner.log flow/swcore/views.tcl \
 	    > /dev/null 2>&1 || { echo "swcore: views of the $$corner corner"; tail -20 $(SWCORE_VIEWS)/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	@ls $(SWCORE_VIEWS)/swcore.lef $(SWCORE_VIEWS)/swcore_typ.lib $(SWCORE_VIEWS)/swcore_fast.lib > /dev/null
 
-.PHONY: swcore-views swcore-views-final swcore-picture
-swcore-views: $(SWCORE_VIEWS)/swcore_slow.lib ## abstract LEF and slow, typical and fast Liberty, from the routed switch core once it exists, else the placed one
+.PHONY: swcore-views swcore-picture
+swcore-views: $(SWCORE_VIEWS)/swcore_slow.lib ## abstract LEF and slow, typical and fast Liberty of the final switch core (SWCORE_VIEWS_FROM=placed: of the placed one)
 	@grep -h '^views of' $(SWCORE_VIEWS)/views_*.log
-
-swcore-views-final: $(SWCORE_BUILD)/final.odb ## views of the routed switch core, with its clock tree and extracted wires
-	@$(MAKE) --no-print-directory swcore-views
 
 $(SWCORE_BUILD)/placed.png: $(SWCORE_BUILD)/placed.def $(ROOT)/flow/swcore/picture.tcl
 	$(SWCORE_PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) -log $(SWCORE_BUILD)/picture.log \
@@ -177,11 +179,39 @@ $(SWCORE_BUILD)/detail.odb: $(SWCORE_BUILD)/detail.key
 $(SWCORE_BUILD)/eco.key: $(SWCORE_BUILD)/detail.odb FORCE
 	$(call swcore_stamp,$(SWCORE_ECO_INPUTS),)
 
-# the final database, DEF and netlist come from the ECO stage, which copies the routed design when timing is met
-$(SWCORE_BUILD)/final.odb: $(SWCORE_BUILD)/eco.key
+# the routed database, DEF and netlist come from the ECO stage, which keeps the routed design when timing is met
+$(SWCORE_BUILD)/eco.def: $(SWCORE_BUILD)/eco.key
 	@echo "swcore: timing ECO on the routed design"
 	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/eco.log flow/swcore/eco.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(SWCORE_BUILD)/eco.log; rm -f $@; exit 1; }
+	@echo "router markers: $$(grep -c '^violation type' $(SWCORE_BUILD)/eco_markers.rpt)"
+	@head -4 $(SWCORE_BUILD)/eco_timing.rpt
+
+# Sign-off's extraction and timing of the routed layout, for the last ECO. The slack check may fail here; the
+# parasitics must pass and be there
+SWCORE_SIGNOFF_ROUTED := $(SWCORE_BUILD)/routed_signoff
+$(SWCORE_SIGNOFF_ROUTED)/report.json: $(SWCORE_BUILD)/eco.def $(ROOT)/signoff/swcore.toml $(ROOT)/signoff/swcore.limits.toml $(SWCORE_SDC)
+	@echo "swcore: sign-off's parasitics and timing of the routed layout"
+	cd $(ROOT) && $(SIGNOFF) run signoff/swcore.toml -D layout=eco --only parasitics,slack -j $(THREADS) \
+	  --out $(SWCORE_SIGNOFF_ROUTED) > $(SWCORE_BUILD)/routed_signoff.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(SWCORE_BUILD)/routed_signoff.log
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(SWCORE_SIGNOFF_ROUTED)/parasitics/$$corner.spef \
+	    || { echo "no sign-off parasitics at $$corner in $(SWCORE_SIGNOFF_ROUTED)"; rm -f $@; exit 1; }; \
+	done
+	@grep -q '^PASS  parasitics' $(SWCORE_BUILD)/routed_signoff.log || { rm -f $@; exit 1; }
+
+# the final database, DEF and netlist come from the ECO on sign-off's parasitics
+SWCORE_SIGNOFF_ECO_INPUTS = $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl $(ROOT)/flow/swcore/signoff_eco.tcl \
+	$(SWCORE_SDC) $(ROOT)/tools/tools.mk
+$(SWCORE_BUILD)/signoff_eco.key: FORCE
+	$(call swcore_stamp,$(SWCORE_SIGNOFF_ECO_INPUTS),)
+
+$(SWCORE_BUILD)/final.odb: $(SWCORE_SIGNOFF_ROUTED)/report.json $(SWCORE_BUILD)/signoff_eco.key
+	@echo "swcore: ECO on sign-off's parasitics, final database, DEF and netlist"
+	$(SWCORE_PNR_ENV) SWCORE_SIGNOFF_PARASITICS=$(SWCORE_SIGNOFF_ROUTED)/parasitics $(PNR_RUN) -log $(SWCORE_BUILD)/signoff_eco.log \
+	  flow/swcore/signoff_eco.tcl > /dev/null 2>&1 || { tail -20 $(SWCORE_BUILD)/signoff_eco.log; rm -f $@; exit 1; }
+	@grep -E "^routed layout on sign-off" $(SWCORE_BUILD)/signoff_eco.log
 	@echo "router markers: $$(grep -c '^violation type' $(SWCORE_BUILD)/final_drc.rpt)"
 	@head -4 $(SWCORE_BUILD)/final_timing.rpt
 
@@ -200,20 +230,11 @@ $(SWCORE_BUILD)/final.gds: $(SWCORE_BUILD)/final.odb $(ROOT)/tools/stream_gds.py
 	@mv $(@:.gds=.new.gds) $@
 	@tail -1 $(SWCORE_BUILD)/gds.log
 
-.PHONY: swcore-detail swcore-eco swcore-gds
+.PHONY: swcore-detail swcore-routed swcore-eco swcore-gds
 swcore-detail: $(SWCORE_BUILD)/detail.odb ## detailed route of the switch core, after a global route without overflow and with timing nearly met
 
-swcore-eco: $(SWCORE_BUILD)/final.odb ## timing ECO of the routed switch core, and its final database, DEF and netlist
+swcore-routed: $(SWCORE_BUILD)/eco.def ## timing ECO of the routed switch core on the flow's extraction
+
+swcore-eco: $(SWCORE_BUILD)/final.odb ## ECO of the routed switch core on sign-off's parasitics, and its final database, DEF and netlist
 
 swcore-gds: $(SWCORE_BUILD)/final.gds ## final GDS of the switch core with the kit's cell and SRAM layouts
-
-# One round on the final layout with sign-off's own parasitics, for limits that its extraction finds broken
-# where the flow's does not; the GDS and views follow the changed layout
-.PHONY: swcore-signoff-eco
-swcore-signoff-eco: $(SWCORE_BUILD)/final.odb ## repair the final switch core where sign-off's parasitics break slew or load limits
-	@echo "swcore: ECO on sign-off's parasitics"
-	$(SWCORE_PNR_ENV) SWCORE_SIGNOFF_PARASITICS=$(BUILD)/signoff/swcore/parasitics $(PNR_RUN) -log $(SWCORE_BUILD)/signoff_eco.log \
-	  flow/swcore/signoff_eco.tcl > /dev/null 2>&1 || { tail -20 $(SWCORE_BUILD)/signoff_eco.log; exit 1; }
-	@echo "limits broken before: $$(grep -c VIOLATED $(SWCORE_BUILD)/signoff_eco_before.rpt), router markers: $$(grep -c '^violation type' $(SWCORE_BUILD)/final_drc.rpt)"
-	@head -2 $(SWCORE_BUILD)/final_timing.rpt
-	@$(MAKE) --no-print-directory swcore-gds swcore-views

@@ -1,10 +1,14 @@
 include = "signoff/swcore.limits.toml"
 design = "designs/swcore.json"
 
+# the layout judged: final, or eco for the parasitics and timing that the last ECO repairs on
+[vars]
+layout = "final"
+
 [files]
 synth = "build/swcore/synth.v"
-def = "build/swcore/final.def"
-gds = "build/swcore/final.gds"
+def = "build/swcore/$layout.def"
+gds = "build/swcore/$layout.gds"
 
 # every port is registered on both sides, so the wire gets 45% of the period either way
 [[timing.port]]

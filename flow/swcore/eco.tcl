@@ -31,19 +31,18 @@ if {$setup < 0 || $hold < 0} {
     check_placement
 }
 
-check_antennas -report_file $build/final_antennas.rpt
-detailed_route -check_only -output_drc $build/final_drc.rpt
-check_wiring > $build/final_wiring.rpt
+check_antennas -report_file $build/eco_antennas.rpt
+detailed_route -check_only -output_drc $build/eco_markers.rpt
+check_wiring > $build/eco_wiring.rpt
 stage_check_supplies
 stage_check_macros
 
 # database, DEF and netlist before extraction, which drops the router's patches
-stage_save $build final
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_power.v
+stage_save $build eco
+write_def $build/eco.def
+write_verilog $build/eco.v
 
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
-stage_timing_report $build/final_timing.rpt {slow fast}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
+stage_timing_report $build/eco_timing.rpt {slow fast}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.rpt
 report_design_area

@@ -1,17 +1,18 @@
 source flow/swcore/setup.tcl
 
-# A round on the final layout with sign-off's own parasitics, for the slew and load limits that its extraction
-# finds broken where the flow's does not. The parasitics must be newer than the layout that they describe
+# A round on the routed layout with sign-off's own parasitics, for the slew and load limits that its extraction
+# finds broken where the flow's does not, and for hold within the margin that the metal fill's coupling takes
 set parasitics $::env(SWCORE_SIGNOFF_PARASITICS)
 foreach corner {slow fast} {
     set spef($corner) $parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
-    if {![file exists $spef($corner)] || [file mtime $spef($corner)] < [file mtime $build/final.odb]} {
-        error "no sign-off parasitics of the final layout at $spef($corner)"
+    if {![file exists $spef($corner)]} {
+        error "no sign-off parasitics of the routed layout at $spef($corner)"
     }
 }
+set fill_hold_margin 0.05
 
 kit_read_corners $macros {slow fast}
-read_db $build/final.odb
+read_db $build/eco.odb
 kit_parasitics
 set core_period 8.51
 set ::clock_tree_built 1
@@ -24,12 +25,15 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -violators > $build/signoff_eco_before.rpt
 stage_timing_report $build/signoff_eco_timing_before.rpt {slow fast}
+regexp {worst slack min (\S+)} [read_text $build/signoff_eco_timing_before.rpt] -> hold
+puts "routed layout on sign-off's parasitics: hold $hold ns, limits broken [expr {[file size $build/signoff_eco_before.rpt] > 0 ? "yes" : "no"}]"
 
 # repair within the margins of the route stage, then the touched nets are routed again around the rest
-if {[file size $build/signoff_eco_before.rpt] > 0} {
+if {[file size $build/signoff_eco_before.rpt] > 0 || $hold < $fill_hold_margin} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -hold -hold_margin $fill_hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental
