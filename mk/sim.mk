@@ -36,6 +36,20 @@ sim: $(SIM_DIR)/verilator/Vbombarral_tb ## every bench run in Verilator; each mu
 	echo "sim: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the bench's timing checks at the pins, each seen to fail: the run must stop with the check's message
+define bench_fault
+	@$(SIM_DIR)/verilator/Vbombarral_tb +test=$(1) +period_ns=$(CORE_PERIOD) +$(2) >$(SIM_DIR)/$(2).log 2>&1; \
+	status=$$?; grep -x '$(3)' $(SIM_DIR)/$(2).log && test $$status -ne 0 && ! grep -q '^BENCH PASS' $(SIM_DIR)/$(2).log
+endef
+
+.PHONY: sim-spi-select-fault sim-reset-release-fault
+
+sim-spi-select-fault: $(SIM_DIR)/verilator/Vbombarral_tb ## the spi run must stop when the host raises the select while SCK is high
+	$(call bench_fault,spi,spi_select_fault,BENCH FAIL spi: SPI select timing: select rose while SCK was high)
+
+sim-reset-release-fault: $(SIM_DIR)/verilator/Vbombarral_tb ## the reset_chip run must stop when rst_n rises in test mode while clk_core is high
+	$(call bench_fault,reset_chip,reset_release_fault,BENCH FAIL reset_chip: rst_n rose in test mode while clk_core was high)
+
 # random starts as the gate-level runs use them: every register, memory and bench variable from a seed, or all ones
 RANDOM_DIR := $(SIM_DIR)/random
 RANDOM_STARTS := ones seed1 seed2 seed3 seed4

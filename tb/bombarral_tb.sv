@@ -169,42 +169,40 @@ module bombarral_tb;
   real spi_hold_ns;
   real spi_gap_ns;
 
-  // one transaction at a time, run by its own process
+  // one transaction at a time, run by its own process. The select changes only while SCK is low: it rises
+  // spi_hold_ns after the last falling edge. +spi_select_fault lets the first transaction raise it in SCK-high
+  // time instead, which the select timing check below must stop.
+  bit spi_select_fault;
+
   initial begin
     spi_request = 1'b0;
+    spi_select_fault = $test$plusargs("spi_select_fault");
     forever begin
+      bit last;
       wait (spi_request);
       spi_in = 0;
       spi_cs_n = 1'b0;
       spi_mosi = spi_out[spi_bits - 1];
       #(spi_setup_ns);
       for (int i = 0; i < spi_bits; i++) begin
+        last = i == spi_stop_after || i == spi_bits - 1;
         spi_in = {spi_in[54:0], spi_miso};
         spi_sck = 1'b1;
-        if (i == spi_stop_after) begin
-          #(spi_hold_ns);
+        if (last && spi_select_fault) begin
+          spi_select_fault = 1'b0;
+          #(SCK_NS / 4.0);
           spi_cs_n = 1'b1;
+          #(SCK_NS / 4.0);
+        end else
           #(SCK_NS / 2.0);
-          spi_sck = 1'b0;
+        spi_sck = 1'b0;
+        if (last)
           break;
-        end
-        if (i < spi_bits - 1) begin
-          #(SCK_NS / 2.0);
-          spi_sck = 1'b0;
-          spi_mosi = spi_out[spi_bits - 2 - i];
-          #(SCK_NS / 2.0);
-        end else if (spi_hold_ns < SCK_NS / 2.0) begin
-          #(spi_hold_ns);
-          spi_cs_n = 1'b1;
-          #(SCK_NS / 2.0 - spi_hold_ns);
-          spi_sck = 1'b0;
-        end else begin
-          #(SCK_NS / 2.0);
-          spi_sck = 1'b0;
-          #(spi_hold_ns - SCK_NS / 2.0);
-          spi_cs_n = 1'b1;
-        end
+        spi_mosi = spi_out[spi_bits - 2 - i];
+        #(SCK_NS / 2.0);
       end
+      #(spi_hold_ns);
+      spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
       #(spi_gap_ns);
       spi_request = 1'b0;
@@ -212,7 +210,7 @@ module bombarral_tb;
   end
 
   task automatic spi_transfer(input int bits, input bit [55:0] out_bits, output bit [55:0] in_bits,
-                              input real setup_ns = 50.0, input real hold_ns = 50.0, input real gap_ns = 150.0,
+                              input real setup_ns = 50.0, input real hold_ns = 10.0, input real gap_ns = 150.0,
                               input int stop_after = -1);
     while (spi_lock)
       #(10.0);
@@ -230,13 +228,13 @@ module bombarral_tb;
   endtask
 
   task automatic reg_write(input int address, input bit [31:0] data, input real setup_ns = 50.0,
-                           input real hold_ns = 50.0, input real gap_ns = 150.0);
+                           input real hold_ns = 10.0, input real gap_ns = 150.0);
     bit [55:0] in_bits;
     spi_transfer(48, {8'd0, 1'b1, 15'(address), data}, in_bits, setup_ns, hold_ns, gap_ns);
   endtask
 
   task automatic reg_read(input int address, output bit [31:0] data, input real setup_ns = 50.0,
-                          input real hold_ns = 50.0, input real gap_ns = 150.0);
+                          input real hold_ns = 10.0, input real gap_ns = 150.0);
     bit [55:0] in_bits;
     spi_transfer(56, {1'b0, 15'(address), 8'h00, 32'h0}, in_bits, setup_ns, hold_ns, gap_ns);
     check(in_bits[55:32] == 0, $sformatf("MISO not low before the data of a read of 0x%04h: %06h", address,
@@ -252,6 +250,47 @@ module bombarral_tb;
           $sformatf("register 0x%04h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, data,
                     expected, mask));
   endtask
+
+  // Select timing at the pins. The multicycle paths from spi_cs_n to the falling SCK edge hold only if the host
+  // changes the select while SCK is low, 10 ns after the last rising edge and 10 ns before the next one, so a
+  // select edge elsewhere ends the run as a bench error.
+  real sck_rise_ns = -1.0e6;
+  real sck_fall_ns = -1.0e6;
+  real select_edge_ns = -1.0e6;
+
+  function automatic void select_timing_error(string reason);
+    $display("[%0t] SPI HOST %s", $realtime, reason);
+    $display("BENCH FAIL %s: SPI select timing: %s", test_name, reason);
+    $fatal(1, "SPI select timing");
+  endfunction
+
+  always @(spi_cs_n)
+    if (!test_mode && $realtime > 0.0) begin
+      if (spi_sck !== 1'b0 || sck_fall_ns >= $realtime)
+        select_timing_error($sformatf("select %s while SCK was high", spi_cs_n ? "rose" : "fell"));
+      else if ($realtime - sck_rise_ns < 10.0)
+        select_timing_error($sformatf("select %s %.1f ns after a rising SCK edge", spi_cs_n ? "rose" : "fell",
+                                      $realtime - sck_rise_ns));
+      select_edge_ns = $realtime;
+    end
+
+  always @(posedge spi_sck) begin
+    if (!test_mode && $realtime - select_edge_ns < 10.0)
+      select_timing_error($sformatf("rising SCK edge %.1f ns after the select changed", $realtime - select_edge_ns));
+    sck_rise_ns = $realtime;
+  end
+
+  always @(negedge spi_sck)
+    sck_fall_ns = $realtime;
+
+  // With test_mode high every reset follows rst_n directly and the constraints take no hold check from it, so
+  // rst_n must rise only while clk_core is low, half a period clear of the rising edge
+  always @(posedge rst_n)
+    if (test_mode === 1'b1 && clk_core !== 1'b0) begin
+      $display("[%0t] RESET rst_n rose in test mode while clk_core was high", $realtime);
+      $display("BENCH FAIL %s: rst_n rose in test mode while clk_core was high", test_name);
+      $fatal(1, "rst_n release in test mode");
+    end
 
   // MISO stays low while the select is high
   always @(posedge clk_core)

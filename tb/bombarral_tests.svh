@@ -416,7 +416,10 @@ task automatic core_clocked_read(input int address, output bit [31:0] data);
   check(spi_miso === 1'b0, "spi_miso not low during the chip reset in test mode");
   spi_cs_n = 1'b0;
   spi_mosi = out_bits[55];
-  @(negedge clk_core);
+  if ($test$plusargs("reset_release_fault"))
+    @(posedge clk_core);
+  else
+    @(negedge clk_core);
   #(core_period_ns / 8.0);
   rst_n = 1'b1;
   reset_release_ns = $realtime;
@@ -710,7 +713,8 @@ task automatic test_spi();
   reg_read(REG_IRQ_ENABLE, value, 10.0, 10.0, 100.0);
   check(value == 32'h0002_0007, $sformatf("IRQ_ENABLE after SCK pulses with the select high read 0x%08h", value));
 
-  // back-to-back with 10 ns set-up and hold
+  // back-to-back, the select set up 10 ns before the first rising SCK edge and raised 10 ns after the last
+  // falling one
   reg_write(REG_IRQ_ENABLE, 32'h0002_A5A5, 10.0, 10.0, 100.0);
   reg_read(REG_IRQ_ENABLE, value, 10.0, 10.0, 100.0);
   check(value == 32'h0002_A5A5, $sformatf("IRQ_ENABLE read back 0x%08h", value));
@@ -724,7 +728,7 @@ task automatic test_spi();
   wait_until(reset_release_ns + CLEAR_NS);
   reg_expect(REG_STATUS, 0, 32'h0000_003F, "STATUS after the table clear");
 
-  // a write whose select rises 10 ns after its last bit, read right after
+  // a write whose select rises 10 ns after its last falling SCK edge, read right after
   reg_write(REG_RESERVE, 32'd77, 10.0, 10.0, 100.0);
   reg_read(REG_RESERVE, value, 10.0, 10.0, 100.0);
   check(value == 77, $sformatf("RESERVE read back %0d", value));
