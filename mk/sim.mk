@@ -50,6 +50,51 @@ sim-spi-select-fault: $(SIM_DIR)/verilator/Vbombarral_tb ## the spi run must sto
 sim-reset-release-fault: $(SIM_DIR)/verilator/Vbombarral_tb ## the reset_chip run must stop when rst_n rises in test mode while clk_core is high
 	$(call bench_fault,reset_chip,reset_release_fault,BENCH FAIL reset_chip: rst_n rose in test mode while clk_core was high)
 
+# The memory BIST with stuck cells planted in the kit's SRAM models. tb/sram_faults.sv binds into the macros, which
+# the sign-off bench must not do, so this bench is built apart. A fault run is seen to fail on a copy of the RTL
+# in which the BIST's link check for ones is removed, and on one in which the BIST write enable of the banks is
+# inverted, so that a read writes the expected value and returns it.
+FAULT_DIR := $(SIM_DIR)/faults
+FAULT_MUTANTS := link_ones bank_write
+FAULT_RTL_link_ones := rtl/swcore/mbist.sv
+FAULT_RTL_bank_write := rtl/swcore/sram_512x64.sv
+
+define fault_bench
+	@mkdir -p $(1)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+		--top-module bombarral_tb -Mdir $(1) -I. \
+		$(addprefix -v ,$(KIT_MODELS)) $(2) $(BENCH_FILES) tb/sram_faults.sv >$(1)/verilator.log 2>&1 \
+		|| { tail -n 30 $(1)/verilator.log; exit 1; }
+endef
+
+define fault_run
+	@$(1)/Vbombarral_tb +test=bist_faults +period_ns=$(CORE_PERIOD) >$(1)/bist_faults.log 2>&1; \
+	grep -E '^(stuck cell|\[[0-9]+\] BIST STATUS)' $(1)/bist_faults.log; grep -v '^- ' $(1)/bist_faults.log | tail -n 1
+endef
+
+$(FAULT_DIR)/rtl/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh tb/sram_faults.sv $(wildcard rtl/*/*.sv)
+	$(call fault_bench,$(@D),$(CHIP_FILES))
+
+$(FAULT_DIR)/%/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh tb/sram_faults.sv $(wildcard rtl/*/*.sv) tests/cases/tb_%.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/tb_$*.sed $(FAULT_RTL_$*) >$(@D)/$(notdir $(FAULT_RTL_$*))
+	@! cmp -s $(FAULT_RTL_$*) $(@D)/$(notdir $(FAULT_RTL_$*)) || { echo "tb_$*.sed changed nothing"; exit 1; }
+	$(call fault_bench,$(@D),$(patsubst $(FAULT_RTL_$*),$(@D)/$(notdir $(FAULT_RTL_$*)),$(CHIP_FILES)))
+
+.PHONY: sim-bist-faults sim-bist-faults-mutants
+
+sim-bist-faults: $(FAULT_DIR)/rtl/Vbombarral_tb ## memory BIST fails with a stuck cell in bank 0, way 0 and the link RAM in turn, and passes without
+	$(call fault_run,$(FAULT_DIR)/rtl)
+	@test $$(grep -c '^stuck cell' $(FAULT_DIR)/rtl/bist_faults.log) -eq 3
+	@test "$$(grep -v '^- ' $(FAULT_DIR)/rtl/bist_faults.log | tail -n 1)" = "BENCH PASS"
+
+sim-bist-faults-mutants: $(foreach mutant,$(FAULT_MUTANTS),$(FAULT_DIR)/$(mutant)/Vbombarral_tb) ## the BIST fault run must fail on both edited copies of the RTL
+	@for mutant in $(FAULT_MUTANTS); do \
+		$(FAULT_DIR)/$$mutant/Vbombarral_tb +test=bist_faults +period_ns=$(CORE_PERIOD) >$(FAULT_DIR)/$$mutant/bist_faults.log 2>&1; \
+		last=$$(grep -v '^- ' $(FAULT_DIR)/$$mutant/bist_faults.log | tail -n 1); echo "$$mutant: $$last"; \
+		case "$$last" in "BENCH FAIL bist_faults: STATUS reads "*) ;; *) exit 1 ;; esac; \
+	done
+
 # random starts as the gate-level runs use them: every register, memory and bench variable from a seed, or all ones
 RANDOM_DIR := $(SIM_DIR)/random
 RANDOM_STARTS := ones seed1 seed2 seed3 seed4

@@ -95,6 +95,9 @@ module bombarral_tb;
   bit quiet;
   real reset_release_ns;
 
+  // macro whose stuck cell tb/sram_faults.sv plants: 0 none, 1 bank 0, 2 way 0, 3 the link RAM
+  int stuck_macro = 0;
+
   int rx_good_slack[PORTS];
   int rx_error_slack[PORTS];
   int rx_drop_slack[PORTS];

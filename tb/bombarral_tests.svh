@@ -1205,6 +1205,53 @@ task automatic test_bist();
 endtask
 
 // ------------------------------------------------------------------------------------------------
+// memory BIST with a stuck cell in bank 0, way 0 and the link RAM in turn, then without. The cells are planted
+// by tb/sram_faults.sv, which only the fault targets build, so this run is left out of the bench runs.
+// STATUS holds one fail flag for all seven SRAMs, so each pass plants a single fault, and it is stopped by a
+// release of the core switching reset once the flag is seen.
+
+task automatic test_bist_faults();
+  string names[$];
+  bit [31:0] value;
+  real start_ns;
+  real bist_cycles;
+  start_chip();
+  reg_write(REG_CONTROL, 32'h1);
+  quiet = 1'b1;
+  names = '{"bank 0 (512x64)", "way 0 (512x32)", "the link RAM (256x16)"};
+  foreach (names[i]) begin
+    stuck_macro = i + 1;
+    reg_write(REG_CONTROL, 32'h5);
+    start_ns = $realtime - 200.0;
+    do
+      reg_read(REG_STATUS, value);
+    while (!value[5] && !value[4] && $realtime - start_ns < 300000.0);
+    $display("[%0t] BIST STATUS 0x%02h %.0f cycles after its start, stuck cell in %s", $realtime, value[5:0],
+             ($realtime - start_ns) / core_period_ns, names[i]);
+    check(value[5] && value[0], $sformatf("STATUS reads 0x%08h in a BIST run with a stuck cell in %s", value,
+                                          names[i]));
+    stuck_macro = 0;
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_STATUS, 32'h30, 32'h0000_0039, $sformatf("BIST stopped after a stuck cell in %s", names[i]));
+    reg_write(REG_CONTROL, 32'h1);
+  end
+
+  // the same cells written afresh by a whole test without a fault
+  reg_write(REG_CONTROL, 32'h5);
+  start_ns = $realtime - 200.0;
+  reg_expect(REG_STATUS, 32'h9, 32'h0000_0039, "BIST busy after the stuck cells");
+  do
+    reg_read(REG_STATUS, value);
+  while (!value[4] && $realtime - start_ns < 300000.0);
+  bist_cycles = ($realtime - start_ns) / core_period_ns;
+  $display("[%0t] BIST STATUS 0x%02h %.0f cycles after its start, no stuck cell", $realtime, value[5:0],
+           bist_cycles);
+  check(value[5:3] == 3'b010 && value[0], $sformatf("STATUS after BIST without a stuck cell reads 0x%08h", value));
+  reg_write(REG_CONTROL, 32'h0);
+  quiet = 1'b0;
+endtask
+
+// ------------------------------------------------------------------------------------------------
 // full descriptor queues, multicast copies that meet one, and bulk frames dropped and released
 
 task automatic test_overload();
@@ -1683,6 +1730,15 @@ initial begin
   if (test_name == "bist") begin
     test_found = 1'b1;
     test_bist();
+    finish_run();
+  end
+end
+
+initial begin
+  @(tests_start);
+  if (test_name == "bist_faults") begin
+    test_found = 1'b1;
+    test_bist_faults();
     finish_run();
   end
 end
