@@ -8,7 +8,6 @@ stage_read_constraints $sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set hold_margin 0.05
 set iterations 64
 set time_limit 2700
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -49,19 +48,43 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 
-# Sign-off reads a few hold misses in the shift mode at first stages of synchronizers in the north ports, where
-# the flow, which repairs that mode on placement estimates, found 0.4 ns to spare. Each such pin gets a delay
-# cell, 0.3 ns at the fast corner, which its func bound of 8.5 ns from the source register easily allows.
-set shift_misses {}
+# Sign-off reads a few thin hold paths in the shift mode, mostly into the first stages of synchronizers and
+# into the partition's ingress pins, where the flow, which repairs that mode on placement estimates, found
+# 0.4 ns to spare. Each pin under the margin that the metal fill's coupling takes gets a delay cell, 0.3 ns at
+# the fast corner, where its func setup slack allows it (these have over 6 ns)
+set fill_hold_margin 0.05
+set setup_room 2.0
+set shift_thin {}
 foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
   set channel [open $::env(BOMBARRAL_SIGNOFF_TIMING)/shift/$corner/sta.tsv]
   foreach line [split [read $channel] \n] {
     lassign [split $line \t] kind side check - slack pin
-    if {$kind eq "slack" && $side eq "min" && $check eq "hold" && $slack < 0} {
-      dict set shift_misses $pin $slack
+    if {$kind eq "slack" && $side eq "min" && $check eq "hold" && $slack < $fill_hold_margin} {
+      dict set shift_thin $pin $slack
     }
   }
   close $channel
+}
+set func_setup {}
+set channel [open $::env(BOMBARRAL_SIGNOFF_TIMING)/func/slow_1p08V_125C/sta.tsv]
+foreach line [split [read $channel] \n] {
+  lassign [split $line \t] kind side check - slack pin
+  if {$kind eq "slack" && $side eq "max" && $check eq "setup"} {
+    if {![dict exists $func_setup $pin] || $slack < [dict get $func_setup $pin]} {
+      dict set func_setup $pin $slack
+    }
+  }
+}
+close $channel
+set shift_misses {}
+dict for {pin slack} $shift_thin {
+  if {![dict exists $func_setup $pin]} {
+    error "shift-mode hold of $pin is $slack ns, and its func setup slack is not in sign-off's table"
+  }
+  if {[dict get $func_setup $pin] < $setup_room} {
+    error "shift-mode hold of $pin is $slack ns, and its func setup slack of [dict get $func_setup $pin] ns leaves no room for a delay cell"
+  }
+  dict set shift_misses $pin $slack
 }
 dict for {pin slack} $shift_misses {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
@@ -69,11 +92,14 @@ dict for {pin slack} $shift_misses {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name shift_hold -net_name shift_hold
 }
-puts "shift-mode hold misses mended: [dict size $shift_misses]"
+puts "shift-mode hold paths under $fill_hold_margin ns mended: [dict size $shift_misses]"
 
+# The reroute of the repaired nets costs up to 0.2 ns on the long register read paths from the port units, so
+# setup aims that far ahead, and the hold cells that follow may not shrink the cells it sized
+set setup_margin 0.2
 repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $fill_hold_margin -skip_size_down
 detailed_placement
 check_placement
 
