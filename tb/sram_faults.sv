@@ -1,5 +1,5 @@
-// Stuck cells in the kit's SRAM models for the bist_faults run. The binds reach inside the design, so this file
-// is built only by the own fault targets and never into the sign-off bench.
+// Stuck cells in the kit's SRAM models for the bist_faults run. The binds reach inside the design, which the
+// sign-off bench must not do, so only make sim-bist-faults and sim-bist-faults-mutants build this file.
 
 package sram_faults;
   function automatic bit has_part(string name, string part);
