@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's
 own hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J
-were found later, in the models, the bench and sign-off's runs. Bench runs are named by their ``+test`` name and
+were found later, in the models, the bench and sign-off's runs, and K to O in a review of the closing runs. Bench runs are named by their ``+test`` name and
 flow runs by their make target.
 
 .. list-table::
@@ -162,3 +162,41 @@ flow runs by their make target.
      - serious
      - The bypasses are a mux cell of their own (``reset_mux``).
      - sign-off's crossing check on the final layout (run ``bombarral_freeze_01``)
+   * - K
+     - The select's path into ``u_reset.u_select_sync`` carries the specification's SCK-referenced input delay of
+       90 ns, so no bound of one core period can hold it. It was removed by a false path, which the crossing check
+       counts as an unbounded crossing (``constrained``, ``crossings/func`` and ``crossings/bist``).
+     - minor
+     - The path is bounded at 98.5 ns from the SCK edge: the 90 ns board delay and 8.5 ns, one core period, for the
+       pad and the wire to the synchronizer, with no hold check. The clk_core-referenced copy of the select's
+       input delay is gone, and so is the placement's own check of it.
+     - sign-off's ``constrained`` check, 26 of 26 items (runs bombarral_signoff_03 and bombarral_release_01)
+   * - L
+     - The multicycle paths from ``spi_cs_n`` to the falling SCK edge assume a host that changes the select only
+       while SCK is low and sets it up before the next rising edge. Nothing held the bench's host to that.
+     - minor
+     - An assertion at the chip's SPI pins stops every bench run whose host breaks the assumption.
+     - every bench run; ``make sim-spi-select-fault`` moves one select edge into SCK-high time and must fail (run
+       bench_03)
+   * - M
+     - The partition's repair on sign-off's parasitics was a separate step on the parasitics of an earlier whole
+       run, so a clean ``make signoff`` gave a partition other than the one signed off.
+     - serious
+     - The repair is a stage of the partition's build: sign-off extracts and times the routed layout, the last ECO
+       repairs on those parasitics, and the views and GDS follow the final layout.
+     - ``make signoff`` from a clean checkout (run release_01)
+   * - N
+     - Shift-mode hold at the fast corner was met by 0.004 ns, and no timing run holds the metal fill's coupling,
+       since sign-off extracts from the DEF.
+     - minor
+     - The fill's effect is estimated from the fill beside each net of both levels (``make fill-coupling``), and the
+       last ECO mends every shift-mode hold path under 0.05 ns and repairs func hold to 0.05 ns, above that estimate.
+     - run release_01, ``make fill-coupling``
+   * - O
+     - The memory BIST was never seen to fail, and two of the partition's mutants (8, the bank BIST's write
+       enable, and 102, the link check for ones) survived the draw.
+     - minor
+     - The bench run ``bist_faults`` plants a stuck cell in bank 0, way 0 and the link RAM in turn, one per BIST
+       pass, and a whole test without one must pass. It is built apart from the sign-off bench, whose design check
+       allows no bind into the macros, so sign-off's draw still counts both mutants as survivors.
+     - ``make sim-bist-faults``, ``make sim-bist-faults-mutants`` (run bench_03)
