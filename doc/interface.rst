@@ -90,8 +90,8 @@ RMII outputs are valid within 12 ns of that edge into 10 pF and held 2 ns. MOSI 
 Clocks and resets
 -----------------
 
-``clk_core``, ``clk_ref`` and ``spi_sck`` are asynchronous to each other. ``spi_sck`` runs only while the select
-is low. With ``test_mode`` high the registers of ``clk_ref`` and ``spi_sck`` are clocked from ``clk_core`` and the
+``clk_core``, ``clk_ref`` and ``spi_sck`` are asynchronous to each other. ``spi_sck`` is ignored while the
+select is high. With ``test_mode`` high the registers of ``clk_ref`` and ``spi_sck`` are clocked from ``clk_core`` and the
 reset synchronizers are bypassed, so that ``rst_n`` is controllable from the pins.
 
 .. list-table::
@@ -331,7 +331,9 @@ SPI
 ---
 
 SPI is mode 0, most significant bit first. MOSI and the select are sampled on the rising SCK edge, and MISO changes
-on the falling edge. Each transaction accesses one 32-bit register.
+on the falling edge. Each transaction accesses one 32-bit register. The select must change only while SCK is low,
+at least 10 ns after a rising SCK edge and 10 ns before the next, because it also clears the shift-out register
+that the falling edge clocks, and that clear is timed to the second falling edge after the select rises.
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +521,9 @@ Where requests meet
      - ignored; ``STATUS.bist_busy`` stays 0
    * - the core switching reset released while a BIST run is busy
      - the run ends with ``bist_done`` and ``bist_fail`` both set, so that a test cut short never reads as passed
+   * - a failing memory in a BIST run
+     - ``bist_fail`` is set as soon as a word reads back wrong, while ``bist_busy`` stays set until the run ends.
+       STATUS does not name the failing memory.
    * - a stamped frame while its record is valid
      - the record keeps the first frame and sets ``missed``
 
