@@ -97,7 +97,7 @@ SWCORE_CORNERS := slow typical fast
 # places the chip without routing the partition, takes them from the placed partition with ideal clocks
 SWCORE_VIEWS_FROM ?= final
 SWCORE_VIEWS_SOURCE := $(SWCORE_BUILD)/$(if $(filter placed,$(SWCORE_VIEWS_FROM)),place,final).odb
-$(SWCORE_BUILD)/views.key: $(SWCORE_VIEWS_SOURCE) FORCE
+$(SWCORE_BUILD)/views.key: $(SWCORE_BUILD)/$(if $(filter placed,$(SWCORE_VIEWS_FROM)),placed.def,final.odb) FORCE
 	$(call swcore_stamp,$(SWCORE_VIEWS_SOURCE) $(ROOT)/flow/swcore/views.tcl $(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC),$(SWCORE_CORNERS) $(SWCORE_VIEWS_FROM))
 
 $(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/views.key
