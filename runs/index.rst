@@ -178,3 +178,12 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.97% flat
+   * - `bench_03 <bench_03.rst>`_
+     - bombarral
+     - RTL bench, BIST fault run, mutant draw
+     - -
+     - -
+     - -
+     - -
+     - -
+     - select timing checked in every run; BIST fails on each planted cell; 26 of 30 and 14 of 20 partition mutants
