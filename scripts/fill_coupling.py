@@ -325,7 +325,9 @@ def measure_layer(metal):
     for x0, y0, x1, y1, net in boxes.astype(np.int64).tolist():
         wires.insert(db.PolygonWithProperties(db.Polygon(db.Box(x0, y0, x1, y1)), {0: net + 1}))
         plain.insert(db.Box(x0, y0, x1, y1))
-    wires.merge()
+    # Each wire box is checked on its own: the merged wires of a long net have outlines so large that the
+    # check spends its time on fill far from any wire. Same-net overlaps count twice, which errs high
+    wires.merged_semantics = False
     plain.merge()
     reach = round(job["lateral"][metal][0][-1] / dbu)
     near = plain.sized(reach + 1)
@@ -342,7 +344,9 @@ def measure_layer(metal):
              "fill_project_um2": project.area() * dbu ** 2, "fill_other_um2": other.area() * dbu ** 2}
 
     # lateral: wire edges facing fill on the same layer, through no other drawn metal
-    pairs = wires.separation_check(fill + wires + residue, reach, False, db.Region.Projection, None, None, None, True,
+    obstacles = fill + wires + residue
+    obstacles.merged_semantics = False
+    pairs = wires.separation_check(obstacles, reach, False, db.Region.Projection, None, None, None, True,
                                    db.Region.NoOppositeFilter, db.Region.NoRectFilter, False,
                                    db.Region.DifferentPropertiesConstraint, db.Region.NeverIncludeZeroDistance)
     lateral = np.zeros(nets)
