@@ -20,12 +20,11 @@ read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 stage_timing_report $build/signoff_eco_before.rpt $corners
 
 # On the same parasitics the flow clocks the clock gates about 0.4 ns later at the slow corner than sign-off does,
-# and the partition's clock pin about 0.14 ns later at the fast corner, so both get that much more uncertainty
+# so they get that much more setup uncertainty. At the partition's inputs the flow and sign-off read the same hold
+# slack (0.007 ns at the worst), since the partition's views are written one corner a session
 set gate_setup_margin 0.45
-set partition_hold_margin 0.15
 set gate_clocks [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == CLK"]
 set_clock_uncertainty -setup [expr {0.25 + $gate_setup_margin}] $gate_clocks
-set_clock_uncertainty -hold [expr {0.05 + $partition_hold_margin}] [get_pins u_swcore/clk_core]
 puts "clock gates with more setup uncertainty: [llength $gate_clocks]"
 
 proc net_pins {} {
@@ -99,7 +98,9 @@ puts "shift-mode hold paths under $fill_hold_margin ns mended: [dict size $shift
 set setup_margin 0.2
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $fill_hold_margin -skip_size_down
+# Only ends under the fill margin get hold cells. The repair's own padding of every end that meets hold narrowly
+# added 1,900 cells for coupling that the margin already covers, and took the core over its 53%
+repair_timing -hold -hold_margin $fill_hold_margin -hold_missed_only -skip_size_down
 detailed_placement
 check_placement
 
