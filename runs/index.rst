@@ -187,3 +187,30 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - -
      - select timing checked in every run; BIST fails on each planted cell; 26 of 30 and 14 of 20 partition mutants
+   * - `swcore_signoff_04 <release_01.rst>`_
+     - swcore
+     - clean rebuild 1, whole sign-off, PASS
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, DRC and LVS clean
+     - 1.421 mm square, 76% utilization
+   * - `bombarral_signoff_03 <release_01.rst>`_
+     - bombarral
+     - clean rebuild 1, whole sign-off, PASS; own utilization check failed (53.13%)
+     - +0.263
+     - 0.000
+     - +0.089
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 53.13% flat
+   * - `swcore_release_01 <release_01.rst>`_
+     - swcore
+     - release run on clean rebuild 1, PASS
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, main rules
+     - 1.421 mm square, 76% utilization
