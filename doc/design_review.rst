@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's
 own hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J
-were found later, in the models, the bench and sign-off's runs, and K to O in a review of the closing runs. Bench runs are named by their ``+test`` name and
+were found later, in the models, the bench and sign-off's runs, K to O in a review of the closing runs, and P and Q in the clean rebuilds. Bench runs are named by their ``+test`` name and
 flow runs by their make target.
 
 .. list-table::
@@ -170,7 +170,8 @@ flow runs by their make target.
      - The path is bounded at 98.5 ns from the SCK edge: the 90 ns board delay and 8.5 ns, one core period, for the
        pad and the wire to the synchronizer, with no hold check. The clk_core-referenced copy of the select's
        input delay is gone, and so is the placement's own check of it.
-     - sign-off's ``constrained`` check, 26 of 26 items (runs bombarral_signoff_03 and bombarral_release_01)
+     - sign-off's ``constrained`` check, 26 of 26 items (runs bombarral_signoff_03, bombarral_signoff_04 and
+       bombarral_release_01)
    * - L
      - The multicycle paths from ``spi_cs_n`` to the falling SCK edge assume a host that changes the select only
        while SCK is low and sets it up before the next rising edge. Nothing held the bench's host to that.
@@ -184,14 +185,15 @@ flow runs by their make target.
      - serious
      - The repair is a stage of the partition's build: sign-off extracts and times the routed layout, the last ECO
        repairs on those parasitics, and the views and GDS follow the final layout.
-     - ``make signoff`` from a clean checkout (run release_01)
+     - ``make signoff`` from a clean checkout (runs release_01, release_02 and release_03)
    * - N
      - Shift-mode hold at the fast corner was met by 0.004 ns, and no timing run holds the metal fill's coupling,
        since sign-off extracts from the DEF.
      - minor
      - The fill's effect is estimated from the fill beside each net of both levels (``make fill-coupling``), and the
        last ECO mends every shift-mode hold path under 0.05 ns and repairs func hold to 0.05 ns, above that estimate.
-     - run release_01, ``make fill-coupling``
+       The same estimate takes up to @FILLSETUP@ from setup on long chip-level nets, which is listed as open.
+     - runs release_01 to release_03, ``make fill-coupling``
    * - O
      - The memory BIST was never seen to fail, and two of the partition's mutants (8, the bank BIST's write
        enable, and 102, the link check for ones) survived the draw.
@@ -200,3 +202,21 @@ flow runs by their make target.
        pass, and a whole test without one must pass. It is built apart from the sign-off bench, whose design check
        allows no bind into the macros, so sign-off's draw still counts both mutants as survivors.
      - ``make sim-bist-faults``, ``make sim-bist-faults-mutants`` (run bench_03)
+   * - P
+     - The last ECO's hold repair padded every end that met hold narrowly and gave the partition's inputs 0.15 ns
+       more hold uncertainty, although the flow and sign-off read the same slack there. Its 2,127 hold cells took
+       the flat utilization of the final layout to 53.13%, over the 53% that fixed the frozen outline.
+     - minor
+     - Hold cells go only to ends under the fill margin of 0.05 ns, and the partition's clock pin loses its 0.15 ns:
+       52.71% on the same routed layout, sign-off hold +0.052 ns. The pin's uncertainty was then set from flat
+       timing (finding Q).
+     - ``make check-utilization`` in ``make signoff`` (runs release_01 to release_03)
+   * - Q
+     - With hold cells only under the fill margin, sign-off read the partition's inputs at 0.0515 ns, but flat
+       timing of both netlists read the same path at 0.0046 ns. The partition's views read its inputs' hold up to
+       0.054 ns better than flat timing, so the fill margin held only in sign-off's timing.
+     - serious
+     - The last ECO gives the partition's clock pin 0.07 ns more hold uncertainty, so that the margin holds in
+       flat timing too.
+     - ``make flat-timing`` in ``make signoff`` and its summary of the boundary paths (runs release_02 and
+       release_03)

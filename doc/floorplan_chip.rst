@@ -334,8 +334,12 @@ database, DEF and netlist. The flow's extraction counts the stacked plates of ea
 about 1.6 pF of wire, where sign-off counts about 0.24 pF, and the flow repairs the shift mode on placement
 estimates. So sign-off extracts and times the routed layout, and a last ECO repairs on those parasitics, puts a
 delay cell ahead of each pin that misses hold in the shift mode there, and writes the final layout. On the same
-parasitics the flow clocks the clock gates and the partition's clock pin later than sign-off does, so that ECO
-adds 0.45 ns of setup uncertainty at the clock gates and 0.15 ns of hold uncertainty at the partition's clock pin.
+parasitics the flow clocks the clock gates later than sign-off does, so that ECO adds 0.45 ns of setup
+uncertainty at the clock gates. Its hold repair aims at 0.05 ns, the margin kept for the metal fill's coupling,
+and gives hold cells only to ends under it, since padding every end that met hold narrowly took the core over
+its 53% (runs/release_01.rst). The partition's clock pin gets 0.07 ns more hold uncertainty, because flat timing
+of both netlists reads the partition's inputs up to 0.054 ns less hold than the partition's views do
+(runs/release_02.rst).
 
 The GDS holds the kit's cell, pad and bond pad layouts and the partition's own GDS, whose copies of the kit's
 cells and vias replace those of the same name. Markers over the keep-out keep the kit's fill scripts out of it on

@@ -214,3 +214,21 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, main rules
      - 1.421 mm square, 76% utilization
+   * - `swcore_signoff_05 <release_02.rst>`_
+     - swcore
+     - clean rebuild 2, whole sign-off, PASS
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, DRC and LVS clean
+     - 1.421 mm square, 76% utilization
+   * - `bombarral_signoff_04 <release_02.rst>`_
+     - bombarral
+     - clean rebuild 2, whole sign-off, PASS; flat hold 0.0046 ns at a partition input
+     - +0.311
+     - 0.000
+     - +0.052
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.71% flat
