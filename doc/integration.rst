@@ -45,7 +45,7 @@ into its mouth.
      - ports 6 and 7, ``clk_core`` at (1,862.40, 2,147.04), ``reg_*``, ``bist_*``
 
 The figures are read from the final DEFs of both levels by ``make doc-partition-pins`` (run
-``bombarral_signoff_02`` for the chip, ``swcore_signoff_03`` for the partition). A span runs from the first to
+``bombarral_signoff_05`` for the chip, ``swcore_signoff_06`` for the partition). A span runs from the first to
 the last pin centre of the mouth, and the 1,549 signal pins are all on Metal5 or below. The supply pins are the
 TopMetal1 straps over the whole partition (section Power).
 
@@ -123,40 +123,45 @@ earliest and latest:
      - Fast (ns)
    * - ``clk_core``, partition clock pin ``u_swcore/clk_core``
      - 1
-     - 3.940
-     - 1.673
+     - 3.967
+     - 1.684
    * - ``clk_core``, inside the partition from its pin to its registers
      - 6,739
-     - 1.473 (1.397 to 1.660)
+     - 1.472 (1.397 to 1.657)
      - 0.660 (0.622 to 0.778)
    * - ``clk_core``, inside the partition from its pin to the SRAM clock pins
      - 16
-     - 0.696 (0.680 to 0.710)
-     - 0.333 (0.321 to 0.348)
+     - 0.691 (0.680 to 0.699)
+     - 0.332 (0.321 to 0.343)
    * - ``clk_core``, chip registers
      - 7,662
-     - 5.268 (4.843 to 5.643)
-     - 2.232 (2.045 to 2.399)
+     - 5.325 (4.968 to 5.639)
+     - 2.257 (2.097 to 2.405)
    * - ``clk_core``, interrupt register on the early trunk
      - 1
-     - 1.941
-     - 0.818
+     - 1.784
+     - 0.756
    * - ``clk_ref``, chip registers
      - 939
-     - 4.108 (3.692 to 4.409)
-     - 1.722 (1.553 to 1.835)
+     - 4.361 (3.935 to 4.650)
+     - 1.826 (1.654 to 1.943)
 
 The figures come from ``make doc-clock-insertion``, which reads the final database of each level with the
-kit's Liberty of one corner in each session and sign-off's parasitics of run ``bombarral_signoff_02`` (chip)
-and run ``swcore_signoff_03`` (partition). The chip's means agree with the clock arrivals that sign-off reports
+kit's Liberty of one corner in each session and sign-off's parasitics of run ``bombarral_signoff_05`` (chip)
+and run ``swcore_signoff_06`` (partition). The chip's means agree with the clock arrivals that sign-off reports
 in its own run to 1 ps. Inside the partition the tree is timed from an ideal edge at its pin.
 
 The clock stage balanced the tree on estimated wires, where the chip's registers came 1.462 ns after the
-partition's pin (Chip floorplan, section Clocks). On sign-off's parasitics they come 1.328 ns after it at the slow
-corner, 0.156 ns short of the view's insertion delay. The partition's registers are therefore 0.145 ns later than
-the mean of the chip's registers at the slow corner and 0.101 ns later at the fast one, and the views carry that
-skew into the chip's timing of every boundary path. The interrupt register is clocked 3.3 ns
+partition's pin (Chip floorplan, section Clocks). On sign-off's parasitics they come 1.358 ns after it at the slow
+corner, 0.126 ns short of the view's insertion delay. The partition's registers are therefore 0.114 ns later than
+the mean of the chip's registers at the slow corner and 0.087 ns later at the fast one, and the views carry that
+skew into the chip's timing of every boundary path. The interrupt register is clocked 3.5 ns
 ahead of the others at the slow corner (Chip floorplan, section Clocks).
+
+Flat timing of both netlists reads the hold of the partition's inputs up to 0.054 ns tighter at the fast corner
+than sign-off reads it through the views (runs/release_02.rst), and the cause within the views was not found.
+The chip's last ECO therefore gives the partition's clock pin 0.07 ns more hold uncertainty, and
+``make flat-timing`` reports the boundary paths of both ways beside sign-off's figures.
 
 Resets
 ------
@@ -210,5 +215,5 @@ Hand-off views
 
 The chip level reads the partition's LEF and Liberty views, never its netlist, and the flat timing of the two
 levels together uses both netlists and both SPEF files. The final chip layout was built on the routed views of
-the partition's final layout (run ``swcore_signoff_03``). The files that leave the project are listed in the
+the partition's final layout (run ``swcore_signoff_06``). The files that leave the project are listed in the
 Hand-off notes.

@@ -112,7 +112,7 @@ The estimate leaves 25 mV at the fast view in the side figure, where the first e
 connection, left 45 mV. An IOVSS connection above 3.94 nH on a side would exceed the budget there, 0.24 nH
 (about 0.2 mm of bond wire) more than the south IOVSS pad has, and the script fails for it (for example
 ``--inductance-nh 5``, one figure for every connection, gives 507 mV and exits with an error). The pad table is
-the frozen pad map's, and the final DEF of run ``bombarral_signoff_02`` places every I/O supply pad at its
+the frozen pad map's, and the final DEF of run ``bombarral_signoff_05`` places every I/O supply pad at its
 position there.
 
 The script was seen to fail on bad inputs (``make doc-switching-estimate-fault``): the 30 mA cell (721 mV),

@@ -2,32 +2,32 @@ name,figure,value
 bombarral,bench_priority_lost,0
 bombarral,bench_read_latency_cycles,6
 bombarral,bench_throughput_pct,100
-bombarral,cell_area_um2,965876
+bombarral,cell_area_um2,953135
 bombarral,core_area_um2,4.83019e+06
 bombarral,die_area_um2,8.2944e+06
-bombarral,excepted_endpoints,11110
-bombarral,exceptions,16
-bombarral,hold_slack_ns,0.003579
-bombarral,max_delays_ns,8.5
+bombarral,excepted_endpoints,11108
+bombarral,exceptions,15
+bombarral,hold_slack_ns,0.08087
+bombarral,max_delays_ns,107
 bombarral,multicycles,3
 bombarral,period_ns,8.51
-bombarral,power_mw,70.3735
-bombarral,setup_slack_ns,0.324754
-bombarral,synth_cells,31890
+bombarral,power_mw,70.0121
+bombarral,setup_slack_ns,0.257691
+bombarral,synth_cells,31840
 bombarral,timed_endpoints,76960
-bombarral,wire_length_um,2.97101e+06
+bombarral,wire_length_um,2.85325e+06
 swcore,bench_priority_lost,0
 swcore,bench_read_latency_cycles,6
 swcore,bench_throughput_pct,100
-swcore,cell_area_um2,710510
+swcore,cell_area_um2,712718
 swcore,core_area_um2,2.00658e+06
 swcore,die_area_um2,2.02004e+06
 swcore,excepted_endpoints,0
 swcore,exceptions,5
-swcore,hold_slack_ns,0.063915
+swcore,hold_slack_ns,0.09739
 swcore,period_ns,8.51
-swcore,power_mw,27.3106
-swcore,setup_slack_ns,0.404968
+swcore,power_mw,27.3098
+swcore,setup_slack_ns,0.411681
 swcore,synth_cells,24230
 swcore,timed_endpoints,59458
-swcore,wire_length_um,3.65895e+06
+swcore,wire_length_um,3.6656e+06
