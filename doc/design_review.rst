@@ -192,7 +192,8 @@ flow runs by their make target.
      - minor
      - The fill's effect is estimated from the fill beside each net of both levels (``make fill-coupling``), and the
        last ECO mends every shift-mode hold path under 0.05 ns and repairs func hold to 0.05 ns, above that estimate.
-       The same estimate takes up to @FILLSETUP@ from setup on long chip-level nets, which is listed as open.
+       The same estimate takes up to 0.436 ns from setup on the chip's register-read paths, to -0.124 ns, which is
+       listed as open.
      - runs release_01 to release_03, ``make fill-coupling``
    * - O
      - The memory BIST was never seen to fail, and two of the partition's mutants (8, the bank BIST's write

@@ -13,11 +13,14 @@ read latency is missing.
    * - Item
      - Value
    * - run
-     - release run
+     - clean rebuild 3 (runs/release_03.rst): ``make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record``
+       from a fresh clone, then ``make handoff`` and the chip's release run
    * - commit
-     - release run
+     - ``1d51070`` (build inputs of ``ee568ea``)
    * - sign-off
-     - the whole runs of both levels in ``build/signoff/bombarral`` and ``build/signoff/swcore``
+     - SIGNOFF PASS in the whole runs ``swcore_signoff_06`` and ``bombarral_signoff_05`` (``build/signoff/swcore``
+       and ``build/signoff/bombarral``), and in the release runs ``bombarral_release_01`` and, on the same
+       partition files, ``swcore_release_01``
 
 Package
 -------
@@ -98,15 +101,18 @@ its port budgets.
 What no check saw
 -----------------
 
-The chip's sign-off is OPEN on the crossing check's listed fault alone (run ``bombarral_signoff_02``). Besides
-that, the following lie outside every check:
+Both levels pass their whole sign-off and their release runs. The following lie outside every check:
 
 * Coupling to the metal fill. The fill is added to the GDS only, after the final DEF is written, and sign-off
-  extracts its parasitics from the DEF, so no timing figure counts the fill's capacitance.
+  extracts its parasitics from the DEF, so no sign-off figure counts the fill's capacitance. ``make
+  fill-coupling`` estimates it from the final GDS as grounded capacitance to the fill beside and above and below
+  each wire (runs/release_03.rst). Hold keeps its 0.05 ns margin (no end under 0.2 ns loses more than
+  18.6 ps), but setup at the slow corner on the register-read paths into ``u_regs.latency_pair`` loses up to
+  0.436 ns and reads -0.124 ns in flat timing with the fill taken as grounded, an upper bound. That setup is open.
 * The pad cells' inside. DRC and LVS take the kit's pad, corner, filler and bond pad cells as black boxes (and
   the partition, which its own run checks). The 1,013 markers inside them where a bond pad meets its I/O cell
   (rules ``Pad.fR_M2`` to ``Pad.fR_M5``, ``Pad.fR_TM1`` and ``Pad.fR_TM2``) are not counted (run
-  ``bombarral_signoff_02``).
+  ``bombarral_signoff_05``).
 * The I/O supplies in the IR drop. The static IR drop is fed at the four VDD and four VSS pads, does not analyse
   ``IOVDD`` and ``IOVSS``, and leaves out the pads' own current.
 * The package. The I/O supply noise of the Switching estimate rests on an assumed QFN-88 lead geometry and

@@ -232,3 +232,30 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.71% flat
+   * - `swcore_signoff_06 <release_03.rst>`_
+     - swcore
+     - clean rebuild 3 (release 1.0), whole sign-off, PASS
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, DRC and LVS clean
+     - 1.421 mm square, 76% utilization
+   * - `bombarral_signoff_05 <release_03.rst>`_
+     - bombarral
+     - clean rebuild 3 (release 1.0), whole sign-off, PASS; every own check passes
+     - +0.258
+     - 0.000
+     - +0.081
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.75% flat
+   * - `bombarral_release_01 <release_03.rst>`_
+     - bombarral
+     - release run on clean rebuild 3
+     - +0.258
+     - 0.000
+     - +0.081
+     - -
+     - 0 markers, main rules and density
+     - 2.88 mm die, 52.75% flat
