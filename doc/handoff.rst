@@ -14,13 +14,13 @@ read latency is missing.
      - Value
    * - run
      - clean rebuild 3 (runs/release_03.rst): ``make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record``
-       from a fresh clone, then ``make handoff`` and the chip's release run
+       from a fresh clone, then ``make handoff`` and the release runs of both levels
    * - commit
      - ``1d51070`` (build inputs of ``ee568ea``)
    * - sign-off
      - SIGNOFF PASS in the whole runs ``swcore_signoff_06`` and ``bombarral_signoff_05`` (``build/signoff/swcore``
-       and ``build/signoff/bombarral``), and in the release runs ``bombarral_release_01`` and, on the same
-       partition files, ``swcore_release_01``
+       and ``build/signoff/bombarral``), and in the release runs ``bombarral_release_01`` and
+       ``swcore_release_02``
 
 Package
 -------

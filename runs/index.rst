@@ -259,3 +259,12 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, main rules and density
      - 2.88 mm die, 52.75% flat
+   * - `swcore_release_02 <release_03.rst>`_
+     - swcore
+     - release run on clean rebuild 3
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, main rules
+     - 1.421 mm square, 76% utilization

@@ -7,8 +7,8 @@ Release 1.0 was built from a fresh clone of commit ``1d51070``, whose build inpu
 SIGNOFF_FLAGS=--record`` rebuilt both levels to GDS, ECOs included, in 70 minutes, ran the whole sign-off
 of the partition (run ``swcore_signoff_06``) and of the chip (run ``bombarral_signoff_05``), and then the
 project's own checks. Both whole runs give SIGNOFF PASS and every own check passes. ``make handoff``, the chip's
-release run (``signoff run signoff/bombarral.toml --release -j 8``, run ``bombarral_release_01``) and the fill
-coupling estimate followed on the same build.
+release run (``signoff run signoff/bombarral.toml --release -j 8``, run ``bombarral_release_01``), the fill
+coupling estimate and the partition's release run (run ``swcore_release_02``) followed on the same build.
 
 .. image:: release_03.png
    :alt: Final chip layout: pad ring, swcore at the centre, the routed ring of port units, keep-out at the north-east
@@ -47,6 +47,14 @@ Sign-off
          note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       19 of 19 items passed
    SIGNOFF PASS bombarral: 31 passed; not applicable: frozen, rebuilt, faults
+
+   swcore, --release (run swcore_release_02)
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS swcore: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 The partition was rebuilt as in the earlier clean rebuilds, with the same counts, slack and figures, and the
 chip as well up to its routed database. The chip differs from them only in its last ECO.
@@ -221,14 +229,13 @@ notes list each file.
 What was not run
 ----------------
 
-The partition's release run was not repeated on this build. It passed in clean rebuild 1 (run
-``swcore_release_01``) on partition files that are identical to these: the DEF, netlist, LEF and Liberty views
-byte for byte, and the GDS but for its dates. The first start of this rebuild, with
+The partition's files are identical to those of clean rebuild 1: the DEF, netlist, LEF and Liberty views byte
+for byte, and the GDS but for its dates. The first start of this rebuild, with
 ``SIGNOFF_FLAGS="--release --record"`` so that the whole runs would be the release runs, was refused by the
 command at the partition's whole run (``SIGNOFF ERROR: CI and releases compare figures with the record; write it
 in a run of your own``), and ``make signoff`` was started again from a fresh clone with ``--record`` alone.
 
-The whole runs ran the kit's extra DRC rules, and the chip's release run leaves them out, as the command does at a
+The whole runs ran the kit's extra DRC rules, and the release runs leave them out, as the command does at a
 release of over 10,000 cells. The record check compared nothing in the whole runs, since ``--record`` wrote their
 figures; the release run compared its figures with them. CI was not run again on this commit; its steps and their
 inputs are those of commit ``45ef9dd`` (runs/release_01.rst).

@@ -45,16 +45,14 @@ with sign-off's extraction and 5% derates unless the row says otherwise. runs/in
 | DRC (density included) and LVS | clean | both levels: 0 markers with the main and extra rules and density, LVS clean | swcore_signoff_06, bombarral_signoff_05 |
 | Coverage | 90% of lines and branches | 98.4% and 97.3% (chip run), 98.3% and 97.6% (partition run) | bombarral_signoff_05, swcore_signoff_06 |
 | Mutants | 85% of 30, 70% of 20 in control | partition draw 86.7% and 70%; chip draw 86.7% and 95% | swcore_signoff_06, bombarral_signoff_05 |
-| Sign-off | SIGNOFF PASS | PASS at both levels; release runs PASS, nothing open | swcore_signoff_06, bombarral_signoff_05, bombarral_release_01, swcore_release_01 |
+| Sign-off | SIGNOFF PASS | PASS at both levels; release runs PASS, nothing open | swcore_signoff_06, bombarral_signoff_05, swcore_release_02, bombarral_release_01 |
 
 ## Release 1.0
 
 Release 1.0 is tag `v1.0`. Its build inputs are those of commit `1d51070`. From a fresh clone of it, with an
-empty build folder, `make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record`, `make handoff` and
-`signoff run signoff/bombarral.toml --release` were run (runs/release_03.rst). The partition's release run was
-made in clean rebuild 1 (run swcore_release_01, runs/release_01.rst) on partition files that are identical to
-the release's (DEF, netlist and views byte for byte, the GDS but for its dates), since no later commit changed
-what the partition is built from. It was not repeated on the release build for lack of time. The tagged commit
+empty build folder, `make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record`, `make handoff`,
+`signoff run signoff/bombarral.toml --release` and `signoff run signoff/swcore.toml --release` were run
+(runs/release_03.rst). The tagged commit
 adds the run's figures to the documents and records, and changes no file that the build reads but runs/signoff.csv,
 which now holds the figures that the run recorded. The hand-off
 package, and what no check saw, are listed in the Hand-off notes.
