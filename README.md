@@ -49,13 +49,12 @@ with sign-off's extraction and 5% derates unless the row says otherwise. runs/in
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its build inputs are those of commit `1d51070`. From a fresh clone of it, with an
-empty build folder, `make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record`, `make handoff`,
-`signoff run signoff/bombarral.toml --release` and `signoff run signoff/swcore.toml --release` were run
-(runs/release_03.rst). The tagged commit
-adds the run's figures to the documents and records, and changes no file that the build reads but runs/signoff.csv,
-which now holds the figures that the run recorded. The hand-off
-package, and what no check saw, are listed in the Hand-off notes.
+Release 1.0 is tag `v1.0`. Its build inputs are those of commit `1d51070`. From a fresh clone of it, with an empty
+build folder, `make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record`, `make handoff`, `signoff run
+signoff/bombarral.toml --release` and `signoff run signoff/swcore.toml --release` were run (runs/release_03.rst).
+The tagged commit adds the run's figures to the documents and records, and changes no file that the build reads but
+runs/signoff.csv, which now holds the figures that the run recorded. The hand-off package, and what no check saw,
+are listed in the Hand-off notes.
 
 ## What is closed and what is open
 
