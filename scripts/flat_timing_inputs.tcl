@@ -113,6 +113,50 @@ proc rename_in_netlist {netlist names path} {
     return $netlist
 }
 
+# The timer joins a net that crosses a partition pin from both files, but keeps only the grounded part of the
+# partition's side: coupling to its other nets was lost on every port net (up to 8 fF on a 20 fF net, 40 ps
+# of hold at the slow corner). Coupling counts as grounded in this timer anyway, so on port nets it is
+# written as ground capacitance at the node that the net owns
+proc ground_port_coupling {spef} {
+    set pieces [split [string map [list "\n*D_NET " \x01] $spef] \x01]
+    set result [list [lindex $pieces 0]]
+    set grounded 0
+    foreach piece [lrange $pieces 1 end] {
+        set cap [string first "\n*CAP\n" $piece]
+        set res [string first "\n*RES" $piece $cap]
+        if {$cap < 0 || [string first "\n*P " [string range $piece 0 $cap]] < 0} {
+            lappend result $piece
+            continue
+        }
+        if {$res < 0} {
+            set res [string first "\n*END" $piece $cap]
+        }
+        regexp {^(\S+)} $piece -> index
+        set own [dict create]
+        foreach {-> kind name} [regexp -all -inline -line {^\*(P|I) (\S+) } [string range $piece 0 $cap]] {
+            dict set own $name 1
+        }
+        set lines {}
+        foreach line [split [string range $piece $cap+6 $res] \n] {
+            set fields [regexp -all -inline {\S+} $line]
+            if {[llength $fields] == 4} {
+                lassign $fields number first second value
+                if {[dict exists $own $first] || [string equal -length [string length $index:] $index: $first]} {
+                    set line "$number $first $value"
+                } elseif {[dict exists $own $second] || [string equal -length [string length $index:] $index: $second]} {
+                    set line "$number $second $value"
+                } else {
+                    fail "port net $index: coupling $number joins no node of its own"
+                }
+                incr grounded
+            }
+            lappend lines $line
+        }
+        lappend result [string range $piece 0 $cap+5][join $lines \n][string range $piece $res+1 end]
+    }
+    return [list [join $result "\n*D_NET "] $grounded]
+}
+
 if {[catch {
     set inputs [open $out/inputs.txt w]
     foreach {level netlist_path spef_dir} [list chip $chip_netlist $chip_spef_dir partition $partition_netlist $partition_spef_dir] {
@@ -125,10 +169,13 @@ if {[catch {
             }
             set shared $found
             if {[dict size $shared]} {
-                spit $out/${level}_$corner.spef [rename_in_spef $spef $shared]
-            } else {
-                file copy -force $spef_dir/$corner.spef $out/${level}_$corner.spef
+                set spef [rename_in_spef $spef $shared]
             }
+            if {$level eq "partition"} {
+                lassign [ground_port_coupling $spef] spef grounded
+                puts $inputs "$level grounded $corner $grounded coupling capacitors on port nets"
+            }
+            spit $out/${level}_$corner.spef $spef
             puts $inputs "$level spef $corner [file normalize $spef_dir/$corner.spef] [clock format [file mtime $spef_dir/$corner.spef] -format {%Y-%m-%d %H:%M}]"
         }
         set names [lsort [dict keys $shared]]
