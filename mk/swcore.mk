@@ -93,19 +93,40 @@ SWCORE_VIEWS := $(SWCORE_BUILD)/views
 SWCORE_CORNERS := slow typical fast
 
 # One corner a session, since a model written with several corners loaded takes the slow clock-to-output.
-# The views come from the final layout, with its tree and extracted wires; continuous integration, which
+# The views come from the final layout, with its tree and sign-off's extraction; continuous integration, which
 # places the chip without routing the partition, takes them from the placed partition with ideal clocks
 SWCORE_VIEWS_FROM ?= final
 SWCORE_VIEWS_SOURCE := $(SWCORE_BUILD)/$(if $(filter placed,$(SWCORE_VIEWS_FROM)),place,final).odb
-$(SWCORE_BUILD)/views.key: $(SWCORE_BUILD)/$(if $(filter placed,$(SWCORE_VIEWS_FROM)),placed.def,final.odb) FORCE
-	$(call swcore_stamp,$(SWCORE_VIEWS_SOURCE) $(ROOT)/flow/swcore/views.tcl $(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC),$(SWCORE_CORNERS) $(SWCORE_VIEWS_FROM))
+
+# sign-off's extraction of the final layout at every corner, which the final views are written with
+SWCORE_SIGNOFF_FINAL := $(SWCORE_BUILD)/final_signoff
+SWCORE_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+$(SWCORE_SIGNOFF_FINAL)/report.json: $(SWCORE_BUILD)/final.odb $(ROOT)/signoff/swcore.toml $(ROOT)/signoff/swcore.limits.toml
+	@echo "swcore: sign-off's parasitics of the final layout"
+	cd $(ROOT) && $(SIGNOFF) run signoff/swcore.toml --only parasitics -j $(THREADS) --out $(SWCORE_SIGNOFF_FINAL) \
+	  > $(SWCORE_BUILD)/final_signoff.log 2>&1; grep -E '^(PASS|FAIL|ERROR)' $(SWCORE_BUILD)/final_signoff.log
+	@grep -q '^PASS  parasitics' $(SWCORE_BUILD)/final_signoff.log || { rm -f $@; exit 1; }
+	@for corner in $(SWCORE_SIGNOFF_CORNERS); do \
+	  test -s $(SWCORE_SIGNOFF_FINAL)/parasitics/$$corner.spef \
+	    || { echo "no sign-off parasitics at $$corner in $(SWCORE_SIGNOFF_FINAL)"; rm -f $@; exit 1; }; \
+	done
+
+SWCORE_VIEWS_PARASITICS := $(if $(filter placed,$(SWCORE_VIEWS_FROM)),,$(SWCORE_SIGNOFF_FINAL)/report.json)
+$(SWCORE_BUILD)/views.key: $(SWCORE_BUILD)/$(if $(filter placed,$(SWCORE_VIEWS_FROM)),placed.def,final.odb) $(SWCORE_VIEWS_PARASITICS) FORCE
+	$(call swcore_stamp,$(SWCORE_VIEWS_SOURCE) $(ROOT)/flow/swcore/views.tcl $(ROOT)/scripts/view_bounded_inputs.py \
+	  $(ROOT)/constraints/swcore_views.sdc $(SWCORE_SDC) \
+	  $(if $(SWCORE_VIEWS_PARASITICS),$(foreach corner,$(SWCORE_SIGNOFF_CORNERS),$(SWCORE_SIGNOFF_FINAL)/parasitics/$(corner).spef)),$(SWCORE_CORNERS) $(SWCORE_VIEWS_FROM))
 
 $(SWCORE_VIEWS)/swcore_slow.lib: $(SWCORE_BUILD)/views.key
 	@echo "swcore: abstract and timing views"
 	@mkdir -p $(SWCORE_VIEWS)
 	@for corner in $(SWCORE_CORNERS); do \
-	  $(SWCORE_PNR_ENV) SWCORE_CORNER=$$corner SWCORE_VIEWS_FROM=$(SWCORE_VIEWS_FROM) $(PNR_RUN) -log $(SWCORE_VIEWS)/views_$$corner.log flow/swcore/views.tcl \
+	  $(SWCORE_PNR_ENV) SWCORE_CORNER=$$corner SWCORE_VIEWS_FROM=$(SWCORE_VIEWS_FROM) SWCORE_VIEWS_PARASITICS=$(SWCORE_SIGNOFF_FINAL)/parasitics \
+	    $(PNR_RUN) -log $(SWCORE_VIEWS)/views_$$corner.log flow/swcore/views.tcl \
 	    > /dev/null 2>&1 || { echo "swcore: views of the $$corner corner"; tail -20 $(SWCORE_VIEWS)/views_$$corner.log; rm -f $@; exit 1; }; \
+	  name=$$(case $$corner in typical) echo typ;; *) echo $$corner;; esac); \
+	  python3 scripts/view_bounded_inputs.py $(SWCORE_VIEWS)/swcore_$${name}_model.lib $(SWCORE_VIEWS)/swcore_$${name}_bounded.tsv \
+	    $(SWCORE_VIEWS)/swcore_$$name.lib > $(SWCORE_VIEWS)/bounded_$$name.log || { cat $(SWCORE_VIEWS)/bounded_$$name.log; rm -f $@; exit 1; }; \
 	done
 	@ls $(SWCORE_VIEWS)/swcore.lef $(SWCORE_VIEWS)/swcore_typ.lib $(SWCORE_VIEWS)/swcore_fast.lib > /dev/null
 
