@@ -20,11 +20,11 @@ read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 stage_timing_report $build/signoff_eco_before.rpt $corners
 
 # On the same parasitics the flow clocks the clock gates about 0.4 ns later at the slow corner than sign-off does,
-# so they get that much more setup uncertainty. Flat timing of both netlists reads the partition's inputs up to
-# 0.054 ns less hold than the partition's views do at the fast corner, so its clock pin gets 0.07 ns more hold
-# uncertainty, and the fill margin holds in flat timing too
+# so they get that much more setup uncertainty. The partition's views may read an input's hold up to 0.02 ns
+# better than flat timing of both netlists, the view match's tolerance, so its clock pin gets that much more
+# hold uncertainty
 set gate_setup_margin 0.45
-set partition_hold_margin 0.07
+set partition_hold_margin 0.02
 set gate_clocks [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == CLK"]
 set_clock_uncertainty -setup [expr {0.25 + $gate_setup_margin}] $gate_clocks
 set_clock_uncertainty -hold [expr {0.05 + $partition_hold_margin}] [get_pins u_swcore/clk_core]
