@@ -35,7 +35,7 @@ job = {}
 
 
 def fail(message):
-    sys.exit(f"fill coupling: {message}")
+    sys.exit(f"FAIL fill coupling: {message}")
 
 
 def read_text(path):
@@ -237,12 +237,12 @@ def transform_boxes(array, trans):
     return out
 
 
-def gds_region(layer, datatype, cells=None):
+def shapes_in(layer, datatype, area, cells=None):
     layout, top = job["layout"], job["top"]
     index = layout.find_layer(GDS_NUMBER[layer], datatype)
-    if index is None:
+    if index is None or (isinstance(area, db.Region) and area.is_empty()):
         return db.Region()
-    shapes = top.begin_shapes_rec(index)
+    shapes = db.RecursiveShapeIterator(layout, top, index, area, False)
     if cells is not None:
         shapes.unselect_all_cells()
         shapes.select_cells(cells)
@@ -250,20 +250,30 @@ def gds_region(layer, datatype, cells=None):
 
 
 def drawn_near(layer, region):
-    layout, top = job["layout"], job["top"]
-    index = layout.find_layer(GDS_NUMBER[layer], DRAWN)
-    if index is None or region.is_empty():
-        return db.Region()
-    return db.Region(db.RecursiveShapeIterator(layout, top, index, region, True))
+    return shapes_in(layer, DRAWN, region)
 
 
 # fill by its source: the kit's filler, the project's fill, and whatever else the GDS holds on the datatype
-def fill_regions(layer):
-    kit = gds_region(layer, FILLER, KIT_FILL_CELLS[layer])
-    project = gds_region(layer, FILLER, PROJECT_FILL_CELLS[layer]) if layer in PROJECT_FILL_CELLS else db.Region()
-    whole = gds_region(layer, FILLER).merged()
-    other = whole - kit - project if whole.count() != kit.count() + project.count() else db.Region()
-    return kit, project, other, whole
+def fill_regions(layer, area):
+    kit = shapes_in(layer, FILLER, area, KIT_FILL_CELLS[layer])
+    project = shapes_in(layer, FILLER, area, PROJECT_FILL_CELLS[layer]) if layer in PROJECT_FILL_CELLS else db.Region()
+    whole = shapes_in(layer, FILLER, area).merged()
+    return kit, project, whole - kit - project, whole
+
+
+def box_region(rows, nets=True):
+    region = db.Region()
+    for x0, y0, x1, y1, net in rows.tolist():
+        if nets:
+            region.insert(db.PolygonWithProperties(db.Polygon(db.Box(x0, y0, x1, y1)), {0: net + 1}))
+        else:
+            region.insert(db.Box(x0, y0, x1, y1))
+    region.merged_semantics = False
+    return region
+
+
+def touching(boxes, box):
+    return boxes[(boxes[:, 2] >= box.left) & (boxes[:, 0] <= box.right) & (boxes[:, 3] >= box.bottom) & (boxes[:, 1] <= box.top)]
 
 
 # The first edge of a pair lies on an edge of one of the net's own wire boxes, with the same outward side
@@ -301,99 +311,125 @@ def find_nets(index, code, line, middle):
     return found
 
 
-def pair_table(pairs):
-    count = pairs.count()
-    values = np.zeros((count, 6), dtype=np.int64)
+def pair_rows(pairs, source):
+    rows = np.zeros((pairs.count(), 10), dtype=np.int64)
     for k, pair in enumerate(pairs.each()):
-        edge = pair.first
-        values[k] = (edge.x1, edge.y1, edge.x2, edge.y2, pair.distance(), 0)
-    x1, y1, x2, y2 = (values[:, k] for k in range(4))
+        first, second = pair.first, pair.second
+        rows[k] = (source, first.x1, first.y1, first.x2, first.y2, second.x1, second.y1, second.x2, second.y2, pair.distance())
+    return rows
+
+
+def pair_table(rows):
+    x1, y1, x2, y2 = (rows[:, k] for k in range(1, 5))
     # klayout's polygon hulls run clockwise: up is a left side, right a top, down a right side, left a bottom
     code = np.where(y2 > y1, 0, np.where(x2 > x1, 1, np.where(y2 < y1, 2, 3)))
     line = np.where((code == 0) | (code == 2), x1, y1)
     middle = np.where((code == 0) | (code == 2), (y1 + y2) // 2, (x1 + x2) // 2)
     length = np.abs(x2 - x1) + np.abs(y2 - y1)
-    return code, line, middle, length, values[:, 4]
+    return code, line, middle, length, rows[:, 9]
 
 
-def measure_layer(metal):
+# Each wire box belongs to the tile that holds its centre, which checks the whole box against all that is drawn
+# within the lateral reach plus the fringe growth of it, so that every box meets the same fill, wires and shields
+# as in one run over the die. One run reports a pair that two boxes of a net share once, so pairs are made unique
+# over the tiles. Above and below, each tile counts grown wire over fill within its own bounds only
+def measure_tile(task):
+    metal, column, row = task
     started = time.time()
-    dbu = job["dbu"]
-    boxes = job["boxes"][metal]
-    nets = job["net_count"]
-    wires, plain = db.Region(), db.Region()
-    for x0, y0, x1, y1, net in boxes.astype(np.int64).tolist():
-        wires.insert(db.PolygonWithProperties(db.Polygon(db.Box(x0, y0, x1, y1)), {0: net + 1}))
-        plain.insert(db.Box(x0, y0, x1, y1))
-    # Each wire box is checked on its own: the merged wires of a long net have outlines so large that the
-    # check spends its time on fill far from any wire. Same-net overlaps count twice, which errs high
-    wires.merged_semantics = False
-    plain.merge()
+    dbu, size = job["dbu"], job["tile"]
+    layer = job["layers"][metal]
+    boxes = layer["boxes"]
     reach = round(job["lateral"][metal][0][-1] / dbu)
-    near = plain.sized(reach + 1)
+    fringe = round(FRINGE_REACH / dbu)
+    sliver = round(SLIVER / dbu)
+    halo = reach + fringe
+    die = job["die"]
+    core = db.Box(die.left + column * size, die.bottom + row * size,
+                  min(die.right, die.left + (column + 1) * size), min(die.top, die.bottom + (row + 1) * size))
+    tile = column * job["rows"] + row
+    owned = boxes[layer["order"][layer["starts"][tile]:layer["starts"][tile + 1]]]
+    result = {"metal": metal, "pairs": np.zeros((0, 10), dtype=np.int64), "vertical": {}}
 
-    # the DEF wires must be the GDS's own, or the two are not one layout
-    drawn = drawn_near(metal, near)
-    missing = (plain - drawn).area()
-    if missing > 0.005 * plain.area():
-        fail(f"{metal}: {missing * dbu ** 2:.0f} um2 of the DEF wires are not drawn in the GDS")
-
-    kit, project, other, fill = fill_regions(metal)
-    residue = drawn - plain.sized(round(SLIVER / dbu))
-    stats = {"wire_um": plain.area() * dbu ** 2 / job["widths"][metal], "fill_kit_um2": kit.area() * dbu ** 2,
-             "fill_project_um2": project.area() * dbu ** 2, "fill_other_um2": other.area() * dbu ** 2}
+    # wires against the GDS
+    plain = box_region(touching(boxes, core), nets=False).merged() & db.Region(core)
+    result["wire_area"] = plain.area()
+    result["missing_area"] = (plain - drawn_near(metal, core)).area()
+    kit, project, other, _ = fill_regions(metal, core)
+    result["fill_area"] = [(region & db.Region(core)).area() for region in (kit, project, other)]
 
     # lateral: wire edges facing fill on the same layer, through no other drawn metal
-    obstacles = fill + wires + residue
-    obstacles.merged_semantics = False
-    pairs = wires.separation_check(obstacles, reach, False, db.Region.Projection, None, None, None, True,
-                                   db.Region.NoOppositeFilter, db.Region.NoRectFilter, False,
-                                   db.Region.DifferentPropertiesConstraint, db.Region.NeverIncludeZeroDistance)
-    lateral = np.zeros(nets)
-    index = edge_index(boxes.astype(np.int64))
-    for source, region in (("kit", kit), ("project", project), ("other", other)):
-        if region.is_empty():
-            stats[f"facing_{source}_um"] = 0.0
-            continue
-        code, line, middle, length, distance = pair_table(pairs.interacting(region))
-        owner = find_nets(index, code, line, middle)
-        if (owner < 0).any():
-            fail(f"{metal}: {int((owner < 0).sum())} wire edges facing fill belong to no net's wire")
-        table = job["lateral"][metal]
-        per_um = np.array([lateral_per_um(table, value * dbu) for value in distance])
-        np.add.at(lateral, owner, per_um * length * dbu)
-        stats[f"facing_{source}_um"] = length.sum() * dbu
-        bins = np.bincount(np.digitize(distance * dbu, DISTANCE_BINS), weights=length * dbu, minlength=len(DISTANCE_BINS) + 1)
-        stats[f"facing_{source}_bins"] = [float(value) for value in bins]
-        stats[f"pairs_{source}"] = len(distance)
-    stats["lateral_fF"] = lateral.sum() * 1e3
+    if len(owned):
+        window = db.Region()
+        for x0, y0, x1, y1, _ in owned.tolist():
+            window.insert(db.Box(x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+        window.merge()
+        nearby = touching(boxes, window.bbox().enlarged(sliver, sliver))
+        kit, project, other, fill = fill_regions(metal, window)
+
+        # only boxes with fill within reach of a side, since no pair of any other box touches fill
+        index = db.Shapes()
+        index.insert(fill)
+        facing = [any(True for _ in index.each_touching(db.Box(x0 - reach, y0, x1 + reach, y1)))
+                  or any(True for _ in index.each_touching(db.Box(x0, y0 - reach, x1, y1 + reach)))
+                  for x0, y0, x1, y1, _ in owned.tolist()]
+        checked = owned[np.array(facing, dtype=bool)]
+
+        # Each wire box is checked on its own: the merged wires of a long net have outlines so large that the
+        # check spends its time on fill far from any wire. Same-net overlaps count twice, which errs high
+        if len(checked):
+            wires = box_region(nearby)
+            residue = drawn_near(metal, window) - box_region(nearby, nets=False).merged().sized(sliver)
+            obstacles = fill + wires + residue
+            obstacles.merged_semantics = False
+            pairs = box_region(checked).separation_check(
+                obstacles, reach, False, db.Region.Projection, None, None, None, True, db.Region.NoOppositeFilter,
+                db.Region.NoRectFilter, False, db.Region.DifferentPropertiesConstraint, db.Region.NeverIncludeZeroDistance)
+            found = [pair_rows(pairs.interacting(region), source)
+                     for source, region in enumerate((kit, project, other)) if not region.is_empty()]
+            if found:
+                result["pairs"] = np.vstack(found)
+        result["checked"] = len(checked)
 
     # above and below: fill over the wire's grown outline, one or two layers away with nothing drawn between
-    grown = wires.sized(round(FRINGE_REACH / dbu)).merged()
-    width = job["widths"][metal] + 2 * FRINGE_REACH
-    vertical = {}
-    layer_index = STACK.index(metal)
-    for step in (1, -1, 2, -2):
-        other_index = layer_index + step
-        if (metal, step) not in job["plane"] or not 0 <= other_index < len(STACK):
-            continue
-        overlap = grown.and_(gds_region(STACK[other_index], FILLER).merged(), db.Region.NoPropertyConstraint)
-        if abs(step) == 2:
-            between = STACK[layer_index + step // 2]
-            overlap = overlap.not_(drawn_near(between, overlap) + gds_region(between, FILLER), db.Region.NoPropertyConstraint)
-        added = np.zeros(nets)
-        for polygon in overlap.each():
-            added[polygon.properties()[0] - 1] += polygon.area()
-        added *= dbu ** 2 / width * job["plane"][(metal, step)]
-        vertical[step] = added
-        stats[f"cover_{step:+d}_um"] = added.sum() / job["plane"][(metal, step)] if job["plane"][(metal, step)] else 0.0
-        stats[f"vertical_{step:+d}_fF"] = added.sum() * 1e3
-    stats["seconds"] = time.time() - started
-    return metal, lateral, vertical, stats
+    grown_from = touching(boxes, core.enlarged(fringe, fringe))
+    if len(grown_from):
+        grown = box_region(grown_from).sized(fringe).merged().and_(db.Region(core), db.Region.NoPropertyConstraint)
+        layer_index = STACK.index(metal)
+        for step in (1, -1, 2, -2):
+            other_index = layer_index + step
+            if (metal, step) not in job["plane"] or not 0 <= other_index < len(STACK):
+                continue
+            overlap = grown.and_(shapes_in(STACK[other_index], FILLER, core).merged(), db.Region.NoPropertyConstraint)
+            if abs(step) == 2:
+                between = STACK[layer_index + step // 2]
+                overlap = overlap.not_(drawn_near(between, overlap) + shapes_in(between, FILLER, core), db.Region.NoPropertyConstraint)
+            areas = {}
+            for polygon in overlap.each():
+                net = polygon.properties()[0] - 1
+                areas[net] = areas.get(net, 0) + polygon.area()
+            result["vertical"][step] = areas
+    result["seconds"] = time.time() - started
+    return result
 
 
-def run_layer(metal):
-    return measure_layer(metal)
+def tile_tasks(boxes, die, size):
+    columns, rows = -(-die.width() // size), -(-die.height() // size)
+    job.update(tile=size, rows=rows, die=die)
+    layers, tasks = {}, []
+    for metal in METALS:
+        array = boxes[metal].astype(np.int64)
+        middle_x = np.clip(((array[:, 0] + array[:, 2]) // 2 - die.left) // size, 0, columns - 1)
+        middle_y = np.clip(((array[:, 1] + array[:, 3]) // 2 - die.bottom) // size, 0, rows - 1)
+        tile = middle_x * rows + middle_y
+        order = np.argsort(tile, kind="stable")
+        starts = np.searchsorted(tile[order], np.arange(columns * rows + 1))
+        layers[metal] = {"boxes": array, "order": order, "starts": starts}
+        tasks += [(int(starts[k + 1] - starts[k]), metal, k // rows, k % rows) for k in range(columns * rows)]
+    job["layers"] = layers
+
+    # the busiest tiles first, so that no long tile is left to the end
+    tasks.sort(key=lambda task: -task[0])
+    return [task[1:] for task in tasks]
 
 
 # SPEF: each net's added capacitance spread over its ground capacitances, in the file's own unit
@@ -492,19 +528,76 @@ def measure(args):
           f"{sum(len(array) for array in boxes.values())} wire boxes, read in {time.time() - started:.0f} s", flush=True)
 
     for layer in METALS:
-        if gds_region(layer, FILLER).is_empty():
+        index = layout.find_layer(GDS_NUMBER[layer], FILLER)
+        if index is None or top.begin_shapes_rec(index).at_end():
             fail(f"{args.gds} has no fill on {layer} ({GDS_NUMBER[layer]}/{FILLER})")
 
+    # tiles on the worker pool
+    nets = job["net_count"]
+    tasks = tile_tasks(boxes, top.bbox(), round(args.tile / dbu))
+    indexes = {metal: edge_index(job["layers"][metal]["boxes"]) for metal in METALS}
+    totals = {}
+    for metal in METALS:
+        steps = [step for step in (1, -1, 2, -2) if (metal, step) in plane and 0 <= STACK.index(metal) + step < len(STACK)]
+        totals[metal] = {"seconds": 0.0, "wire_area": 0, "missing_area": 0, "fill_area": [0, 0, 0], "pairs": [],
+                         "checked": 0, "vertical": {step: np.zeros(nets) for step in steps}}
     context = multiprocessing.get_context("fork")
-    results = {}
-    with context.Pool(min(args.workers, len(METALS))) as pool:
-        for metal, lateral_cap, vertical, stats in pool.imap_unordered(run_layer, METALS):
-            results[metal] = (lateral_cap, vertical, stats)
-            print(f"fill coupling: {metal} in {stats['seconds']:.0f} s", flush=True)
+    with context.Pool(args.workers) as pool:
+        for done, result in enumerate(pool.imap_unordered(measure_tile, tasks), 1):
+            found = totals[result["metal"]]
+            found["seconds"] += result["seconds"]
+            found["wire_area"] += result["wire_area"]
+            found["missing_area"] += result["missing_area"]
+            found["fill_area"] = [sum(pair) for pair in zip(found["fill_area"], result["fill_area"])]
+            found["checked"] += result.get("checked", 0)
+            if len(result["pairs"]):
+                found["pairs"].append(result["pairs"])
+            for step, areas in result["vertical"].items():
+                for net, area in areas.items():
+                    found["vertical"][step][net] += area
+            if done % 500 == 0 or done == len(tasks):
+                print(f"fill coupling: {done} of {len(tasks)} tiles after {time.time() - started:.0f} s", flush=True)
 
-    total = np.zeros(job["net_count"])
-    lateral_total = np.zeros(job["net_count"])
-    vertical_total = np.zeros(job["net_count"])
+    results = {}
+    for metal in METALS:
+        found = totals[metal]
+        stats = {"wire_um": found["wire_area"] * dbu ** 2 / widths[metal], "fill_kit_um2": found["fill_area"][0] * dbu ** 2,
+                 "fill_project_um2": found["fill_area"][1] * dbu ** 2, "fill_other_um2": found["fill_area"][2] * dbu ** 2,
+                 "seconds": found["seconds"], "boxes": len(boxes[metal]), "checked": found["checked"]}
+
+        # the DEF wires must be the GDS's own, or the two are not one layout
+        if found["missing_area"] > 0.005 * found["wire_area"]:
+            fail(f"{metal}: {found['missing_area'] * dbu ** 2:.0f} um2 of the DEF wires are not drawn in the GDS")
+
+        lateral_cap = np.zeros(nets)
+        rows = np.unique(np.vstack(found["pairs"]), axis=0) if found["pairs"] else np.zeros((0, 10), dtype=np.int64)
+        for source, name in enumerate(("kit", "project", "other")):
+            if not found["fill_area"][source]:
+                stats[f"facing_{name}_um"] = 0.0
+                continue
+            code, line, middle, length, distance = pair_table(rows[rows[:, 0] == source])
+            owner = find_nets(indexes[metal], code, line, middle)
+            if (owner < 0).any():
+                fail(f"{metal}: {int((owner < 0).sum())} wire edges facing fill belong to no net's wire")
+            per_um = np.array([lateral_per_um(lateral[metal], value * dbu) for value in distance])
+            np.add.at(lateral_cap, owner, per_um * length * dbu)
+            stats[f"facing_{name}_um"] = length.sum() * dbu
+            bins = np.bincount(np.digitize(distance * dbu, DISTANCE_BINS), weights=length * dbu, minlength=len(DISTANCE_BINS) + 1)
+            stats[f"facing_{name}_bins"] = [float(value) for value in bins]
+            stats[f"pairs_{name}"] = len(distance)
+        stats["lateral_fF"] = lateral_cap.sum() * 1e3
+
+        width = widths[metal] + 2 * FRINGE_REACH
+        vertical = {}
+        for step, added in found["vertical"].items():
+            added *= dbu ** 2 / width * plane[(metal, step)]
+            vertical[step] = added
+            stats[f"cover_{step:+d}_um"] = added.sum() / plane[(metal, step)] if plane[(metal, step)] else 0.0
+            stats[f"vertical_{step:+d}_fF"] = added.sum() * 1e3
+        results[metal] = (lateral_cap, vertical, stats)
+
+    lateral_total = np.zeros(nets)
+    vertical_total = np.zeros(nets)
     for metal, (lateral_cap, vertical, stats) in results.items():
         lateral_total += lateral_cap
         for added in vertical.values():
@@ -513,11 +606,13 @@ def measure(args):
     names = chip_names + part_names
     os.makedirs(args.out, exist_ok=True)
 
-    with open(os.path.join(args.out, "nets.tsv"), "w") as handle:
+    # full precision, since the SPEF step reads the figures back
+    with open(os.path.join(args.out, "nets.tsv.new"), "w") as handle:
         handle.write("level\tnet\tlateral_fF\tvertical_fF\tadded_fF\n")
-        for k in np.argsort(-total):
+        for k in np.argsort(-total, kind="stable"):
             level = "chip" if k < offset else "partition"
-            handle.write(f"{level}\t{names[k]}\t{lateral_total[k] * 1e3:.5f}\t{vertical_total[k] * 1e3:.5f}\t{total[k] * 1e3:.5f}\n")
+            handle.write(f"{level}\t{names[k]}\t{float(lateral_total[k] * 1e3)!r}\t{float(vertical_total[k] * 1e3)!r}\t"
+                         f"{float(total[k] * 1e3)!r}\n")
 
     lines = ["constants from the extraction rules, fF per um of a minimum-width wire", ""]
     lines.append(f"{'layer':8s} " + " ".join(f"{'d=' + format(d, 'g'):>8s}" for d in (0.42, 0.6, 0.84, 1.05, 1.5, 2.0))
@@ -553,73 +648,178 @@ def measure(args):
         lines.append(f"{level}: {int((part > 0).sum())} of {last - first} nets gain fill capacitance, {part.sum():.0f} fF in all, "
                      f"most {part.max():.2f} fF, 99th percentile {np.percentile(part, 99):.3f} fF")
 
-    # patched SPEF of both levels
-    lines.append("")
-    for level, directory, first, last in (("bombarral", args.chip_spef_dir, 0, offset),
-                                          ("swcore", args.partition_spef_dir, offset, len(names))):
-        added = {names[k]: total[k] for k in range(first, last) if total[k] > 0}
-        for corner in args.corners:
-            source = os.path.join(directory, f"{corner}.spef")
-            target = os.path.join(args.out, "spef", level, f"{corner}.spef")
-            matched, written, unit = patch_spef(source, target, added)
-            missing = set(added) - matched
-            if missing:
-                fail(f"{source}: {len(missing)} nets with fill capacitance are not in the SPEF ({sorted(missing)[:3]})")
-            lines.append(f"{target}: {len(matched)} nets, {written * 1e3:.0f} fF added in units of {unit} pF")
+    halo = max(lateral[metal][0][-1] for metal in METALS) + FRINGE_REACH
+    lines += ["", f"{len(tasks)} tiles of {args.tile:g} um; each wire box is checked whole in the tile of its centre, against "
+                  f"what lies within {halo:g} um of it; checked: the boxes with fill within reach of a side"]
+    lines.append(f"{'layer':8s} {'boxes':>8s} {'checked':>8s} {'pairs':>8s} {'tile s':>8s}")
+    for metal in METALS:
+        stats = results[metal][2]
+        pairs = sum(stats.get(f"pairs_{name}", 0) for name in ("kit", "project", "other"))
+        lines.append(f"{metal:8s} {stats['boxes']:8d} {stats['checked']:8d} {pairs:8d} {stats['seconds']:8.0f}")
     lines.append(f"{time.time() - started:.0f} s on {args.workers} workers")
     with open(os.path.join(args.out, "fill_coupling.rpt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(os.path.join(args.out, "nets.tsv.new"), os.path.join(args.out, "nets.tsv"))
+    print("\n".join(lines))
+
+
+def read_nets(path):
+    added = {"chip": {}, "partition": {}}
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split("\t") != ["level", "net", "lateral_fF", "vertical_fF", "added_fF"]:
+        fail(f"{path}: not a table of nets")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] not in added:
+            fail(f"{path}: unparsed line {line}")
+        added[fields[0]][fields[1]] = float(fields[4]) / 1e3
+    return added
+
+
+def patch_task(task):
+    source, target, added = task
+    matched, written, unit = patch_spef(source, target, added)
+    return source, target, sorted(set(added) - matched), len(matched), written, unit
+
+
+def patch(args):
+    started = time.time()
+    added = read_nets(args.nets)
+    lines = []
+
+    # A fault case: the fill capacitance of some nets, named as the flat timer names them, is enlarged
+    if args.scale_nets:
+        named = [line.strip() for line in read_text(args.scale_nets).splitlines() if line.strip()]
+        if not named:
+            fail(f"{args.scale_nets} names no net")
+        for flat in named:
+            flat = flat.replace("\\", "")
+            level, name = ("partition", flat[len(args.instance) + 1:]) if flat.startswith(args.instance + "/") else ("chip", flat)
+            if name not in added[level]:
+                fail(f"{args.scale_nets}: {flat} is not a measured {level} net")
+            lines.append(f"{level} {name}: {added[level][name] * 1e3:.3f} fF of fill taken {args.scale:g} times")
+            added[level][name] *= args.scale
+
+    tasks = []
+    for level, directory, nets in (("bombarral", args.chip_spef_dir, added["chip"]),
+                                   ("swcore", args.partition_spef_dir, added["partition"])):
+        positive = {name: value for name, value in nets.items() if value > 0}
+        for corner in args.corners:
+            tasks.append((os.path.join(directory, f"{corner}.spef"), os.path.join(args.out, level, f"{corner}.spef"), positive))
+    context = multiprocessing.get_context("fork")
+    with context.Pool(min(args.workers, len(tasks))) as pool:
+        for source, target, missing, matched, written, unit in pool.imap(patch_task, tasks):
+            if missing:
+                fail(f"{source}: {len(missing)} nets with fill capacitance are not in the SPEF ({missing[:3]})")
+            lines.append(f"{target}: {matched} nets, {written * 1e3:.0f} fF added in units of {unit} pF")
+    lines.append(f"{time.time() - started:.0f} s")
+    with open(os.path.join(args.out, "patch.rpt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
 
-# endpoint slacks of two flat timing runs
+# endpoint slacks and the summary of one flat timing session
 def read_endpoints(path):
-    if not os.path.isfile(path):
-        fail(f"missing input {path}")
     slacks = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
                 fail(f"{path}: unparsed line {line.strip()}")
-            kind, slack, end, _ = fields
-            slacks[(kind, end)] = float(slack)
-    if not slacks:
-        fail(f"{path} holds no endpoint")
+            kind, slack, end, start = fields
+            slacks[(kind, end)] = (float(slack), start)
     return slacks
 
 
+def read_summary(path):
+    summary = {"check": {}, "count": {}}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "check":
+                summary["check"][fields[1]] = fields[2:]
+            elif fields[0] == "count":
+                summary["count"][fields[1]] = int(fields[2])
+            elif fields[0] in ("error", "end"):
+                summary[fields[0]] = fields[1:]
+    return summary
+
+
+def session(folder, mode, corner, problems, run):
+    paths = [os.path.join(folder, mode, corner, name) for name in ("summary.tsv", "endpoints.tsv")]
+    summary = read_summary(paths[0]) if os.path.isfile(paths[0]) else {}
+    if "end" not in summary or not os.path.isfile(paths[1]):
+        reason = summary["error"][0] if "error" in summary else f"no result, see {os.path.join(folder, mode, corner)}.log"
+        problems.append(f"FAIL {mode} {corner}: flat timing {run} fill: {reason}")
+        return None, None
+    return summary, read_endpoints(paths[1])
+
+
 def compare(args):
-    lines = [f"{'mode':6s} {'corner':16s} {'check':6s} {'without':>8s} {'with':>8s} {'change':>8s} {'worst 50':>9s} "
+    lines = [f"{'mode':6s} {'corner':16s} {'check':8s} {'without':>8s} {'with':>8s} {'change':>8s} {'worst 50':>9s} "
              f"{'losses under limit':>19s}  endpoint of the largest loss"]
-    worst = {}
+    limits = {"setup": args.setup_limit, "hold": args.hold_limit, "recovery": args.setup_limit, "removal": args.hold_limit}
+    labels = {"unannotated": "loaded nets without parasitics", "partially_unannotated": "nets with parasitics to only some loads",
+              "spef_warnings": "SPEF lines the timer could not place"}
+    problems, worst = [], {}
     for mode in args.modes:
         for corner in args.corners:
-            base = read_endpoints(os.path.join(args.base, mode, corner, "endpoints.tsv"))
-            filled = read_endpoints(os.path.join(args.filled, mode, corner, "endpoints.tsv"))
+            base_summary, base = session(args.base, mode, corner, problems, "without")
+            filled_summary, filled = session(args.filled, mode, corner, problems, "with")
+            if base is None or filled is None:
+                lines.append(f"{mode:6s} {corner:16s} no result")
+                continue
             if set(base) != set(filled):
-                fail(f"{mode} {corner}: the two runs time different endpoints")
-            for kind, limit in (("setup", args.setup_limit), ("hold", args.hold_limit)):
-                ends = sorted((slack, end) for (found, end), slack in base.items() if found == kind)
+                problems.append(f"FAIL {mode} {corner}: the runs with and without fill time different endpoints")
+                continue
+
+            # the patched SPEF must reach every net that the extracted one reaches
+            for key, label in labels.items():
+                before, after = base_summary["count"].get(key), filled_summary["count"].get(key)
+                if before is None or after is None or after > before:
+                    problems.append(f"FAIL {mode} {corner}: {after} {label} with fill, {before} without")
+
+            for kind, limit in limits.items():
+                ends = sorted((slack, end) for (found, end), (slack, _) in base.items() if found == kind)
                 if not ends:
-                    fail(f"{mode} {corner}: no {kind} endpoint")
-                new = {end: filled[(kind, end)] for _, end in ends}
-                worst_new = min(new.values())
+                    if kind in ("setup", "hold"):
+                        problems.append(f"FAIL {mode} {corner}: no {kind} endpoint")
+                    continue
+                new = {end: filled[(kind, end)][0] for _, end in ends}
+                worst_end = min(new, key=new.get)
+                worst_new = new[worst_end]
                 top = [base_slack - new[end] for base_slack, end in ends[:50]]
                 near = [(base_slack - new[end], end) for base_slack, end in ends if base_slack < limit]
                 loss, where = max(near) if near else (0.0, "-")
                 worst.setdefault(kind, []).append((loss, mode, corner, where))
-                lines.append(f"{mode:6s} {corner:16s} {kind:6s} {ends[0][0]:8.4f} {worst_new:8.4f} {worst_new - ends[0][0]:+8.4f} "
+                lines.append(f"{mode:6s} {corner:16s} {kind:8s} {ends[0][0]:8.4f} {worst_new:8.4f} {worst_new - ends[0][0]:+8.4f} "
                              f"{max(top):9.4f} {loss:9.4f} ({len(near):6d})  {where}")
+                if worst_new < 0:
+                    negative = sum(slack < 0 for slack in new.values())
+                    problems.append(f"FAIL {mode} {corner} {kind}: {worst_new:.4f} ns with fill at {worst_end} from "
+                                    f"{filled[(kind, worst_end)][1]} ({base[(kind, worst_end)][0]:.4f} ns there without), "
+                                    f"{negative} of {len(ends)} endpoints negative")
     lines.append("")
     lines.append("worst 50: largest slack loss among the 50 worst endpoints without fill; losses under limit: largest loss on "
-                 f"any endpoint with hold slack under {args.hold_limit} ns or setup slack under {args.setup_limit} ns (count)")
-    for kind in ("hold", "setup"):
-        loss, mode, corner, where = max(worst[kind])
-        lines.append(f"largest {kind} loss: {loss * 1e3:.1f} ps ({mode} {corner}, {where})")
+                 f"any endpoint with hold or removal slack under {args.hold_limit} ns or setup or recovery slack under "
+                 f"{args.setup_limit} ns (count)")
+    for kind in limits:
+        if kind in worst:
+            loss, mode, corner, where = max(worst[kind])
+            lines.append(f"largest {kind} loss: {loss * 1e3:.1f} ps ({mode} {corner}, {where})" if where != "-"
+                         else f"largest {kind} loss: none under the limit")
+    lines.append("")
+    lines += problems
+    checks = f"{len(args.modes)} modes at {len(args.corners)} corners"
+    if problems:
+        lines.append(f"FAIL fill coupling: {len(problems)} {'problem' if len(problems) == 1 else 'problems'} in {checks}")
+    else:
+        lines.append(f"PASS fill coupling: {checks} with fill, no negative setup, hold, recovery or removal slack")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if problems:
+        sys.exit(1)
 
 
 def main():
@@ -633,11 +833,19 @@ def main():
     step.add_argument("--partition-cell", default="swcore")
     step.add_argument("--lef", required=True)
     step.add_argument("--rules", required=True)
+    step.add_argument("--out", required=True)
+    step.add_argument("--tile", type=float, default=100.0)
+    step.add_argument("--workers", type=int, default=8)
+    step = commands.add_parser("patch")
+    step.add_argument("--nets", required=True)
     step.add_argument("--chip-spef-dir", required=True)
     step.add_argument("--partition-spef-dir", required=True)
     step.add_argument("--corners", nargs="+", required=True)
+    step.add_argument("--instance", default="u_swcore")
+    step.add_argument("--scale-nets")
+    step.add_argument("--scale", type=float, default=1.0)
     step.add_argument("--out", required=True)
-    step.add_argument("--workers", type=int, default=4)
+    step.add_argument("--workers", type=int, default=8)
     step = commands.add_parser("compare")
     step.add_argument("--base", required=True)
     step.add_argument("--filled", required=True)
@@ -647,7 +855,7 @@ def main():
     step.add_argument("--setup-limit", type=float, default=1.0)
     step.add_argument("--report", required=True)
     args = parser.parse_args()
-    measure(args) if args.command == "measure" else compare(args)
+    {"measure": measure, "patch": patch, "compare": compare}[args.command](args)
 
 
 if __name__ == "__main__":
