@@ -64,14 +64,33 @@ set reset [list [expr {[lindex $partition 2] + $gap}] $core_low $core_high [expr
 dict set groups reset [fence_group reset $reset]
 
 # registers keep their unit's name, and the logic between them joins the one unit that it alone serves;
-# reset and clock pins are passed over, or the shared reset buffers would pull one port's fence across the die
+# reset and clock pins are passed over, or the shared reset buffers would pull one port's fence across the die.
+# A net that fans out wide counts only by its driver, since a broadcast select or clear reaches every unit
 proc unit_neighbours {inst owner} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set wide [expr {[llength [$net getITerms]] > 16}]
+    if {$wide && [$iterm isOutputSignal]} continue
     foreach other [$net getITerms] {
       if {[[$other getMTerm] getName] in {RESET_B SET_B CLK}} continue
+      if {$wide && ![$other isOutputSignal]} continue
+      set name [[$other getInst] getName]
+      if {[dict exists $owner $name]} { lappend found [dict get $owner $name] }
+    }
+  }
+  lsort -unique $found
+}
+
+# a cell between several units goes with the one unit that its outputs feed
+proc unit_loads {inst owner} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || [[$other getMTerm] getName] in {RESET_B SET_B CLK}} continue
       set name [[$other getInst] getName]
       if {[dict exists $owner $name]} { lappend found [dict get $owner $name] }
     }
@@ -91,6 +110,12 @@ proc regs_port {name} {
     if {[regexp "^u_regs\\.$register\\\[(\\d+)\\\]" $name -> bit]} {
       return [expr {$bit / $width}]
     }
+  }
+
+  # each side's latency maximum is compared beside the side's first port, so that only the register
+  # leg to the chip-wide maximum crosses the ring
+  if {[regexp {^u_regs\.latency_pair\[(\d+)\]} $name -> bit]} {
+    return [expr {2 * ($bit / 4)}]
   }
   return ""
 }
@@ -170,6 +195,12 @@ for {set round 0} {$round < 8} {incr round} {
   set still {}
   foreach inst $loose {
     set ports [unit_neighbours $inst $owner]
+    if {[llength $ports] > 1} {
+      set loads [unit_loads $inst $owner]
+      if {[llength $loads] == 1} {
+        set ports $loads
+      }
+    }
     if {[llength $ports] == 1} {
       lappend joined [$inst getName] [lindex $ports 0]
     } else {
