@@ -1,5 +1,5 @@
 # figures of the documents, measured on the final layouts and sign-off's parasitics; the layouts are not rebuilt here
-DOC_BUILD ?= $(BUILD)/doc_h2
+DOC_BUILD ?= $(BUILD)/doc_figures
 DOC_THREADS ?= 2
 DOC_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral
 DOC_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore

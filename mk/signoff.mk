@@ -34,8 +34,8 @@ signoff-chip: $(BUILD)/bombarral/final.gds ## whole sign-off of the chip, after 
 	$(SIGNOFF) run signoff/bombarral.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the project's own checks of what sign-off does not measure, on the final layouts and both whole runs
-SIGNOFF_SCRIPTS := scan-shift gate-latency-routed flat-timing check-utilization check-keepout check-ir-sum \
-	check-current-density xcheck board-timing doc-figures
+SIGNOFF_SCRIPTS := scan-shift gate-latency-routed flat-timing view-match fill-coupling check-utilization check-keepout \
+	check-ir-sum check-current-density xcheck board-timing doc-figures
 .PHONY: signoff-scripts
 signoff-scripts: ## the project's own checks on the final layouts and the whole sign-off runs
 	CHECK_CHIP_DEF=build/bombarral/final.def CHECK_PARTITION_DEF=build/swcore/final.def scripts/run_steps.sh $(SIGNOFF_SCRIPTS)
