@@ -97,10 +97,12 @@ dict for {pin slack} $shift_misses {
 puts "shift-mode hold paths under $fill_hold_margin ns mended: [dict size $shift_misses]"
 
 # The reroute of the repaired nets costs up to 0.2 ns on the long register read paths from the port units, so
-# setup aims that far ahead, and the hold cells that follow may not shrink the cells it sized
+# setup aims that far ahead, and the hold cells that follow may not shrink the cells it sized. Setup repair only
+# sizes cells here: its buffering added 1,575 buffers for 24 ends within 0.04 ns of the margin and took the core
+# over its 53%, where sizing alone kept sign-off at +0.36 ns and flat timing with the fill at +0.28 ns
 set setup_margin 0.2
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
 # Only ends under the fill margin get hold cells. The repair's own padding of every end that meets hold narrowly
 # added 1,900 cells for coupling that the margin already covers, and took the core over its 53%
 repair_timing -hold -hold_margin $fill_hold_margin -hold_missed_only -skip_size_down
