@@ -19,11 +19,12 @@ FILL_TIMEOUT ?= 3600
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_COPIED := $(if $(filter $(FILL_BUILD)/inputs,$(FILL_INPUTS)),$(FILL_BUILD)/inputs/copied)
 
-# The fault case takes the fill on the nets of the worst setup path ten times over, and the check must then fail
-# there below -1 ns. The real fill costs that path 0.26 ns on the release layout, and ten times it 3.2 ns
+# The fault case takes the fill on the nets of the worst setup path a hundred times over, and the check must then
+# fail there below -1 ns. The worst path of the final layout is a short one inside port 1, whose fill ten times
+# over cost only 0.36 ns and left it passing; a hundred times over costs it 2.95 ns
 FILL_FAULT_MODE ?= func
 FILL_FAULT_CORNER ?= slow_1p08V_125C
-FILL_FAULT_SCALE ?= 10
+FILL_FAULT_SCALE ?= 100
 FILL_FAULT_SLACK ?= -1.0
 
 # one flat timing session: $1 run, $2 mode, $3 corner, $4 SDC
@@ -86,7 +87,7 @@ fill-coupling-fault: ## the fill coupling script must stop on a DEF net that it 
 	  status=$$?; cat $(FILL_BUILD)/fault.log; test $$status -ne 0 && grep -q 'unparsed net _00002_' $(FILL_BUILD)/fault.log
 
 # The fault case reuses the last measurement, or makes one
-fill-coupling-check-fault: $(FILL_OUT)/nets.tsv ## the check must fail at func slow setup with the fill on the worst setup path ten times over
+fill-coupling-check-fault: $(FILL_OUT)/nets.tsv ## the check must fail at func slow setup with the fill on the worst setup path a hundred times over
 	@cd $(ROOT) && run=$(FILL_BUILD)/check_fault && rm -rf $$run && mkdir -p $$run \
 	  && $(call fill_inputs,$$run/without,$(FILL_CHIP_SPEF_DIR),$(FILL_PARTITION_SPEF_DIR),$(FILL_FAULT_CORNER)) \
 	  && $(SHELL) -c '$(fill_session)' session $$run/without $(FILL_FAULT_MODE) $(FILL_FAULT_CORNER) $(FLAT_SDC_$(FILL_FAULT_MODE)) \
