@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against
-the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's
-own hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J
-were found later, in the models, the bench and sign-off's runs, K to O in a review of the closing runs, and P and Q in the clean rebuilds. Bench runs are named by their ``+test`` name and
-flow runs by their make target.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own
+hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J were
+found later, in the models, the bench and sign-off's runs, K to O in a review of the closing runs, P and Q in the
+clean rebuilds, and R to U in the work on release 1.1. Bench runs are named by their ``+test`` name and flow runs
+by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +193,9 @@ flow runs by their make target.
      - minor
      - The fill's effect is estimated from the fill beside each net of both levels (``make fill-coupling``), and the
        last ECO mends every shift-mode hold path under 0.05 ns and repairs func hold to 0.05 ns, above that estimate.
-       The same estimate takes up to 0.436 ns from setup on the chip's register-read paths, to -0.124 ns, which is
-       listed as open.
-     - runs release_01 to release_03, ``make fill-coupling``
+       The same estimate took up to 0.436 ns from setup on the chip's register-read paths, to -0.124 ns, in
+       release 1.0. Release 1.1 fixed the placement behind it (finding U).
+     - runs release_01 to release_04, ``make fill-coupling``
    * - O
      - The memory BIST was never seen to fail, and two of the partition's mutants (8, the bank BIST's write
        enable, and 102, the link check for ones) survived the draw.
@@ -217,7 +218,47 @@ flow runs by their make target.
        timing of both netlists read the same path at 0.0046 ns. The partition's views read its inputs' hold up to
        0.054 ns better than flat timing, so the fill margin held only in sign-off's timing.
      - serious
-     - The last ECO gives the partition's clock pin 0.07 ns more hold uncertainty, so that the margin holds in
-       flat timing too.
-     - ``make flat-timing`` in ``make signoff`` and its summary of the boundary paths (runs release_02 and
-       release_03)
+     - Release 1.0 gave the partition's clock pin 0.07 ns more hold uncertainty in the last ECO. The cause is
+       finding R, and release 1.1 keeps only the view match's tolerance of 0.02 ns there.
+     - ``make flat-timing`` and ``make view-match`` in ``make signoff`` (runs release_02 to release_04)
+   * - R
+     - The partition's views read the hold of its inputs up to 0.137 ns and the setup of its outputs up to
+       0.366 ns better than flat timing of both netlists (release 1.0, slow corner). They were written from the
+       flow's own extraction, which has neither the corner's RC nor coupling, while the chip's sign-off and flat
+       timing read sign-off's extraction. Flat timing's worst func setup (+0.138 ns, from ``egr3_valid``) was
+       read at +0.341 ns by the chip's sign-off.
+     - serious
+     - The views are written from sign-off's extraction of the final layout, one corner a session. Every
+       partition pin then agrees with flat timing within 0.019 ns in func, shift and bist at the slow and fast
+       corners, where the views lump each pin's inner wire.
+     - ``make view-match`` in ``make signoff``, which fails beyond 0.02 ns, and ``make view-match-fault`` (run
+       release_04)
+   * - S
+     - Flat timing joined each net that crosses a partition pin from both SPEF files but kept only the grounded
+       part of the partition's side, so a port net lost its coupling there (8 fF of 20 fF on ``egr7_data[18]``).
+       Flat timing read the partition's output hold up to 0.052 ns tighter and output setup up to 0.063 ns
+       better than the layout has (slow corner).
+     - minor
+     - The timer's copy of the partition SPEF writes the coupling on port nets as ground capacitance, as the
+       timer counts coupling anyway.
+     - ``make view-match`` (outputs within 0.016 ns), ``make flat-timing`` (run release_04)
+   * - T
+     - In the shift mode the chip bounds the reset inputs ``rst_core_n`` and ``rst_switch_n`` by
+       ``set_max_delay -ignore_clock_latency``. A view's checks count the partition's inner clock latency, so the
+       chip's sign-off read that bound 1.41 ns better than flat timing at the slow corner.
+     - minor
+     - The views give those two pins' setup and recovery checks their inner clock latency back, measured in the
+       view's own session as the slack that ideal clocks take. In func and bist the views are then 1.38 ns
+       pessimistic on those pins.
+     - ``make view-match`` in the shift mode (run release_04)
+   * - U
+     - With the fill's coupling, flat func setup at the slow corner read -0.139 ns on port 3's latency maximum.
+       The gate that merges the broadcast latency clear into the port's update had neighbours in two units, so
+       it was placed outside every fence, beside the control fence, and the path from ``egr3_valid`` crossed the
+       chip twice on 6.5 mm of wire. Each side's ``latency_pair`` sat in the control fence, so its compare leg
+       crossed the chip too.
+     - serious
+     - A cell between units goes with the one unit its outputs feed, a wide net counts only by its driver, and
+       each side's ``latency_pair`` sits with the side's first port. The check now covers func, shift and bist
+       at the slow, fast and typical corners.
+     - ``make fill-coupling`` in ``make signoff`` and ``make fill-coupling-check-fault`` (run release_04)

@@ -68,7 +68,8 @@ The partition's pins for ports 0 and 1 face west, 2 and 3 south, 4 and 5 east an
 
 The chip reads the partition as the abstract and the timing views that the partition's own flow writes, from its
 routed layout once that exists and else from its placed one, so the chip is rebuilt whenever those views change.
-The clock stage balances the chip's tree to the insertion delay of the routed views (1.484 ns at the slow corner).
+The clock stage balances the chip's tree to the insertion delay of the routed views (1.657 ns at the slow corner,
+in release 1.1).
 
 Keep-out
 --------
@@ -86,9 +87,15 @@ seven RMII pads along the side with 120 um to spare at each end, within the span
 reaches from the core edge to 10 um short of the partition. The fence of port 1, whose pads reach past the
 partition in the north-west, follows them into that corner. The other corners stay outside every port fence. A port
 unit's registers are found by their instance names (``u_port<k>``), and the registers block's counters, stamp
-records and first read stage of port k join that port's fence. The logic between them carries no unit name after
-synthesis, so each such cell joins the fence of the one unit whose cells it alone connects to, found over signal
-nets of up to 16 pins; reset and clock pins are passed over, so that shared reset buffers stay free.
+records and first read stage of port k join that port's fence. Each side's ``latency_pair`` register, which holds
+the larger latency maximum of the side's two ports, joins the fence of the side's first port, so that only its
+register leg to the chip-wide maximum crosses the ring. The logic between registers carries no unit name after
+synthesis, so each such cell joins the fence of the one unit whose cells it connects to over signal nets. A net of
+more than 16 pins counts only by its driver, since a broadcast clear or select reaches every unit, and reset and
+clock pins are passed over, so that shared reset buffers stay free. A cell whose neighbours lie in several units
+joins the one unit that its outputs feed. Left outside every fence, the gate that merges the broadcast latency
+clear into port 3's latency maximum stood beside the control fence, and that path crossed the chip twice on
+6.5 mm of wire, which the metal fill's coupling took below zero setup slack (design review, finding U).
 
 The rest of the registers block, the SPI slave and the time base are fenced in the north ring between the fences
 of ports 6 and 7, and the reset logic in the south-east corner of the ring beside the ``rst_n`` pad. Placed
@@ -337,9 +344,9 @@ delay cell ahead of each pin that misses hold in the shift mode there, and write
 parasitics the flow clocks the clock gates later than sign-off does, so that ECO adds 0.45 ns of setup
 uncertainty at the clock gates. Its hold repair aims at 0.05 ns, the margin kept for the metal fill's coupling,
 and gives hold cells only to ends under it, since padding every end that met hold narrowly took the core over
-its 53% (runs/release_01.rst). The partition's clock pin gets 0.07 ns more hold uncertainty, because flat timing
-of both netlists reads the partition's inputs up to 0.054 ns less hold than the partition's views do
-(runs/release_02.rst).
+its 53% (runs/release_01.rst). The partition's clock pin gets 0.02 ns more hold uncertainty, the most by which
+``make view-match`` lets the partition's views read a pin better than flat timing of both netlists
+(runs/release_04.rst).
 
 The GDS holds the kit's cell, pad and bond pad layouts and the partition's own GDS, whose copies of the kit's
 cells and vias replace those of the same name. Markers over the keep-out keep the kit's fill scripts out of it on

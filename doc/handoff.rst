@@ -13,14 +13,13 @@ read latency is missing.
    * - Item
      - Value
    * - run
-     - clean rebuild 3 (runs/release_03.rst): ``make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record``
+     - release 1.1 (runs/release_04.rst): ``make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record``
        from a fresh clone, then ``make handoff`` and the release runs of both levels
    * - commit
-     - ``1d51070`` (build inputs of ``ee568ea``)
+     - ``d909d52``
    * - sign-off
-     - SIGNOFF PASS in the whole runs ``swcore_signoff_06`` and ``bombarral_signoff_05`` (``build/signoff/swcore``
-       and ``build/signoff/bombarral``), and in the release runs ``bombarral_release_01`` and
-       ``swcore_release_02``
+     - SIGNOFF PASS in the whole runs ``swcore_signoff_08`` and ``bombarral_signoff_07`` (``build/signoff/swcore``
+       and ``build/signoff/bombarral``), and in the release runs ``bombarral_release_02`` and ``swcore_release_03``
 
 Package
 -------
@@ -77,7 +76,7 @@ Package
      -
      - ``make swcore-views``
    * - ``swcore/swcore_slow.lib``, ``swcore_typ.lib``, ``swcore_fast.lib``
-     - timing views of the routed partition
+     - timing views of the routed partition, written from sign-off's parasitics of its final layout
      - slow, typical, fast
      - ``make swcore-views``
    * - ``swcore/final_<corner>.spef``
@@ -103,16 +102,20 @@ What no check saw
 
 Both levels pass their whole sign-off and their release runs. The following lie outside every check:
 
-* Coupling to the metal fill. The fill is added to the GDS only, after the final DEF is written, and sign-off
-  extracts its parasitics from the DEF, so no sign-off figure counts the fill's capacitance. ``make
-  fill-coupling`` estimates it from the final GDS as grounded capacitance to the fill beside and above and below
-  each wire (runs/release_03.rst). Hold keeps its 0.05 ns margin (no end under 0.2 ns loses more than
-  18.6 ps), but setup at the slow corner on the register-read paths into ``u_regs.latency_pair`` loses up to
-  0.436 ns and reads -0.124 ns in flat timing with the fill taken as grounded, an upper bound. That setup is open.
+* Coupling to the metal fill, in sign-off. The fill is added to the GDS only, after the final DEF is written, and
+  sign-off extracts its parasitics from the DEF, so no sign-off figure counts the fill's capacitance. ``make
+  fill-coupling``, one of the project's checks in ``make signoff``, estimates it from the final GDS as grounded
+  capacitance to the fill beside and above and below each wire, an upper bound, and requires flat timing of both
+  levels with it to keep positive slack in func, shift and bist at the slow, fast and typical corners. In this
+  run the worst setup with the fill is +0.283 ns (func, slow corner), and no end under 0.2 ns of hold loses
+  more than 23.2 ps (runs/release_04.rst). No extraction tool of the project has measured the fill.
+* The partition's views lump each pin's inner wire, so at the chip level they read a pin's slack up to 0.02 ns
+  away from flat timing of both netlists, either way (``make view-match``). The chip's last ECO gives the
+  partition's clock pin that much more hold uncertainty, and flat timing of both levels is one of the checks.
 * The pad cells' inside. DRC and LVS take the kit's pad, corner, filler and bond pad cells as black boxes (and
   the partition, which its own run checks). The 1,013 markers inside them where a bond pad meets its I/O cell
   (rules ``Pad.fR_M2`` to ``Pad.fR_M5``, ``Pad.fR_TM1`` and ``Pad.fR_TM2``) are not counted (run
-  ``bombarral_signoff_05``).
+  ``bombarral_signoff_07``).
 * The I/O supplies in the IR drop. The static IR drop is fed at the four VDD and four VSS pads, does not analyse
   ``IOVDD`` and ``IOVSS``, and leaves out the pads' own current.
 * The package. The I/O supply noise of the Switching estimate rests on an assumed QFN-88 lead geometry and

@@ -45,7 +45,7 @@ into its mouth.
      - ports 6 and 7, ``clk_core`` at (1,862.40, 2,147.04), ``reg_*``, ``bist_*``
 
 The figures are read from the final DEFs of both levels by ``make doc-partition-pins`` (run
-``bombarral_signoff_05`` for the chip, ``swcore_signoff_06`` for the partition). A span runs from the first to
+``bombarral_signoff_07`` for the chip, ``swcore_signoff_08`` for the partition). A span runs from the first to
 the last pin centre of the mouth, and the 1,549 signal pins are all on Metal5 or below. The supply pins are the
 TopMetal1 straps over the whole partition (section Power).
 
@@ -108,8 +108,9 @@ Clocks
 
 ``clk_core`` enters at the middle of the north row. The chip tree feeds the partition's clock pin in its north
 mouth and the chip's own core registers, and it is balanced to the partition's insertion delay, which the
-partition's slow timing view gives as 1.484 ns. ``clk_ref`` and ``spi_sck`` never enter the partition. In the
-shift mode the chip's test clock multiplexers clock the ``clk_ref`` and ``spi_sck`` registers from ``clk_core``.
+partition's slow timing view gives as 1.657 ns, that of its latest register. ``clk_ref`` and ``spi_sck`` never
+enter the partition. In the shift mode the chip's test clock multiplexers clock the ``clk_ref`` and ``spi_sck``
+registers from ``clk_core``.
 
 Insertion delays of the final layout in the ``func`` mode, from each clock's pad, as the mean arrival with its
 earliest and latest:
@@ -123,8 +124,8 @@ earliest and latest:
      - Fast (ns)
    * - ``clk_core``, partition clock pin ``u_swcore/clk_core``
      - 1
-     - 3.967
-     - 1.684
+     - 3.845
+     - 1.635
    * - ``clk_core``, inside the partition from its pin to its registers
      - 6,739
      - 1.472 (1.397 to 1.657)
@@ -135,33 +136,36 @@ earliest and latest:
      - 0.332 (0.321 to 0.343)
    * - ``clk_core``, chip registers
      - 7,662
-     - 5.325 (4.968 to 5.639)
-     - 2.257 (2.097 to 2.405)
+     - 5.422 (4.958 to 5.791)
+     - 2.300 (2.087 to 2.469)
    * - ``clk_core``, interrupt register on the early trunk
      - 1
-     - 1.784
-     - 0.756
+     - 1.978
+     - 0.831
    * - ``clk_ref``, chip registers
      - 939
-     - 4.361 (3.935 to 4.650)
-     - 1.826 (1.654 to 1.943)
+     - 4.146 (3.774 to 4.457)
+     - 1.731 (1.576 to 1.860)
 
 The figures come from ``make doc-clock-insertion``, which reads the final database of each level with the
-kit's Liberty of one corner in each session and sign-off's parasitics of run ``bombarral_signoff_05`` (chip)
-and run ``swcore_signoff_06`` (partition). The chip's means agree with the clock arrivals that sign-off reports
+kit's Liberty of one corner in each session and sign-off's parasitics of run ``bombarral_signoff_07`` (chip)
+and run ``swcore_signoff_08`` (partition). The chip's means agree with the clock arrivals that sign-off reports
 in its own run to 1 ps. Inside the partition the tree is timed from an ideal edge at its pin.
 
-The clock stage balanced the tree on estimated wires, where the chip's registers came 1.462 ns after the
-partition's pin (Chip floorplan, section Clocks). On sign-off's parasitics they come 1.358 ns after it at the slow
-corner, 0.126 ns short of the view's insertion delay. The partition's registers are therefore 0.114 ns later than
-the mean of the chip's registers at the slow corner and 0.087 ns later at the fast one, and the views carry that
-skew into the chip's timing of every boundary path. The interrupt register is clocked 3.5 ns
+The clock stage balanced the tree on estimated wires, where the chip's registers came 1.701 ns after the
+partition's pin. On sign-off's parasitics they come 1.577 ns after it at the slow corner, 0.080 ns short of the
+view's insertion delay. The partition's registers, 1.472 ns after the pin on average, are therefore 0.105 ns
+earlier than the mean of the chip's registers at the slow corner and 0.005 ns earlier at the fast one, and the
+views carry that skew into the chip's timing of every boundary path. The interrupt register is clocked 3.4 ns
 ahead of the others at the slow corner (Chip floorplan, section Clocks).
 
-Flat timing of both netlists reads the hold of the partition's inputs up to 0.054 ns tighter at the fast corner
-than sign-off reads it through the views (runs/release_02.rst), and the cause within the views was not found.
-The chip's last ECO therefore gives the partition's clock pin 0.07 ns more hold uncertainty, and
-``make flat-timing`` reports the boundary paths of both ways beside sign-off's figures.
+The partition's views are written from sign-off's extraction of its final layout, one corner a session, so the
+chip's sign-off reads each partition pin as flat timing of both netlists does, within 0.02 ns either way
+(``make view-match``, runs/release_04.rst). What remains is the views' lumped load at each pin. The chip's last
+ECO gives the partition's clock pin those 0.02 ns more hold uncertainty. The views' setup and recovery checks on
+``rst_core_n`` and ``rst_switch_n`` carry the partition's inner clock latency, because in the shift mode the chip
+bounds ``rst_n`` by ``set_max_delay -ignore_clock_latency`` all the way to the partition's registers. In func and
+bist the views therefore read those two pins about 1.4 ns pessimistic at the slow corner.
 
 Resets
 ------
@@ -214,6 +218,6 @@ Hand-off views
      - constraints by mode and the board timing
 
 The chip level reads the partition's LEF and Liberty views, never its netlist, and the flat timing of the two
-levels together uses both netlists and both SPEF files. The final chip layout was built on the routed views of
-the partition's final layout (run ``swcore_signoff_06``). The files that leave the project are listed in the
-Hand-off notes.
+levels together uses both netlists and both SPEF files. The final chip layout was built on the views of the
+partition's final layout, written from sign-off's parasitics of that layout (run ``swcore_signoff_08``). The files
+that leave the project are listed in the Hand-off notes.

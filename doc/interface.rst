@@ -200,7 +200,7 @@ times every pin from the rising ``clk_core`` edge at its pad, with 10 pF on each
 The functional inputs change half a period after the edge because the tree behind the pad is about 6 ns long,
 and changed at the edge they would need hold delay on every RMII input. ``spi_miso`` leaves on the falling edge,
 so the functional outputs are strobed late in the cycle. Sign-off times the shift mode with these figures at the
-slow, typical and fast corners (run ``bombarral_signoff_05``), with 0.081 ns of hold slack at the fast corner.
+slow, typical and fast corners (run ``bombarral_signoff_07``), with 0.060 ns of hold slack at the fast corner.
 
 Receiving a frame
 -----------------

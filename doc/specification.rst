@@ -279,10 +279,11 @@ with the plan's estimate. The counts include the buffers that synthesis inserts.
      -
      - input and output registers of every partition port
 
-The flat synthesis of the frozen RTL in the release build counts 24,237 cells in ``swcore`` and 31,859 at the
-chip level, 56,096 in all, against the estimate of 33,000. The final layouts hold 35,831 cells in the partition
-(run ``swcore_signoff_06``) and 46,506 at the chip level (run ``bombarral_signoff_05``) as sign-off counts its
-placed cells, scan, the clock trees, repair and hold cells included.
+The flat synthesis of the frozen RTL in the build of release 1.1 counts 24,237 cells in ``swcore`` and 31,966 at
+the chip level, 56,203 in all, against the estimate of 33,000. The chip level's count moves a little with the
+partition's timing view, which its synthesis reads. The final layouts hold 35,831 cells in the partition (run
+``swcore_signoff_08``) and 46,395 at the chip level (run ``bombarral_signoff_07``) as sign-off counts its placed
+cells, scan, the clock trees, repair and hold cells included.
 
 The buffer manager is five times its share of the estimate, and it carries most of the excess:
 

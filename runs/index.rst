@@ -268,3 +268,57 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, main rules
      - 1.421 mm square, 76% utilization
+   * - `swcore_signoff_07 <release_04.rst>`_
+     - swcore
+     - first clean run of release 1.1 (commit fdf381c), whole sign-off, PASS
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, DRC and LVS clean
+     - 1.421 mm square, 76% utilization
+   * - `bombarral_signoff_06 <release_04.rst>`_
+     - bombarral
+     - first clean run of release 1.1, whole sign-off, PASS; utilization check fails at 53.05%
+     - +0.626
+     - 0.000
+     - +0.060
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 53.05% flat
+   * - `swcore_signoff_08 <release_04.rst>`_
+     - swcore
+     - clean run of release 1.1 (commit d909d52), whole sign-off, PASS
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, DRC and LVS clean
+     - 1.421 mm square, 76% utilization
+   * - `bombarral_signoff_07 <release_04.rst>`_
+     - bombarral
+     - clean run of release 1.1, whole sign-off, PASS; every own check passes
+     - +0.364
+     - 0.000
+     - +0.060
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.84% flat
+   * - `bombarral_release_02 <release_04.rst>`_
+     - bombarral
+     - release run on the build of release 1.1, PASS, nothing open
+     - +0.364
+     - 0.000
+     - +0.060
+     - -
+     - 0 markers, main rules and density
+     - 2.88 mm die, 52.84% flat
+   * - `swcore_release_03 <release_04.rst>`_
+     - swcore
+     - release run on the build of release 1.1, PASS, nothing open
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, main rules
+     - 1.421 mm square, 76% utilization

@@ -2,20 +2,20 @@ name,figure,value
 bombarral,bench_priority_lost,0
 bombarral,bench_read_latency_cycles,6
 bombarral,bench_throughput_pct,100
-bombarral,cell_area_um2,953135
+bombarral,cell_area_um2,957617
 bombarral,core_area_um2,4.83019e+06
 bombarral,die_area_um2,8.2944e+06
 bombarral,excepted_endpoints,11108
 bombarral,exceptions,15
-bombarral,hold_slack_ns,0.08087
+bombarral,hold_slack_ns,0.059715
 bombarral,max_delays_ns,107
 bombarral,multicycles,3
 bombarral,period_ns,8.51
-bombarral,power_mw,70.0121
-bombarral,setup_slack_ns,0.257691
-bombarral,synth_cells,31840
+bombarral,power_mw,70.7823
+bombarral,setup_slack_ns,0.363785
+bombarral,synth_cells,31947
 bombarral,timed_endpoints,76960
-bombarral,wire_length_um,2.85325e+06
+bombarral,wire_length_um,2.9639e+06
 swcore,bench_priority_lost,0
 swcore,bench_read_latency_cycles,6
 swcore,bench_throughput_pct,100
