@@ -1,17 +1,20 @@
 # figures of the documents, measured on the final layouts and sign-off's parasitics; the layouts are not rebuilt here
 DOC_BUILD ?= $(BUILD)/doc_figures
+include $(ROOT)/tools/doc.mk
 DOC_THREADS ?= 2
 DOC_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral
 DOC_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore
 DOC_CHIP_ODB ?= $(BUILD)/bombarral/final.odb
 DOC_PARTITION_ODB ?= $(BUILD)/swcore/final.odb
 DOC_SPEF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
-DOC_ENV = BOMBARRAL_BUILD=$(BUILD)/bombarral BOMBARRAL_PARTITION_LEF=$(BUILD)/swcore/views/swcore.lef \
-	BOMBARRAL_PARTITION_LIB=$(BUILD)/swcore/views/swcore_slow.lib
+DOC_CHIP_BUILD ?= $(BUILD)/bombarral
+DOC_PARTITION_BUILD ?= $(BUILD)/swcore
+DOC_ENV = BOMBARRAL_BUILD=$(DOC_CHIP_BUILD) BOMBARRAL_PARTITION_LEF=$(DOC_PARTITION_BUILD)/views/swcore.lef \
+	BOMBARRAL_PARTITION_LIB=$(DOC_PARTITION_BUILD)/views/swcore_slow.lib
 
 # level, corner, odb, SPEF, report name
 doc_insertion = cd $(ROOT) && $(DOC_ENV) DOC_LEVEL=$(1) DOC_CORNER=$(2) DOC_ODB=$(3) DOC_SPEF=$(4) \
-	DOC_REPORT=$(DOC_BUILD)/$(5).rpt laypnr -exit -no_splash -threads $(DOC_THREADS) scripts/doc_clock_insertion.tcl \
+	DOC_REPORT=$(DOC_BUILD)/$(5).rpt $(DOC_PNR_RUN) scripts/doc_clock_insertion.tcl \
 	> $(DOC_BUILD)/$(5).log 2>&1
 
 .PHONY: doc-clock-insertion doc-clock-insertion-fault doc-partition-pins doc-switching-estimate \
@@ -40,8 +43,8 @@ doc-clock-insertion-fault: ## the insertion measurement must fail on the chip re
 
 doc-partition-pins: ## the partition's place and orientation in the chip and its signal pins by edge, from both final DEFs
 	@mkdir -p $(DOC_BUILD)
-	@cd $(ROOT) && python3 scripts/doc_partition_pins.py --chip-def $(BUILD)/bombarral/final.def \
-	  --partition-def $(BUILD)/swcore/final.def --pin clk_core | tee $(DOC_BUILD)/partition_pins.rpt; \
+	@cd $(ROOT) && python3 scripts/doc_partition_pins.py --chip-def $(DOC_CHIP_BUILD)/final.def \
+	  --partition-def $(DOC_PARTITION_BUILD)/final.def --pin clk_core | tee $(DOC_BUILD)/partition_pins.rpt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 doc-switching-estimate: ## I/O supply noise of the 24 RMII transmit outputs against its budget

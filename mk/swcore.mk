@@ -180,7 +180,7 @@ swcore-clock-report-fault: $(SWCORE_BUILD)/cts.odb ## the clock report must fail
 	$(call SWCORE_CLOCK_REPORT,clock_offset_fault,$<,SWCORE_SRAM_OFFSET='0.7 0.8'); test $$? -ne 0
 	@grep -E '^FAIL' $(SWCORE_BUILD)/clock_offset_fault.log
 
-include $(ROOT)/tools/eqcheck.mk
+include $(ROOT)/tools/equivalence.mk
 
 SWCORE_DETAIL_INPUTS = $(SWCORE_BUILD)/route.odb $(SWCORE_FLOW) $(ROOT)/flow/swcore/setup.tcl $(ROOT)/flow/swcore/detail.tcl \
 	$(SWCORE_SDC) $(ROOT)/tools/tools.mk

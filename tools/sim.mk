@@ -1,6 +1,6 @@
 # every bench run of the chip in the four-state simulator
-.PHONY: sim-poppy
-sim-poppy: ## every bench run in the four-state simulator
+.PHONY: sim-four-state
+sim-four-state: ## every bench run in the four-state simulator
 	@mkdir -p $(SIM_DIR)/poppy
 	@failed=0; for run in $(BENCH_RUNS); do \
 		poppy sim --top bombarral_tb -I. --timescale 1ns/1ps -nospecify $(addprefix -v ,$(KIT_MODELS)) \
@@ -9,5 +9,5 @@ sim-poppy: ## every bench run in the four-state simulator
 		printf '%-12s %s\n' $$run "$$last"; \
 		[ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
-	echo "sim-poppy: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
+	echo "sim-four-state: $$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

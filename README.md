@@ -31,7 +31,7 @@ with sign-off's extraction and 5% derates unless the row says otherwise. runs/in
 | Partition views against flat timing at every partition pin | within a stated tolerance, or pessimistic | within 0.02 ns: at most 0.019 ns optimistic (hold of `igr3_eof`, slow corner), every pin in func, shift and bist at the slow and fast corners | `make view-match` |
 | RMII output valid after the `clk_ref` pad edge, 10 pF | at most 12 ns | 9.946 ns (held 3.260 ns) | `make board-timing` on bombarral_signoff_07 |
 | RMII input set-up and hold at the `clk_ref` pad | 4 ns and 2 ns | 1.849 ns and 0.398 ns needed | `make board-timing` |
-| 12.230 valid after falling SCK, 10 pF | at most 40 ns | 12.230 ns | `make board-timing` |
+| MISO valid after falling SCK, 10 pF | at most 40 ns | 12.230 ns | `make board-timing` |
 | MOSI set-up and hold at rising SCK | 10 ns each | -1.004 ns and 3.719 ns needed | `make board-timing` |
 | Select set-up and hold at rising SCK | 10 ns each | -0.417 ns and 2.113 ns needed (recovery and removal of the clear) | `make board-timing` |
 | Scan ports in shift, 25 MHz | the interface's tester timing: inputs set up and outputs valid within 30 ns | scan_in 3.705 ns, scan_en 10.931 ns, scan_out valid 11.566 ns, no hold needed | `make board-timing` |
