@@ -1,5 +1,6 @@
 # the checks that run on every landing, in about 20 minutes
-CI_STEPS := signoff-function-chip signoff-function-swcore signoff-coverage signoff-mutants xcheck \
+CI_STEPS := signoff-function-chip signoff-function-swcore eco1-lint eco1-lint-fault signoff-function-chip-eco1 \
+	signoff-function-swcore-eco1 signoff-coverage signoff-mutants xcheck \
 	sim-spi-select-fault sim-reset-release-fault sim-bist-faults sim-bist-faults-mutants doc-switching-estimate-fault \
 	swcore-place swcore-check-floorplan-fault swcore-equivalence signoff-early-swcore \
 	bombarral-place signoff-early-chip

@@ -1,5 +1,8 @@
 # the metal fill's capacitance on the wires of both levels, and flat timing with it against timing without it
-FILL_BUILD := $(BUILD)/fill_coupling
+FILL_BUILD ?= $(BUILD)/fill_coupling
+FILL_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral
+FILL_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore
+FILL_CHIP_BUILD ?= $(BUILD)/bombarral
 FILL_INPUTS ?= $(FILL_BUILD)/inputs
 FILL_GDS ?= $(FILL_INPUTS)/bombarral/final.gds
 FILL_CHIP_DEF ?= $(FILL_INPUTS)/bombarral/final.def
@@ -44,10 +47,11 @@ fill_patch = $(FILL_PYTHON) scripts/fill_coupling.py patch --nets $(FILL_OUT)/ne
 # the sign-off layouts, netlists and SPEF files that belong together, copied once so that a rebuild cannot mix them
 $(FILL_BUILD)/inputs/copied:
 	@rm -rf $(FILL_BUILD)/inputs && mkdir -p $(FILL_BUILD)/inputs/bombarral/parasitics $(FILL_BUILD)/inputs/swcore/parasitics
-	for level in bombarral swcore; do cp -p $(BUILD)/signoff/$$level/layout/final.def $(FILL_BUILD)/inputs/$$level/ \
-	  && cp -p $(BUILD)/signoff/$$level/parasitics/*.spef $(FILL_BUILD)/inputs/$$level/parasitics/ || exit 1; done
-	cp -p $(BUILD)/bombarral/final.gds $(BUILD)/bombarral/final.v $(FILL_BUILD)/inputs/bombarral/
-	cp -p $(BUILD)/signoff/swcore/layout/final.v $(FILL_BUILD)/inputs/swcore/
+	for level in bombarral:$(FILL_CHIP_SIGNOFF) swcore:$(FILL_PARTITION_SIGNOFF); do \
+	  cp -p $${level#*:}/layout/final.def $(FILL_BUILD)/inputs/$${level%%:*}/ \
+	  && cp -p $${level#*:}/parasitics/*.spef $(FILL_BUILD)/inputs/$${level%%:*}/parasitics/ || exit 1; done
+	cp -p $(FILL_CHIP_BUILD)/final.gds $(FILL_CHIP_BUILD)/final.v $(FILL_BUILD)/inputs/bombarral/
+	cp -p $(FILL_PARTITION_SIGNOFF)/layout/final.v $(FILL_BUILD)/inputs/swcore/
 	@touch $@
 
 $(FILL_OUT)/nets.tsv: $(FILL_COPIED)

@@ -1,5 +1,5 @@
 # flat timing of the chip with the partition's netlist and parasitics in place of its timing views
-FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_BUILD ?= $(BUILD)/flat_timing
 FLAT_RUN ?= $(FLAT_BUILD)/run
 FLAT_CHIP_NETLIST ?= build/bombarral/final.v
 FLAT_PARTITION_NETLIST ?= build/swcore/final.v

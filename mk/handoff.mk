@@ -1,11 +1,15 @@
-# the hand-off views of both levels, gathered from the final layouts and sign-off's whole runs
+# the hand-off views of both levels, gathered from the layouts of ECO 1 and their whole sign-off runs
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral
-HANDOFF_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore
+HANDOFF_CHIP_BUILD ?= $(BUILD)/bombarral_eco1
+HANDOFF_PARTITION_BUILD ?= $(BUILD)/swcore_eco1
+HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral_eco1
+HANDOFF_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore_eco1
+HANDOFF_PARTITION_SDC := constraints/swcore_common.sdc constraints/swcore_eco1_func.sdc constraints/swcore_eco1_shift.sdc \
+	constraints/swcore_eco1_bist.sdc
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff
-handoff: $(BUILD)/bombarral/final.gds $(BUILD)/bombarral/final.def $(BUILD)/swcore/final.gds $(BUILD)/swcore/views/swcore_slow.lib ## GDS, netlists, SPEF, SDC, LEF and Liberty of both levels, the pad map and the routed read latency
+handoff: $(HANDOFF_CHIP_BUILD)/final.gds $(HANDOFF_CHIP_BUILD)/final.def $(HANDOFF_PARTITION_BUILD)/final.gds $(HANDOFF_PARTITION_BUILD)/views/swcore_slow.lib ## GDS, netlists, SPEF, SDC, LEF and Liberty of both levels, the pad map and the routed read latency
 	@for corner in $(HANDOFF_CORNERS); do \
 	  for run in $(HANDOFF_CHIP_SIGNOFF) $(HANDOFF_PARTITION_SIGNOFF); do \
 	    test -s $$run/parasitics/$$corner.spef || { echo "no sign-off parasitics $$run/parasitics/$$corner.spef"; exit 1; }; \
@@ -13,14 +17,13 @@ handoff: $(BUILD)/bombarral/final.gds $(BUILD)/bombarral/final.def $(BUILD)/swco
 	done
 	@test -s $(BUILD)/scan_sim/gate_latency_routed.txt || { echo "no routed read latency: run make gate-latency-routed"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bombarral $(HANDOFF)/swcore
-	cp $(BUILD)/bombarral/final.gds $(BUILD)/bombarral/final.def $(BUILD)/bombarral/final.v $(HANDOFF)/bombarral/
+	cp $(HANDOFF_CHIP_BUILD)/final.gds $(HANDOFF_CHIP_BUILD)/final.def $(HANDOFF_CHIP_BUILD)/final.v $(HANDOFF)/bombarral/
 	cp constraints/bombarral_board.sdc constraints/bombarral_func.sdc constraints/bombarral_shift.sdc \
 	  constraints/bombarral_bist.sdc $(HANDOFF)/bombarral/
 	cp doc/pad_map.rst doc/pad_positions.rst $(HANDOFF)/bombarral/
-	cp $(BUILD)/swcore/final.gds $(BUILD)/swcore/final.v $(BUILD)/swcore/views/swcore.lef \
-	  $(BUILD)/swcore/views/swcore_slow.lib $(BUILD)/swcore/views/swcore_typ.lib $(BUILD)/swcore/views/swcore_fast.lib \
-	  constraints/swcore_common.sdc constraints/swcore_func.sdc constraints/swcore_shift.sdc constraints/swcore_bist.sdc \
-	  $(HANDOFF)/swcore/
+	cp $(HANDOFF_PARTITION_BUILD)/final.gds $(HANDOFF_PARTITION_BUILD)/final.v $(HANDOFF_PARTITION_BUILD)/views/swcore.lef \
+	  $(HANDOFF_PARTITION_BUILD)/views/swcore_slow.lib $(HANDOFF_PARTITION_BUILD)/views/swcore_typ.lib \
+	  $(HANDOFF_PARTITION_BUILD)/views/swcore_fast.lib $(HANDOFF_PARTITION_SDC) $(HANDOFF)/swcore/
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/bombarral/final_$$corner.spef; \
 	  cp $(HANDOFF_PARTITION_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/swcore/final_$$corner.spef; \

@@ -1,5 +1,5 @@
 # the partition's timing views against flat timing of both levels, pin by pin
-VIEW_MATCH_BUILD := $(BUILD)/view_match
+VIEW_MATCH_BUILD ?= $(BUILD)/view_match
 VIEW_MATCH_RUN ?= $(VIEW_MATCH_BUILD)/run
 VIEW_MATCH_VIEWS ?= build/swcore/views
 VIEW_MATCH_MODES ?= func shift bist
