@@ -2,7 +2,7 @@
 CI_STEPS := signoff-function-chip signoff-function-swcore eco1-lint eco1-lint-fault signoff-function-chip-eco1 \
 	signoff-function-swcore-eco1 signoff-coverage signoff-mutants xcheck \
 	sim-spi-select-fault sim-reset-release-fault sim-bist-faults sim-bist-faults-mutants doc-switching-estimate-fault \
-	swcore-place swcore-check-floorplan-fault swcore-equivalence signoff-early-swcore \
+	swcore-place swcore-check-floorplan-fault eco1-check-gates-placed-fault swcore-equivalence signoff-early-swcore \
 	bombarral-place signoff-early-chip
 
 # the chip is placed against the placed partition's views, since the partition is not routed here

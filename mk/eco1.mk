@@ -59,3 +59,10 @@ eco1-enable-timing-fault: ## the enable timing must fail when a gate's test enab
 	  grep '^FAIL' $(ECO1_BUILD)/enable_fault.log; \
 	  test $$status -ne 0 && grep -q '^FAIL swcore_eco1 slow_1p08V_125C: u_register_gate.u_cell/SCE hold is timed from test_mode' \
 	    $(ECO1_BUILD)/enable_fault.log
+
+# the chip's nets that the ECO routed again, for the run record
+.PHONY: eco1-picture
+eco1-picture: ## picture of the chip nets that ECO 1 routed again
+	@mkdir -p $(ECO1_BUILD)
+	cd $(ROOT)/scripts && $(or $(PYTHON_EXE),python3) eco_picture.py $(BUILD)/bombarral_eco1/final.def \
+	  $(BUILD)/bombarral_eco1/eco1_nets.rpt $(ECO1_BUILD)/chip_nets.png

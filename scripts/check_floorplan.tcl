@@ -1,3 +1,121 @@
+# clock gates' test enables on an ECO layout, at the partition or at the chip
+if {[info exists ::env(GATES_CHECKED)]} {
+    set layout $::env(GATES_CHECKED)
+    set level $::env(GATES_LEVEL)
+    set expected [dict get {swcore 345 bombarral 216} $level]
+    if {![file readable $layout]} {
+        puts "FAIL  $level: no layout at $layout"
+        exit 1
+    }
+    if {[file extension $layout] eq ".odb"} {
+        set failed [catch {read_db $layout} message]
+    } else {
+        set failed [catch {
+            foreach lef $::env(GATES_LEF) {
+                read_lef $lef
+            }
+            read_def $layout
+        } message]
+    }
+    if {$failed || [ord::get_db_block] eq "NULL"} {
+        puts "FAIL  $level: $layout could not be read ($message)"
+        exit 1
+    }
+    set block [ord::get_db_block]
+
+    # the partition's gates hang on its own ports, the chip's on the core side of its pads
+    proc enable_source {block level name} {
+        if {$level eq "swcore"} {
+            if {[$block findBTerm $name] eq "NULL"} {
+                return ""
+            }
+            return "port $name"
+        }
+        set pads [lmap inst [$block getInsts] {
+            if {[string match u_pad_${name}* [$inst getName]] && [string match sg13g2_IOPadIn* [[$inst getMaster] getName]]} {
+                set inst
+            } else continue
+        }]
+        if {[llength $pads] != 1} {
+            return ""
+        }
+        return "pin [[lindex $pads 0] getName] p2c"
+    }
+    set scan_root [enable_source $block $level scan_en]
+    set test_root [enable_source $block $level test_mode]
+    if {$scan_root eq ""} {
+        puts "FAIL  $level: no single scan_en [expr {$level eq "swcore" ? "port" : "input pad"}] in $layout"
+        exit 1
+    }
+
+    # the first driver behind a net that is neither a buffer nor an inverter, or the input port, with the
+    # inversions on the way
+    proc enable_root {net} {
+        set inversions 0
+        set seen {}
+        while {1} {
+            if {$net eq "NULL"} {
+                return [list "no net" $inversions]
+            }
+            if {$net in $seen} {
+                return [list "a loop at net [$net getName]" $inversions]
+            }
+            lappend seen $net
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] in {INPUT INOUT}} {
+                    return [list "port [$bterm getName]" $inversions]
+                }
+            }
+            set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+            if {[llength $drivers] != 1} {
+                return [list "net [$net getName] with [llength $drivers] drivers" $inversions]
+            }
+            set driver [lindex $drivers 0]
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} {
+                return [list "pin [$inst getName] [[$driver getMTerm] getName]" $inversions]
+            }
+            if {$kind eq "inv"} {
+                incr inversions
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+
+    set gates [lsort [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {$inst getName} else continue
+    }]]
+    set roots [dict create $scan_root 0]
+    if {$test_root ne ""} {
+        dict set roots $test_root 0
+    }
+    set astray {}
+    foreach gate $gates {
+        lassign [enable_root [[[$block findInst $gate] findITerm SCE] getNet]] root inversions
+        if {$inversions % 2} {
+            set root "$root, inverted"
+        }
+        dict incr roots $root
+        if {$root ne $scan_root} {
+            lappend astray $gate
+            puts "FAIL  $level gate $gate: test enable from $root"
+        }
+    }
+    puts "$level: [llength $gates] clock gates (sg13g2_slgcp_1), $expected expected"
+    dict for {root count} $roots {
+        puts "$level: $count from $root"
+    }
+    if {[llength $gates] != $expected} {
+        puts "FAIL  $level: [llength $gates] clock gates where $expected were expected"
+    }
+    if {[llength $astray] || [llength $gates] != $expected} {
+        puts "FAIL  $level: [llength $astray] of [llength $gates] clock gates take their test enable from elsewhere than scan_en"
+        exit 1
+    }
+    puts "PASS  $level: all $expected clock gates take their test enable from scan_en"
+    exit 0
+}
+
 source flow/swcore/setup.tcl
 
 read_db $::env(SWCORE_CHECKED)

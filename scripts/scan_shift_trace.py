@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: scripts/scan_shift_trace.py CHIP_NETLIST PARTITION_NETLIST LENGTHS_FILE"""
+"""usage: scripts/scan_shift_trace.py CHIP_NETLIST PARTITION_NETLIST LENGTHS_FILE [CAPTURE_FILE]"""
 import re
 import sys
 from collections import defaultdict
@@ -226,6 +226,203 @@ def trace_segment(module, net, phases, partition_name, elements):
             return None, f"{name} has no Q net"
 
 
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
+
+# the kit's logic functions, as in its Liberty, for the cones behind gate enables and register inputs
+LOGIC = {
+    "and2": lambda p: p["A"] & p["B"],
+    "and3": lambda p: p["A"] & p["B"] & p["C"],
+    "and4": lambda p: p["A"] & p["B"] & p["C"] & p["D"],
+    "nand2": lambda p: 1 - (p["A"] & p["B"]),
+    "nand2b": lambda p: 1 - ((1 - p["A_N"]) & p["B"]),
+    "nand3": lambda p: 1 - (p["A"] & p["B"] & p["C"]),
+    "nand3b": lambda p: 1 - ((1 - p["A_N"]) & p["B"] & p["C"]),
+    "nand4": lambda p: 1 - (p["A"] & p["B"] & p["C"] & p["D"]),
+    "or2": lambda p: p["A"] | p["B"],
+    "or3": lambda p: p["A"] | p["B"] | p["C"],
+    "or4": lambda p: p["A"] | p["B"] | p["C"] | p["D"],
+    "nor2": lambda p: 1 - (p["A"] | p["B"]),
+    "nor2b": lambda p: 1 - (p["A"] | (1 - p["B_N"])),
+    "nor3": lambda p: 1 - (p["A"] | p["B"] | p["C"]),
+    "nor4": lambda p: 1 - (p["A"] | p["B"] | p["C"] | p["D"]),
+    "xor2": lambda p: p["A"] ^ p["B"],
+    "xnor2": lambda p: 1 - (p["A"] ^ p["B"]),
+    "a21o": lambda p: (p["A1"] & p["A2"]) | p["B1"],
+    "a21oi": lambda p: 1 - ((p["A1"] & p["A2"]) | p["B1"]),
+    "a22oi": lambda p: 1 - ((p["A1"] & p["A2"]) | (p["B1"] & p["B2"])),
+    "a221oi": lambda p: 1 - ((p["A1"] & p["A2"]) | (p["B1"] & p["B2"]) | p["C1"]),
+    "o21ai": lambda p: 1 - ((p["A1"] | p["A2"]) & p["B1"]),
+    "mux2": lambda p: p["A1"] if p["S"] else p["A0"],
+}
+CONE_DEPTH = 3
+CONE_LEAVES = 12
+REGISTERS_TRIED = 4
+
+
+def index_drivers(module, partition=None):
+    drivers = {}
+    for instance, (master, pins) in module.cells.items():
+        for pin, net in pins.items():
+            if not isinstance(net, str):
+                continue
+            if pin in OUTPUTS or (partition and master == partition.name and partition.ports.get(pin) == "output"):
+                drivers[net] = (instance, pin)
+    return drivers
+
+
+# the logic behind a net down to scan flops and tie cells, through the partition's ports: a tree of
+# ("flop", (level, name), inverted), ("const", value), ("not", node) and ("cell", function, {pin: node})
+def cone(levels, partition_pins, level, net, depth=0):
+    module, drivers = levels[level]
+    if net in ("1'b0", "1'b1"):
+        return ("const", int(net[-1]))
+    if level == PARTITION and module.ports.get(net) == "input":
+        chip_name = next(name for name in levels if name != PARTITION)
+        return cone(levels, partition_pins, chip_name, partition_pins.get(net), depth)
+    if net not in drivers:
+        return None
+    instance, pin = drivers[net]
+    master, pins = module.cells[instance]
+    family = re.match(r"sg13g2_([a-z0-9]+?)_\d+$", master)
+    if master == PARTITION:
+        return cone(levels, partition_pins, PARTITION, pin, depth)
+    if is_scan_flop(master) and pin in ("Q", "Q_N"):
+        return ("flop", (level, instance), int(pin == "Q_N"))
+    if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+        return ("const", int(master == "sg13g2_tiehi"))
+    if is_buffer(master):
+        return cone(levels, partition_pins, level, pins.get("A"), depth)
+    if master.startswith("sg13g2_inv_"):
+        inner = cone(levels, partition_pins, level, pins.get("A"), depth)
+        return inner and ("not", inner)
+    if family and family.group(1) in LOGIC and depth < CONE_DEPTH:
+        inputs = {}
+        for name, inner_net in pins.items():
+            if name not in OUTPUTS:
+                inputs[name] = cone(levels, partition_pins, level, inner_net, depth + 1)
+                if inputs[name] is None:
+                    return None
+        return ("cell", family.group(1), inputs)
+    return None
+
+
+def leaves(node):
+    if node[0] == "flop":
+        return {node[1]}
+    if node[0] == "not":
+        return leaves(node[1])
+    if node[0] == "cell":
+        return set().union(*(leaves(inner) for inner in node[2].values()))
+    return set()
+
+
+def evaluate(node, values):
+    if node[0] == "flop":
+        return values[node[1]] ^ node[2]
+    if node[0] == "const":
+        return node[1]
+    if node[0] == "not":
+        return 1 - evaluate(node[1], values)
+    return LOGIC[node[1]]({pin: evaluate(inner, values) for pin, inner in node[2].items()})
+
+
+def gated_flops(module, net):
+    found = []
+    seen = set()
+    work = [net]
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in module.loads.get(net, []):
+            master, pins = module.cells[instance]
+            if pin == "CLK" and is_scan_flop(master):
+                found.append(instance)
+            elif pin == "A" and (is_buffer(master) or master.startswith("sg13g2_inv_")):
+                work.append(pins.get("X", pins.get("Y")))
+    return sorted(found)
+
+
+# Scan flop values that give a cone the target value, on top of the values already chosen, and the bits that
+# load them. A flop shares its shift-in bit with any stage of the same chain and depth, so those must agree.
+# The registers under test change between the two captures and so can feed no cone
+def justify(node, target, values, bits, stages_at, registers):
+    inputs = sorted(leaves(node))
+    if any(leaf in registers or leaf not in stages_at for leaf in inputs):
+        return None
+    free = [leaf for leaf in inputs if leaf not in values]
+    if len(free) > CONE_LEAVES:
+        return None
+    for number in range(2 ** len(free)):
+        trial = {leaf: (number >> index) & 1 for index, leaf in enumerate(free)}
+        trial_bits = {}
+        for leaf, value in trial.items():
+            chain, time, inward, outward, cycles = stages_at[leaf]
+            place = (chain, time // 4)
+            if bits.get(place, trial_bits.get(place, value ^ inward)) != value ^ inward:
+                break
+            trial_bits[place] = value ^ inward
+        else:
+            if evaluate(node, {**values, **trial}) == target:
+                return trial, trial_bits
+    return None
+
+
+# A gate whose enable is held low and one whose enable is held high at each level, each with a rising-edge
+# register behind it whose data input is held at 1. A closed gate's register must keep what was shifted in
+# through both captures, while the other must load the 1
+def capture_plan(levels, partition_pins, stages_at, phases):
+    values = {}
+    bits = {}
+    plan = []
+    for level, (module, _) in levels.items():
+        found = []
+        for gate, (master, pins) in sorted(module.cells.items()):
+            if not master.startswith("sg13g2_slgcp"):
+                continue
+            enable = cone(levels, partition_pins, level, pins.get("GATE"))
+            registers = []
+            for register in gated_flops(module, pins.get("GCLK")):
+                if phases.get(register) == "rise" and (level, register) in stages_at:
+                    data = cone(levels, partition_pins, level, module.cells[register][1].get("D"))
+                    if data:
+                        registers.append((register, data))
+            if enable and registers:
+                found.append((gate, enable, registers[:REGISTERS_TRIED]))
+
+        def settle(closed, opened):
+            for kept_register, kept_data in closed[2]:
+                for loaded_register, loaded_data in opened[2]:
+                    under_test = {(level, kept_register), (level, loaded_register)}
+                    places = {(stages_at[name][0], stages_at[name][1] // 4) for name in under_test}
+                    if len(places) < 2 or places & set(bits) or under_test & set(values):
+                        continue
+                    trial_values = dict(values)
+                    trial_bits = {**bits, **{place: "register" for place in places}}
+                    for node, target in ((closed[1], 0), (opened[1], 1), (kept_data, 1), (loaded_data, 1)):
+                        found_values = justify(node, target, trial_values, trial_bits, stages_at, under_test)
+                        if found_values is None:
+                            break
+                        trial_values.update(found_values[0])
+                        trial_bits.update(found_values[1])
+                    else:
+                        values.update(trial_values)
+                        bits.update(trial_bits)
+                        return kept_register, loaded_register
+            return None
+
+        for closed in found:
+            chosen = next(((opened, pair) for opened in found if opened is not closed
+                           for pair in [settle(closed, opened)] if pair), None)
+            if chosen:
+                opened, (kept_register, loaded_register) = chosen
+                plan.append((level, "kept", closed[0], kept_register))
+                plan.append((level, "loaded", opened[0], loaded_register))
+                break
+    return plan, values
+
+
 def main():
     chip_path, partition_path, lengths_path = sys.argv[1:4]
     modules = read_netlist(chip_path)
@@ -266,6 +463,7 @@ def main():
 
     failures = 0
     on_chain = defaultdict(int)
+    stages_at = {}
     for chain in range(CHAINS):
         elements = []
         ended, problem = trace_segment(chip, pad_nets[f"scan_in[{chain}]"], phases, PARTITION, elements)
@@ -290,11 +488,19 @@ def main():
             failures += 1
             continue
         time = -1
-        for kind, level, name, phase, inverted in stages:
+        inward = 0
+        placed = []
+        for kind, level, name, phase, inverted in elements:
+            inward ^= inverted
+            if kind not in ("flop", "latch"):
+                continue
             on_chain[(level, name)] += 1
             time = next_time(time, phase)
+            placed.append(((level, name), time, inward))
         cycles = time // 4 + 1
         inversions = sum(element[4] for element in elements) % 2
+        for place, at, inward in placed:
+            stages_at[place] = (chain, at, inward, inversions ^ inward, cycles)
         flops = [element for element in stages if element[0] == "flop"]
         chip_flops = sum(1 for element in flops if element[1] == chip_name)
         falling = sum(1 for element in flops if element[3] == "fall")
@@ -314,6 +520,28 @@ def main():
             first = (missing or twice)[0]
             print(f"scan trace: FAIL, {len(missing)} scan flops on no chain and {len(twice)} on more than one, "
                   f"first {first[1]} in {first[0]}")
+            failures += 1
+
+    # the capture cycle's registers and the flop values around them, for the bench
+    if len(sys.argv) > 4 and not failures:
+        levels = {chip_name: (chip, index_drivers(chip, partition)), PARTITION: (partition, index_drivers(partition))}
+        plan, values = capture_plan(levels, partition_pins, stages_at, phases)
+        with open(sys.argv[4], "w") as capture:
+            for index, (level, role, gate, register) in enumerate(plan):
+                chain, time, inward, outward, cycles = stages_at[(level, register)]
+                print(f"register {index} {role} {level} {register} gate {gate}", file=capture)
+                print(f"plusarg +capture_register{index}={int(role == 'loaded')},{chain},{time // 4},{inward},"
+                      f"{cycles - time // 4},{outward}", file=capture)
+                print(f"scan trace: capture, register {index} in {level} behind {gate}, enable "
+                      f"{'high' if role == 'loaded' else 'low'}, must be {role}")
+            for index, (name, value) in enumerate(sorted(values.items())):
+                chain, time, inward, outward, cycles = stages_at[name]
+                print(f"plusarg +capture_set{index}={chain},{time // 4},{value ^ inward}", file=capture)
+            print(f"scan trace: capture, {len(values)} flops set for the enables and data inputs")
+        missing = sorted(set(levels) - {level for level, role, gate, register in plan})
+        if missing:
+            print(f"scan trace: FAIL, no pair of clock gates in {', '.join(missing)} whose enables and registers' "
+                  f"data inputs can be set from the chains")
             failures += 1
     sys.exit(1 if failures else 0)
 

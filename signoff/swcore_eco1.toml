@@ -91,3 +91,11 @@ patch = "tests/cases/eco1_swcore_gate_left.patch"
 build = "make swcore-eco1-stage"
 fails = "equiv"
 needs = ["build/swcore/final.odb"]
+
+# the project's structural check of the gates' test enables must fail on a layout with one gate left on test_mode
+[[fault]]
+name = "gate_left_behind"
+build = "make eco1-plant-gate-left-behind"
+command = "make eco1-check-gates ECO1_GATES_LEVELS=swcore"
+says = "test enable from port test_mode"
+needs = ["build/swcore_eco1/final.def", "build/swcore/final.def"]
