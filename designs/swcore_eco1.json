@@ -74,10 +74,10 @@
       "+test=cut_through",
       "+test=forwarding",
       "+test=errors",
-      "+test=filter",
       "+test=bist",
       "+test=overload",
-      "+test=ptp"
+      "+test=ptp",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_swcore"

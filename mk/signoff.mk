@@ -58,7 +58,7 @@ signoff-scripts: ## the project's own checks on the final layouts and the whole 
 # the same checks on the layouts of ECO 1 and its whole runs, with the ECO's own scan shift and four-state runs
 ECO1_SIGNOFF_SCRIPTS := eco1-check-gates eco1-check-gates-fault eco1-scan-shift eco1-scan-shift-fault gate-latency-routed \
 	flat-timing view-match fill-coupling check-utilization check-keepout check-ir-sum check-current-density eco1-xcheck \
-	board-timing doc-figures eco1-enable-timing eco1-enable-timing-fault
+	board-timing doc-figures eco1-enable-timing eco1-enable-timing-fault eco1-sim-release-rtl
 ECO1_CHECK_ENV := CHECK_CHIP_DEF=build/bombarral_eco1/final.def CHECK_PARTITION_DEF=build/swcore_eco1/final.def \
 	CHECK_PARTITION_LEF=build/swcore_eco1/views/swcore.lef \
 	GATE_ROUTED_CHIP_NETLIST=build/bombarral_eco1/final.v GATE_ROUTED_PARTITION_NETLIST=build/swcore_eco1/final.v \

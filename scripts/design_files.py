@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Rewrite the RTL file lists of designs/bombarral.json and designs/swcore.json from rtl/*.f.
+"""Rewrite the RTL file lists of designs/bombarral.json and designs/swcore.json from rtl/*.f, and those of
+designs/bombarral_eco1.json and designs/swcore_eco1.json, which name the copy that ECO 1's patches make.
 
 The lists in the JSON files are generated: edit rtl/bombarral.f or rtl/swcore.f and run this script.
 With --check it rewrites nothing and exits 1 when a JSON file is out of date.
@@ -34,6 +35,9 @@ RUNS = [
     "+test=overload",
     "+test=ptp",
 ]
+# ECO 1's bench folds the filter run into another and runs forwarding in test mode
+ECO1_SOURCE = "build/eco1/src"
+ECO1_RUNS = [run for run in RUNS if run != "+test=filter"] + ["+test=test_mode"]
 
 
 def read_list(path, seen=None):
@@ -76,6 +80,15 @@ def design(top, files, bench, old):
     return entry
 
 
+def eco1_copy(entry):
+    """The same design read from the patched copy."""
+    def moved(path):
+        return f"{ECO1_SOURCE}/{path}" if path.startswith(("rtl/", "tb/", "model/")) else path
+    entry = dict(entry, files=[moved(path) for path in entry["files"]], model=moved(entry["model"]))
+    entry["bench"] = dict(entry["bench"], files=[moved(path) for path in entry["bench"]["files"]], inc=[ECO1_SOURCE])
+    return entry
+
+
 def main():
     check = "--check" in sys.argv[1:]
     chip_files = read_list("rtl/bombarral.f")
@@ -86,11 +99,16 @@ def main():
     core_bench["files"] = [f for f in chip_files if f not in core_files] + BENCH
     core_bench["instance"] = "dut.u_swcore"
     stale = False
-    for name, top, files, bench in (("bombarral", "bombarral", chip_files, chip_bench),
-                                    ("swcore", "swcore", core_files, core_bench)):
+    levels = [("bombarral", "bombarral", chip_files, chip_bench), ("swcore", "swcore", core_files, core_bench)]
+    for name, top, files, bench in list(levels):
+        levels.append((f"{name}_eco1", top, files, dict(bench, plusargs=ECO1_RUNS)))
+    for name, top, files, bench in levels:
         path = ROOT / "designs" / f"{name}.json"
         old = json.loads(path.read_text()) if path.exists() else {}
-        text = json.dumps(design(top, files, bench, old), indent=2) + "\n"
+        entry = design(top, files, bench, old)
+        if name.endswith("_eco1"):
+            entry = eco1_copy(entry)
+        text = json.dumps(entry, indent=2) + "\n"
         if path.exists() and path.read_text() == text:
             continue
         stale = True
