@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it: a
 floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J were
 found later, in the models, the bench and sign-off's runs, K to O in a review of the closing runs, P and Q in the
-clean rebuilds, and R to U in the work on release 1.1. Bench runs are named by their ``+test`` name and flow runs
+clean rebuilds, R to U in the work on release 1.1, and E1 to E4 in a review of ECO 1 (release 1.2) before its
+work began. Bench runs are named by their ``+test`` name and flow runs
 by their make target.
 
 .. list-table::
@@ -153,10 +154,12 @@ by their make target.
      - With ``test_mode`` high and ``scan_en`` low, the clock gates' test enable holds them open, so the RX FIFO
        entries are overwritten on every edge and no frame is received.
      - minor
-     - None in the design: every gate is held open in test mode so that shift and capture clock all registers.
-       The interface states that forwarding is not defined in test mode and which SPI transaction is served.
-     - ``reset_chip`` (SPI in test mode). The bench keeps a test of forwarding in test mode, which fails on the
-       design and is not run, since the interface leaves forwarding there undefined.
+     - Closed by ECO 1 (release 1.2): every gate's test enable is ``scan_en``, so in test mode with ``scan_en``
+       low each gate follows its enable and frames are forwarded. Release 1.1 held every gate open in test mode
+       and left forwarding there undefined.
+     - ``test_mode`` and ``reset_chip`` on the patched RTL and the ECO netlists (sign-off's bench and gatesim of
+       ``swcore_eco1`` and ``bombarral_eco1``); ``make eco1-scan-shift``, whose capture cycle shows a gated
+       register with its enable low keeping its value (run release_05)
    * - J
      - Synthesis gave each test-mode reset bypass a consensus term that passed ``rst_n`` with ``test_mode``
        low, so ``rst_n`` reached 3,739 registers past their reset synchronizers in the netlist.
@@ -262,3 +265,35 @@ by their make target.
        each side's ``latency_pair`` sits with the side's first port. The check now covers func, shift and bist
        at the slow, fast and typical corners.
      - ``make fill-coupling`` in ``make signoff`` and ``make fill-coupling-check-fault`` (run release_04)
+   * - E1
+     - A descriptor-queue slot's gate clocks 8 flops, so the ``scan_en`` leaf that reaches those flops' scan
+       enables already has the 8 loads that the kit's fanout limit allows, and hanging the gate there gives 9.
+       561 gates in all would need free loads beside them, with no cell to add.
+     - serious
+     - The input of each ``test_mode`` sub-tree that feeds gates alone moves to a ``scan_en`` net with a free load:
+       one connection at the partition's root, and at the chip each gates-only sub-tree and each gate on a mixed
+       net alone, to the nearest ``scan_en`` net of true polarity with a load to spare, within 150 um.
+     - sign-off's electrical check on both ECO layouts; the ECO scripts stop on a move without a free load
+       (run release_05)
+   * - E2
+     - No bench run raises ``scan_en``, so after the ECO ``clock_gate``'s ``test_enable`` never toggles and its
+       toggle coverage falls to 3 of 4 bits at both levels.
+     - serious
+     - The patched bench raises and lowers ``scan_en`` in a main run while the chip reset holds every register,
+       and the test-mode run joins the bench runs.
+     - sign-off's coverage of ``swcore_eco1`` and ``bombarral_eco1`` (run release_05)
+   * - E3
+     - ``gray_fifo`` is instantiated only in ``rx_fifo`` and ``tx_fifo``, so a new ``scan_en`` input left out of
+       them would float. The equivalence check reads it as 0 and passes, while simulation clocks every FIFO entry
+       on every edge.
+     - minor
+     - The patch covers ``rx_fifo``, ``tx_fifo`` and ``bombarral``, and the patched RTL is linted for open
+       instance pins.
+     - ``make eco1-lint`` and ``make eco1-lint-fault`` in CI; the bench on the RTL and the netlists
+   * - E4
+     - After the ECO the partition's ``test_mode`` pin has no load, so its case analyses in ``func``, ``bist`` and
+       ``shift`` match no path, which sign-off rejects.
+     - minor
+     - The ECO level's constraints (``swcore_eco1_*.sdc``) leave them out, the unread pin is allowed by name in
+       ``swcore_eco1``'s structure check, and the interface and integration notes say that it has no load.
+     - sign-off's timing and structure checks of ``swcore_eco1`` (run release_05)

@@ -90,7 +90,9 @@ Specification, section Clocks and modes, and the derates are 5% early and late o
 
 The budgets apply to every signal port but ``clk_core``: the resets, ``test_mode``, ``scan_en``, the scan pins,
 the ingress and egress ports, the register bus and the memory test pins. ``test_mode`` and ``scan_en`` are held
-at 0 in ``func`` and ``bist``, and ``test_mode`` at 1 in ``shift``. The timing views are written from the same
+at 0 in ``func`` and ``bist``, and ``test_mode`` at 1 in ``shift``. Since ECO 1 (release 1.2) ``test_mode`` has no
+load inside the partition: its pin stays in the LEF with its shape, the chip still drives it, and the ECO's
+constraints (``swcore_eco1_func.sdc``, ``swcore_eco1_shift.sdc``, ``swcore_eco1_bist.sdc``) hold only ``scan_en``. The timing views are written from the same
 constraints without the input driver, since a model would count the driver into every arc. The chip's sign-off
 times each boundary path through these views, that is against the partition's own paths behind its pins, so the
 budgets bind the partition's sign-off and the chip is held to what the views report.
@@ -184,7 +186,10 @@ The design has two scan chains of equal length. Each chain runs through a segmen
 is stitched by location after placement and joined to the chip's segment at ``scan_in[1:0]`` and
 ``scan_out[1:0]`` of the partition. The RTL ties the partition's scan outputs low, and scan insertion wires them.
 No chain ends on the first stage of a synchronizer. ``scan_en`` reaches both levels through a buffer tree, and the
-partition builds its own tree behind its ``scan_en`` pin.
+partition builds its own tree behind its ``scan_en`` pin. Since ECO 1 ``scan_en`` is also the test enable of every
+clock gate. In the partition the former ``test_mode`` tree hangs on the ``scan_en`` pin's net beside the scan
+tree, so the pin's load grows by one ``sg13g2_buf_2`` input. In ``shift`` the chip times ``scan_en`` at each gate's
+test enable against the gate's clock, at the chip level and through the partition's view.
 
 Hand-off views
 --------------
@@ -219,5 +224,7 @@ Hand-off views
 
 The chip level reads the partition's LEF and Liberty views, never its netlist, and the flat timing of the two
 levels together uses both netlists and both SPEF files. The final chip layout was built on the views of the
-partition's final layout, written from sign-off's parasitics of that layout (run ``swcore_signoff_08``). The files
+partition's final layout, written from sign-off's parasitics of that layout. In release 1.2 the chip's ECO reads
+the views of the partition's ECO layout, written again from sign-off's parasitics of that layout, one corner a
+session. The files
 that leave the project are listed in the Hand-off notes.

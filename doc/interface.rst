@@ -77,7 +77,7 @@ Port k uses bits [2k+1:2k] of the RMII data buses and bit k of the other RMII bu
    * - ``scan_en``
      - in
      - ``clk_core``
-     - scan shift enable, used only with ``test_mode`` high
+     - scan shift enable and the clock gates' test enable, used only with ``test_mode`` high
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - ``clk_core``
@@ -151,12 +151,17 @@ first one after ``rst_n`` rises, whatever the select, so the transaction whose f
 and later ones are not framed. With ``scan_en`` high the registers form two scan chains from ``scan_in[1:0]`` to
 ``scan_out[1:0]``.
 
-Every clock gate takes ``test_mode`` as its test enable, so in test mode each gate is open and every register
-behind one loads on every ``clk_core`` edge, whatever its enable. This holds the RMII FIFO stores, the CRC,
-window and lane registers of the MACs, the ingress and egress time registers, the transmit staging register, the
-stamp records, and the partition's frame marks, classification, word buffers, descriptor queues and register
-bus inputs. A FIFO entry is therefore overwritten on every edge and no frame is received, so frame forwarding is not
-defined in test mode (Design review, row I). To return to normal operation, ``test_mode`` is lowered while
+Every clock gate takes ``scan_en`` as its test enable (release 1.2, ECO 1). With ``scan_en`` high each gate is
+open, so every register behind one shifts on every ``clk_core`` edge. With ``scan_en`` low, in capture and in
+test-mode operation, each gate follows its functional enable. This holds the RMII FIFO stores, the CRC, window and
+lane registers of the MACs, the ingress and egress time registers, the transmit staging register, the stamp
+records, and the partition's frame marks, classification, word buffers, descriptor queues and register bus inputs.
+A capture cycle therefore loads a gated register only where its enable is high, and the rest keep their values.
+
+With ``test_mode`` high and ``scan_en`` low the chip receives, switches and sends frames as in normal operation,
+with every RMII register on ``clk_core``. Receive data and the carrier are sampled on the rising ``clk_core``
+edge, one di-bit an edge, and transmit data leave on that edge at the same rate. Frames are forwarded, filtered
+and counted by the rules of the sections above. To return to normal operation, ``test_mode`` is lowered while
 ``rst_n`` is held low, and the chip reset then clears every register before traffic starts.
 
 Scan test
@@ -550,7 +555,9 @@ k runs from 0 to 7.
      - core switching reset, synchronized
    * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, in, in, out
-     - test; the scan outputs are tied low in the RTL and wired by scan insertion
+     - test; ``scan_en`` is also every clock gate's test enable. ``test_mode`` has no load inside the partition
+       since release 1.2 and is kept so that the pins stay as released. The scan outputs are tied low in the RTL
+       and wired by scan insertion
    * - ``igr_ready``
      - out
      - the partition accepts frames (out of reset and table clear done)

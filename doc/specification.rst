@@ -132,7 +132,8 @@ Mode       Pins                                    Timed
 ``func``   ``test_mode`` = 0, BIST idle            all functional paths
 ``shift``  ``test_mode`` = 1                       scan shift at 25 MHz on two chains; ``clk_ref`` and
                                                    ``spi_sck`` registers are clocked from ``clk_core``
-                                                   through the test clock multiplexers
+                                                   through the test clock multiplexers; ``scan_en`` free,
+                                                   also timed at the clock gates' test enables
 ``bist``   ``test_mode`` = 0, BIST running         the BIST controller driving the SRAM BIST ports at 8.51 ns
 =========  ======================================  ==========================================================
 
@@ -343,3 +344,22 @@ own, because synthesis had given each bypass a term that passed ``rst_n`` with `
 and the pad map were fixed with it: a square die of 2,880 um with the core from (340.32, 340.20) to
 (2539.68, 2536.38) um, derived in Chip floorplan, section Outline, and the pad order of the Pad map. From here
 on a change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+
+ECO 1
+-----
+
+Release 1.2 changes the RTL once after the freeze, as an ECO on release 1.1's routed layouts: every clock gate's
+test enable is ``scan_en`` in place of ``test_mode``, so that capture exercises the gates' enables and frames are
+forwarded in test mode (Design review, rows I and E1 to E4). The frozen RTL and bench stay as they are, so that
+``make`` still rebuilds release 1.1. The change is the patch ``eco/eco1_rtl.patch``, which ``make eco1-src``
+applies with the bench's patches to a copy in ``build/eco1/src``. ``swcore`` and ``regs`` connect the gates to
+``scan_en``, ``port_unit``, ``rx_mac``, ``tx_mac``, ``rx_fifo``, ``tx_fifo`` and ``gray_fifo`` take a
+``scan_en`` input, and ``bombarral`` drives it from the pad. The partition's ``test_mode`` pin stays, with no
+load inside.
+
+The layouts change in metal only. At the partition the input of the one buffer tree behind ``test_mode``, which
+feeds nothing but the 345 gates, moves to the ``scan_en`` pin's net. At the chip ``test_mode`` also feeds the test
+clock multiplexers, the reset bypasses, the SPI shift reset and the partition's pin, so each buffer sub-tree that
+feeds gates alone moves at its input and each gate on a mixed net moves alone, each to the nearest ``scan_en``
+net of true polarity with a load to spare under the fanout of 8. No cell is added, removed, moved or resized, and
+only the touched nets are routed again. The scripts are ``flow/swcore/eco1.tcl`` and ``flow/bombarral/eco1.tcl``.
