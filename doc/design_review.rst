@@ -281,7 +281,8 @@ by their make target.
      - serious
      - The patched bench raises and lowers ``scan_en`` in a main run while the chip reset holds every register,
        and the test-mode run joins the bench runs.
-     - sign-off's coverage of ``swcore_eco1`` and ``bombarral_eco1`` (run release_05)
+     - ``make eco1-gate-toggles`` and its fault case, which drops the workload run's counts, since sign-off's
+       coverage of this design counts lines and branches and no toggles (run release_05)
    * - E3
      - ``gray_fifo`` is instantiated only in ``rx_fifo`` and ``tx_fifo``, so a new ``scan_en`` input left out of
        them would float. The equivalence check reads it as 0 and passes, while simulation clocks every FIFO entry

@@ -58,7 +58,8 @@ signoff-scripts: ## the project's own checks on the final layouts and the whole 
 # the same checks on the layouts of ECO 1 and its whole runs, with the ECO's own scan shift and four-state runs
 ECO1_SIGNOFF_SCRIPTS := eco1-check-gates eco1-check-gates-fault eco1-scan-shift eco1-scan-shift-fault gate-latency-routed \
 	flat-timing view-match fill-coupling check-utilization check-keepout check-ir-sum check-current-density eco1-xcheck \
-	board-timing doc-figures eco1-enable-timing eco1-enable-timing-fault eco1-sim-release-rtl
+	board-timing doc-figures eco1-enable-timing eco1-enable-timing-fault eco1-sim-release-rtl eco1-gate-toggles \
+	eco1-gate-toggles-fault
 ECO1_CHECK_ENV := CHECK_CHIP_DEF=build/bombarral_eco1/final.def CHECK_PARTITION_DEF=build/swcore_eco1/final.def \
 	CHECK_PARTITION_LEF=build/swcore_eco1/views/swcore.lef \
 	GATE_ROUTED_CHIP_NETLIST=build/bombarral_eco1/final.v GATE_ROUTED_PARTITION_NETLIST=build/swcore_eco1/final.v \
@@ -68,6 +69,7 @@ ECO1_CHECK_ENV := CHECK_CHIP_DEF=build/bombarral_eco1/final.def CHECK_PARTITION_
 	FLAT_SIGNOFF_TIMING=build/signoff/bombarral_eco1/timing FLAT_PARTITION_SIGNOFF_TIMING=build/signoff/swcore_eco1/timing \
 	FLAT_SIGNOFF_CONFIG=signoff/bombarral_eco1.toml \
 	VIEW_MATCH_BUILD=$(BUILD)/view_match_eco1 VIEW_MATCH_RUN=$(BUILD)/view_match_eco1/run VIEW_MATCH_VIEWS=build/swcore_eco1/views \
+	VIEW_MATCH_UNLOADED=test_mode \
 	FILL_BUILD=$(BUILD)/fill_coupling_eco1 FILL_INPUTS=$(BUILD)/fill_coupling_eco1/inputs FILL_OUT=$(BUILD)/fill_coupling_eco1/run \
 	FILL_CHIP_SIGNOFF=$(BUILD)/signoff/bombarral_eco1 FILL_PARTITION_SIGNOFF=$(BUILD)/signoff/swcore_eco1 \
 	FILL_CHIP_BUILD=$(BUILD)/bombarral_eco1 PATH_PICTURE_LEF=$(BUILD)/swcore_eco1/views/swcore.lef \

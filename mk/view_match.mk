@@ -8,11 +8,13 @@ VIEW_MATCH_JOBS ?= 6
 # the lumped pin loads of a view move the clock pin's arrival by about 9 ps at the slow corner, and the
 # data pins' delays alike, where flat timing sees the partition's wires distributed
 VIEW_MATCH_TOLERANCE ?= 0.02
+# partition inputs without load inside, which neither level can time
+VIEW_MATCH_UNLOADED ?=
 view_match_view = $(VIEW_MATCH_VIEWS)/swcore_$(firstword $(subst _, ,$(1))).lib
 
 # one session: $1 level, $2 mode, $3 corner, $4 SDC, $5 partition view
 view_match_session = mkdir -p $(VIEW_MATCH_RUN)/$$2/$$3 && BOUNDARY_LEVEL=$$1 BOUNDARY_MODE=$$2 BOUNDARY_CORNER=$$3 \
-	BOUNDARY_SDC=$$4 BOUNDARY_VIEW=$$5 BOUNDARY_INPUTS=$(VIEW_MATCH_RUN)/inputs BOUNDARY_OUT=$(VIEW_MATCH_RUN)/$$2/$$3/$$1.tsv \
+	BOUNDARY_SDC=$$4 BOUNDARY_VIEW=$$5 BOUNDARY_UNLOADED="$(VIEW_MATCH_UNLOADED)" BOUNDARY_INPUTS=$(VIEW_MATCH_RUN)/inputs BOUNDARY_OUT=$(VIEW_MATCH_RUN)/$$2/$$3/$$1.tsv \
 	BOUNDARY_SIGNOFF_CONFIG=$(FLAT_SIGNOFF_CONFIG) timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 1 \
 	-exit scripts/boundary_slack.tcl > $(VIEW_MATCH_RUN)/$$2/$$3/$$1.log 2>&1; tail -1 $(VIEW_MATCH_RUN)/$$2/$$3/$$1.log
 

@@ -6,6 +6,7 @@ set sdc $::env(BOUNDARY_SDC)
 set inputs $::env(BOUNDARY_INPUTS)
 set out $::env(BOUNDARY_OUT)
 set partition u_swcore
+set unloaded [expr {[info exists ::env(BOUNDARY_UNLOADED)] ? $::env(BOUNDARY_UNLOADED) : {}}]
 set root [pwd]
 
 proc name {object} {
@@ -74,7 +75,11 @@ proc boundary_ends {pin level} {
             lappend found $other
         }
     }
+    # a pin that the design leaves without load inside, named in BOUNDARY_UNLOADED, has no path to time
     if {![llength $found] && $inside} {
+        if {[string range $pin_name [string length $::partition/] end] in $::unloaded} {
+            return {}
+        }
         error "$pin_name reaches no leaf pin inside the partition"
     }
     return $found
