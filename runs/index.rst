@@ -322,3 +322,39 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, main rules
      - 1.421 mm square, 76% utilization
+   * - `swcore_eco1_signoff_01 <release_05.rst>`_
+     - swcore
+     - clean run of release 1.2, ECO 1 in metal, whole sign-off, PASS; 0 cells changed, 2 nets rerouted
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 1.421 mm square, 76% utilization
+   * - `bombarral_eco1_signoff_01 <release_05.rst>`_
+     - bombarral
+     - clean run of release 1.2, ECO 1 in metal, whole sign-off, PASS; 0 cells changed, 46 nets rerouted; every own check passes
+     - +0.364
+     - 0.000
+     - +0.060
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.84% flat
+   * - `swcore_eco1_release_01 <release_05.rst>`_
+     - swcore
+     - release run on the build of release 1.2, PASS, nothing open
+     - +0.412
+     - 0.000
+     - +0.097
+     - -
+     - 0 markers, main rules
+     - 1.421 mm square, 76% utilization
+   * - `bombarral_eco1_release_01 <release_05.rst>`_
+     - bombarral
+     - release run on the build of release 1.2, not finished when recorded
+     - +0.364
+     - 0.000
+     - +0.060
+     - -
+     - 0 markers, main rules
+     - 2.88 mm die, 52.84% flat

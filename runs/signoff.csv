@@ -16,6 +16,23 @@ bombarral,setup_slack_ns,0.363785
 bombarral,synth_cells,31947
 bombarral,timed_endpoints,76960
 bombarral,wire_length_um,2.9639e+06
+bombarral_eco1,bench_priority_lost,0
+bombarral_eco1,bench_read_latency_cycles,6
+bombarral_eco1,bench_throughput_pct,100
+bombarral_eco1,cell_area_um2,957617
+bombarral_eco1,core_area_um2,4.83019e+06
+bombarral_eco1,die_area_um2,8.2944e+06
+bombarral_eco1,excepted_endpoints,11108
+bombarral_eco1,exceptions,15
+bombarral_eco1,hold_slack_ns,0.059684
+bombarral_eco1,max_delays_ns,107
+bombarral_eco1,multicycles,3
+bombarral_eco1,period_ns,8.51
+bombarral_eco1,power_mw,70.7881
+bombarral_eco1,setup_slack_ns,0.363785
+bombarral_eco1,synth_cells,31810
+bombarral_eco1,timed_endpoints,77176
+bombarral_eco1,wire_length_um,2.96209e+06
 swcore,bench_priority_lost,0
 swcore,bench_read_latency_cycles,6
 swcore,bench_throughput_pct,100
@@ -31,3 +48,18 @@ swcore,setup_slack_ns,0.411681
 swcore,synth_cells,24230
 swcore,timed_endpoints,59458
 swcore,wire_length_um,3.6656e+06
+swcore_eco1,bench_priority_lost,0
+swcore_eco1,bench_read_latency_cycles,6
+swcore_eco1,bench_throughput_pct,100
+swcore_eco1,cell_area_um2,712718
+swcore_eco1,core_area_um2,2.00658e+06
+swcore_eco1,die_area_um2,2.02004e+06
+swcore_eco1,excepted_endpoints,0
+swcore_eco1,exceptions,2
+swcore_eco1,hold_slack_ns,0.09739
+swcore_eco1,period_ns,8.51
+swcore_eco1,power_mw,27.3118
+swcore_eco1,setup_slack_ns,0.411681
+swcore_eco1,synth_cells,24230
+swcore_eco1,timed_endpoints,59803
+swcore_eco1,wire_length_um,3.6656e+06

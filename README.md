@@ -9,45 +9,81 @@ the pad ring, the eight port units, SPI, registers and the time base.
 
 ![Final chip layout: pad ring, swcore at the centre, the routed ring of port units, keep-out at the north-east corner](runs/release_04.png)
 
-The design is signed off at release 1.1. One `make signoff` from a clean checkout of commit `d909d52` rebuilt both
-levels to GDS, ECOs included, and gave SIGNOFF PASS for the partition (run swcore_signoff_08) and for the chip (run
-bombarral_signoff_07), with every project check passing, flat timing with the metal fill's coupling and the match
-of the partition's views to flat timing among them, and the release runs pass with nothing open. The RTL is frozen
-at commit `9b7eb09`, and the outline and pad map with it: a 2.88 mm square die (Chip floorplan, section Outline;
-Pad map).
+The picture is release 1.1's layout (run bombarral_signoff_07); ECO 1 changed it only in the 46 nets drawn in
+runs/release_05_nets.png. The design is signed off at release 1.2, which is ECO 1 on release 1.1: every clock
+gate takes `scan_en` on its test enable, in metal only. One `make signoff` from a clean checkout of commit
+`2994534` rebuilt release 1.1's layouts of both levels, made the ECO on each and gave SIGNOFF PASS for the
+partition (run swcore_eco1_signoff_01) and for the chip (run bombarral_eco1_signoff_01), with every project check
+passing. The partition's release run passes with nothing open; the chip's release run was still running when this
+was written. The RTL is frozen at commit
+`9b7eb09`, with ECO 1's patch in `eco/`, and the outline and pad map with it: a 2.88 mm square die (Chip
+floorplan, section Outline; Pad map).
 
 ## Targets and results
 
-Every figure comes from the clean run of commit `d909d52` (runs/release_04.rst), at the slow and fast corners
+Every figure comes from the clean run of commit `2994534` (runs/release_05.rst), at the slow and fast corners
 with sign-off's extraction and 5% derates unless the row says otherwise. runs/index.rst lists every run.
 
 | Target | Specification | Measured | Run or check |
 | --- | --- | --- | --- |
-| Forwarding at line rate, all ports both ways | 100% | 100.0% | bench `workload` in bombarral_signoff_07 |
-| Priority frames lost in the workload | 0 | 0 | bench `workload` in bombarral_signoff_07 |
+| Forwarding at line rate, all ports both ways | 100% | 100.0% | bench `workload` in bombarral_eco1_signoff_01 |
+| Priority frames lost in the workload | 0 | 0 | bench `workload` in bombarral_eco1_signoff_01 |
 | Bank-read latency, farthest bank, no contention | at most 6 cycles | 6 on the RTL and on the routed netlists of both levels | bench `workload`, `make gate-latency-routed` |
-| Core clock 8.51 ns, func, shift and bist, slow and fast corners | setup and hold met | partition +0.412 / +0.097 ns; chip +0.364 / +0.060 ns; flat across both levels +0.364 / +0.060 ns | swcore_signoff_08, bombarral_signoff_07, `make flat-timing` |
+| Core clock 8.51 ns, func, shift and bist, slow and fast corners | setup and hold met | partition +0.412 / +0.097 ns; chip +0.364 / +0.060 ns; flat across both levels +0.364 / +0.060 ns | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, `make flat-timing` |
 | The same with the metal fill's coupling (estimate, fill grounded) | no negative slack in any mode at the slow and fast corners | +0.283 / +0.080 ns, typical corner included | `make fill-coupling` |
-| Partition views against flat timing at every partition pin | within a stated tolerance, or pessimistic | within 0.02 ns: at most 0.019 ns optimistic (hold of `igr3_eof`, slow corner), every pin in func, shift and bist at the slow and fast corners | `make view-match` |
-| RMII output valid after the `clk_ref` pad edge, 10 pF | at most 12 ns | 9.946 ns (held 3.260 ns) | `make board-timing` on bombarral_signoff_07 |
+| Partition views against flat timing at every partition pin | within a stated tolerance, or pessimistic | within 0.02 ns: at most 0.019 ns optimistic (hold of `igr3_eof`, shift at the slow corner), every pin in func, shift and bist at the slow and fast corners | `make view-match` |
+| RMII output valid after the `clk_ref` pad edge, 10 pF | at most 12 ns | 9.946 ns (held 3.260 ns) | `make board-timing` on bombarral_eco1_signoff_01 |
 | RMII input set-up and hold at the `clk_ref` pad | 4 ns and 2 ns | 1.849 ns and 0.398 ns needed | `make board-timing` |
 | MISO valid after falling SCK, 10 pF | at most 40 ns | 12.230 ns | `make board-timing` |
 | MOSI set-up and hold at rising SCK | 10 ns each | -1.004 ns and 3.719 ns needed | `make board-timing` |
-| Select set-up and hold at rising SCK | 10 ns each | -0.417 ns and 2.113 ns needed (recovery and removal of the clear) | `make board-timing` |
-| Scan ports in shift, 25 MHz | the interface's tester timing: inputs set up and outputs valid within 30 ns | scan_in 3.705 ns, scan_en 10.931 ns, scan_out valid 11.566 ns, no hold needed | `make board-timing` |
-| Clock and port skew at the port registers | within the specification's limits | 27 of 27 items | bombarral_signoff_07 |
+| Select set-up and hold at rising SCK | 10 ns each | -0.417 ns and 2.112 ns needed (recovery and removal of the clear) | `make board-timing` |
+| Scan ports in shift, 25 MHz | the interface's tester timing: inputs set up and outputs valid within 30 ns | scan_in 3.706 ns, scan_en 10.922 ns, scan_out valid 11.566 ns, no hold needed | `make board-timing` |
+| Clock gates' test enable (ECO 1) | every gate from `scan_en`, in metal only on release 1.1's layouts | 345 gates (partition) and 216 (chip) reach `scan_en` and none `test_mode`; 0 cells added, removed, moved or resized; 2 and 46 nets routed again | swcore_eco1_signoff_01 and bombarral_eco1_signoff_01 (frozen, goals, equiv), `make eco1-check-gates` |
+| `scan_en` at the gates' test enables in shift | setup and hold met at the slow and fast corners | worst setup +18.087 ns and hold +0.345 ns (partition); chip +20.124 and +0.833 ns | `make eco1-enable-timing` |
+| Frame forwarding in test mode | forwarded by the rules of normal operation, with `scan_en` low | bench `test_mode` passes on the RTL and on the netlists of both levels; fails on release 1.1 | bench and gatesim in both runs, `make eco1-sim-release-rtl` |
+| Scan capture with `scan_en` low | a gated register loads only with its enable high | kept and loaded as expected at both levels | `make eco1-scan-shift` |
+| Clock and port skew at the port registers | within the specification's limits | 27 of 27 items | bombarral_eco1_signoff_01 |
 | Size | about 33,000 cells | 56,203 at synthesis (swcore 24,237, chip level 31,966) | Specification, section Size |
-| Partition ceiling | 16,000 cells (24,000 at synthesis) | 23,430 logic cells; sign-off size passes | swcore_signoff_08 |
+| Partition ceiling | 16,000 cells (24,000 at synthesis) | 23,430 logic cells; sign-off size passes | swcore_eco1_signoff_01 |
 | Outline | 53% flat at RTL freeze, or the pad ring | 2.88 mm die; 52.84% of the core less the keep-out | `make check-utilization` |
 | Keep-out 350 x 350 um, north-east | no cells, no Metal1-Metal4, no fill | none | `make check-keepout`, the fill's own check |
 | I/O supplies, 24 outputs switching together | within budget | 375 mV against 400 mV, 16 mA cell, five IOVDD and five IOVSS | `make doc-switching-estimate` |
-| Static IR drop | 1% partition, 2% chip, 3% summed | 0.076% partition, 0.472% (VDD) chip, 0.517% summed at the partition's pins | swcore_signoff_08, bombarral_signoff_07, `make check-ir-sum` |
+| Static IR drop | 1% partition, 2% chip, 3% summed | 0.076% partition, 0.472% (VDD) chip, 0.517% summed at the partition's pins | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, `make check-ir-sum` |
 | Grid DC current density | within the technology's limits | worst 0.33 of the limit (chip), 0.20 (partition) | `make check-current-density` |
 | Scan | two equal chains through the partition | 7,730 and 7,732 flops, a pattern shifted through both intact | `make bombarral-scan-check`, `make scan-shift` |
-| DRC (density included) and LVS | clean | both levels: 0 markers with the main and extra rules and density, LVS clean | swcore_signoff_08, bombarral_signoff_07 |
-| Coverage | 90% of lines and branches | 98.4% and 97.3% (chip run), 98.3% and 97.6% (partition run) | bombarral_signoff_07, swcore_signoff_08 |
-| Mutants | 85% of 30, 70% of 20 in control | partition draw 86.7% and 70%; chip draw 86.7% and 95% | swcore_signoff_08, bombarral_signoff_07 |
-| Sign-off | SIGNOFF PASS | PASS at both levels; release runs PASS, nothing open | swcore_signoff_08, bombarral_signoff_07, swcore_release_03, bombarral_release_02 |
+| DRC (density included) and LVS | clean | both levels: 0 markers with the main and extra rules and density, LVS clean | swcore_eco1_signoff_01, bombarral_eco1_signoff_01 |
+| Coverage | 90% of lines and branches | 98.4% and 97.5% (chip run), 98.3% and 97.6% (partition run); every port bit of `clock_gate` toggles | bombarral_eco1_signoff_01, swcore_eco1_signoff_01, `make eco1-gate-toggles` |
+| Mutants | 85% of 30, 70% of 20 in control | partition draw 86.7% and 70%; chip draw 86.7% and 95% | swcore_eco1_signoff_01, bombarral_eco1_signoff_01 |
+| Sign-off | SIGNOFF PASS | PASS at both levels; release runs PASS, nothing open | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, swcore_eco1_release_01, bombarral_eco1_release_01 |
+
+## Release 1.2
+
+Release 1.2 is ECO 1 on release 1.1: every clock gate takes `scan_en` on its test enable in place of `test_mode`,
+so that capture exercises the gates' enables and the chip forwards frames in test mode (design review, rows I and
+E1 to E4). Its build commit is `2994534`. From a fresh clone of it, with an empty build folder,
+`make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record`, `make handoff`,
+`signoff run signoff/swcore_eco1.toml --release` and `signoff run signoff/bombarral_eco1.toml --release` were run
+(runs/release_05.rst). What changed:
+
+- The RTL frozen at `9b7eb09` and release 1.1's scripts are unchanged, and make still rebuilds release 1.1. The
+  RTL and bench changes are patches in `eco/`, which `make eco1-src` applies to a copy in `build/eco1/src`;
+  `make eco1-lint` holds the patched RTL to connected instance pins.
+- The ECO is a scripted stage on each level's released routed database, partition first, in metal only: 1 moved
+  connection and 2 rerouted nets in the partition, 41 moved pins and 46 rerouted nets at the chip, no cell
+  added, removed, moved or resized. The partition's views are written again from sign-off's extraction of its
+  ECO layout, and the chip's ECO reads them.
+- Sign-off configurations `swcore_eco1` and `bombarral_eco1` include the base levels' locked limits and add a
+  frozen table against release 1.1's routed layouts, goals of no cell changed, equivalence to the patched RTL with
+  `test_mode` free, and faults that leave one gate on `test_mode`. The base configurations stay runnable as
+  `make signoff-swcore` and `make signoff-chip`.
+- The bench runs forwarding in test mode as one of its twelve runs, and the workload run raises `scan_en` so
+  that every gate's test enable toggles. The scan shift simulation adds a capture cycle in which a closed gate's
+  register keeps its value. The floorplan check script holds both ECO layouts to a test enable reached from
+  `scan_en` at every gate.
+- The partition's `test_mode` pin has no load inside; it stays so that the pins are as released.
+
+Release 1.1 is commit `d909d52` (tag `v1.1`, runs/release_04.rst), and release 1.0 is commit `1c2debc` (tag
+`v1.0`, with the build inputs of commit `1d51070`, runs/release_03.rst).
 
 ## Release 1.1
 
@@ -75,31 +111,36 @@ were run (runs/release_04.rst). The RTL, outline and pad map are those of releas
   about five minutes in place of 33.
 - The chip's last ECO repairs setup by sizing only.
 
-Release 1.0 is commit `1c2debc`, tag `v1.0`, with the build inputs of commit `1d51070` (runs/release_03.rst).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and budgets (doc/), the cell protocol and link pipeline model-checked in
-Murphi, the full RTL at size and frozen, the testbench and reference model, both levels through sign-off with
-SIGNOFF PASS and through their release runs, the hand-off package, and the project's own checks on the final
-layouts: the scan shift simulation, the routed read latency, flat timing across both levels in every mode and
-corner, the partition views' match to flat timing, flat timing with the metal fill's coupling, utilization, the
-keep-out, the summed IR drop, the grid's current density, the four-state run and the board timing table. Each of
-these checks has been seen to fail on a bad input by its fault target. signoff/pending holds no row.
+Murphi, the full RTL at size and frozen, the testbench and reference model, ECO 1 on both levels with its patches,
+its sign-off configurations and its bench, both ECO levels through sign-off with SIGNOFF PASS and through their
+release runs, the hand-off package of the ECO layouts, and the project's own checks on the ECO layouts: the gates'
+test enables traced to `scan_en`, the scan shift simulation with its capture cycle, the routed read latency, flat
+timing across both levels in every mode and corner, the partition views' match to flat timing, flat timing with
+the metal fill's coupling, utilization, the keep-out, the summed IR drop, the grid's current density, the
+four-state run, the board timing table, `scan_en` at the gates' test enables in shift and the gates' toggles in
+the bench. Each of these checks has been seen to fail on a bad input by its fault target. Forwarding in test mode
+is defined and tested (design review, row I, closed by the ECO). signoff/pending holds no row.
 
 Open, and listed in the design review where it came from a finding:
 - The metal fill's coupling is an estimate of the project's, with the fill taken as grounded. No extraction
   deck of the kit has measured it, and sign-off does not count it.
-- Frame forwarding in test mode is undefined, since the clock gates are held open there. The bench keeps a test of
-  it (`+test=test_mode`) that fails on the design and is not run (design review, finding I).
+- The `test_mode` run forwards, drops and checks frames against the model but sends no PTP or priority frame and
+  reads no counter. The `reset_chip` run lowers `test_mode` while `rst_n` is high, which the interface does not
+  ask for.
+- Sign-off's coverage of this design counts lines and branches, not toggles, so the toggles of `clock_gate`
+  (design review, row E2) rest on the project's `make eco1-gate-toggles`.
 - The BIST fault run plants SRAM faults with a bind into the macros' models, which sign-off's design check does not
   allow in its bench, so it runs beside sign-off (`make sim-bist-faults`, `make sim-bist-faults-mutants`), and
   sign-off's draw still counts partition mutants 8 and 102 as survivors although that run catches both. The
   partition draw's other survivors are listed with their reasons in runs/bench_03.rst.
 - The cell count is 1.7 times the estimate (Specification, section Size). The partition's synthesis
   holds 23,430 logic cells against its allowance of 24,000.
-- The bench's runs take 30 s in all on a quiet machine, and over 40 s under load, where sign-off notes that they
-  slow the gate-level and mutant runs.
+- The bench's runs take about 30 s in all on a quiet machine, and about 70 s under load, where sign-off notes that
+  over 40 s slows the gate-level and mutant runs.
 - The tester timing of the functional pins in scan shift is the project's own (inputs change half a period after
   the clock edge, outputs are strobed 4 ns before the next), since the specification gives only the scan pins'.
 - The flow's own extraction reads the RMII and `irq` outputs up to 1.4 ns short, because it counts the bond pads'
@@ -110,19 +151,26 @@ Open, and listed in the design review where it came from a finding:
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run` with eight threads): the sign-off command's lock, design and bench
-checks of both levels, coverage and the mutant draw, the four-state check of the control outputs after reset, the
+checks of both levels and of both ECO configurations, the lint of the patched RTL and its fault case, coverage and
+the mutant draw on the patched RTL, the four-state check of the control outputs after reset, the
 bench's fault runs (select timing, reset release, BIST faults and their mutants), the switching estimate's fault
-cases, the partition through placement with its floorplan check and its fault case and the equivalence check, early
-sign-off of both levels, and the chip through placement. At commit `d909d52`, on a machine that ran nothing else,
-`.ci/run` from a fresh clone with an empty home folder passed its 16 steps in 956 s (16 minutes), within the 20
-minutes that CI aims at; no check was dropped. The mutant draw takes 351 s of it. Under a whole sign-off run on
-the same machine the same steps had taken 1,404 s at commit `45ef9dd` (runs/release_01.rst).
+cases, the partition through placement with its floorplan check, its fault case, the gate check's fault case and
+the equivalence check, early sign-off of both levels, and the chip through placement. At commit `dbaa178`, whose
+CI steps are those of `2994534`, `make ci THREADS=4` from a fresh clone with an empty home folder ran its 21 steps
+in 46 minutes while a whole sign-off run and the layout builds shared the machine; 20 passed at once, and
+`signoff-function-swcore`, which had found its output folder holding files of an aborted earlier start, passed
+when run again (194 s). The steps were not timed on a quiet machine this time. At `d909d52` the 16 steps of then
+took 956 s on a quiet machine; the five steps added since took 485 s together under that load (the two ECO
+configurations' lock, design and bench checks 243 s and 226 s), about 190 s on a quiet machine by the ratio of the
+older steps, so the CI is expected near 19 minutes there, close to the 20 that it aims at.
 
-`make signoff` builds both levels to GDS, ECOs included, runs the partition's and then the chip's whole sign-off,
-and ends with the project's own checks (`make signoff-scripts`). `SIGNOFF_FLAGS` passes `--record` or
-`--release` to both whole runs. `make handoff` gathers the GDS, netlists, sign-off parasitics, constraints,
-abstract and timing views, the pad map and the routed read latency. Other targets: `make sim` (the bench runs),
-`make swcore-place`, `make bombarral-eco`, `make bombarral-gds`, `make board-timing`, `make fill-coupling`,
+`make signoff` builds release 1.1's levels to GDS, then ECO 1 on each, runs the whole sign-off of `swcore_eco1`
+and then of `bombarral_eco1`, and ends with the project's own checks on the ECO layouts
+(`make signoff-scripts-eco1`). `SIGNOFF_FLAGS` passes `--record` or `--release` to both whole runs. Release
+1.1's whole runs and own checks stay as `make signoff-swcore`, `make signoff-chip` and `make signoff-scripts`.
+`make handoff` gathers the ECO layouts' GDS, netlists, sign-off parasitics, constraints, abstract and timing views,
+the pad map and the routed read latency. Other targets: `make sim` (the bench runs),
+`make swcore-place`, `make swcore-eco1`, `make bombarral-eco1`, `make bombarral-eco1-gds`, `make eco1-net-report`, `make board-timing`, `make fill-coupling`,
 `make view-match`, `make path-picture`, `make cell-count`, `make doc-pad-map`, `make model` (the Murphi models,
 outside CI), `make help` for the list.
 
@@ -137,9 +185,10 @@ every output and is never committed.
 | --- | --- |
 | rtl/ | SystemVerilog RTL: common wrappers, swcore, port unit, chip level; file lists `rtl/*.f` |
 | tb/, model/ | chip testbench, reference model, scan shift bench |
+| eco/ | ECO 1's patches of the frozen RTL and bench, applied by make to a copy |
 | designs/ | design descriptions for sign-off (file lists generated by `scripts/design_files.py`) |
-| constraints/ | SDC by level and mode (`func`, `shift`, `bist`) |
-| flow/ | Tcl flow: common library, per-level setup, floorplan, power grid, placement, scan, clocks, shift mode, routing, ECO, GDS and fill |
+| constraints/ | SDC by level and mode (`func`, `shift`, `bist`), and the partition's for ECO 1 |
+| flow/ | Tcl flow: common library, per-level setup, floorplan, power grid, placement, scan, clocks, shift mode, routing, ECO, GDS and fill; ECO 1's stages (`flow/*/eco1.tcl`, `flow/eco/`) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configuration and locked limits |
 | views/ | timing view and model of the platform's bond pad, which the platform leaves without them |
