@@ -20,8 +20,8 @@ read latency is missing.
      - ``2994534``
    * - sign-off
      - SIGNOFF PASS in the whole runs ``swcore_eco1_signoff_01`` and ``bombarral_eco1_signoff_01``
-       (``build/signoff/swcore_eco1`` and ``build/signoff/bombarral_eco1``), and in the release run
-       ``swcore_eco1_release_01``; the chip's release run ``bombarral_eco1_release_01`` had not finished
+       (``build/signoff/swcore_eco1`` and ``build/signoff/bombarral_eco1``), and in the release runs
+       ``swcore_eco1_release_01`` and ``bombarral_eco1_release_01``
 
 Package
 -------

@@ -351,7 +351,7 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - 1.421 mm square, 76% utilization
    * - `bombarral_eco1_release_01 <release_05.rst>`_
      - bombarral
-     - release run on the build of release 1.2, not finished when recorded
+     - release run on the build of release 1.2, PASS, nothing open
      - +0.364
      - 0.000
      - +0.060

@@ -190,8 +190,14 @@ Own checks
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS swcore_eco1: 32 passed; not applicable: rebuilt, levels
 
-   bombarral_eco1, --release -j 6 --out build/signoff/bombarral_eco1.release (bombarral_eco1_release_01)
-   still running when this record was written
+   bombarral_eco1, --release -j 6 --out build/signoff/bombarral_eco1.release (bombarral_eco1_release_01), 4,151 s
+   PASS  slack        69 of 69 items passed, 1722 s
+   PASS  drc          3 of 3 items passed, 4022 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 116 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bombarral_eco1: 33 passed; not applicable: rebuilt
 
 Faults seen to fail on this build, beside those of sign-off: ``make eco1-check-gates-fault`` (one partition gate
 moved back to ``test_mode``: 1 of 345; release 1.1: 345 of 345 and 216 of 216), ``make eco1-scan-shift-fault``

@@ -14,8 +14,7 @@ runs/release_05_nets.png. The design is signed off at release 1.2, which is ECO 
 gate takes `scan_en` on its test enable, in metal only. One `make signoff` from a clean checkout of commit
 `2994534` rebuilt release 1.1's layouts of both levels, made the ECO on each and gave SIGNOFF PASS for the
 partition (run swcore_eco1_signoff_01) and for the chip (run bombarral_eco1_signoff_01), with every project check
-passing. The partition's release run passes with nothing open; the chip's release run was still running when this
-was written. The RTL is frozen at commit
+passing, and the release runs of both ECO configurations pass with nothing open. The RTL is frozen at commit
 `9b7eb09`, with ECO 1's patch in `eco/`, and the outline and pad map with it: a 2.88 mm square die (Chip
 floorplan, section Outline; Pad map).
 
