@@ -48,6 +48,14 @@ signoff-chip-eco1: $(BUILD)/bombarral_eco1/final.gds $(BUILD)/bombarral_eco1/syn
 
 .PHONY: signoff-function-chip-eco1 signoff-function-swcore-eco1 signoff-swcore-eco1 signoff-chip-eco1
 
+signoff-function-chip-125: $(G125_SRC)/patched ## design and bench checks of the chip's 125 MHz grade, on its patched RTL and bench
+	$(SIGNOFF) run signoff/bombarral_125.toml --only lock,design,bench --out build/signoff/bombarral_125.function
+
+signoff-function-swcore-125: $(G125_SRC)/patched ## design and bench checks of the partition's 125 MHz grade
+	$(SIGNOFF) run signoff/swcore_125.toml --only lock,design,bench --out build/signoff/swcore_125.function
+
+.PHONY: signoff-function-chip-125 signoff-function-swcore-125
+
 # the project's own checks of what sign-off does not measure, on the final layouts and both whole runs
 SIGNOFF_SCRIPTS := scan-shift gate-latency-routed flat-timing view-match fill-coupling check-utilization check-keepout \
 	check-ir-sum check-current-density xcheck board-timing doc-figures

@@ -1,0 +1,6 @@
+# the 125 MHz grade: release 1.2's bist constraints of the partition with clk_core at 8.0 ns
+set core_period 8.0
+source constraints/swcore_common.sdc
+
+# the memory test runs at speed with scan off, so only the scan paths drop out; test_mode has no load here
+set_case_analysis 0 [get_ports scan_en]

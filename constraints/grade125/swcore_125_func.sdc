@@ -1,0 +1,6 @@
+# the 125 MHz grade: release 1.2's func constraints of the partition with clk_core at 8.0 ns
+set core_period 8.0
+source constraints/swcore_common.sdc
+
+# scan_en rests low outside test, so its paths are not functional; after the ECO test_mode has no load here
+set_case_analysis 0 [get_ports scan_en]
