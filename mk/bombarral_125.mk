@@ -238,3 +238,13 @@ bombarral-125-detail: $(BOMBARRAL_125_BUILD)/detail.odb ## detailed route of the
 bombarral-125-routed: $(BOMBARRAL_125_BUILD)/routed.def ## timing ECO of the grade's routed chip on the flow's extraction
 bombarral-125-eco: $(BOMBARRAL_125_BUILD)/final.def ## ECO of the grade's routed chip on sign-off's parasitics, final DEF and netlist
 bombarral-125-gds: $(BOMBARRAL_125_BUILD)/final.gds ## final GDS of the grade's chip with seal ring and fill
+
+$(BOMBARRAL_125_BUILD)/final.png: $(BOMBARRAL_125_BUILD)/final.def $(ROOT)/flow/bombarral/picture.tcl
+	@echo "bombarral_125: picture of the final layout"
+	@rm -f $@
+	cd $(ROOT) && $(BOMBARRAL_125_ENV) BOMBARRAL_PICTURE=final $(BOMBARRAL_PICTURE_RUN) flow/bombarral/picture.tcl \
+	  > $(BOMBARRAL_125_BUILD)/picture_final.log 2>&1 || { tail -20 $(BOMBARRAL_125_BUILD)/picture_final.log; exit 1; }
+	@test -s $@ || { tail -5 $(BOMBARRAL_125_BUILD)/picture_final.log; exit 1; }
+
+.PHONY: bombarral-125-final-picture
+bombarral-125-final-picture: $(BOMBARRAL_125_BUILD)/final.png ## picture of the grade's final chip layout

@@ -6,6 +6,9 @@ HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral_eco1
 HANDOFF_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore_eco1
 HANDOFF_PARTITION_SDC := constraints/swcore_common.sdc constraints/swcore_eco1_func.sdc constraints/swcore_eco1_shift.sdc \
 	constraints/swcore_eco1_bist.sdc
+HANDOFF_CHIP_SDC ?= constraints/bombarral_board.sdc constraints/bombarral_func.sdc constraints/bombarral_shift.sdc \
+	constraints/bombarral_bist.sdc
+HANDOFF_LATENCY ?= $(BUILD)/scan_sim/gate_latency_routed.txt
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff
@@ -15,11 +18,10 @@ handoff: $(HANDOFF_CHIP_BUILD)/final.gds $(HANDOFF_CHIP_BUILD)/final.def $(HANDO
 	    test -s $$run/parasitics/$$corner.spef || { echo "no sign-off parasitics $$run/parasitics/$$corner.spef"; exit 1; }; \
 	  done; \
 	done
-	@test -s $(BUILD)/scan_sim/gate_latency_routed.txt || { echo "no routed read latency: run make gate-latency-routed"; exit 1; }
+	@test -s $(HANDOFF_LATENCY) || { echo "no routed read latency at $(HANDOFF_LATENCY)"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bombarral $(HANDOFF)/swcore
 	cp $(HANDOFF_CHIP_BUILD)/final.gds $(HANDOFF_CHIP_BUILD)/final.def $(HANDOFF_CHIP_BUILD)/final.v $(HANDOFF)/bombarral/
-	cp constraints/bombarral_board.sdc constraints/bombarral_func.sdc constraints/bombarral_shift.sdc \
-	  constraints/bombarral_bist.sdc $(HANDOFF)/bombarral/
+	cp $(HANDOFF_CHIP_SDC) $(HANDOFF)/bombarral/
 	cp doc/pad_map.rst doc/pad_positions.rst $(HANDOFF)/bombarral/
 	cp $(HANDOFF_PARTITION_BUILD)/final.gds $(HANDOFF_PARTITION_BUILD)/final.v $(HANDOFF_PARTITION_BUILD)/views/swcore.lef \
 	  $(HANDOFF_PARTITION_BUILD)/views/swcore_slow.lib $(HANDOFF_PARTITION_BUILD)/views/swcore_typ.lib \
@@ -28,6 +30,6 @@ handoff: $(HANDOFF_CHIP_BUILD)/final.gds $(HANDOFF_CHIP_BUILD)/final.def $(HANDO
 	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/bombarral/final_$$corner.spef; \
 	  cp $(HANDOFF_PARTITION_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/swcore/final_$$corner.spef; \
 	done
-	cp $(BUILD)/scan_sim/gate_latency_routed.txt $(HANDOFF)/read_latency.txt
+	cp $(HANDOFF_LATENCY) $(HANDOFF)/read_latency.txt
 	@cd $(HANDOFF) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
 	@echo "hand-off: $$(wc -l < $(HANDOFF)/manifest.sha256) files in $(HANDOFF)"

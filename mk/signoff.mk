@@ -91,13 +91,34 @@ ECO1_CHECK_ENV := CHECK_CHIP_DEF=build/bombarral_eco1/final.def CHECK_PARTITION_
 signoff-scripts-eco1: ## the project's own checks on the layouts of ECO 1 and their whole sign-off runs
 	$(ECO1_CHECK_ENV) scripts/run_steps.sh $(ECO1_SIGNOFF_SCRIPTS)
 
+signoff-swcore-125: $(BUILD)/swcore_125/final.gds $(BUILD)/swcore_125/views/swcore_slow.lib ## whole sign-off of the 125 MHz grade's partition
+	$(SIGNOFF) run signoff/swcore_125.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-chip-125: $(BUILD)/bombarral_125/final.gds ## whole sign-off of the 125 MHz grade's chip, after the partition's
+	$(SIGNOFF) run signoff/bombarral_125.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-swcore-125 signoff-chip-125 signoff-release12 signoff-grade125
+
 # Release 1.1's levels from the sources to GDS, then ECO 1 on each, both whole runs of the ECO and the own checks.
 # The partition's ECO and its views go beside the chip's release layout; the partition's whole run goes beside the
 # chip's ECO, which reads only the partition's views and GDS; the chip's run comes after it, since its levels
 # check reads the partition's verdict. Release 1.1's own whole runs stay as signoff-swcore and signoff-chip
-signoff:
+signoff-release12: ## release 1.2: release 1.1's layouts, ECO 1, both whole runs of the ECO and the own checks
 	$(MAKE) --no-print-directory $(BUILD)/swcore/final.gds swcore-views
 	$(MAKE) --no-print-directory -j 2 swcore-eco1-all bombarral-gds
 	$(MAKE) --no-print-directory -j 2 signoff-swcore-eco1 bombarral-eco1-all
 	$(MAKE) --no-print-directory signoff-chip-eco1
 	$(MAKE) --no-print-directory signoff-scripts-eco1
+
+# the grade's partition to its views, its whole run beside the chip's layout, then the chip's run and the own checks
+signoff-grade125: ## the 125 MHz grade: both levels to GDS, both whole runs and the own checks
+	$(MAKE) --no-print-directory swcore-125-gds swcore-125-views
+	$(MAKE) --no-print-directory -j 2 signoff-swcore-125 bombarral-125-gds
+	$(MAKE) --no-print-directory signoff-chip-125
+	$(MAKE) --no-print-directory signoff-scripts-125
+
+# both products, one after the other, then release 1.1's checks that left continuous integration
+signoff: ## every level from a clean checkout, both products' whole runs and own checks
+	$(MAKE) --no-print-directory signoff-release12
+	$(MAKE) --no-print-directory signoff-grade125
+	$(MAKE) --no-print-directory signoff-release-checks
