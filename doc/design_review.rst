@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it: a
 floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J were
 found later, in the models, the bench and sign-off's runs, K to O in a review of the closing runs, P and Q in the
-clean rebuilds, R to U in the work on release 1.1, and E1 to E4 in a review of ECO 1 (release 1.2) before its
-work began. Bench runs are named by their ``+test`` name and flow runs
+clean rebuilds, R to U in the work on release 1.1, E1 to E4 in a review of ECO 1 (release 1.2) before its
+work began, and G1 to G5 in a review of the 125 MHz grade (release 2.0) before its work began. Bench runs are named by their ``+test`` name and flow runs
 by their make target.
 
 .. list-table::
@@ -298,3 +298,50 @@ by their make target.
      - The ECO level's constraints (``swcore_eco1_*.sdc``) leave them out, the unread pin is allowed by name in
        ``swcore_eco1``'s structure check, and the interface and integration notes say that it has no load.
      - sign-off's timing and structure checks of ``swcore_eco1`` (run release_05)
+   * - G1
+     - At 8.0 ns the filter's lookup keeps about the way SRAMs' clock lead less 0.62 ns, since the way data comes
+       6.73 ns after the SRAM clock and compare, way select, wire and set-up take 1.6 ns. Release 1.2's lead of
+       0.5 to 0.8 ns leaves it short.
+     - serious
+     - The way SRAMs' clock leads by 0.85 ns, accepted from 0.75 to 1.0 ns by the clock report, taken from the
+       SRAM input paths. Hold out of the SRAMs is checked again at the fast corner.
+     - the grade's clock report (lead 0.834 ns at the slow corner) and sign-off's setup and hold on
+       ``swcore_125``: the lookup keeps +0.176 ns, hold out of the SRAMs +1.795 ns at the fast corner (run
+       records release_06 and release_07)
+   * - G2
+     - The reference model holds the core period (8.510638 ns) beside the time step, so at 8.0 ns the ``ptp``
+       run expects every ingress time scaled by 8.51/8.0, and the bench, gate simulation and the mutants fail
+       at both grade levels.
+     - serious
+     - The grade's patch sets both model constants from the grade's step (period = step / 2\ :sup:`16`); the
+       bench stays as it is.
+     - the bench of ``swcore_125`` and ``bombarral_125`` at 8.0 ns on the RTL and the netlists (``make
+       grade125-sim``, ``ptp`` first; sign-off's bench and gatesim); the grade's fault of release 1.2's step in
+       the RTL fails the ``ptp`` run (``make grade125-sim-release-step`` and sign-off's faults check)
+   * - G3
+     - The die is fixed and release 1.2 fills 52.84% of the 53%, while repair at 8.51 ns had already crossed
+       53% twice. At 8.0 ns every endpoint under about 0.71 ns of slack at 8.51 ns needs repair, and the
+       partition's synthesis keeps 570 cells under its ceiling.
+     - serious
+     - A trial of both levels at 8.0 ns (synthesis, counts, placement and repair, the endpoints by cause) before
+       routing; repair by sizing and restructuring at the cause before buffers.
+     - run record release_06: 23,366 logic cells at synthesis against 24,000; ``make grade125-check-utilization``
+       52.53%; sign-off's size check on both grade levels
+   * - G4
+     - Release 1.1's build and ECO 1 read files that hold the period as a literal (seven partition stage
+       scripts, the clock report, the SRAM lead, the irq hold-back, the chip's functional SDC, the pin positions).
+       Making the period a setting there changes the frozen design's scripts, and the grade's moves would leak
+       into release 1.1's rebuild.
+     - serious
+     - Every file that release 1.1's build and ECO 1 read stays as released. The grade's levels run the same
+       stage scripts through a runner that holds the grade's settings in place of the release's values, with
+       constraints and settings files of their own.
+     - ``git diff`` of those files against ``2994534``, empty but for the ECO net report added after that
+       commit, which no build reads (run record release_07); release 1.2's sign-off in the same ``make signoff``
+   * - G5
+     - CI was estimated at 19.1 minutes on a quiet machine, and the grade's lock, design and bench checks add
+       about 190 s before its early sign-off, placement and equivalence.
+     - minor
+     - Release 1.1's checks whose inputs are frozen move from CI to ``make signoff``; the grade's checks join
+       CI.
+     - the CI time in the README

@@ -65,26 +65,34 @@ Specification, section Clocks and modes, and the derates are 5% early and late o
 
    * - Item
      - ``func``, ``bist`` (8.51 ns)
+     - ``func``, ``bist``, 125 MHz grade (8.0 ns)
      - ``shift`` (40 ns)
    * - input delay, max (0.45 of the period)
      - 3.83 ns
+     - 3.6 ns
      - 18.0 ns
    * - input delay, min
      - 0.1 ns
      - 0.1 ns
+     - 0.1 ns
    * - output delay, max (0.45 of the period)
      - 3.83 ns
+     - 3.6 ns
      - 18.0 ns
    * - output delay, min
+     - 0.0 ns
      - 0.0 ns
      - 0.0 ns
    * - setup and hold uncertainty of ``clk_core``
      - 0.25, 0.05 ns
      - 0.25, 0.05 ns
+     - 0.25, 0.05 ns
    * - input driver, output load
      - ``sg13g2_buf_4``, 0.02 pF
      - ``sg13g2_buf_4``, 0.02 pF
+     - ``sg13g2_buf_4``, 0.02 pF
    * - transition limit at the outputs, elsewhere
+     - 0.75 ns, 1.0 ns
      - 0.75 ns, 1.0 ns
      - 0.75 ns, 1.0 ns
 

@@ -45,7 +45,7 @@ Port k uses bits [2k+1:2k] of the RMII data buses and bit k of the other RMII bu
    * - ``clk_core``
      - in
      -
-     - 117.5 MHz core clock (8.51 ns)
+     - core clock: 117.5 MHz (8.51 ns), or 125 MHz (8.0 ns) in the 125 MHz grade
    * - ``rst_n``
      - in
      - asynchronous
@@ -197,7 +197,7 @@ times every pin from the rising ``clk_core`` edge at its pad, with 10 pF on each
      - strobed from 36 ns (4 ns before the next edge) to 40 ns
    * - ``rst_n``
      - in
-     - held through shift and capture; it reaches the registers within 8.5 ns of the pin and has no hold check
+     - held through shift and capture; it reaches the registers within one core period of the pin (8.5 ns, or 8.0 ns in the 125 MHz grade) and has no hold check
    * - ``clk_ref``, ``spi_sck``
      - in
      - not used, since the test clock multiplexers pass ``clk_core``; held at a constant level
@@ -327,8 +327,17 @@ times of two different frames.
 Time base
 ---------
 
-The time base counts nanoseconds with 16 fractional bits in 64 bits (48 bits of ns), and advances by 0x882B9
-(8.510638 ns) each core cycle. It starts at zero at the chip reset, counts from the fourth ``clk_core`` edge after
+The time base counts nanoseconds with 16 fractional bits in 64 bits (48 bits of ns), and advances by one core
+period each core cycle:
+
+=============================  ===============  ==================================
+Grade                          ``clk_core``     Step
+=============================  ===============  ==================================
+117.5 MHz (release 1.2)        8.51 ns          0x882B9 (8.510635 ns)
+125 MHz (release 2.0)          8.0 ns           0x80000 (8.0 ns, exact)
+=============================  ===============  ==================================
+
+The count starts at zero at the chip reset, counts from the fourth ``clk_core`` edge after
 ``rst_n`` rises at the latest, and is never stepped. Each port keeps a copy
 of the counter, reset and stepped with the master, so no time bus crosses the die.
 

@@ -363,3 +363,51 @@ clock multiplexers, the reset bypasses, the SPI shift reset and the partition's 
 feeds gates alone moves at its input and each gate on a mixed net moves alone, each to the nearest ``scan_en``
 net of true polarity with a load to spare under the fanout of 8. No cell is added, removed, moved or resized, and
 only the touched nets are routed again. The scripts are ``flow/swcore/eco1.tcl`` and ``flow/bombarral/eco1.tcl``.
+
+125 MHz grade
+-------------
+
+Release 2.0 adds a faster speed grade of the same chip, with ``clk_core`` at 8.0 ns (125 MHz) in ``func`` and
+``bist``. Its function, memories, die, pad map, keep-out and supply pads are release 1.2's. Scan shift stays at
+40 ns, ``clk_ref`` at 20 ns and ``spi_sck`` at 100 ns, and the uncertainties are unchanged. The levels are
+``swcore_125`` and ``bombarral_125``, with the clocks, modes and port names of release 1.2. A cut-through
+priority frame's six-cycle bank read takes 48 ns in place of 51 ns.
+
+The grade's sources are release 1.2's with the patch ``grade/g125_rtl.patch``, which ``make grade125-src``
+applies after ECO 1's patches to a copy in ``build/grade125/src``. It changes the time base step to 0x80000,
+exactly 8.0 ns in units of 2\ :sup:`-16` ns, and the reference model's step and core period with it. Release
+1.2's step, 0x882B9, stands for 8.510635 ns. No other RTL change was needed (run record release_06).
+
+Budgets at 8.0 ns, at the slow corner with the 5% derate and 0.25 ns of setup uncertainty:
+
+===============================================  =============  =============
+Item                                             Release 1.2    Grade
+===============================================  =============  =============
+period                                           8.51 ns        8.0 ns
+bank and way SRAM read with derate (512x64)      6.74 ns        6.74 ns
+left for wire, logic and set-up at the bank      1.37 ns        0.86 ns
+way SRAM clock lead, aim and accepted range      0.65, 0.5-0.8  0.85, 0.75-1.0
+partition ports, 45% of the period either way    3.83 ns        3.6 ns
+crossings and ``rst_n``, one core period         8.5 ns         8.0 ns
+select into ``u_reset.u_select_sync``            98.5 ns        98.0 ns
+===============================================  =============  =============
+
+The filter's lookup takes the way data about 6.73 ns after the SRAM clock and needs about 1.6 ns more for
+compare, way select, wire and set-up, so at 8.0 ns the way SRAMs' clock must lead the registers by at least
+0.65 ns after the tree's own cost. The lead is taken from the SRAM address, data and BIST inputs, which keep
+about 4.5 ns. ``irq`` is timed from the ``clk_core`` pad edge within the period, so its output and the recovery
+into its register each lose 0.51 ns. Board timing of the RMII, SPI and scan pins refers to ``clk_ref``,
+``spi_sck`` and the shift clock and is unchanged. Hold, IR drop and grid current do not depend on the period,
+and dynamic power grows about 6%.
+
+The grade is held to release 1.2's die and to the same 53% utilization and cell ceilings. Its final layout
+fills 52.53% of the core less the keep-out (release 1.2: 52.84%), and the partition's synthesis gives 23,366
+logic cells of the 24,000 allowed (run record release_07).
+
+The grade's flow runs release 1.1's stage scripts as they are. Each stage is started by
+``flow/grade125/run.tcl`` with the level's settings file (``flow/swcore_125/settings.tcl``,
+``flow/bombarral_125/settings.tcl``), which holds the grade's value wherever a stage sets the release's: the
+period, the SRAM clock lead, the chip's constraint files, the detailed route's overflow guard and the clock
+stage's number of balancing rounds. Two stages are the grade's own: ``u_refmux`` is placed in front of the
+``clk_ref`` pad before placement, and a last setup round on sign-off's parasitics follows the release's last ECO
+at both levels. The constraints are in ``constraints/grade125``.

@@ -358,3 +358,39 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, main rules
      - 2.88 mm die, 52.84% flat
+   * - `swcore_125_trial_01 <release_06.rst>`_
+     - swcore
+     - 125 MHz grade, trial: synthesis at 8.0 ns, placement, clock tree and global route
+     - +0.143
+     - 0.000
+     - +0.075
+     - 34 edges, one track each
+     - -
+     - 23,366 logic cells at synthesis; 45.99% flat placed
+   * - `bombarral_125_trial_01 <release_06.rst>`_
+     - bombarral
+     - 125 MHz grade, trial: synthesis at 8.0 ns and placement on views of the placed partition
+     - +0.633
+     - 0.000
+     - -
+     - -
+     - -
+     - 30,874 logic cells at synthesis
+   * - `swcore_125_signoff_01 <release_07.rst>`_
+     - swcore
+     - 125 MHz grade, first layout, whole sign-off with record, PASS
+     - +0.067
+     - 0.000
+     - +0.095
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 1.421 mm square
+   * - `bombarral_125_layout_01 <release_07.rst>`_
+     - bombarral
+     - 125 MHz grade, first layout on those views; sign-off slack passes; fill coupling fails on two partition endpoints
+     - +0.285
+     - 0.000
+     - +0.053
+     - 31 edges at global route
+     - 0 router markers
+     - 2.88 mm die, 52.53% flat

@@ -2,7 +2,8 @@ source flow/swcore/setup.tcl
 
 # The release's last ECO mends hold and the electrical limits on sign-off's parasitics. At 8.0 ns a few setup
 # paths read up to 0.2 ns worse on sign-off's extraction than on the flow's, so the grade adds a setup round on
-# the same parasitics, with a margin for the nets that the round itself moves
+# the same parasitics. The chip's metal fill, taken as grounded, costs the partition's long paths up to 0.22 ns,
+# so the round aims 0.25 ns ahead
 set parasitics $::env(SWCORE_SIGNOFF_PARASITICS)
 foreach corner {slow fast} {
     set spef($corner) $parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
@@ -10,7 +11,7 @@ foreach corner {slow fast} {
         error "no sign-off parasitics of the routed layout at $spef($corner)"
     }
 }
-set setup_margin 0.05
+set setup_margin 0.25
 set fill_hold_margin 0.05
 
 kit_read_corners $macros {slow fast}

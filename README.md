@@ -55,6 +55,34 @@ with sign-off's extraction and 5% derates unless the row says otherwise. runs/in
 | Mutants | 85% of 30, 70% of 20 in control | partition draw 86.7% and 70%; chip draw 86.7% and 95% | swcore_eco1_signoff_01, bombarral_eco1_signoff_01 |
 | Sign-off | SIGNOFF PASS | PASS at both levels; release runs PASS, nothing open | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, swcore_eco1_release_01, bombarral_eco1_release_01 |
 
+## Release 2.0
+
+Release 2.0 adds the 125 MHz grade beside release 1.2: `clk_core` at 8.0 ns in func and bist, on release 1.2's
+die, pad map, keep-out and supply pads, with the same function, memories and bench (Specification, section 125 MHz
+grade; design review, rows G1 to G5). Its levels are `swcore_125` and `bombarral_125`, with the configurations
+`signoff/swcore_125.toml` and `signoff/bombarral_125.toml` and the locked limits of their own names. What changed:
+
+- The grade's sources are release 1.2's with `grade/g125_rtl.patch`, which sets the time base step to 0x80000
+  and the reference model's step and period with it; `make grade125-src` applies it to a copy in
+  `build/grade125/src`. The locked bench passes all twelve runs at 8.0 ns, `ptp` first (`make grade125-sim`), and
+  fails the `ptp` run on the grade's RTL with release 1.2's step (`make grade125-sim-release-step`, and the grade
+  configurations' fault). No other RTL change was needed.
+- The grade's levels run release 1.1's stage scripts unchanged, each through `flow/grade125/run.tcl` with the
+  level's settings file, which holds the grade's values in place of the release's: the period, the way SRAMs'
+  clock lead (0.85 ns, accepted from 0.75 to 1.0 ns), the chip's constraints in `constraints/grade125`, the
+  detailed route's overflow guard and the clock stage's balancing rounds. Grade-only stages place `u_refmux` in
+  front of the `clk_ref` pad and add a setup round on sign-off's parasitics after the last ECO of each level.
+  Every file that release 1.1's build and ECO 1 read is as in `2994534`, and `make signoff` still builds and signs
+  off release 1.2.
+- The trial of both levels at 8.0 ns came before routing (runs/release_06.rst): 23,366 partition logic cells at
+  synthesis against 24,000, 45.99% placed, and no endpoint that needed an RTL change.
+
+Status at commit `846840e`, working build (runs/release_07.rst): `swcore_125` gives SIGNOFF PASS (run
+swcore_125_signoff_01, setup +0.067 ns, hold +0.095 ns), and every own check on the grade's layouts passes but the
+fill coupling check, where two partition endpoints lose 0.22 ns to the fill taken as grounded and miss by
+0.119 ns. The next run aims the partition's last setup round 0.25 ns ahead. The chip's whole run, the grade's
+release runs, `make handoff-125` and a clean `make signoff` from a fresh clone have not been run on this commit.
+
 ## Release 1.2
 
 Release 1.2 is ECO 1 on release 1.1: every clock gate takes `scan_en` on its test enable in place of `test_mode`,
@@ -149,27 +177,32 @@ Open, and listed in the design review where it came from a finding:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run` with eight threads): the sign-off command's lock, design and bench
-checks of both levels and of both ECO configurations, the lint of the patched RTL and its fault case, coverage and
-the mutant draw on the patched RTL, the four-state check of the control outputs after reset, the
-bench's fault runs (select timing, reset release, BIST faults and their mutants), the switching estimate's fault
-cases, the partition through placement with its floorplan check, its fault case, the gate check's fault case and
-the equivalence check, early sign-off of both levels, and the chip through placement. At commit `dbaa178`, whose
-CI steps are those of `2994534`, `make ci THREADS=4` from a fresh clone with an empty home folder ran its 21 steps
-in 46 minutes while a whole sign-off run and the layout builds shared the machine; 20 passed at once, and
-`signoff-function-swcore`, which had found its output folder holding files of an aborted earlier start, passed
-when run again (194 s). The steps were not timed on a quiet machine this time. At `d909d52` the 16 steps of then
-took 956 s on a quiet machine; the five steps added since took 485 s together under that load (the two ECO
-configurations' lock, design and bench checks 243 s and 226 s), about 190 s on a quiet machine by the ratio of the
-older steps, so the CI is expected near 19 minutes there, close to the 20 that it aims at.
+The test command is `make ci` (run by `.ci/run` with eight threads): for release 1.2, the lint of the patched RTL
+and its fault case, coverage and the mutant draw on the patched RTL, the four-state check, the bench's fault runs and
+the switching estimate's and gate check's fault cases; for the 125 MHz grade, the sign-off command's lock, design
+and bench checks of both levels, the bench's fault run with release 1.2's time base step, the four-state check, the
+partition through placement with its floorplan check and that check's fault case, the equivalence check of the
+placed partition, and early sign-off of the placed partition and of the chip placed against that partition's
+views. Release 1.1's and release 1.2's lock, design and bench checks, and release 1.1's partition placement with
+its floorplan check and fault case, equivalence check and early sign-off of both levels, moved to `make signoff`
+(`make signoff-release-checks`): their RTL, bench and configurations are frozen, the grade runs the same stage
+scripts and checks in CI, and `make signoff` rebuilds and signs off both releases anyway. With release 1.2's two
+lock, design and bench checks still in it, `make ci THREADS=4` from a fresh clone with an empty home folder passed
+its 22 steps in 56 minutes while whole sign-off runs shared the machine (at commit `846840e` less that move); about
+23 minutes on a quiet machine by the ratio of an earlier loaded run to its quiet time, and about 3 minutes less
+after the move. CI has not been timed on a quiet machine since the grade was added.
 
-`make signoff` builds release 1.1's levels to GDS, then ECO 1 on each, runs the whole sign-off of `swcore_eco1`
-and then of `bombarral_eco1`, and ends with the project's own checks on the ECO layouts
-(`make signoff-scripts-eco1`). `SIGNOFF_FLAGS` passes `--record` or `--release` to both whole runs. Release
-1.1's whole runs and own checks stay as `make signoff-swcore`, `make signoff-chip` and `make signoff-scripts`.
+`make signoff` builds and signs off both products: release 1.2 (`make signoff-release12`: release 1.1's levels to
+GDS, ECO 1 on each, the whole sign-off of `swcore_eco1` and then of `bombarral_eco1`, and the project's own checks
+on the ECO layouts, `make signoff-scripts-eco1`), then the 125 MHz grade (`make signoff-grade125`: both grade
+levels to GDS, the whole sign-off of `swcore_125` and then of `bombarral_125`, and the own checks on the grade's
+layouts, `make signoff-scripts-125`), then `make signoff-release-checks`. `SIGNOFF_FLAGS` passes `--record` or
+`--release` to every whole run. Release 1.1's whole runs and own checks stay as `make signoff-swcore`,
+`make signoff-chip` and `make signoff-scripts`.
 `make handoff` gathers the ECO layouts' GDS, netlists, sign-off parasitics, constraints, abstract and timing views,
-the pad map and the routed read latency. Other targets: `make sim` (the bench runs),
-`make swcore-place`, `make swcore-eco1`, `make bombarral-eco1`, `make bombarral-eco1-gds`, `make eco1-net-report`, `make board-timing`, `make fill-coupling`,
+the pad map and the routed read latency, and `make handoff-125` the same of the grade's layouts into
+build/handoff_125. Other targets: `make sim` (the bench runs),
+`make swcore-place`, `make swcore-125-place`, `make bombarral-125-gds`, `make grade125-sim`, `make swcore-eco1`, `make bombarral-eco1`, `make bombarral-eco1-gds`, `make eco1-net-report`, `make board-timing`, `make fill-coupling`,
 `make view-match`, `make path-picture`, `make cell-count`, `make doc-pad-map`, `make model` (the Murphi models,
 outside CI), `make help` for the list.
 
