@@ -385,12 +385,12 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 1.421 mm square
-   * - `bombarral_125_layout_01 <release_07.rst>`_
+   * - `bombarral_125_signoff_01 <release_07.rst>`_
      - bombarral
-     - 125 MHz grade, first layout on those views; sign-off slack passes; fill coupling fails on two partition endpoints
+     - 125 MHz grade, first layout, whole sign-off with record, PASS; fill coupling fails on two partition endpoints
      - +0.285
      - 0.000
      - +0.053
      - 31 edges at global route
-     - 0 router markers
+     - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.53% flat

@@ -3,8 +3,8 @@ Release 2.0: first layout and sign-off of the 125 MHz grade
 
 The grade's levels ``swcore_125`` and ``bombarral_125`` were taken to GDS on the working build of commit
 ``846840e`` (flow as in ``0d5ab2f``), with the partition's views written from sign-off's extraction of its final
-layout and the chip laid out on them. The partition's whole run (``swcore_125_signoff_01``) gives SIGNOFF PASS
-and the chip's (``bombarral_125_signoff_01``) is described below. Every own check of release 1.2 ran on the
+layout and the chip laid out on them. Both whole runs give SIGNOFF PASS: the partition's
+(``swcore_125_signoff_01``) and then the chip's (``bombarral_125_signoff_01``), both with ``--record``. Every own check of release 1.2 ran on the
 grade's layouts and passed but one: with the chip's metal fill taken as grounded, two partition endpoints miss
 setup by 0.119 ns. That miss decided the next run (run record release_08).
 
@@ -60,6 +60,20 @@ Sign-off
    figures: ... power_mw=28.713 period_ns=8 setup_slack_ns=0.067213 hold_slack_ns=0.095427
    SIGNOFF PASS swcore_125: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
 
+.. code-block:: text
+
+   bombarral_125, whole run (bombarral_125_signoff_01)
+   PASS  slack        69 of 69 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  coverage     3 of 3 items passed          lines 98.411 %, branches 97.455 %
+   PASS  mutants      2 of 2 items passed          90 % of 30, 95 % of 20 in control
+   PASS  ir           2 of 2 items passed          VDD 0.456 %, VSS 0.404 %
+   PASS  lvs          23 of 23 items passed, 3332 s
+   PASS  levels       1 of 1 items passed          build/signoff/swcore_125/report.json says PASS
+   PASS  faults       1 of 1 items passed          g125_release_step caught by the bench
+   figures: ... power_mw=71.534 period_ns=8 setup_slack_ns=0.28469 hold_slack_ns=0.052873
+   SIGNOFF PASS bombarral_125: 31 passed; not applicable: frozen, rebuilt, record
+
 The first whole run of the partition failed only its record check, since ``runs/signoff.csv`` had no row for the
 new configuration; the run above is the second, with ``--record``. Its layout files were rewritten once, to the
 same content, while the first ran: a change of the grade's map file reran the partition's stages, which are
@@ -90,8 +104,11 @@ Own checks
      - PASS, two chains and the capture cycle; 6 cycles
    * - four-state run, gate toggles
      - PASS
+   * - board timing
+     - PASS, 15 figures; RMII transmit valid 9.891 ns after ``clk_ref`` (at most 12), MISO 12.104 ns (at most 40)
    * - ``rst_n`` bound in shift, routed
-     - +0.285 ns (recovery at ``u_port0.u_tx_mac.filled[3]``, slow corner)
+     - +0.285 ns (recovery at ``u_port0.u_tx_mac.filled[3]``, slow corner); +2.774 ns in func into the SPI
+       reset bypass
 
 The fill's coupling costs the partition's long paths up to 0.22 ns, and the grade's partition kept only
 +0.067 ns on them. The next run aims the partition's setup round 0.25 ns ahead.

@@ -77,11 +77,12 @@ grade; design review, rows G1 to G5). Its levels are `swcore_125` and `bombarral
 - The trial of both levels at 8.0 ns came before routing (runs/release_06.rst): 23,366 partition logic cells at
   synthesis against 24,000, 45.99% placed, and no endpoint that needed an RTL change.
 
-Status at commit `846840e`, working build (runs/release_07.rst): `swcore_125` gives SIGNOFF PASS (run
-swcore_125_signoff_01, setup +0.067 ns, hold +0.095 ns), and every own check on the grade's layouts passes but the
-fill coupling check, where two partition endpoints lose 0.22 ns to the fill taken as grounded and miss by
-0.119 ns. The next run aims the partition's last setup round 0.25 ns ahead. The chip's whole run, the grade's
-release runs, `make handoff-125` and a clean `make signoff` from a fresh clone have not been run on this commit.
+Status at commit `846840e`, working build (runs/release_07.rst): both whole runs give SIGNOFF PASS, `swcore_125`
+(run swcore_125_signoff_01, setup +0.067 ns, hold +0.095 ns) and then `bombarral_125` (run
+bombarral_125_signoff_01, +0.285 ns, +0.053 ns), and every own check on the grade's layouts passes but the fill
+coupling check, where two partition endpoints lose 0.22 ns to the fill taken as grounded and miss by 0.119 ns. The
+partition's last setup round now aims 0.25 ns ahead, and that run is under way. The grade's release runs,
+`make handoff-125` and a clean `make signoff` from a fresh clone have not been run.
 
 ## Release 1.2
 
