@@ -307,7 +307,7 @@ by their make target.
        SRAM input paths. Hold out of the SRAMs is checked again at the fast corner.
      - the grade's clock report (lead 0.834 ns at the slow corner) and sign-off's setup and hold on
        ``swcore_125``: the lookup keeps +0.176 ns, hold out of the SRAMs +1.795 ns at the fast corner (run
-       records release_06 and release_07)
+       records release_06 to release_08)
    * - G2
      - The reference model holds the core period (8.510638 ns) beside the time step, so at 8.0 ns the ``ptp``
        run expects every ingress time scaled by 8.51/8.0, and the bench, gate simulation and the mutants fail
@@ -326,7 +326,7 @@ by their make target.
      - A trial of both levels at 8.0 ns (synthesis, counts, placement and repair, the endpoints by cause) before
        routing; repair by sizing and restructuring at the cause before buffers.
      - run record release_06: 23,366 logic cells at synthesis against 24,000; ``make grade125-check-utilization``
-       52.53%; sign-off's size check on both grade levels
+       52.57% (run record release_08); sign-off's size check on both grade levels
    * - G4
      - Release 1.1's build and ECO 1 read files that hold the period as a literal (seven partition stage
        scripts, the clock report, the SRAM lead, the irq hold-back, the chip's functional SDC, the pin positions).
@@ -337,7 +337,8 @@ by their make target.
        stage scripts through a runner that holds the grade's settings in place of the release's values, with
        constraints and settings files of their own.
      - ``git diff`` of those files against ``2994534``, empty but for the ECO net report added after that
-       commit, which no build reads (run record release_07); release 1.2's sign-off in the same ``make signoff``
+       commit, which no build reads (run record release_08); release 1.2's sign-off in the same ``make signoff``,
+       which has not yet been run from a clean checkout since the grade was added
    * - G5
      - CI was estimated at 19.1 minutes on a quiet machine, and the grade's lock, design and bench checks add
        about 190 s before its early sign-off, placement and equivalence.

@@ -177,6 +177,40 @@ ECO gives the partition's clock pin those 0.02 ns more hold uncertainty. The vie
 bounds ``rst_n`` by ``set_max_delay -ignore_clock_latency`` all the way to the partition's registers. In func and
 bist the views therefore read those two pins about 1.4 ns pessimistic at the slow corner.
 
+The 125 MHz grade has views of its own, written in the same way from sign-off's extraction of the grade's
+final partition (``build/swcore_125/views``, packed by ``make handoff-125``). Its partition and chip trees are
+built by the same stages, so the insertion delays differ from release 1.2's by the placement alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk_core``, partition clock pin ``u_swcore/clk_core``
+     - 3.732
+     - 1.582
+   * - ``clk_core``, inside the partition from its pin to its registers
+     - 1.550 (1.450 to 1.628)
+     - 0.686 (0.637 to 0.726)
+   * - ``clk_core``, inside the partition from its pin to the SRAM clock pins
+     - 0.662 (0.650 to 0.680)
+     - 0.308 (0.303 to 0.313)
+   * - ``clk_core``, chip registers
+     - 5.279 (4.822 to 5.610)
+     - 2.237 (2.030 to 2.393)
+   * - ``clk_core``, interrupt register on the early trunk
+     - 1.941
+     - 0.817
+   * - ``clk_ref``, chip registers
+     - 4.011 (3.599 to 4.315)
+     - 1.681 (1.515 to 1.807)
+
+The figures come from ``make grade125-doc-figures`` on the grade's first layout (run record release_07). The way
+SRAMs' clock pins lead the partition's registers by 0.888 ns at the slow corner on sign-off's parasitics, where
+the clock stage aimed at 0.85 ns on its own estimate. The grade's partition view gives its insertion delay as
+1.628 ns, and the chip's registers come 1.666 ns after the partition's pin on the clock stage's estimate.
+
 Resets
 ------
 

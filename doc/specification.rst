@@ -401,8 +401,8 @@ into its register each lose 0.51 ns. Board timing of the RMII, SPI and scan pins
 and dynamic power grows about 6%.
 
 The grade is held to release 1.2's die and to the same 53% utilization and cell ceilings. Its final layout
-fills 52.53% of the core less the keep-out (release 1.2: 52.84%), and the partition's synthesis gives 23,366
-logic cells of the 24,000 allowed (run record release_07).
+fills 52.57% of the core less the keep-out (release 1.2: 52.84%), and the partition's synthesis gives 23,366
+logic cells of the 24,000 allowed (run record release_08).
 
 The grade's flow runs release 1.1's stage scripts as they are. Each stage is started by
 ``flow/grade125/run.tcl`` with the level's settings file (``flow/swcore_125/settings.tcl``,
