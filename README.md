@@ -83,8 +83,9 @@ grade; design review, rows G1 to G5). Its levels are `swcore_125` and `bombarral
 
 The grade's build commit is `dba6b41`, built in a clone of its own with an empty build folder for its levels
 (runs/release_08.rst). `swcore_125` gives SIGNOFF PASS (run swcore_125_signoff_02, setup +0.176 ns, hold
-+0.095 ns). The chip's whole run (bombarral_125_signoff_02) was under way when these records were written; its slack (+0.083 ns setup, +0.050 ns hold), clocks, crossings, equivalence and bench checks had passed. Every own check on the grade's layouts passes but the document figures: the chip's last
-setup round changed the clock tree and left two clock buffers without a load, on which the insertion report stops
++0.095 ns). The chip's whole run (bombarral_125_signoff_02) was under way when these records were written; its slack (+0.083 ns setup, +0.050 ns hold), clocks,
+crossings, equivalence and bench checks had passed. Every own check run so far on the grade's layouts passes but
+the document figures (board timing waits for the chip's run): the chip's last setup round changed the clock tree and left two clock buffers without a load, on which the insertion report stops
 (open, below). The first layout of commit `846840e` (runs/release_07.rst) gave SIGNOFF PASS at both levels
 but missed the fill coupling check by 0.119 ns on two partition endpoints; the partition's last setup round now
 aims 0.25 ns ahead, and that check passes at +0.011 ns. The grade's release runs, `make handoff-125` and a clean
