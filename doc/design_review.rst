@@ -345,4 +345,5 @@ by their make target.
      - minor
      - Release 1.1's checks whose inputs are frozen move from CI to ``make signoff``; the grade's checks join
        CI.
-     - the CI time in the README
+     - the CI time in the README: 40 minutes at ``fbcb57d`` beside a sign-off run's deck processes, so the aim
+       is not met

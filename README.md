@@ -163,7 +163,8 @@ is defined and tested (design review, row I, closed by the ECO). signoff/pending
 Open, and listed in the design review where it came from a finding:
 - 125 MHz grade: `make signoff` has not been run from a fresh clone since the grade was added, so neither release
   has a clean run of the current commit; the grade's `--release` runs and `make handoff-125` have not been run;
-  CI has not been timed on a quiet machine since the grade was added (about 20 minutes expected there).
+  CI took 40 minutes beside a sign-off run's deck processes at `fbcb57d`, twice its 20-minute aim, mostly
+  in the mutant draw and the bench runs of the lock, design and bench checks; it was not timed on an idle machine.
 - 125 MHz grade: the chip's last setup round (`flow/bombarral_125/setup_eco.tcl`) may change the clock tree. On
   the build of `dba6b41` it left `clk_core_west_repeater_12` and `clkbuf_leaf_1_clk_core_leaf_40` without loads,
   so `make grade125-doc-figures` fails and the integration notes give the grade's insertion delays of the first
@@ -203,11 +204,11 @@ placed partition, and early sign-off of the placed partition and of the chip pla
 views. Release 1.1's and release 1.2's lock, design and bench checks, and release 1.1's partition placement with
 its floorplan check and fault case, equivalence check and early sign-off of both levels, moved to `make signoff`
 (`make signoff-release-checks`): their RTL, bench and configurations are frozen, the grade runs the same stage
-scripts and checks in CI, and `make signoff` rebuilds and signs off both releases anyway. With release 1.2's two
-lock, design and bench checks still in it, `make ci THREADS=4` from a fresh clone with an empty home folder passed
-its 22 steps in 56 minutes while whole sign-off runs shared the machine (at commit `846840e` less that move); about
-23 minutes on a quiet machine by the ratio of an earlier loaded run to its quiet time, and about 3 minutes less
-after the move. CI has not been timed on a quiet machine since the grade was added.
+scripts and checks in CI, and `make signoff` rebuilds and signs off both releases anyway. At commit `fbcb57d`, `.ci/run`
+(`make ci THREADS=8`) from a fresh clone with an empty home folder passed its 20 steps in 40 minutes (2,390 s)
+while three single-threaded deck processes of a whole sign-off run shared the machine: the mutant draw took 726 s,
+coverage 267 s, and the grade's two lock, design and bench checks 268 s and 285 s. That is twice the 20 minutes
+that CI aims at; it was not timed on an idle machine.
 
 `make signoff` builds and signs off both products: release 1.2 (`make signoff-release12`: release 1.1's levels to
 GDS, ECO 1 on each, the whole sign-off of `swcore_eco1` and then of `bombarral_eco1`, and the project's own checks
