@@ -405,10 +405,10 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - 1.421 mm square
    * - `bombarral_125_signoff_02 <release_08.rst>`_
      - bombarral
-     - 125 MHz grade, build of dba6b41, whole sign-off with record; fill coupling passes
+     - 125 MHz grade, build of dba6b41, whole sign-off with record, PASS; fill coupling passes
      - +0.083
      - 0.000
      - +0.050
      - -
-     - decks running at the time of the record
+     - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.57% flat

@@ -58,11 +58,24 @@ Sign-off
    figures: ... power_mw=28.714 period_ns=8 setup_slack_ns=0.17588 hold_slack_ns=0.095474
    SIGNOFF PASS swcore_125: 29 passed; not applicable: frozen, rebuilt, levels, goals, record
 
-The chip's whole run (``bombarral_125_signoff_02``) was started again once the partition's had ended, since a first
-start beside it failed its levels check at once, the partition's run folder being empty then. At the time of
-this record its slack (+0.083 ns setup at ``u_port7.u_tx_mac.carry``, +0.050 ns hold in shift at the fast corner),
-clocks (27 of 27), crossings, equivalence, bench, gate-level simulation, coverage, IR and mutant checks had
-passed, and its decks were running.
+.. code-block:: text
+
+   bombarral_125, whole run (bombarral_125_signoff_02)
+   PASS  slack        69 of 69 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  coverage     3 of 3 items passed          lines 98.411 %, branches 97.455 %
+   PASS  mutants      2 of 2 items passed          90 % of 30, 95 % of 20 in control
+   PASS  lvs          23 of 23 items passed, 3442 s
+   PASS  drc          3 of 3 items passed, 6042 s
+   PASS  levels       1 of 1 items passed
+   PASS  faults       1 of 1 items passed, 445 s
+   figures: ... synth_cells=31741 power_mw=71.61 period_ns=8 setup_slack_ns=0.083361 hold_slack_ns=0.050303
+   SIGNOFF PASS bombarral_125: 31 passed; not applicable: frozen, rebuilt, record
+
+The chip's worst setup path is ``u_port7.u_tx_mac.egress_time[0]`` to ``carry``, +0.083 ns, and its worst hold
++0.050 ns in shift at the fast corner, into ``u_port6``'s receive FIFO synchronizer. The chip's whole run was
+started again once the partition's had ended: a first start beside it failed its levels check at once, the
+partition's run folder being empty then.
 
 Own checks
 ----------
@@ -91,7 +104,7 @@ Own checks
    * - IR sum, current density
      - PASS, 0.534% (VDD) summed at the partition's pins; 0.308 of the limit (chip), 0.181 (partition)
    * - board timing
-     - not run on this layout, since it reads the chip's whole run's report
+     - PASS, 15 figures; RMII transmit valid 9.796 ns after ``clk_ref`` (at most 12), MISO 12.706 ns (at most 40)
    * - document figures (``make grade125-doc-figures``)
      - FAIL: the clock insertion script stops on two clock buffers whose outputs drive nothing,
        ``clk_core_west_repeater_12`` and ``clkbuf_leaf_1_clk_core_leaf_40``

@@ -17,7 +17,8 @@ partition (run swcore_eco1_signoff_01) and for the chip (run bombarral_eco1_sign
 passing, and the release runs of both ECO configurations pass with nothing open. The RTL is frozen at commit
 `9b7eb09`, with ECO 1's patch in `eco/`, and the outline and pad map with it: a 2.88 mm square die (Chip
 floorplan, section Outline; Pad map). Release 2.0 adds a 125 MHz grade of the same chip beside release 1.2, on the
-same die (section Release 2.0).
+same die: on a build of commit `dba6b41` both grade levels give SIGNOFF PASS, and its release runs and a clean
+rebuild are still to come (section Release 2.0).
 
 ## Targets and results
 
@@ -35,18 +36,18 @@ unless the row says otherwise. runs/index.rst lists every run.
 | Core clock 8.51 ns, func, shift and bist, slow and fast corners | setup and hold met | partition +0.412 / +0.097 ns; chip +0.364 / +0.060 ns; flat across both levels +0.364 / +0.060 ns | 8.0 ns: partition +0.176 / +0.095 ns; chip +0.083 / +0.050 ns; flat +0.083 / +0.050 ns | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, `make flat-timing` |
 | The same with the metal fill's coupling (estimate, fill grounded) | no negative slack in any mode at the slow and fast corners | +0.283 / +0.080 ns, typical corner included | +0.011 / +0.070 ns | `make fill-coupling` |
 | Partition views against flat timing at every partition pin | within a stated tolerance, or pessimistic | within 0.02 ns: at most 0.019 ns optimistic (hold of `igr3_eof`, shift at the slow corner), every pin in func, shift and bist at the slow and fast corners | within 0.02 ns at every pin, every mode at the slow and fast corners | `make view-match` |
-| RMII output valid after the `clk_ref` pad edge, 10 pF | at most 12 ns | 9.946 ns (held 3.260 ns) | not yet measured on this layout (first layout: 9.891 ns, held 3.245 ns) | `make board-timing` on bombarral_eco1_signoff_01 |
-| RMII input set-up and hold at the `clk_ref` pad | 4 ns and 2 ns | 1.849 ns and 0.398 ns needed | not yet measured (first layout: 1.845 ns and 0.361 ns) | `make board-timing` |
-| MISO valid after falling SCK, 10 pF | at most 40 ns | 12.230 ns | not yet measured (first layout: 12.104 ns) | `make board-timing` |
-| MOSI set-up and hold at rising SCK | 10 ns each | -1.004 ns and 3.719 ns needed | not yet measured (first layout: -0.886 ns and 3.472 ns) | `make board-timing` |
-| Select set-up and hold at rising SCK | 10 ns each | -0.417 ns and 2.112 ns needed (recovery and removal of the clear) | not yet measured (first layout: -0.300 ns and 1.523 ns) | `make board-timing` |
-| Scan ports in shift, 25 MHz | the interface's tester timing: inputs set up and outputs valid within 30 ns | scan_in 3.706 ns, scan_en 10.922 ns, scan_out valid 11.566 ns, no hold needed | not yet measured (first layout: scan_in 3.549 ns, scan_en 10.351 ns, scan_out valid 11.493 ns) | `make board-timing` |
+| RMII output valid after the `clk_ref` pad edge, 10 pF | at most 12 ns | 9.946 ns (held 3.260 ns) | 9.796 ns (held 3.241 ns) | `make board-timing` on bombarral_eco1_signoff_01 |
+| RMII input set-up and hold at the `clk_ref` pad | 4 ns and 2 ns | 1.849 ns and 0.398 ns needed | 1.751 ns and 0.401 ns needed | `make board-timing` |
+| MISO valid after falling SCK, 10 pF | at most 40 ns | 12.230 ns | 12.706 ns | `make board-timing` |
+| MOSI set-up and hold at rising SCK | 10 ns each | -1.004 ns and 3.719 ns needed | -1.363 ns and 4.915 ns needed | `make board-timing` |
+| Select set-up and hold at rising SCK | 10 ns each | -0.417 ns and 2.112 ns needed (recovery and removal of the clear) | -0.664 ns and 3.153 ns needed | `make board-timing` |
+| Scan ports in shift, 25 MHz | the interface's tester timing: inputs set up and outputs valid within 30 ns | scan_in 3.706 ns, scan_en 10.922 ns, scan_out valid 11.566 ns, no hold needed | scan_in 3.482 ns, scan_en 12.794 ns, scan_out valid 11.486 ns, no hold needed | `make board-timing` |
 | Clock gates' test enable (ECO 1) | every gate from `scan_en`, in metal only on release 1.1's layouts | 345 gates (partition) and 216 (chip) reach `scan_en` and none `test_mode`; 0 cells added, removed, moved or resized; 2 and 46 nets routed again | 345 and 216 gates reach `scan_en` from the RTL; none `test_mode` | swcore_eco1_signoff_01 and bombarral_eco1_signoff_01 (frozen, goals, equiv), `make eco1-check-gates` |
 | `scan_en` at the gates' test enables in shift | setup and hold met at the slow and fast corners | worst setup +18.087 ns and hold +0.345 ns (partition); chip +20.124 and +0.833 ns | worst setup +18.293 ns and hold +0.440 ns (partition); chip +16.956 and +0.956 ns | `make eco1-enable-timing` |
 | Frame forwarding in test mode | forwarded by the rules of normal operation, with `scan_en` low | bench `test_mode` passes on the RTL and on the netlists of both levels; fails on release 1.1 | bench `test_mode` passes at 8.0 ns on the RTL and the netlists | bench and gatesim in both runs, `make eco1-sim-release-rtl` |
 | Scan capture with `scan_en` low | a gated register loads only with its enable high | kept and loaded as expected at both levels | kept and loaded as expected at both levels | `make eco1-scan-shift` |
 | Clock and port skew at the port registers | within the specification's limits | 27 of 27 items | 27 of 27 items | bombarral_eco1_signoff_01 |
-| Size | about 33,000 cells | 56,203 at synthesis (swcore 24,237, chip level 31,966) | 56,241 at synthesis (swcore 24,295, chip level 31,946) | Specification, section Size |
+| Size | about 33,000 cells | 56,203 at synthesis (swcore 24,237, chip level 31,966) | 56,036 at synthesis (swcore 24,295, chip level 31,741) | Specification, section Size |
 | Partition ceiling | 16,000 cells (24,000 at synthesis) | 23,430 logic cells; sign-off size passes | 23,366 logic cells; sign-off size passes | swcore_eco1_signoff_01 |
 | Outline | 53% flat at RTL freeze, or the pad ring | 2.88 mm die; 52.84% of the core less the keep-out | release 1.2's die; 52.57% | `make check-utilization` |
 | Keep-out 350 x 350 um, north-east | no cells, no Metal1-Metal4, no fill | none | none | `make check-keepout`, the fill's own check |
@@ -54,10 +55,10 @@ unless the row says otherwise. runs/index.rst lists every run.
 | Static IR drop | 1% partition, 2% chip, 3% summed | 0.076% partition, 0.472% (VDD) chip, 0.517% summed at the partition's pins | 0.078% partition, 0.456% (VDD) chip, 0.534% summed at the partition's pins | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, `make check-ir-sum` |
 | Grid DC current density | within the technology's limits | worst 0.33 of the limit (chip), 0.20 (partition) | worst 0.31 of the limit (chip), 0.18 (partition) | `make check-current-density` |
 | Scan | two equal chains through the partition | 7,730 and 7,732 flops, a pattern shifted through both intact | 7,730 and 7,732 flops, a pattern shifted through both intact | `make bombarral-scan-check`, `make scan-shift` |
-| DRC (density included) and LVS | clean | both levels: 0 markers with the main and extra rules and density, LVS clean | partition: 0 markers, LVS clean; chip run under way (first layout: clean) | swcore_eco1_signoff_01, bombarral_eco1_signoff_01 |
-| Coverage | 90% of lines and branches | 98.4% and 97.5% (chip run), 98.3% and 97.6% (partition run); every port bit of `clock_gate` toggles | 98.3% and 97.6% (partition run); chip run under way; every port bit of `clock_gate` toggles | bombarral_eco1_signoff_01, swcore_eco1_signoff_01, `make eco1-gate-toggles` |
-| Mutants | 85% of 30, 70% of 20 in control | partition draw 86.7% and 70%; chip draw 86.7% and 95% | partition draw 86.7% and 70%; chip run under way | swcore_eco1_signoff_01, bombarral_eco1_signoff_01 |
-| Sign-off | SIGNOFF PASS | PASS at both levels; release runs PASS, nothing open | partition PASS; chip run under way (first layout: PASS at both levels); release runs not run | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, swcore_eco1_release_01, bombarral_eco1_release_01 |
+| DRC (density included) and LVS | clean | both levels: 0 markers with the main and extra rules and density, LVS clean | both levels: 0 markers with the main and extra rules and density, LVS clean | swcore_eco1_signoff_01, bombarral_eco1_signoff_01 |
+| Coverage | 90% of lines and branches | 98.4% and 97.5% (chip run), 98.3% and 97.6% (partition run); every port bit of `clock_gate` toggles | 98.4% and 97.5% (chip run), 98.3% and 97.6% (partition run); every port bit of `clock_gate` toggles | bombarral_eco1_signoff_01, swcore_eco1_signoff_01, `make eco1-gate-toggles` |
+| Mutants | 85% of 30, 70% of 20 in control | partition draw 86.7% and 70%; chip draw 86.7% and 95% | partition draw 86.7% and 70%; chip draw 90% and 95% | swcore_eco1_signoff_01, bombarral_eco1_signoff_01 |
+| Sign-off | SIGNOFF PASS | PASS at both levels; release runs PASS, nothing open | PASS at both levels; release runs not run | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, swcore_eco1_release_01, bombarral_eco1_release_01 |
 
 ## Release 2.0
 
@@ -83,9 +84,8 @@ grade; design review, rows G1 to G5). Its levels are `swcore_125` and `bombarral
 
 The grade's build commit is `dba6b41`, built in a clone of its own with an empty build folder for its levels
 (runs/release_08.rst). `swcore_125` gives SIGNOFF PASS (run swcore_125_signoff_02, setup +0.176 ns, hold
-+0.095 ns). The chip's whole run (bombarral_125_signoff_02) was under way when these records were written; its slack (+0.083 ns setup, +0.050 ns hold), clocks,
-crossings, equivalence and bench checks had passed. Every own check run so far on the grade's layouts passes but
-the document figures (board timing waits for the chip's run): the chip's last setup round changed the clock tree and left two clock buffers without a load, on which the insertion report stops
++0.095 ns). The chip then gives SIGNOFF PASS too (run bombarral_125_signoff_02, +0.083 ns,
++0.050 ns). Every own check on the grade's layouts passes but the document figures: the chip's last setup round changed the clock tree and left two clock buffers without a load, on which the insertion report stops
 (open, below). The first layout of commit `846840e` (runs/release_07.rst) gave SIGNOFF PASS at both levels
 but missed the fill coupling check by 0.119 ns on two partition endpoints; the partition's last setup round now
 aims 0.25 ns ahead, and that check passes at +0.011 ns. The grade's release runs, `make handoff-125` and a clean
