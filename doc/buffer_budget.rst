@@ -13,12 +13,12 @@ Times are in byte times of 80 ns at 100 Mb/s. A frame of L bytes occupies W = L 
 Bulk working set
 ----------------
 
-With a bulk permutation at line rate, each egress port sends frame n while its ingress port receives frame n+1.
-The egress starts frame n when its FCS has been checked, and its first data byte leaves 12 byte times before
-the first data byte of frame n+1 arrives (gap 12 and preamble 8 on the ingress side, preamble 8 on the egress
-side). The reader of frame n therefore passes each cell before the writer of frame n+1 reaches the end of the
-same cell. The writer allocates its next cell with the last word of the current one, so a port holds the
-frame on the wire, less the cells already passed, plus the writer's current cell:
+With a bulk permutation of maximal frames at line rate, each egress port sends frame n while its ingress port
+receives frame n+1. The egress starts frame n when its FCS has been checked, and its first data byte leaves 12
+byte times before the first data byte of frame n+1 arrives (gap 12 and preamble 8 on the ingress side, preamble
+8 on the egress side). The reader of frame n therefore passes each cell before the writer of frame n+1 reaches
+the end of the same cell. The writer allocates its next cell with the last word of the current one, so a port
+holds the frame on the wire, less the cells already passed, plus the writer's current cell:
 
 =========  =========================================  ============
 Release    Cells held by one port, 1,518-byte frames  Eight ports
@@ -29,13 +29,21 @@ per cell   24 + 1                                     8 x 25 = 200
 
 Per-cell release is needed, since 384 exceeds the buffer. The allocation point matters: a writer that
 allocated its next cell with the first word of the current one would hold one cell more, 8 x 26 = 208, which
-does not fit beside a reserve of 56. Smaller frames hold fewer cells, because the frame on the wire is shorter.
+does not fit beside a reserve of 56.
 
-Bulk traffic that is not a permutation can exceed the buffer at full load. Two ingress ports alternating
-frames onto two egress ports hold 72 cells for each such pair. The two frames on the wires and the
-frame queued behind one of them hold 72 cells less what the wires have passed, and the two frames being
-received hold what the wires have passed. Four such groups need 288 cells. Their bulk frames then meet the reserve and are
-dropped and counted (``RX_DROP``), and priority frames are unaffected.
+Store and forward keeps each egress port behind its ingress port by the wire time of the longest frame
+received since the ingress last fell idle, 1,542 byte times once a maximal frame has passed. The port holds
+the cells of the frames received in that time, plus the writer's current cell. Frames whose cells cover no
+more line time than their wire time (64 ⌈L/64⌉ <= L + 24, so that their cost C in the priority envelope is
+W) therefore hold at most 25 cells a port in any mix, and the bulk working set of a permutation of such
+frames is 8 x 25 = 200 cells.
+
+Other bulk traffic at line rate can exceed the buffer. Behind a maximal frame, an ingress port completes up to
+17 frames of 65 bytes (two cells each in 89 byte times), so a port holds up to 35 cells and eight ports 280.
+Two ingress ports alternating frames onto two egress ports hold 72 cells for each such pair. The two frames on
+the wires and the frame queued behind one of them hold 72 cells less what the wires have passed, and the two
+frames being received hold what the wires have passed. Four such groups need 288 cells. In both cases bulk
+frames meet the reserve and are dropped and counted (``RX_DROP``), and priority frames are unaffected.
 
 Priority traffic envelope
 -------------------------

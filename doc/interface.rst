@@ -108,7 +108,8 @@ reset synchronizers are bypassed, so that ``rst_n`` is controllable from the pin
    * - core switching reset
      - chip reset, or ``CONTROL.core_reset`` = 1
      - on ``clk_core``
-     - the core sides of the eight ports and ``swcore`` except the memory BIST controller
+     - the core sides of the eight ports and ``swcore`` except its registers, counters and the memory BIST
+       controller
    * - RMII reset
      - chip reset, or ``CONTROL.rmii_reset`` = 1
      - on ``clk_ref``
@@ -126,8 +127,10 @@ brought into each side through that side's own synchronizer, both pointers resta
 holds its ready low until it sees the other side out of reset. While one side of a crossing is in reset, the other
 side accepts no transfer from it:
 
-* A frame being received when either reset asserts is ended as bad. A bulk frame is dropped, and a priority frame
-  already cut through is sent to its end with an inverted FCS.
+* A frame being received when the RMII reset asserts is ended as bad. A bulk frame is dropped, and a priority
+  frame already cut through is sent to its end with an inverted FCS. A frame being received when the core
+  switching reset asserts is discarded and not counted.
+* A frame that arrives while the core switching reset is held is ignored and not counted.
 * A frame being transmitted when the RMII reset asserts is cut short on the wire (``rmii_tx_en`` falls). Frames
   that reach the port's transmit side while the RMII domain is in reset are read from the buffer and discarded, so
   that their cells are released. They are not counted in ``TX_FRAMES``.
@@ -211,10 +214,12 @@ Receiving a frame
 -----------------
 
 The receiver strips the preamble and SFD (0xD5), checks the FCS, and writes the frame without its FCS into the
-frame buffer as 64-bit words, byte 0 in bits [7:0]. A frame is good when its FCS is correct, ``rmii_rx_er`` stayed
-low, and its length with FCS is 64 to 1,522 bytes. A frame longer than 1,522 bytes is ended as bad at that length
-and the rest is ignored. The frame ends when ``rmii_crs_dv`` is low on both dibits of a nibble (the RMII toggling
-of ``rmii_crs_dv`` at the end of a frame is followed). The time of the SFD at the pins is the frame's ingress time.
+frame buffer as 64-bit words, byte 0 in bits [7:0]. A preamble of any length, none included, is accepted. A frame
+is good when its FCS is correct, ``rmii_rx_er`` stayed low from the first dibit after the SFD, and its length with
+FCS is 64 to 1,522 bytes. A frame longer than 1,522 bytes is ended as bad at that length and the rest is ignored.
+The frame ends when ``rmii_crs_dv`` is low on both dibits of a nibble (the RMII toggling of ``rmii_crs_dv`` at the
+end of a frame is followed). A carrier without an SFD is ignored and not counted. The time of the SFD at the pins
+is the frame's ingress time.
 
 The frame is classified from its EtherType, after at most one 802.1Q tag (0x8100):
 
@@ -372,11 +377,11 @@ that the falling edge clocks, and that clear is timed to the second falling edge
      - data [7:0] on MISO
 
 A write is performed once its last bit has been sampled, within 10 core cycles, whether or not the select has
-risen. A transaction that ends early performs nothing, and bits after the last byte are ignored. The select must
-stay high for at least 100 ns between transactions, and for at least 100 ns after ``rst_n`` rises, because the
-SPI logic leaves its reset on the core clock only while the select is high. SCK may toggle while the select is
-high and is then ignored. A read returns the register as it was sampled between the last
-address bit and the first data bit.
+risen. A write that ends early performs nothing, and a read is performed once its address is complete. Bits after
+the last byte are ignored. The select must stay high for at least 100 ns between transactions, and for at least
+100 ns after ``rst_n`` rises, because the SPI logic leaves its reset on the core clock only while the select is
+high. SCK may toggle while the select is high and is then ignored. A read returns the register as it was sampled
+between the last address bit and the first data bit.
 
 Registers
 ---------
@@ -401,7 +406,8 @@ Addresses are word addresses. Counters are 16 bits wide in bits [15:0], wrap, an
      - RW
      - 0
      - [0] ``core_reset``: holds the core switching reset. [1] ``rmii_reset``: holds the RMII reset. [2]
-       ``bist_start``: write 1 to start the memory BIST, accepted only while ``core_reset`` is 1, reads 0.
+       ``bist_start``: write 1 to start the memory BIST, accepted only while ``core_reset`` already reads 1,
+       reads 0.
    * - 0x0002
      - ``STATUS``
      - R
@@ -444,7 +450,7 @@ Addresses are word addresses. Counters are 16 bits wide in bits [15:0], wrap, an
      - ``RX_ERROR``
      - counter
      - 0
-     - bad frames received on port k (FCS, ``rmii_rx_er``, runt, too long, ended by a reset)
+     - bad frames received on port k (FCS, ``rmii_rx_er``, runt, too long, ended by the RMII reset)
    * - 0x0022 + 4k
      - ``RX_DROP``
      - counter
@@ -454,7 +460,8 @@ Addresses are word addresses. Counters are 16 bits wide in bits [15:0], wrap, an
      - ``TX_FRAMES``
      - counter
      - 0
-     - frames sent whole on port k
+     - frames sent to their end on port k, with a good or an inverted FCS. A frame is counted as its last byte
+       enters the transmit FIFO, so a frame that the RMII reset cuts in its last 0.5 us is counted.
    * - 0x0040 + 4k
      - ``IGR_STAMP``
      - R, any write clears
@@ -506,9 +513,9 @@ Addresses are word addresses. Counters are 16 bits wide in bits [15:0], wrap, an
      - 0 after the clear
      - entry i of the APPID table: way i[9], row i[8:0]
 
-Addresses from 0x0800 belong to ``swcore``. They are served only while the core switching reset is released and
-the table clear is done; otherwise a write is refused and a read returns 0, and both set ``IRQ_STATUS`` bit 16.
-Unlisted addresses read 0 and ignore writes.
+Addresses 0x0800 to 0x0FFF belong to ``swcore``. They are served only while the core switching reset is released
+and the table clear is done; otherwise a write is refused and a read returns 0, and both set
+``IRQ_STATUS`` bit 16. Unlisted addresses read 0 and ignore writes.
 
 Where requests meet
 -------------------
@@ -528,9 +535,11 @@ Where requests meet
    * - a priority frame and a bulk frame for one egress port
      - the priority frame leaves first if both are queued when the port reaches a frame boundary
    * - two ports sending to one egress queue at their frame ends in one cycle
-     - the lower port number is queued first
+     - either may be queued first (round-robin)
    * - an SPI write during the core switching reset
      - refused and flagged
+   * - a counter event and a write clearing that counter in one cycle
+     - counted after the clear in the port counters, lost in ``PRIORITY_LOST`` and ``DROPPED_COPIES``
    * - ``bist_start`` while the core switching reset is released
      - ignored; ``STATUS.bist_busy`` stays 0
    * - the core switching reset released while a BIST run is busy

@@ -30,7 +30,7 @@ unless the row says otherwise. runs/index.rst lists every run.
 
 | Target | Specification | Release 1.2 | 125 MHz grade | Run or check |
 | --- | --- | --- | --- | --- |
-| Forwarding at line rate, all ports both ways | 100% | 100.0% | 100.0% at 8.0 ns | bench `workload` in bombarral_eco1_signoff_01 |
+| Forwarding at line rate, all ports both ways, as a permutation of mixed frames of 64 to 400 bytes with FCS | 100% | 100.0% | 100.0% at 8.0 ns | bench `workload` in bombarral_eco1_signoff_01 |
 | Priority frames lost in the workload | 0 | 0 | 0 | bench `workload` in bombarral_eco1_signoff_01 |
 | Bank-read latency, farthest bank, no contention | at most 6 cycles | 6 on the RTL and on the routed netlists of both levels | 6 on the RTL and on the routed netlists of both levels | bench `workload`, `make gate-latency-routed` |
 | Core clock 8.51 ns, func, shift and bist, slow and fast corners | setup and hold met | partition +0.412 / +0.097 ns; chip +0.364 / +0.060 ns; flat across both levels +0.364 / +0.060 ns | 8.0 ns: partition +0.176 / +0.095 ns; chip +0.083 / +0.050 ns; flat +0.083 / +0.050 ns | swcore_eco1_signoff_01, bombarral_eco1_signoff_01, `make flat-timing` |
