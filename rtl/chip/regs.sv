@@ -3,7 +3,7 @@ module regs
 (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
-  input  logic                       test_mode,
+  input  logic                       scan_en,
 
   // spi requests
   input  logic                       bus_read,
@@ -274,14 +274,14 @@ module regs
     clock_gate u_igr_gate (
       .clk         (clk_core),
       .enable      (igr_record_load[k]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (igr_record_clk)
     );
 
     clock_gate u_egr_gate (
       .clk         (clk_core),
       .enable      (egr_record_load[k]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (egr_record_clk)
     );
 

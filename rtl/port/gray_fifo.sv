@@ -3,6 +3,7 @@ module gray_fifo #(
   parameter int DEPTH = 4
 ) (
   input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -115,7 +116,7 @@ module gray_fifo #(
     clock_gate u_store_gate (
       .clk         (write_clk),
       .enable      (write_accept & (write_bin[AW-1:0] == AW'(k))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (store_clk[k])
     );
 

@@ -7,6 +7,7 @@ module port_unit
   input  logic        rst_switch_n,
   input  logic        rst_ref_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [1:0]  rmii_rxd,
   input  logic        rmii_crs_dv,
@@ -95,6 +96,7 @@ module port_unit
 
   rx_fifo u_rx_fifo (
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .clk_ref      (clk_ref),
     .rst_ref_n    (rst_ref_n),
     .write_ready  (rx_write_ready),
@@ -114,7 +116,7 @@ module port_unit
   rx_mac u_rx_mac (
     .clk_core        (clk_core),
     .rst_switch_n    (rst_switch_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .time_now        (time_now),
     .fifo_ready      (rx_read_ready),
     .fifo_valid      (rx_read_valid),
@@ -140,7 +142,7 @@ module port_unit
   tx_mac u_tx_mac (
     .clk_core      (clk_core),
     .rst_switch_n  (rst_switch_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .time_now      (time_now),
     .egr_req       (egr_req),
     .egr_valid     (egr_valid),
@@ -167,6 +169,7 @@ module port_unit
 
   tx_fifo u_tx_fifo (
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .clk_core     (clk_core),
     .rst_switch_n (rst_switch_n),
     .write_ready  (tx_write_ready),

@@ -2,6 +2,7 @@ module rx_fifo #(
   parameter int DEPTH = 4
 ) (
   input  logic       test_mode,
+  input  logic       scan_en,
 
   input  logic       clk_ref,
   input  logic       rst_ref_n,
@@ -28,6 +29,7 @@ module rx_fifo #(
     .DEPTH (DEPTH)
   ) u_fifo (
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .write_clk        (clk_ref),
     .write_rst_n      (rst_ref_n),
     .write_unit_rst_n (ref_unit_rst_n),

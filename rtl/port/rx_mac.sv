@@ -3,7 +3,7 @@ module rx_mac
 (
   input  logic                 clk_core,
   input  logic                 rst_switch_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic [TIME_BITS-1:0] time_now,
 
   input  logic                 fifo_ready,
@@ -97,7 +97,7 @@ module rx_mac
   clock_gate u_ingress_time_gate (
     .clk         (clk_core),
     .enable      (sfd_event),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (ingress_time_clk)
   );
 
@@ -240,7 +240,7 @@ module rx_mac
   clock_gate u_crc_gate (
     .clk         (clk_core),
     .enable      (push),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (crc_clk)
   );
 
@@ -252,14 +252,14 @@ module rx_mac
   clock_gate u_window_low_gate (
     .clk         (clk_core),
     .enable      (shift | (arith == 2'd1)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (window_low_clk)
   );
 
   clock_gate u_window_high_gate (
     .clk         (clk_core),
     .enable      (shift | (arith == 2'd2)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (window_high_clk)
   );
 
@@ -285,7 +285,7 @@ module rx_mac
     clock_gate u_lane_gate (
       .clk         (clk_core),
       .enable      (pop & accepted & (lane == 3'(k))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (lane_clk[k])
     );
 

@@ -2,6 +2,7 @@ module tx_fifo #(
   parameter int DEPTH = 4
 ) (
   input  logic       test_mode,
+  input  logic       scan_en,
 
   input  logic       clk_core,
   input  logic       rst_switch_n,
@@ -28,6 +29,7 @@ module tx_fifo #(
     .DEPTH (DEPTH)
   ) u_fifo (
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .write_clk        (clk_core),
     .write_rst_n      (rst_switch_n),
     .write_unit_rst_n (core_unit_rst_n),

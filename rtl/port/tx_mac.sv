@@ -5,7 +5,7 @@ module tx_mac
 ) (
   input  logic                 clk_core,
   input  logic                 rst_switch_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic [TIME_BITS-1:0] time_now,
 
   output logic                 egr_req,
@@ -163,7 +163,7 @@ module tx_mac
     clock_gate u_stage_gate (
       .clk         (clk_core),
       .enable      (egr_valid & (stage_write == PW'(k))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (stage_clk[k])
     );
 
@@ -341,14 +341,14 @@ module tx_mac
   clock_gate u_window_low_gate (
     .clk         (clk_core),
     .enable      (shift | add_low),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (window_low_clk)
   );
 
   clock_gate u_window_high_gate (
     .clk         (clk_core),
     .enable      (shift | (arith == 2'd2)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (window_high_clk)
   );
 
@@ -463,7 +463,7 @@ module tx_mac
   clock_gate u_crc_gate (
     .clk         (clk_core),
     .enable      (start_frame | pop),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (crc_clk)
   );
 
@@ -475,7 +475,7 @@ module tx_mac
   clock_gate u_egress_time_gate (
     .clk         (clk_core),
     .enable      (sfd_event),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (egress_time_clk)
   );
 

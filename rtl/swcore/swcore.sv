@@ -439,14 +439,14 @@ module swcore
     clock_gate u_mark_gate (
       .clk         (clk_core),
       .enable      (igr_valid_in[k]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (mark_clock)
     );
 
     clock_gate u_class_gate (
       .clk         (clk_core),
       .enable      (igr_class_valid_in[k]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (class_clock)
     );
 
@@ -493,7 +493,7 @@ module swcore
   clock_gate u_register_gate (
     .clk         (clk_core),
     .enable      (reg_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (register_clock)
   );
 
@@ -507,7 +507,7 @@ module swcore
   bufmgr u_bufmgr (
     .clk                  (clk_core),
     .rst_n                (rst_switch_n),
-    .test_enable          (test_mode),
+    .test_enable          (scan_en),
     .ready                (igr_ready),
     .igr_valid            (igr_valid_q),
     .igr_sof              (igr_sof_q),
@@ -555,7 +555,7 @@ module swcore
   xbar u_xbar (
     .clk             (clk_core),
     .rst_n           (rst_switch_n),
-    .test_enable     (test_mode),
+    .test_enable     (scan_en),
     .igr_valid       (igr_valid_in),
     .igr_data        (igr_data_in),
     .write_valid     (write_valid),
