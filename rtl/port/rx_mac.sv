@@ -91,6 +91,7 @@ module rx_mac
   logic                 at_type_low;
   logic                 at_message;
   logic                 at_appid_low;
+  logic                 appid_done;
   logic                 at_correction;
 
   // ingress time
@@ -127,6 +128,7 @@ module rx_mac
   assign at_type_low = (index == 11'd13) | (vlan_tagged & (index == 11'd17));
   assign at_message = (!vlan_tagged & (index == 11'd14)) | (vlan_tagged & (index == 11'd18));
   assign at_appid_low = (!vlan_tagged & (index == 11'd15)) | (vlan_tagged & (index == 11'd19));
+  assign appid_done = (!vlan_tagged & (index == 11'd19)) | (vlan_tagged & (index == 11'd23));
   assign at_correction = event_message & (igr_kind == KIND_PTP) &
                          ((!vlan_tagged & (index == 11'd29)) | (vlan_tagged & (index == 11'd33)));
 
@@ -138,7 +140,9 @@ module rx_mac
   assign shift = push | flush_go;
   assign pop = shift & filled[7];
   assign emit = pop & accepted & ((lane == 3'd7) | last_step);
-  assign classify = accepted & !class_done & ((push & (index == 11'd19)) | (emit & last_step));
+
+  // classified once the fcs is behind the appid, or at the end of a shorter frame
+  assign classify = accepted & !class_done & ((push & appid_done) | (emit & last_step));
 
   assign low_difference = {1'b0, window_low} - {1'b0, ingress_time[31:0]};
 
@@ -195,6 +199,11 @@ module rx_mac
         if (at_appid_low) begin
           igr_appid[7:0] <= data;
         end
+      end
+
+      // a goose or sampled-value frame that ends before its appid is not looked up
+      if (emit & last_step & !class_done & ((igr_kind == KIND_GOOSE) | (igr_kind == KIND_SV))) begin
+        igr_kind <= KIND_BULK;
       end
 
       // frame end

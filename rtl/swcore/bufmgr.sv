@@ -6,7 +6,7 @@ module bufmgr
   input  logic                   test_enable,
   input  logic                   ready,
 
-  // ingress frame marks of the buffered words
+  // ingress: each valid loads its port's word buffer and marks at the same edge
   input  logic [PORTS-1:0]       igr_valid,
   input  logic [PORTS-1:0]       igr_sof,
   input  logic [PORTS-1:0]       igr_eof,
@@ -332,7 +332,7 @@ module bufmgr
   end
 
   // bank write arbitration, one word a cycle for all ports
-  // a buffered word is written within seven cycles, before the next word of its port arrives
+  // a buffered word is written within eight cycles, before the next word of its port replaces it
   round_robin #(.WIDTH(PORTS)) u_write_arbiter (
     .requests (write_wanted),
     .pointer  (write_pointer),
@@ -497,7 +497,7 @@ module bufmgr
     end else begin
 
       for (int p = 0; p < PORTS; p++) begin
-        // buffered word
+        // pending from the edge that loads the word buffer
         if (igr_valid[p]) begin
           word_pending[p] <= 1'b1;
         end else if (write_pick[p] || word_dropped[p]) begin

@@ -212,7 +212,6 @@ module swcore
   logic [PORTS-1:0]       egr_req_in;
 
   // partition input registers
-  logic [PORTS-1:0]       igr_valid_q;
   logic [PORTS-1:0]       igr_sof_q;
   logic [PORTS-1:0]       igr_eof_q;
   logic [PORTS-1:0][2:0]  igr_bytes_q;
@@ -415,11 +414,9 @@ module swcore
   // ingress and egress input registers
   always_ff @(posedge clk_core or negedge rst_switch_n) begin
     if (!rst_switch_n) begin
-      igr_valid_q <= '0;
       igr_class_valid_q <= '0;
       egr_req_q <= '0;
     end else begin
-      igr_valid_q <= igr_valid_in;
       igr_class_valid_q <= igr_class_valid_in;
       egr_req_q <= egr_req_in;
     end
@@ -509,7 +506,7 @@ module swcore
     .rst_n                (rst_switch_n),
     .test_enable          (scan_en),
     .ready                (igr_ready),
-    .igr_valid            (igr_valid_q),
+    .igr_valid            (igr_valid_in),
     .igr_sof              (igr_sof_q),
     .igr_eof              (igr_eof_q),
     .igr_bytes            (igr_bytes_q),
