@@ -4,6 +4,8 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 THREADS ?= 8
+# the RTL, bench and model with the bench's patches, as sign-off and the bench runs read them
+SRC := $(BUILD)/src
 
 include $(sort $(wildcard mk/*.mk))
 

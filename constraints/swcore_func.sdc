@@ -1,6 +1,5 @@
 set core_period 8.51
 source constraints/swcore_common.sdc
 
-# scan and test inputs rest low outside test, so their paths are not functional
-set_case_analysis 0 [get_ports test_mode]
+# scan_en rests low outside test, so its paths are not functional; after the ECO test_mode has no load here
 set_case_analysis 0 [get_ports scan_en]

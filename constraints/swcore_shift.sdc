@@ -1,5 +1,5 @@
 set core_period 40.0
 source constraints/swcore_common.sdc
 
-# test_mode is held high for scan, while scan_en toggles between shift and capture and stays free
-set_case_analysis 1 [get_ports test_mode]
+# scan_en toggles between shift and capture and stays free, and now reaches the clock gates' test enables;
+# test_mode has no load here after the ECO

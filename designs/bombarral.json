@@ -1,45 +1,45 @@
 {
   "top": "bombarral",
   "files": [
-    "rtl/common/bombarral_pkg.sv",
-    "rtl/common/synchronizer.sv",
-    "rtl/common/reset_mux.sv",
-    "rtl/common/reset_sync.sv",
-    "rtl/common/clock_gate.sv",
-    "rtl/common/clock_mux.sv",
-    "rtl/swcore/round_robin.sv",
-    "rtl/swcore/sram_512x64.sv",
-    "rtl/swcore/sram_512x32.sv",
-    "rtl/swcore/sram_256x16.sv",
-    "rtl/swcore/bank.sv",
-    "rtl/swcore/xbar.sv",
-    "rtl/swcore/filter.sv",
-    "rtl/swcore/free_list.sv",
-    "rtl/swcore/descriptor_queue.sv",
-    "rtl/swcore/bufmgr.sv",
-    "rtl/swcore/mbist.sv",
-    "rtl/swcore/swcore.sv",
-    "rtl/port/gray_fifo.sv",
-    "rtl/port/event_sync.sv",
-    "rtl/port/port_time.sv",
-    "rtl/port/rmii_rx.sv",
-    "rtl/port/rx_fifo.sv",
-    "rtl/port/rx_mac.sv",
-    "rtl/port/tx_mac.sv",
-    "rtl/port/tx_fifo.sv",
-    "rtl/port/rmii_tx.sv",
-    "rtl/port/port_unit.sv",
-    "rtl/chip/pad_input.sv",
-    "rtl/chip/pad_output.sv",
-    "rtl/chip/pad_vdd.sv",
-    "rtl/chip/pad_vss.sv",
-    "rtl/chip/pad_iovdd.sv",
-    "rtl/chip/pad_iovss.sv",
-    "rtl/chip/reset_ctrl.sv",
-    "rtl/chip/timebase.sv",
-    "rtl/chip/spi_slave.sv",
-    "rtl/chip/regs.sv",
-    "rtl/chip/bombarral.sv"
+    "build/src/rtl/common/bombarral_pkg.sv",
+    "build/src/rtl/common/synchronizer.sv",
+    "build/src/rtl/common/reset_mux.sv",
+    "build/src/rtl/common/reset_sync.sv",
+    "build/src/rtl/common/clock_gate.sv",
+    "build/src/rtl/common/clock_mux.sv",
+    "build/src/rtl/swcore/round_robin.sv",
+    "build/src/rtl/swcore/sram_512x64.sv",
+    "build/src/rtl/swcore/sram_512x32.sv",
+    "build/src/rtl/swcore/sram_256x16.sv",
+    "build/src/rtl/swcore/bank.sv",
+    "build/src/rtl/swcore/xbar.sv",
+    "build/src/rtl/swcore/filter.sv",
+    "build/src/rtl/swcore/free_list.sv",
+    "build/src/rtl/swcore/descriptor_queue.sv",
+    "build/src/rtl/swcore/bufmgr.sv",
+    "build/src/rtl/swcore/mbist.sv",
+    "build/src/rtl/swcore/swcore.sv",
+    "build/src/rtl/port/gray_fifo.sv",
+    "build/src/rtl/port/event_sync.sv",
+    "build/src/rtl/port/port_time.sv",
+    "build/src/rtl/port/rmii_rx.sv",
+    "build/src/rtl/port/rx_fifo.sv",
+    "build/src/rtl/port/rx_mac.sv",
+    "build/src/rtl/port/tx_mac.sv",
+    "build/src/rtl/port/tx_fifo.sv",
+    "build/src/rtl/port/rmii_tx.sv",
+    "build/src/rtl/port/port_unit.sv",
+    "build/src/rtl/chip/pad_input.sv",
+    "build/src/rtl/chip/pad_output.sv",
+    "build/src/rtl/chip/pad_vdd.sv",
+    "build/src/rtl/chip/pad_vss.sv",
+    "build/src/rtl/chip/pad_iovdd.sv",
+    "build/src/rtl/chip/pad_iovss.sv",
+    "build/src/rtl/chip/reset_ctrl.sv",
+    "build/src/rtl/chip/timebase.sv",
+    "build/src/rtl/chip/spi_slave.sv",
+    "build/src/rtl/chip/regs.sv",
+    "build/src/rtl/chip/bombarral.sv"
   ],
   "inc": [],
   "clocks": [
@@ -67,11 +67,11 @@
   "bench": {
     "top": "bombarral_tb",
     "files": [
-      "model/bombarral_model.sv",
-      "tb/bombarral_tb.sv"
+      "build/src/model/bombarral_model.sv",
+      "build/src/tb/bombarral_tb.sv"
     ],
     "inc": [
-      "."
+      "build/src"
     ],
     "data": [],
     "seconds": 40,
@@ -84,15 +84,17 @@
       "+test=cut_through",
       "+test=forwarding",
       "+test=errors",
-      "+test=filter",
       "+test=bist",
       "+test=overload",
-      "+test=ptp"
+      "+test=ptp",
+      "+test=test_mode",
+      "+test=aligned_ports",
+      "+test=runt_appid"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "model/bombarral_model.sv",
+  "model": "build/src/model/bombarral_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

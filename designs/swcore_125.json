@@ -77,7 +77,9 @@
       "+test=bist",
       "+test=overload",
       "+test=ptp",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=aligned_ports",
+      "+test=runt_appid"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_swcore"

@@ -54,12 +54,15 @@ $(BOMBARRAL_BUILD)/synth.v: $(BOMBARRAL_BUILD)/synth.key
 $(BOMBARRAL_BUILD)/floorplan.key: FORCE $(BOMBARRAL_BUILD)/synth.v $(BOMBARRAL_PARTITION_LEF)
 	$(call bombarral_stamp,$(BOMBARRAL_BUILD)/synth.v $(BOMBARRAL_PARTITION_LEF) $(BOMBARRAL_PARTITION_LIB) \
 	  $(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) \
-	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl floorplan.tcl pdn.tcl),)
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl floorplan.tcl pdn.tcl clock_mux.tcl),)
 
 $(BOMBARRAL_BUILD)/floorplan.odb: $(BOMBARRAL_BUILD)/floorplan.key
 	@echo "bombarral: floorplan, pad ring and power grid"
 	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/floorplan.tcl \
 	  > $(BOMBARRAL_BUILD)/floorplan.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/floorplan.log; exit 1; }
+	cd $(ROOT) && $(BOMBARRAL_ENV) $(PNR_RUN) flow/bombarral/clock_mux.tcl \
+	  > $(BOMBARRAL_BUILD)/clock_mux.log 2>&1 || { tail -30 $(BOMBARRAL_BUILD)/clock_mux.log; exit 1; }
+	@grep '^u_refmux placed' $(BOMBARRAL_BUILD)/clock_mux.log
 
 $(BOMBARRAL_BUILD)/place.key: FORCE
 	$(call bombarral_stamp,$(BOMBARRAL_SDC) $(BOMBARRAL_COMMON_FLOW) \

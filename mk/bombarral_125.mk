@@ -36,13 +36,13 @@ $(BOMBARRAL_125_BUILD)/synth.v: $(BOMBARRAL_125_BUILD)/synth.key
 $(BOMBARRAL_125_BUILD)/floorplan.key: FORCE $(BOMBARRAL_125_BUILD)/synth.v $(BOMBARRAL_125_PARTITION_LEF)
 	$(call bombarral_stamp,$(BOMBARRAL_125_BUILD)/synth.v $(BOMBARRAL_125_PARTITION_LEF) $(BOMBARRAL_125_PARTITION_LIB) \
 	  $(BOMBARRAL_125_SDC) $(BOMBARRAL_125_FLOW) \
-	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl floorplan.tcl pdn.tcl) $(ROOT)/flow/bombarral_125/clock_mux.tcl,)
+	  $(addprefix $(ROOT)/flow/bombarral/,setup.tcl pad_map.tcl floorplan.tcl pdn.tcl) $(ROOT)/flow/bombarral/clock_mux.tcl,)
 
 $(BOMBARRAL_125_BUILD)/floorplan.odb: $(BOMBARRAL_125_BUILD)/floorplan.key
 	@echo "bombarral_125: floorplan, pad ring and power grid"
 	cd $(ROOT) && $(BOMBARRAL_125_ENV) GRADE_SCRIPT=flow/bombarral/floorplan.tcl $(PNR_RUN) flow/grade125/run.tcl \
 	  > $(BOMBARRAL_125_BUILD)/floorplan.log 2>&1 || { tail -30 $(BOMBARRAL_125_BUILD)/floorplan.log; exit 1; }
-	cd $(ROOT) && $(BOMBARRAL_125_ENV) GRADE_SCRIPT=flow/bombarral_125/clock_mux.tcl $(PNR_RUN) flow/grade125/run.tcl \
+	cd $(ROOT) && $(BOMBARRAL_125_ENV) GRADE_SCRIPT=flow/bombarral/clock_mux.tcl $(PNR_RUN) flow/grade125/run.tcl \
 	  > $(BOMBARRAL_125_BUILD)/clock_mux.log 2>&1 || { tail -30 $(BOMBARRAL_125_BUILD)/clock_mux.log; exit 1; }
 	@grep '^u_refmux placed' $(BOMBARRAL_125_BUILD)/clock_mux.log
 

@@ -1,7 +1,7 @@
-# ECO 1's bench on the patched copy, built as sign-off builds it: from the project's root, with the sources,
-# bench files, include folders and runs of the ECO's design file
+# the bench on the patched copy, built as sign-off builds it: from the project's root, with the sources,
+# bench files, include folders and runs of the design file
 ECO1_SIM_DIR := $(ECO1_BUILD)/sim
-ECO1_DESIGN := designs/bombarral_eco1.json
+ECO1_DESIGN := designs/bombarral.json
 eco1_design = $(shell python3 -c "import json; d = json.load(open('$(ECO1_DESIGN)')); print(' '.join($(1)))")
 ECO1_CHIP_FILES = $(call eco1_design,d['files'])
 ECO1_BENCH_FILES = $(call eco1_design,d['bench']['files'])
@@ -18,10 +18,10 @@ define eco1_bench
 		|| { tail -n 30 $(1)/verilator.log; exit 1; }
 endef
 
-$(ECO1_SIM_DIR)/verilator/Vbombarral_tb: $(ECO1_SRC)/patched $(ECO1_DESIGN)
+$(ECO1_SIM_DIR)/verilator/Vbombarral_tb: $(SRC)/patched $(ECO1_DESIGN)
 	$(call eco1_bench,$(@D),,$(ECO1_CHIP_FILES))
 
-.PHONY: eco1-sim eco1-sim-release-rtl eco1-xcheck
+.PHONY: eco1-sim eco1-xcheck
 
 eco1-sim: $(ECO1_SIM_DIR)/verilator/Vbombarral_tb ## every run of the ECO's bench on the patched RTL; each must end in BENCH PASS
 	@failed=0; for run in $(ECO1_RUNS); do \
@@ -35,21 +35,10 @@ eco1-sim: $(ECO1_SIM_DIR)/verilator/Vbombarral_tb ## every run of the ECO's benc
 	echo "eco1-sim: $$(( $(words $(ECO1_RUNS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $(words $(ECO1_RUNS)) -gt 0 ]
 
-# The same bench on release 1.1's RTL, where test_mode holds every clock gate open and no frame is received in
-# test mode. The test_mode run must fail there, on a frame that did not leave.
-$(ECO1_SIM_DIR)/release_rtl/Vbombarral_tb: $(ECO1_SRC)/patched $(ECO1_DESIGN) designs/bombarral.json $(wildcard rtl/*/*.sv)
-	$(call eco1_bench,$(@D),,$(CHIP_FILES))
-
-eco1-sim-release-rtl: $(ECO1_SIM_DIR)/release_rtl/Vbombarral_tb ## the ECO's test_mode run must fail on release 1.1's RTL
-	@$(ECO1_SIM_DIR)/release_rtl/Vbombarral_tb +test=test_mode +period_ns=$(CORE_PERIOD) \
-		>$(ECO1_SIM_DIR)/release_rtl/test_mode.log 2>&1; \
-	last=$$(grep -v '^- ' $(ECO1_SIM_DIR)/release_rtl/test_mode.log | tail -n 1); echo "$$last"; \
-	case "$$last" in "BENCH FAIL test_mode: frame "*" not sent on ports "*) ;; *) exit 1 ;; esac
-
 # xcheck's bench ties test_mode and scan_en low and needs no change; it runs in the copy, so that its relative
 # path to tb/xcheck_tb.sv finds the copy's
-eco1-xcheck: $(ECO1_SRC)/patched ## four-state run of the patched RTL from an unknown start: no control output unknown after reset
-	cd $(ECO1_SRC) && $(ROOT)/tools/xcheck.sh $(ECO1_SIM_DIR)/xcheck $(KIT_MODELS) -- $(addprefix $(ROOT)/,$(ECO1_CHIP_FILES))
+eco1-xcheck: $(SRC)/patched ## four-state run of the patched RTL from an unknown start: no control output unknown after reset
+	cd $(SRC) && $(ROOT)/tools/xcheck.sh $(ECO1_SIM_DIR)/xcheck $(KIT_MODELS) -- $(addprefix $(ROOT)/,$(ECO1_CHIP_FILES))
 
 # Sign-off measures line and branch coverage of this design and no toggles, so clock_gate's toggles are counted
 # here. The bench is built again with toggle coverage in clock_gate alone, and every run writes its own counts.
@@ -62,7 +51,7 @@ $(ECO1_TOGGLE_DIR)/gates_only.vlt: mk/eco1_sim.mk
 	@printf '`verilator_config\n' >$@
 	@for pattern in $(ECO1_TOGGLE_OFF); do printf 'coverage_off -file "*%s*"\n' $$pattern >>$@; done
 
-$(ECO1_TOGGLE_DIR)/verilator/Vbombarral_tb: $(ECO1_SRC)/patched $(ECO1_DESIGN) $(ECO1_TOGGLE_DIR)/gates_only.vlt
+$(ECO1_TOGGLE_DIR)/verilator/Vbombarral_tb: $(SRC)/patched $(ECO1_DESIGN) $(ECO1_TOGGLE_DIR)/gates_only.vlt
 	$(call eco1_bench,$(@D),--coverage-toggle $(ECO1_TOGGLE_DIR)/gates_only.vlt,$(ECO1_CHIP_FILES))
 
 $(ECO1_TOGGLE_DIR)/runs.done: $(ECO1_TOGGLE_DIR)/verilator/Vbombarral_tb

@@ -4,7 +4,7 @@ G125_BUILD := $(BUILD)/grade125
 G125_SRC := $(G125_BUILD)/src
 G125_PERIOD := 8.0
 G125_PATCHES := $(sort $(wildcard $(ROOT)/grade/g125_*.patch))
-G125_RELEASE_PATCHES := $(sort $(wildcard $(ROOT)/eco/eco1_*.patch))
+G125_RELEASE_PATCHES := $(ROOT)/eco/eco1_bench.patch $(ROOT)/eco/eco1_scan_shift.patch $(sort $(wildcard $(ROOT)/bench/*.patch))
 G125_ORIGINALS := $(wildcard rtl/*.f rtl/*/*.sv tb/*.sv tb/*.svh tb/*.v model/*.sv)
 
 $(G125_SRC)/patched: $(G125_RELEASE_PATCHES) $(G125_PATCHES) $(G125_ORIGINALS)

@@ -1,11 +1,11 @@
-# the hand-off views of both levels, gathered from the layouts of ECO 1 and their whole sign-off runs
+# the hand-off views of both levels, gathered from the final layouts and their whole sign-off runs
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CHIP_BUILD ?= $(BUILD)/bombarral_eco1
-HANDOFF_PARTITION_BUILD ?= $(BUILD)/swcore_eco1
-HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral_eco1
-HANDOFF_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore_eco1
-HANDOFF_PARTITION_SDC := constraints/swcore_common.sdc constraints/swcore_eco1_func.sdc constraints/swcore_eco1_shift.sdc \
-	constraints/swcore_eco1_bist.sdc
+HANDOFF_CHIP_BUILD ?= $(BUILD)/bombarral
+HANDOFF_PARTITION_BUILD ?= $(BUILD)/swcore
+HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff/bombarral
+HANDOFF_PARTITION_SIGNOFF ?= $(BUILD)/signoff/swcore
+HANDOFF_PARTITION_SDC := constraints/swcore_common.sdc constraints/swcore_func.sdc constraints/swcore_shift.sdc \
+	constraints/swcore_bist.sdc
 HANDOFF_CHIP_SDC ?= constraints/bombarral_board.sdc constraints/bombarral_func.sdc constraints/bombarral_shift.sdc \
 	constraints/bombarral_bist.sdc
 HANDOFF_LATENCY ?= $(BUILD)/scan_sim/gate_latency_routed.txt

@@ -83,6 +83,9 @@ swcore-check-floorplan: $(SWCORE_BUILD)/placed.def ## hold the placed switch cor
 	$(SWCORE_PNR_ENV) SWCORE_CHECKED=$(SWCORE_BUILD)/place.odb $(PNR_RUN) -log $(SWCORE_BUILD)/check_floorplan.log \
 	  scripts/check_floorplan.tcl > /dev/null 2>&1 || { grep -E '^(FAIL|ERROR|Error)' $(SWCORE_BUILD)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(SWCORE_BUILD)/check_floorplan.log | tail -1
+	@$(SWCORE_PNR_ENV) GATES_CHECKED=$(SWCORE_BUILD)/place.odb GATES_LEVEL=swcore $(PNR_RUN) -log $(SWCORE_BUILD)/check_gates.log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1 || { grep -E '^FAIL' $(SWCORE_BUILD)/check_gates.log; exit 1; }
+	@grep -E '^PASS' $(SWCORE_BUILD)/check_gates.log
 
 swcore-check-floorplan-fault: $(SWCORE_BUILD)/placed.def ## the floorplan check must fail on a turned bank
 	$(SWCORE_PNR_ENV) $(PNR_RUN) -log $(SWCORE_BUILD)/fault.log tests/cases/swcore_turned_bank.tcl > /dev/null 2>&1

@@ -56,23 +56,13 @@ swcore-125-synth: $(SWCORE_125_BUILD)/synth.v ## synthesize the 125 MHz grade's 
 swcore-125-floorplan: $(SWCORE_125_BUILD)/floorplan.odb ## floorplan, scan flops and power grid of the grade's partition
 swcore-125-place: $(SWCORE_125_BUILD)/placed.def swcore-125-check-floorplan ## place the grade's partition and check it against its floorplan
 
-# Release 1.1's floorplan check counts the scan flops' enables on scan_en, since its clock gates took test_mode.
-# In the grade the 345 gates' test enables hang on scan_en too (release 1.2's RTL), so that one line must read
-# exactly the flops plus the gates, with none inverted, and the gates' own check must pass; every other line
-# passes as released
-SWCORE_125_GATES := 345
 swcore-125-check-floorplan: $(SWCORE_125_BUILD)/placed.def ## hold the grade's placed partition to its floorplan and scan targets
-	@$(call swcore_125_run,scripts/check_floorplan.tcl,$(SWCORE_125_BUILD)/check_floorplan.log,SWCORE_CHECKED=$(SWCORE_125_BUILD)/place.odb); \
-	  grep -E '^FAIL' $(SWCORE_125_BUILD)/check_floorplan.log > $(SWCORE_125_BUILD)/check_floorplan.fail; \
-	  python3 -c "import re, sys; lines = open(sys.argv[1]).read().splitlines(); \
-	    enable = [re.match(r'FAIL  scan_en reaches every scan enable through buffers \((\d+) of (\d+), 0 inverted\)$$', l) for l in lines]; \
-	    good = len(lines) == 2 and enable[0] and int(enable[0][1]) == int(enable[0][2]) + $(SWCORE_125_GATES) and lines[1] == 'FAIL  1 floorplan checks failed'; \
-	    print('\n'.join(lines)); sys.exit(0 if good else 1)" $(SWCORE_125_BUILD)/check_floorplan.fail \
-	  || { echo "FAIL  the grade's floorplan check failed beyond the gates' scan enables"; exit 1; }
+	@$(call swcore_125_run,scripts/check_floorplan.tcl,$(SWCORE_125_BUILD)/check_floorplan.log,SWCORE_CHECKED=$(SWCORE_125_BUILD)/place.odb) \
+	  || { grep -E '^(FAIL|ERROR|Error)' $(SWCORE_125_BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(SWCORE_125_BUILD)/check_floorplan.log | tail -1
 	@$(call swcore_125_run,scripts/check_floorplan.tcl,$(SWCORE_125_BUILD)/check_gates.log,GATES_CHECKED=$(SWCORE_125_BUILD)/place.odb GATES_LEVEL=swcore) \
 	  || { grep -E '^FAIL' $(SWCORE_125_BUILD)/check_gates.log; exit 1; }
 	@grep -E '^PASS' $(SWCORE_125_BUILD)/check_gates.log
-	@echo "PASS  floorplan and scan targets of the grade's partition, with the $(SWCORE_125_GATES) gates' test enables on scan_en"
 
 $(SWCORE_125_BUILD)/cts.key: $(SWCORE_125_BUILD)/placed.def FORCE
 	$(call swcore_stamp,$(SWCORE_125_BUILD)/place.odb $(SWCORE_125_FLOW) $(ROOT)/flow/swcore/clock.tcl $(ROOT)/scripts/clock_report.tcl,)

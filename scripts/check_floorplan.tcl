@@ -367,7 +367,7 @@ set inverted 0
 set enable_nets {}
 foreach load [loads_through [[$block findBTerm scan_en] getNet]] {
     lassign $load iterm inversions net
-    if {[[$iterm getMTerm] getName] eq "SCE"} {
+    if {[[$iterm getMTerm] getName] eq "SCE" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
         incr reached
         set inverted [expr {$inverted + $inversions % 2}]
         dict incr enable_nets [$net getName]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Rewrite the RTL file lists of designs/bombarral.json and designs/swcore.json from rtl/*.f, and those of
-designs/bombarral_eco1.json and designs/swcore_eco1.json, which name the copy that ECO 1's patches make.
+"""Rewrite the file lists of designs/bombarral.json and designs/swcore.json from rtl/*.f. Both name the copy
+under build/src that make writes with the bench's patches applied.
 
 The lists in the JSON files are generated: edit rtl/bombarral.f or rtl/swcore.f and run this script.
 With --check it rewrites nothing and exits 1 when a JSON file is out of date.
@@ -30,14 +30,14 @@ RUNS = [
     "+test=cut_through",
     "+test=forwarding",
     "+test=errors",
-    "+test=filter",
     "+test=bist",
     "+test=overload",
     "+test=ptp",
+    "+test=test_mode",
+    "+test=aligned_ports",
+    "+test=runt_appid",
 ]
-# ECO 1's bench folds the filter run into another and runs forwarding in test mode
-ECO1_SOURCE = "build/eco1/src"
-ECO1_RUNS = [run for run in RUNS if run != "+test=filter"] + ["+test=test_mode"]
+SOURCE = "build/src"
 
 
 def read_list(path, seen=None):
@@ -80,12 +80,12 @@ def design(top, files, bench, old):
     return entry
 
 
-def eco1_copy(entry):
-    """The same design read from the patched copy."""
+def patched_copy(entry):
+    """The design read from the patched copy."""
     def moved(path):
-        return f"{ECO1_SOURCE}/{path}" if path.startswith(("rtl/", "tb/", "model/")) else path
+        return f"{SOURCE}/{path}" if path.startswith(("rtl/", "tb/", "model/")) else path
     entry = dict(entry, files=[moved(path) for path in entry["files"]], model=moved(entry["model"]))
-    entry["bench"] = dict(entry["bench"], files=[moved(path) for path in entry["bench"]["files"]], inc=[ECO1_SOURCE])
+    entry["bench"] = dict(entry["bench"], files=[moved(path) for path in entry["bench"]["files"]], inc=[SOURCE])
     return entry
 
 
@@ -100,14 +100,10 @@ def main():
     core_bench["instance"] = "dut.u_swcore"
     stale = False
     levels = [("bombarral", "bombarral", chip_files, chip_bench), ("swcore", "swcore", core_files, core_bench)]
-    for name, top, files, bench in list(levels):
-        levels.append((f"{name}_eco1", top, files, dict(bench, plusargs=ECO1_RUNS)))
     for name, top, files, bench in levels:
         path = ROOT / "designs" / f"{name}.json"
         old = json.loads(path.read_text()) if path.exists() else {}
-        entry = design(top, files, bench, old)
-        if name.endswith("_eco1"):
-            entry = eco1_copy(entry)
+        entry = patched_copy(design(top, files, bench, old))
         text = json.dumps(entry, indent=2) + "\n"
         if path.exists() and path.read_text() == text:
             continue

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write designs/bombarral_125.json and designs/swcore_125.json, the 125 MHz grade's design files, from release
-1.2's (designs/bombarral_eco1.json and designs/swcore_eco1.json): the same design read from the grade's copy under
+"""Write designs/bombarral_125.json and designs/swcore_125.json, the 125 MHz grade's design files, from the
+release's (designs/bombarral.json and designs/swcore.json): the same design read from the grade's copy under
 build/grade125/src, with clk_core at 8.0 ns. Every other clock, the bench runs and the resets stay as released.
 
 The grade's JSON files are generated: run this script after design_files.py. With --check it rewrites nothing
@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RELEASE_SOURCE = "build/eco1/src"
+RELEASE_SOURCE = "build/src"
 GRADE_SOURCE = "build/grade125/src"
 GRADE_PERIOD_NS = 8.0
 
@@ -46,7 +46,7 @@ def main():
     check = "--check" in sys.argv[1:]
     stale = False
     for level in ("bombarral", "swcore"):
-        release = json.loads((ROOT / "designs" / f"{level}_eco1.json").read_text())
+        release = json.loads((ROOT / "designs" / f"{level}.json").read_text())
         path = ROOT / "designs" / f"{level}_125.json"
         text = json.dumps(grade(release), indent=2) + "\n"
         if path.exists() and path.read_text() == text:

@@ -70,6 +70,7 @@ name = "swcore"
 lef = "build/swcore/views/swcore.lef"
 gds = "build/swcore/final.gds"
 lib = { slow = "build/swcore/views/swcore_slow.lib", typical = "build/swcore/views/swcore_typ.lib", fast = "build/swcore/views/swcore_fast.lib" }
+report = "build/signoff/swcore/report.json"
 
 [[timing.macro_pin]]
 name = ["u_pad_rmii_txd_*.u_cell/pad", "u_pad_rmii_tx_en_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
@@ -208,3 +209,9 @@ from = ["u_port*.u_rmii_rx.*", "u_spi.*"]
 to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "the last flop of each scan chain, an RMII receive or SPI register since the chains end beside the scan_out pads, drives its scan_out pad, which the board leaves unread outside scan test"
+
+# the RTL before its repair sends a runt GOOSE frame on by the APPID that its FCS forms
+[[fault]]
+patch = "tests/cases/repair_unmended.patch"
+build = "make src"
+fails = "bench"

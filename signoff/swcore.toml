@@ -60,3 +60,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the two scan chains are stitched by location after placement, so the RTL's scan outputs are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every clock gate takes its test enable from scan_en, so nothing inside the partition reads its test_mode pin, which the chip's pin map keeps"
+
+# the RTL before its repair loses a word when all eight ports deliver one in the same cycle
+[[fault]]
+patch = "tests/cases/repair_unmended.patch"
+build = "make src"
+fails = "bench"

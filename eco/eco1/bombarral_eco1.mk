@@ -1,3 +1,4 @@
+# Release 1.2's ECO on release 1.1's layouts. It runs at commit 2994534, where this file was mk/bombarral_eco1.mk
 # the chip's ECO 1, on the routed database that release 1.1's flow rebuilds, with the partition's ECO views
 BOMBARRAL_ECO1_BUILD := $(BUILD)/bombarral_eco1
 BOMBARRAL_ECO1_START := $(BOMBARRAL_BUILD)/final.odb
@@ -94,3 +95,35 @@ bombarral-eco1-stage: ## the chip's ECO stage again on the built release databas
 	  BOMBARRAL_PARTITION_LIB=build/swcore_eco1/views/swcore_slow.lib BOMBARRAL_ECO1_START=build/bombarral/final.odb \
 	  $(PNR_RUN) flow/bombarral/eco1.tcl > build/bombarral_eco1/eco1.log 2>&1 || { tail -20 build/bombarral_eco1/eco1.log; exit 1; }
 	@grep -E '^\[INFO ECO-000[23]\]' build/bombarral_eco1/eco1.log
+# the chip's nets that the ECO routed again, for the run record
+.PHONY: eco1-picture
+eco1-picture: ## picture of the chip nets that ECO 1 routed again
+	@mkdir -p $(ECO1_BUILD)
+	cd $(ROOT)/scripts && $(or $(PYTHON_EXE),python3) eco_picture.py $(BUILD)/bombarral_eco1/final.def \
+	  $(BUILD)/bombarral_eco1/eco1_nets.rpt $(ECO1_BUILD)/chip_nets.png
+
+# fanout, load and slew of the nets that each level's ECO touched, on its whole run's netlist and slow extraction
+ECO1_NET_LIMIT ?= 1.0
+ECO1_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ECO1_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+eco1_net_report = ECO_NETS_TOP=$(1) ECO_NETS_LIST=$(BUILD)/$(2)/eco1_nets.rpt ECO_NETS_OUT=$(ECO1_BUILD)/nets_$(2).tsv \
+	ECO_NETS_LIBERTY='$(3)' ECO_NETS_NETLIST=build/signoff/$(2)/layout/final.v ECO_NETS_SDC=$(4) \
+	ECO_NETS_SPEF=build/signoff/$(2)/parasitics/slow_1p08V_125C.spef ECO_NETS_MAX_SLEW=$(ECO1_NET_LIMIT) \
+	timeout 900 sta -no_init -no_splash -exit scripts/eco_net_report.tcl 2>&1 | grep -v '^Warning'
+
+.PHONY: eco1-net-report eco1-net-report-fault
+eco1-net-report: ## fanout at most 8 and slew within ECO1_NET_LIMIT ns on every net that ECO 1 touched, both levels
+	@mkdir -p $(ECO1_BUILD)
+	@cd $(ROOT) && { $(call eco1_net_report,swcore,swcore_eco1,$(ECO1_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(foreach m,$(SWCORE_MACROS),$(ECO1_SRAM_LIB)/$(m)_slow_1p08V_125C.lib),constraints/swcore_eco1_shift.sdc); \
+	  test $${PIPESTATUS[0]} -eq 0; } && \
+	  { $(call eco1_net_report,bombarral,bombarral_eco1,$(ECO1_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	    $(BUILD)/swcore_eco1/views/swcore_slow.lib,constraints/bombarral_shift.sdc); test $${PIPESTATUS[0]} -eq 0; }
+	@for level in swcore_eco1 bombarral_eco1; do \
+	  sort -t$$'\t' -k4,4g $(ECO1_BUILD)/nets_$$level.tsv | tail -1 | sed "s/^/$$level worst slew: /"; done
+
+eco1-net-report-fault: ## the net report must fail when the slew limit is set under the worst touched net's slew
+	@$(MAKE) --no-print-directory eco1-net-report ECO1_NET_LIMIT=0.5 > $(ECO1_BUILD)/net_report_fault.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(ECO1_BUILD)/net_report_fault.log; \
+	  test $$status -ne 0 && grep -q '^FAIL ECO net report: .*over 8 loads or 0.5 ns' $(ECO1_BUILD)/net_report_fault.log

@@ -1,3 +1,4 @@
+# Release 1.2's ECO on release 1.1's layouts. It runs at commit 2994534, where this file was mk/swcore_eco1.mk
 # the partition's ECO 1, on the routed database that release 1.1's flow rebuilds
 SWCORE_ECO1_BUILD := $(BUILD)/swcore_eco1
 SWCORE_ECO1_START := $(SWCORE_BUILD)/final.odb

@@ -2,9 +2,9 @@ source flow/bombarral/setup.tcl
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
 
-# The clk_ref trunk starts at u_refmux and runs from there to the south side. Left to the placer, the grade's
-# multiplexer went to the east side, 1.5 mm up from its pad, and that wire made the trunk 3.2 ns later than the
-# release's and its taps spread wider than the clock stage evens out. It stands in front of the clk_ref pad
+# The clk_ref trunk starts at u_refmux and runs from there to the south side. Left to the placer, the
+# multiplexer can go to the east side, 1.5 mm up from its pad, and that wire makes the trunk up to 3.2 ns later
+# and spreads its taps wider than the clock stage evens out. It stands in front of the clk_ref pad
 set mux [$block findInst u_refmux.u_cell]
 set pad [$block findInst [pad_instance clk_ref]]
 set core [$block getCoreArea]

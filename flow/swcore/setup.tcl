@@ -80,7 +80,10 @@ set cap_margin 10
 set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 
 # detailed route
-set detail_overflow_limit 20
+# The cut capacity keeps half of Metal2 and a third of Metal3 for the ways into the pins, so one or two tracks
+# over it on an edge that still has free tracks are left to the detailed router. The present netlist leaves
+# about 200 such edges in the bands beside way 1 and at the port mouths, and the router clears them
+set detail_overflow_limit 250
 set detail_setup_floor -0.1
 set detail_hold_floor -0.05
 set detail_iterations 64

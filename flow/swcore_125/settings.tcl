@@ -10,8 +10,3 @@ grade_map core_period 8.51 8.0
 # comes from the SRAM address, data and BIST input paths, which keep about 4.5 ns
 grade_map sram_offset 0.65 0.85
 grade_map sram_offset_range {0.5 0.8} {0.75 1.0}
-
-# The grade's global route leaves 34 tracks over the cut capacity on as many gcell edges, one track each, spread
-# over two bands beside the ingress ports and none short of real tracks, where the release left 13. The detailed
-# router takes up to 40 such edges
-grade_map detail_overflow_limit 20 40
