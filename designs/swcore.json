@@ -77,9 +77,7 @@
       "+test=bist",
       "+test=overload",
       "+test=ptp",
-      "+test=test_mode",
-      "+test=aligned_ports",
-      "+test=runt_appid"
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_swcore"

@@ -1,7 +1,7 @@
 # the checks that run on every landing: the release's lint, bench, coverage, mutants and placement with its
 # early sign-off, and the 125 MHz grade's design and bench checks
 CI_STEPS := eco1-lint eco1-lint-fault signoff-coverage signoff-mutants eco1-xcheck sim-spi-select-fault \
-	sim-reset-release-fault sim-bist-faults sim-bist-faults-mutants doc-switching-estimate-fault sim-repair-fault \
+	sim-reset-release-fault sim-bist-faults sim-bist-faults-mutants doc-switching-estimate-fault sim-repair-fault sim-word-bound-fault \
 	signoff-function-swcore signoff-function-chip swcore-place swcore-check-floorplan-fault eco1-check-gates-placed-fault \
 	swcore-equivalence signoff-early-swcore bombarral-place signoff-early-chip \
 	signoff-function-swcore-125 signoff-function-chip-125 grade125-sim-release-step grade125-xcheck

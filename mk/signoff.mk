@@ -45,7 +45,7 @@ signoff-function-swcore-125: $(G125_SRC)/patched ## design and bench checks of t
 SIGNOFF_SCRIPTS := eco1-check-gates eco1-check-gates-fault eco1-scan-shift eco1-scan-shift-fault gate-latency-routed \
 	flat-timing view-match fill-coupling check-utilization check-keepout check-ir-sum check-current-density eco1-xcheck \
 	board-timing doc-figures eco1-enable-timing eco1-enable-timing-fault eco1-gate-toggles eco1-gate-toggles-fault \
-	sim-repair-fault
+	sim-repair-fault sim-word-bound sim-word-bound-fault
 SIGNOFF_CHECK_ENV := VIEW_MATCH_UNLOADED=test_mode
 
 .PHONY: signoff-scripts

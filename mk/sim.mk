@@ -9,16 +9,16 @@ KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHIP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bombarral.json'))['files']))")
-BENCH_FILES := model/bombarral_model.sv tb/bombarral_tb.sv
-BENCH_RUNS := workload reset_chip reset_core reset_rmii spi cut_through forwarding errors filter bist overload ptp
+BENCH_FILES := $(SRC)/model/bombarral_model.sv $(SRC)/tb/bombarral_tb.sv
+BENCH_RUNS = $(ECO1_RUNS)
 CORE_PERIOD := 8.51
 
 .PHONY: sim sim-build sim-random xcheck
 
-$(SIM_DIR)/verilator/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh $(wildcard rtl/*/*.sv)
+$(SIM_DIR)/verilator/Vbombarral_tb: designs/bombarral.json $(SRC)/patched
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-		--top-module bombarral_tb -Mdir $(SIM_DIR)/verilator -I. \
+		--top-module bombarral_tb -Mdir $(SIM_DIR)/verilator -I$(SRC) \
 		$(addprefix -v ,$(KIT_MODELS)) $(CHIP_FILES) $(BENCH_FILES) >$(SIM_DIR)/verilator.log 2>&1 \
 		|| { tail -n 30 $(SIM_DIR)/verilator.log; exit 1; }
 
@@ -56,14 +56,14 @@ sim-reset-release-fault: $(SIM_DIR)/verilator/Vbombarral_tb ## the reset_chip ru
 # inverted, so that a read writes the expected value and returns it.
 FAULT_DIR := $(SIM_DIR)/faults
 FAULT_MUTANTS := link_ones bank_write
-FAULT_RTL_link_ones := rtl/swcore/mbist.sv
-FAULT_RTL_bank_write := rtl/swcore/sram_512x64.sv
+FAULT_RTL_link_ones := $(SRC:$(ROOT)/%=%)/rtl/swcore/mbist.sv
+FAULT_RTL_bank_write := $(SRC:$(ROOT)/%=%)/rtl/swcore/sram_512x64.sv
 
 define fault_bench
 	@mkdir -p $(1)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-		--top-module bombarral_tb -Mdir $(1) -I. \
-		$(addprefix -v ,$(KIT_MODELS)) $(2) $(BENCH_FILES) tb/sram_faults.sv >$(1)/verilator.log 2>&1 \
+		--top-module bombarral_tb -Mdir $(1) -I$(SRC) \
+		$(addprefix -v ,$(KIT_MODELS)) $(2) $(BENCH_FILES) $(SRC)/tb/sram_faults.sv >$(1)/verilator.log 2>&1 \
 		|| { tail -n 30 $(1)/verilator.log; exit 1; }
 endef
 
@@ -72,10 +72,10 @@ define fault_run
 	grep -E '^(stuck cell|\[[0-9]+\] BIST STATUS)' $(1)/bist_faults.log; grep -v '^- ' $(1)/bist_faults.log | tail -n 1
 endef
 
-$(FAULT_DIR)/rtl/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh tb/sram_faults.sv $(wildcard rtl/*/*.sv)
+$(FAULT_DIR)/rtl/Vbombarral_tb: designs/bombarral.json $(SRC)/patched
 	$(call fault_bench,$(@D),$(CHIP_FILES))
 
-$(FAULT_DIR)/%/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh tb/sram_faults.sv $(wildcard rtl/*/*.sv) tests/cases/tb_%.sed
+$(FAULT_DIR)/%/Vbombarral_tb: designs/bombarral.json $(SRC)/patched tests/cases/tb_%.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/tb_$*.sed $(FAULT_RTL_$*) >$(@D)/$(notdir $(FAULT_RTL_$*))
 	@! cmp -s $(FAULT_RTL_$*) $(@D)/$(notdir $(FAULT_RTL_$*)) || { echo "tb_$*.sed changed nothing"; exit 1; }
@@ -100,11 +100,11 @@ RANDOM_DIR := $(SIM_DIR)/random
 RANDOM_STARTS := ones seed1 seed2 seed3 seed4
 RANDOM_JOBS ?= 4
 
-$(RANDOM_DIR)/Vbombarral_tb: designs/bombarral.json $(BENCH_FILES) tb/bombarral_tests.svh $(wildcard rtl/*/*.sv)
+$(RANDOM_DIR)/Vbombarral_tb: designs/bombarral.json $(SRC)/patched
 	@mkdir -p $(RANDOM_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 		--x-assign unique --x-initial unique \
-		--top-module bombarral_tb -Mdir $(RANDOM_DIR) -I. \
+		--top-module bombarral_tb -Mdir $(RANDOM_DIR) -I$(SRC) \
 		$(addprefix -v ,$(KIT_MODELS)) $(CHIP_FILES) $(BENCH_FILES) >$(RANDOM_DIR)/verilator.log 2>&1 \
 		|| { tail -n 30 $(RANDOM_DIR)/verilator.log; exit 1; }
 
@@ -120,6 +120,6 @@ sim-random: $(RANDOM_DIR)/Vbombarral_tb ## every bench run from random starts an
 	echo "sim-random: $$((total - failed)) passed, $$failed failed of $$((total)) runs"; \
 	[ $$failed -eq 0 ] && [ $$total -eq $$(( $(words $(BENCH_RUNS)) * $(words $(RANDOM_STARTS)) )) ]
 
-xcheck: ## four-state run from an unknown start: no control output unknown after reset
+xcheck: $(SRC)/patched ## four-state run from an unknown start: no control output unknown after reset
 	tools/xcheck.sh $(SIM_DIR)/xcheck $(KIT_MODELS) -- $(CHIP_FILES)
 include $(ROOT)/tools/sim.mk

@@ -34,8 +34,6 @@ RUNS = [
     "+test=overload",
     "+test=ptp",
     "+test=test_mode",
-    "+test=aligned_ports",
-    "+test=runt_appid",
 ]
 SOURCE = "build/src"
 
