@@ -6,7 +6,8 @@ floorplan, timing budgets across the boundary and the corners, the clock and pow
 hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J were
 found later, in the models, the bench and sign-off's runs, K to O in a review of the closing runs, P and Q in the
 clean rebuilds, R to U in the work on release 1.1, E1 to E4 in a review of ECO 1 (release 1.2) before its
-work began, and G1 to G5 in a review of the 125 MHz grade (release 2.0) before its work began. Bench runs are named by their ``+test`` name and flow runs
+work began, G1 to G5 in a review of the 125 MHz grade (release 2.0) before its work began, and V1 to V3 in the repair of
+release 1.2's RTL at the chip's pins (release 1.3). Bench runs are named by their ``+test`` name and flow runs
 by their make target.
 
 .. list-table::
@@ -333,12 +334,12 @@ by their make target.
        Making the period a setting there changes the frozen design's scripts, and the grade's moves would leak
        into release 1.1's rebuild.
      - serious
-     - Every file that release 1.1's build and ECO 1 read stays as released. The grade's levels run the same
-       stage scripts through a runner that holds the grade's settings in place of the release's values, with
-       constraints and settings files of their own.
-     - ``git diff`` of those files against ``2994534``, empty but for the ECO net report added after that
-       commit, which no build reads (run record release_08); release 1.2's sign-off in the same ``make signoff``,
-       which has not yet been run from a clean checkout since the grade was added
+     - The grade's levels run the release's stage scripts through a runner that holds the grade's settings in
+       place of the release's values, with constraints and settings files of their own. Release 1.1's build and
+       ECO 1 stayed as released while release 1.2 was the release. Release 1.3 lays the release out anew from
+       ``rtl/``, and release 1.1's build and ECO 1 run at ``2994534``.
+     - ``git diff`` against ``2994534`` for release 2.0's first build (run record release_08); since release 1.3
+       both products' sign-off in the same ``make signoff``, which has not yet been run from a clean checkout
    * - G5
      - CI was estimated at 19.1 minutes on a quiet machine, and the grade's lock, design and bench checks add
        about 190 s before its early sign-off, placement and equivalence.
@@ -347,3 +348,36 @@ by their make target.
        CI.
      - the CI time in the README: 40 minutes at ``fbcb57d`` beside a sign-off run's deck processes, so the aim
        is not met
+   * - V1
+     - All eight ports receive 73-byte frames under a bulk permutation, each port's first frame from the same
+       ``clk_ref`` edge. The buffer manager's pending flag rose a cycle after the word buffer loaded, so the write
+       arbiter had seven grant cycles for eight ports, and the port served last wrote word 9 in the place of
+       word 8. The frame left with 65 bytes and a correct FCS, about one frame in eight; 98, 129 and 131 bytes
+       failed as often.
+     - serious
+     - The pending flag rises at the edge that loads the word buffer (``igr_valid_in``), and the registered copy
+       of the valids is gone. Both products are laid out anew.
+     - ``forwarding``, which ends with the eight aligned ports at 73, 98, 129 and 131 bytes, every frame compared
+       byte by byte; it fails on the RTL before the repair (``make sim-repair-fault``); both levels' whole runs
+   * - V2
+     - The plan gave the bank write bound for a word that is pending, but not for a word that waits for its
+       cell's link write (the eighth word of a cell, a frame's last) or for the previous frame's end (a first
+       word).
+     - minor
+     - The bound is derived for each kind of word (Specification, section Repair). A checker bound into
+       ``swcore`` outside sign-off's bench fails when a buffered word is replaced before its write or give-up.
+     - ``make sim-word-bound`` over ``forwarding``, ``workload``, ``overload``, ``cut_through`` and ``errors``
+       (4,389, 4,001, 6,075, 3,584 and 3,309 words, none replaced) and ``make sim-word-bound-fault``, which sees
+       port 7's word replaced on the RTL before the repair. The derivation is by reasoning, and the checker sees
+       the bench's traffic only.
+   * - V3
+     - A GOOSE or sampled-value frame of 14 or 15 bytes and its FCS, with a priority table entry for the APPID
+       that its FCS bytes form, was classified by the FCS bytes and left every other port as an 18-byte frame
+       with an inverted FCS.
+     - minor
+     - A frame is classified once the byte four places behind the APPID's second byte has arrived (19 untagged,
+       23 tagged), and a GOOSE or sampled-value frame that ends before that is classified at its end as bulk, so
+       it is dropped as a runt and counted in ``RX_ERROR``. Tagged frames are classified four bytes later than
+       before.
+     - ``errors``, which ends with GOOSE and sampled-value runts of 14 and 15 bytes; it fails on the RTL before
+       the repair (``make sim-repair-fault``); both levels' whole runs

@@ -299,8 +299,8 @@ further cell only while more than ``RESERVE`` cells are free, and priority frame
   priority frame passes queued bulk frames but never interrupts a frame on the wire.
 * A bulk frame that is bad, a runt, unlisted, or that meets the reserve is dropped and its cells are released. A
   priority frame that ends bad is sent with its FCS inverted, also when it is short enough to be queued at its
-  end. A GOOSE or sampled-value frame that ends before its APPID is unlisted and dropped. A priority frame that finds
-  no free cell is lost and counted in ``PRIORITY_LOST``.
+  end. A GOOSE or sampled-value frame that ends before its APPID is classified as bulk and dropped as a runt. A
+  priority frame that finds no free cell is lost and counted in ``PRIORITY_LOST``.
 
 The priority traffic envelope for which no priority frame is lost, the reserve and the queue depths are derived in
 the specification, section Buffer budget.

@@ -348,40 +348,59 @@ on a change to the RTL needs a reason from a report, a review or a failing test,
 ECO 1
 -----
 
-Release 1.2 changes the RTL once after the freeze, as an ECO on release 1.1's routed layouts: every clock gate's
-test enable is ``scan_en`` in place of ``test_mode``, so that capture exercises the gates' enables and frames are
-forwarded in test mode (Design review, rows I and E1 to E4). The frozen RTL and bench stay as they are, so that
-``make`` still rebuilds release 1.1. The change is the patch ``eco/eco1_rtl.patch``, which ``make eco1-src``
-applies with the bench's patches to a copy in ``build/eco1/src``. ``swcore`` and ``regs`` connect the gates to
-``scan_en``, ``port_unit``, ``rx_mac``, ``tx_mac``, ``rx_fifo``, ``tx_fifo`` and ``gray_fifo`` take a
-``scan_en`` input, and ``bombarral`` drives it from the pad. The partition's ``test_mode`` pin stays, with no
-load inside.
+Release 1.2 changed the RTL once after the freeze: every clock gate's test enable is ``scan_en`` in place of
+``test_mode``, so that capture exercises the gates' enables and frames are forwarded in test mode (Design review,
+rows I and E1 to E4). ``swcore`` and ``regs`` connect the gates to ``scan_en``, ``port_unit``, ``rx_mac``,
+``tx_mac``, ``rx_fifo``, ``tx_fifo`` and ``gray_fifo`` take a ``scan_en`` input, and ``bombarral`` drives it from
+the pad. The partition's ``test_mode`` pin stays, with no load inside. Release 1.2 made the change in metal only,
+on release 1.1's routed layouts (``eco/eco1_rtl.patch``, ``flow/swcore/eco1.tcl``, ``flow/bombarral/eco1.tcl`` and
+``eco/eco1/``, which run at commit ``2994534``). The change is part of ``rtl/`` now, and the layouts are made anew.
 
-The layouts change in metal only. At the partition the input of the one buffer tree behind ``test_mode``, which
-feeds nothing but the 345 gates, moves to the ``scan_en`` pin's net. At the chip ``test_mode`` also feeds the test
-clock multiplexers, the reset bypasses, the SPI shift reset and the partition's pin, so each buffer sub-tree that
-feeds gates alone moves at its input and each gate on a mixed net moves alone, each to the nearest ``scan_en``
-net of true polarity with a load to spare under the fanout of 8. No cell is added, removed, moved or resized, and
-only the touched nets are routed again. The scripts are ``flow/swcore/eco1.tcl`` and ``flow/bombarral/eco1.tcl``.
+Repair
+------
+
+Release 1.3 mends two faults of release 1.2's RTL, in both products, and lays out both levels anew (Design review,
+rows V1 to V3).
+
+* Each ingress port's word buffer and frame marks load at the edge that ends the cycle of ``igr<k>_valid``, and
+  the buffer manager's pending flag now rises at the same edge. The bank write arbiter, one word a cycle
+  round-robin, therefore has eight cycles for eight ports before a port's next word can replace its buffer.
+  With the flag a cycle later, the port served last wrote its next word in the place of the one buffered, and
+  the frame left short with a correct FCS.
+* The receiver classifies a frame once the byte four places behind the APPID's second byte has arrived (byte
+  19 untagged, 23 behind a tag), so that the APPID is frame data and not FCS. A GOOSE or sampled-value frame
+  that ends before that is classified at its end as bulk, and as a runt it is dropped and counted in
+  ``RX_ERROR``.
+
+The write bound holds for every kind of word. A word that is pending is written within eight cycles while all
+eight ports request, since the round-robin serves every other port at most once before it. A word that closes a
+cell (the eighth of a cell, or a frame's last) waits also for that cell's previous link write. Link writes come
+from written words, one a cycle at most, and go ahead of readers and walkers, so each is granted within a cycle
+or two of its word, well before the next word of the same port. A frame's first word waits for the previous
+frame's end, which takes its link write, the frame end and one queue event. With all eight ports ending together
+that is some 20 cycles: eight for the write, two for the link write, one for the end and eight for the queue
+events, which serve the lower port first. The receiver sends the next first word at least nine byte times (SFD and eight bytes,
+85 cycles at 8.51 ns) after the previous last word. ``make sim-word-bound`` holds every bench run that loads all
+ports to the bound inside ``swcore``.
 
 125 MHz grade
 -------------
 
 Release 2.0 adds a faster speed grade of the same chip, with ``clk_core`` at 8.0 ns (125 MHz) in ``func`` and
-``bist``. Its function, memories, die, pad map, keep-out and supply pads are release 1.2's. Scan shift stays at
+``bist``. Its function, memories, die, pad map, keep-out and supply pads are the release's. Scan shift stays at
 40 ns, ``clk_ref`` at 20 ns and ``spi_sck`` at 100 ns, and the uncertainties are unchanged. The levels are
-``swcore_125`` and ``bombarral_125``, with the clocks, modes and port names of release 1.2. A cut-through
+``swcore_125`` and ``bombarral_125``, with the clocks, modes and port names of the release. A cut-through
 priority frame's six-cycle bank read takes 48 ns in place of 51 ns.
 
-The grade's sources are release 1.2's with the patch ``grade/g125_rtl.patch``, which ``make grade125-src``
-applies after ECO 1's patches to a copy in ``build/grade125/src``. It changes the time base step to 0x80000,
-exactly 8.0 ns in units of 2\ :sup:`-16` ns, and the reference model's step and core period with it. Release
-1.2's step, 0x882B9, stands for 8.510635 ns. No other RTL change was needed (run record release_06).
+The grade's sources are the release's with the patch ``grade/g125_rtl.patch``, which ``make grade125-src``
+applies after the bench's patches to a copy in ``build/grade125/src``. It changes the time base step to 0x80000,
+exactly 8.0 ns in units of 2\ :sup:`-16` ns, and the reference model's step and core period with it. The
+release's step, 0x882B9, stands for 8.510635 ns. No other RTL change was needed (run record release_06).
 
 Budgets at 8.0 ns, at the slow corner with the 5% derate and 0.25 ns of setup uncertainty:
 
 ===============================================  =============  =============
-Item                                             Release 1.2    Grade
+Item                                             Release        Grade
 ===============================================  =============  =============
 period                                           8.51 ns        8.0 ns
 bank and way SRAM read with derate (512x64)      6.74 ns        6.74 ns
@@ -400,14 +419,13 @@ into its register each lose 0.51 ns. Board timing of the RMII, SPI and scan pins
 ``spi_sck`` and the shift clock and is unchanged. Hold, IR drop and grid current do not depend on the period,
 and dynamic power grows about 6%.
 
-The grade is held to release 1.2's die and to the same 53% utilization and cell ceilings. Its final layout
+The grade is held to the release's die and to the same 53% utilization and cell ceilings. Its final layout
 fills 52.57% of the core less the keep-out (release 1.2: 52.84%), and the partition's synthesis gives 23,366
 logic cells of the 24,000 allowed (run record release_08).
 
-The grade's flow runs release 1.1's stage scripts as they are. Each stage is started by
+The grade's flow runs the release's stage scripts as they are. Each stage is started by
 ``flow/grade125/run.tcl`` with the level's settings file (``flow/swcore_125/settings.tcl``,
 ``flow/bombarral_125/settings.tcl``), which holds the grade's value wherever a stage sets the release's: the
-period, the SRAM clock lead, the chip's constraint files, the detailed route's overflow guard and the clock
-stage's number of balancing rounds. Two stages are the grade's own: ``u_refmux`` is placed in front of the
-``clk_ref`` pad before placement, and a last setup round on sign-off's parasitics follows the release's last ECO
-at both levels. The constraints are in ``constraints/grade125``.
+period, the SRAM clock lead, the chip's constraint files and the clock stage's number of balancing rounds. One
+stage is the grade's own: a last setup round on sign-off's parasitics follows the release's last ECO at both
+levels. The constraints are in ``constraints/grade125``.

@@ -1,5 +1,5 @@
-# Release 2.0, the 125 MHz grade of the chip: release 1.2's RTL with the grade's patches, on the grade's partition
-# views, taken through release 1.1's stage scripts as they are, each run by flow/grade125/run.tcl with
+# Release 2.0, the 125 MHz grade of the chip: the release's RTL with the grade's patch, on the grade's partition
+# views, taken through the release's stage scripts as they are, each run by flow/grade125/run.tcl with
 # flow/bombarral_125/settings.tcl, which holds the grade's constraints in place of the release's. The die, pad map,
 # keep-out and supply pads are the release's. Every output goes under build/bombarral_125
 BOMBARRAL_125_BUILD := $(BUILD)/bombarral_125
@@ -150,7 +150,7 @@ $(BOMBARRAL_125_SIGNOFF_ROUTED)/report.json: $(BOMBARRAL_125_BUILD)/routed.def $
 	done
 	@grep -q '^PASS  parasitics' $(BOMBARRAL_125_BUILD)/routed_signoff.log || { rm -f $@; exit 1; }
 
-# release 1.1's ECO on sign-off's parasitics, kept as signoff_eco.odb, then the grade's setup round on the same
+# the release's ECO on sign-off's parasitics, kept as signoff_eco.odb, then the grade's setup round on the same
 # parasitics writes the final database, DEF and netlist
 $(BOMBARRAL_125_BUILD)/signoff_eco.key: FORCE
 	$(call bombarral_stamp,$(BOMBARRAL_125_SDC) $(BOMBARRAL_125_FLOW) $(BOMBARRAL_125_PARTITION_LIB) \
@@ -223,7 +223,7 @@ bombarral_125_scan_check = cd $(ROOT) && SCAN_CHECK_LEVEL=partition SCAN_CHECKED
 .PHONY: bombarral-125-cts bombarral-125-shift bombarral-125-route bombarral-125-detail bombarral-125-routed
 .PHONY: bombarral-125-eco bombarral-125-gds
 bombarral-125-synth: $(BOMBARRAL_125_BUILD)/synth.v ## synthesize the grade's chip level at 8.0 ns with its partition as a macro
-bombarral-125-floorplan: $(BOMBARRAL_125_BUILD)/floorplan.odb ## the grade's chip floorplan: release 1.2's die, pad ring, keep-out and grid
+bombarral-125-floorplan: $(BOMBARRAL_125_BUILD)/floorplan.odb ## the grade's chip floorplan: the release's die, pad ring, keep-out and grid
 bombarral-125-place: $(BOMBARRAL_125_BUILD)/placed.def ## placement of the grade's chip level (BOMBARRAL_125_VIEWS_FROM=placed for the trial)
 bombarral-125-scan: $(BOMBARRAL_125_BUILD)/scan.odb bombarral-125-scan-check ## scan flops and chains of the grade's chip
 

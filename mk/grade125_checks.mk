@@ -13,7 +13,7 @@ G125_HANDOFF := $(BUILD)/handoff_125
 G125_CHIP_SDC := constraints/bombarral_board.sdc $(foreach mode,func shift bist,constraints/grade125/bombarral_125_$(mode).sdc)
 G125_PARTITION_SDC := constraints/swcore_common.sdc $(foreach mode,func shift bist,constraints/grade125/swcore_125_$(mode).sdc)
 
-# the variables of release 1.2's checks, pointed at the grade
+# the variables of the release's checks, pointed at the grade
 G125_CHECK_ENV := CHECK_CHIP_DEF=$(G125_CHIP_BUILD)/final.def CHECK_PARTITION_DEF=$(G125_PARTITION_BUILD)/final.def \
 	CHECK_PARTITION_LEF=$(G125_PARTITION_BUILD)/views/swcore.lef \
 	ECO1_GATES_swcore=$(G125_PARTITION_BUILD)/final.def ECO1_GATES_bombarral=$(G125_CHIP_BUILD)/final.def \
@@ -34,7 +34,7 @@ G125_CHECK_ENV := CHECK_CHIP_DEF=$(G125_CHIP_BUILD)/final.def CHECK_PARTITION_DE
 	DOC_CHIP_ODB=$(G125_CHIP_BUILD)/final.odb DOC_PARTITION_ODB=$(G125_PARTITION_BUILD)/final.odb \
 	DOC_CHIP_BUILD=$(G125_CHIP_BUILD) DOC_PARTITION_BUILD=$(G125_PARTITION_BUILD)
 
-# Release 1.2's checks that take every input from a variable run as they are. Some write to a fixed folder
+# The release's checks that take every input from a variable run as they are. Some write to a fixed folder
 # (build/checks, build/power_checks, build/eco1/checks), which make's command line overrides with the grade's
 G125_WRAPPED := flat-timing view-match fill-coupling check-utilization check-keepout check-ir-sum check-current-density \
 	doc-figures
@@ -55,7 +55,7 @@ grade125-check-ir-sum: ## summed IR drop of the grade's partition and chip, from
 grade125-check-current-density: ## current density of the grade's supply grids, from their whole runs
 grade125-doc-figures: ## the documents' figures on the grade's final layouts and whole runs
 
-# the planted half of eco1-check-gates-fault; the other half fails release 1.1's layouts, which the grade does not read
+# eco1-check-gates-fault on the grade's partition
 G125_LEFT_BEHIND := $(G125_CHECKS)/left_behind
 .PHONY: grade125-check-gates-fault
 grade125-check-gates-fault: TOOL_THREADS = 1
@@ -73,7 +73,7 @@ grade125-check-gates-fault: ## the gate check must fail on the grade's partition
 	  && grep -qE '^FAIL  swcore: 1 of [0-9]+ clock gates' $(G125_LEFT_BEHIND)/gates_swcore.out \
 	  || { echo "the check did not name the gate left behind"; exit 1; }
 
-# eco1-scan-shift needs release 1.2's copy of the sources and writes to build/eco1/checks, so the grade runs the
+# eco1-scan-shift needs the release's copy of the sources and writes to build/eco1/checks, so the grade runs the
 # same script with its own bench copy
 G125_OPEN_GATES := $(G125_CHECKS)/scan_open_gates
 .PHONY: grade125-scan-shift grade125-scan-shift-fault
@@ -82,7 +82,7 @@ grade125-scan-shift grade125-scan-shift-fault: ECO1_SCAN_BENCH = $(G125_SRC)/tb/
 grade125-scan-shift: $(G125_SRC)/patched ## both scan chains of the grade's final netlists, then a capture in which closed gates hold their registers
 	@$(ECO1_SCAN_RUN) $(G125_CHECKS)/scan_shift $(G125_CHIP_BUILD)/final.v $(G125_PARTITION_BUILD)/final.v $(SCAN_MODELS)
 
-# every gate of the grade's partition netlist back on test_mode, as in release 1.1: the partition's closed gate
+# every gate of the grade's partition netlist back on test_mode: the partition's closed gate
 # must fail the capture, and nothing else may
 grade125-scan-shift-fault: $(G125_SRC)/patched ## the capture must fail on the partition alone when its gates take test_mode
 	@rm -rf $(G125_OPEN_GATES) && mkdir -p $(G125_OPEN_GATES)
@@ -101,14 +101,14 @@ grade125-scan-shift-fault: $(G125_SRC)/patched ## the capture must fail on the p
 	  && ! grep -q '^scan shift: capture FAIL, register .* must be loaded$$' $(G125_OPEN_GATES)/scan_shift.out
 
 # gate_latency.sh takes the bench and model from the folder it runs in; gate-latency-routed runs it from the root,
-# on release 1.1's bench at 8.51 ns, into build/scan_sim. The grade's run goes in the grade's copy at 8.0 ns
+# on the locked bench at 8.51 ns, into build/scan_sim. The grade's run goes in the grade's copy at 8.0 ns
 .PHONY: grade125-gate-latency-routed
 grade125-gate-latency-routed: $(G125_SRC)/patched ## the bank-read latency run on the grade's final netlists at 8.0 ns, at most 6 cycles
 	@cd $(G125_SRC) && GATE_SIM=$(GATE_SIM_RUN) GATE_SIM_THREADS=$(CHECK_THREADS) $(ROOT)/scripts/gate_latency.sh \
 	  $(G125_CHECKS)/gate_latency_routed.txt $(G125_CHIP_BUILD)/final.v $(G125_PARTITION_BUILD)/final.v \
 	  $(KIT_MODELS) $(ROOT)/tb/routed_cells.v +period_ns=$(G125_PERIOD)
 
-# the grade's gate counts are release 1.2's, since its RTL has the same clock gates
+# the grade's gate counts are the release's, since its RTL has the same clock gates
 G125_ENABLE_RUNS = swcore_125:$(G125_PARTITION_SIGNOFF):345 bombarral_125:$(G125_CHIP_SIGNOFF):216
 G125_ENABLE_FAULT := $(G125_CHECKS)/enable_fault
 
@@ -138,7 +138,7 @@ grade125-board-timing: ## RMII, SPI and scan pad timing of the grade's final chi
 	@cd $(ROOT) && $(BOARD_TIMING) --config $(G125_CHIP_CONFIG) --out $(G125_BOARD_TIMING) \
 	  | tee $(G125_BOARD_TIMING)/board_timing.log; test $${PIPESTATUS[0]} -eq 0
 
-# The grade's RTL differs from release 1.2's in the time base step alone, which no clock gate reads, but its bench
+# The grade's RTL differs from the release's in the time base step alone, which no clock gate reads, but its bench
 # runs at 8.0 ns against its own model, so clock_gate's toggles are counted again on the grade's copy
 G125_TOGGLES := $(G125_CHECKS)/toggles
 
@@ -173,7 +173,7 @@ grade125-gate-toggles-fault: $(G125_TOGGLES)/runs.done ## the toggle check must 
 	@if $(call eco1_gate_toggles,$(filter-out %/workload.dat,$(wildcard $(G125_TOGGLES)/*.dat))); then \
 		echo "the toggle check passed without the run that raises scan_en"; exit 1; fi
 
-# the same checks as release 1.2's on the grade's layouts and both its whole runs
+# the same checks as the release's on the grade's layouts and both its whole runs
 G125_SIGNOFF_SCRIPTS := grade125-check-gates grade125-check-gates-fault grade125-scan-shift grade125-scan-shift-fault \
 	grade125-gate-latency-routed grade125-flat-timing grade125-view-match grade125-fill-coupling grade125-check-utilization \
 	grade125-check-keepout grade125-check-ir-sum grade125-check-current-density grade125-xcheck grade125-board-timing \

@@ -1,4 +1,4 @@
-# equivalence of the grade's placed partition with the grade's RTL, as swcore-place-equivalence does release 1.1's.
+# equivalence of the grade's placed partition with the grade's RTL, as swcore-place-equivalence does the release's.
 # This file is read before swcore_125.mk, so prerequisites spell their paths from $(BUILD)
 .PHONY: swcore-125-equivalence
 swcore-125-equivalence: $(BUILD)/swcore_125/placed.def ## prove the grade's placed partition netlist equal to the grade's RTL
@@ -29,7 +29,7 @@ signoff-early-swcore-125: $(BUILD)/swcore_125/placed.def ## constraints and taps
 	$(SIGNOFF) run signoff/swcore_125.toml --early build/swcore_125/placed.def --out build/signoff/swcore_125.early
 
 # signoff/bombarral_125.toml reads the partition's views from build/swcore_125/views alone, so CI copies the trial
-# views there, as release 1.1's CI writes its placed partition's views in place of the final ones. A build with
+# views there, as the release's CI writes its placed partition's views in place of the final ones. A build with
 # the final layout's views (views.key) keeps them
 swcore-125-views-placed: $(BUILD)/swcore_125/trial/views/swcore_slow.lib ## the trial views of the grade's placed partition in build/swcore_125/views, for CI
 	@test ! -e $(SWCORE_125_BUILD)/views.key \

@@ -39,7 +39,7 @@ grade125-sim: $(G125_SIM_DIR)/verilator/Vbombarral_tb ## every run of the grade'
 	[ $$failed -eq 0 ] && [ $(words $(G125_RUNS)) -gt 0 ]
 
 # The fault that sign-off plants, made in a copy: tests/cases/g125_release_step.patch takes the RTL's hunk out of
-# a copy of grade/, and release 1.2's sources with the copy's patches keep the step of 8.51 ns while the model
+# a copy of grade/, and the release's sources with the copy's patches keep the step of 8.51 ns while the model
 # and the clock are at 8.0 ns. The ptp run must fail there on a time.
 G125_STEP_DIR := $(G125_BUILD)/release_step
 G125_STEP_PACKAGE := rtl/common/bombarral_pkg.sv
@@ -60,7 +60,7 @@ $(G125_STEP_DIR)/src/patched: $(G125_SRC)/patched tests/cases/g125_release_step.
 $(G125_STEP_DIR)/verilator/Vbombarral_tb: $(G125_STEP_DIR)/src/patched $(G125_DESIGN)
 	$(call g125_bench,$(@D),$(G125_STEP_DIR)/src)
 
-grade125-sim-release-step: $(G125_STEP_DIR)/verilator/Vbombarral_tb ## the ptp run at 8.0 ns must fail on a time when the RTL keeps release 1.2's step
+grade125-sim-release-step: $(G125_STEP_DIR)/verilator/Vbombarral_tb ## the ptp run at 8.0 ns must fail on a time when the RTL keeps the release's step
 	@$(G125_STEP_DIR)/verilator/Vbombarral_tb +test=ptp +period_ns=$(G125_PERIOD) >$(G125_STEP_DIR)/ptp.log 2>&1; \
 	last=$$(grep -v '^- ' $(G125_STEP_DIR)/ptp.log | tail -n 1); echo "$$last"; \
 	case "$$last" in "BENCH FAIL ptp: "*" correction grew by "*" ns, residence "*" ns" | \
@@ -68,6 +68,6 @@ grade125-sim-release-step: $(G125_STEP_DIR)/verilator/Vbombarral_tb ## the ptp r
 		"BENCH FAIL ptp: ingress stamp time "*" ns, the delimiter came at "*" ns") ;; *) exit 1 ;; esac
 
 # xcheck's bench needs no change; it runs in the copy, so that its relative path to tb/xcheck_tb.sv finds the copy's.
-# Its clock is release 1.2's 8.51 ns, which the locked bench fixes.
+# Its clock is the release's 8.51 ns, which the locked bench fixes.
 grade125-xcheck: $(G125_SRC)/patched ## four-state run of the grade's RTL from an unknown start: no control output unknown after reset
 	cd $(G125_SRC) && $(ROOT)/tools/xcheck.sh $(G125_SIM_DIR)/xcheck $(KIT_MODELS) -- $(addprefix $(ROOT)/,$(G125_CHIP_FILES))

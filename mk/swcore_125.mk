@@ -1,5 +1,5 @@
-# Release 2.0, the 125 MHz grade of the partition: release 1.2's RTL with the grade's patches, taken through
-# release 1.1's stage scripts as they are, each run by flow/grade125/run.tcl with flow/swcore_125/settings.tcl
+# Release 2.0, the 125 MHz grade of the partition: the release's RTL with the grade's patches, taken through
+# the release's stage scripts as they are, each run by flow/grade125/run.tcl with flow/swcore_125/settings.tcl
 # held in place of the release's period and SRAM clock lead. Every output goes under build/swcore_125
 SWCORE_125_BUILD := $(BUILD)/swcore_125
 SWCORE_125_RTL = $(addprefix $(G125_SRC)/,$(SWCORE_RTL))
@@ -119,7 +119,7 @@ $(SWCORE_125_SIGNOFF_ROUTED)/report.json: $(SWCORE_125_BUILD)/eco.def $(ROOT)/si
 $(SWCORE_125_BUILD)/signoff_eco.key: FORCE
 	$(call swcore_stamp,$(SWCORE_125_FLOW) $(ROOT)/flow/swcore/signoff_eco.tcl $(ROOT)/flow/swcore_125/setup_eco.tcl,)
 
-# release 1.1's last ECO on sign-off's parasitics, kept as signoff_eco.odb, then the grade's setup round on the same
+# the release's last ECO on sign-off's parasitics, kept as signoff_eco.odb, then the grade's setup round on the same
 # parasitics writes the final database, DEF and netlist
 $(SWCORE_125_BUILD)/final.odb: $(SWCORE_125_SIGNOFF_ROUTED)/report.json $(SWCORE_125_BUILD)/signoff_eco.key
 	@echo "swcore_125: ECO on sign-off's parasitics, final database, DEF and netlist"
@@ -178,7 +178,7 @@ $(SWCORE_125_VIEWS)/swcore_slow.lib: $(SWCORE_125_BUILD)/views.key
 	@ls $(SWCORE_125_VIEWS)/swcore.lef $(SWCORE_125_VIEWS)/swcore_typ.lib $(SWCORE_125_VIEWS)/swcore_fast.lib > /dev/null
 
 # The trial's chip placement reads views of the placed partition with ideal clocks, written as continuous
-# integration writes release 1.1's, in a folder of their own beside a link to the placed database
+# integration writes the release's, in a folder of their own beside a link to the placed database
 SWCORE_125_TRIAL := $(SWCORE_125_BUILD)/trial
 $(SWCORE_125_TRIAL)/views/swcore_slow.lib: $(SWCORE_125_BUILD)/placed.def
 	@echo "swcore_125: views of the placed partition for the trial"
