@@ -7,10 +7,11 @@ ECO1_BUILD := $(BUILD)/eco1
 # project's own modules must be connected. The kit's pads take their supplies from the ring by abutment
 ECO1_LINT_KIT = $(addprefix -v ,$(KIT_MODELS))
 ECO1_LINT_ALLOWED := rtl/chip/pad_[a-z]+\.sv:[0-9]+:[0-9]+: Instance has missing pin: '(vdd|vss|iovdd|iovss)'
-eco1_lint = cd $(1) && verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Wwarn-PINNOCONNECT \
-	  -Wwarn-PINCONNECTEMPTY --top-module bombarral $(ECO1_LINT_KIT) $(CHIP_FILES) > $(2) 2>&1; \
-	  grep -E '^%(Error|Warning-PIN)' $(2) | grep -vE "$(ECO1_LINT_ALLOWED)" | sed 's/^/FAIL /'; \
-	  ! grep -E '^%(Error|Warning-PIN)' $(2) | grep -qvE "$(ECO1_LINT_ALLOWED)"
+ECO1_LINT_FILES = $(patsubst $(SRC:$(ROOT)/%=%)/%,%,$(CHIP_FILES))
+eco1_lint = mkdir -p $(dir $(2)) && cd $(1) && verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING \
+	  -Wwarn-PINNOCONNECT -Wwarn-PINCONNECTEMPTY --top-module bombarral $(ECO1_LINT_KIT) $(ECO1_LINT_FILES) > $(2) 2>&1; \
+	  status=$$?; grep -E '^%(Error|Warning-PIN)' $(2) | grep -vE "$(ECO1_LINT_ALLOWED)" | sed 's/^/FAIL /'; \
+	  test $$status -eq 0 && test -s $(2) && ! grep -E '^%(Error|Warning-PIN)' $(2) | grep -qvE "$(ECO1_LINT_ALLOWED)"
 
 eco1-lint: $(SRC)/patched ## the patched RTL leaves no instance pin unconnected
 	@$(call eco1_lint,$(SRC),$(ECO1_BUILD)/lint.log)
@@ -18,11 +19,13 @@ eco1-lint: $(SRC)/patched ## the patched RTL leaves no instance pin unconnected
 
 # fault case: gray_fifo's new scan_en input left open in rx_fifo
 eco1-lint-fault: $(SRC)/patched ## the lint must fail when a FIFO leaves its scan_en input open
-	@rm -rf $(ECO1_BUILD)/lint_fault
+	@rm -rf $(ECO1_BUILD)/lint_fault && mkdir -p $(ECO1_BUILD)
 	@cp -r $(SRC) $(ECO1_BUILD)/lint_fault
 	@patch -p1 -s -d $(ECO1_BUILD)/lint_fault < tests/cases/eco1_open_scan_en.patch
 	@if $(call eco1_lint,$(ECO1_BUILD)/lint_fault,$(ECO1_BUILD)/lint_fault.log); then \
 	  echo "lint passed an open scan_en"; exit 1; fi
+	@grep -q "^%Warning-PIN.*rx_fifo.sv.*scan_en" $(ECO1_BUILD)/lint_fault.log \
+	  || { echo "the lint failed, but not on the open scan_en"; exit 1; }
 
 # shift-mode setup and hold of scan_en at every clock gate's test enable, from both levels' whole runs
 ECO1_ENABLE_RUNS := swcore:build/signoff/swcore:345 bombarral:build/signoff/bombarral:216
