@@ -98,9 +98,9 @@ Specification, section Clocks and modes, and the derates are 5% early and late o
 
 The budgets apply to every signal port but ``clk_core``: the resets, ``test_mode``, ``scan_en``, the scan pins,
 the ingress and egress ports, the register bus and the memory test pins. ``test_mode`` and ``scan_en`` are held
-at 0 in ``func`` and ``bist``, and ``test_mode`` at 1 in ``shift``. Since ECO 1 (release 1.2) ``test_mode`` has no
-load inside the partition: its pin stays in the LEF with its shape, the chip still drives it, and the ECO's
-constraints (``swcore_eco1_func.sdc``, ``swcore_eco1_shift.sdc``, ``swcore_eco1_bist.sdc``) hold only ``scan_en``. The timing views are written from the same
+at 0 in ``func`` and ``bist``. ``test_mode`` has no load inside the partition, since every clock gate takes
+``scan_en`` on its test enable: its pin stays in the LEF with its shape, the chip still drives it, and the
+partition's constraints hold only ``scan_en``. The timing views are written from the same
 constraints without the input driver, since a model would count the driver into every arc. The chip's sign-off
 times each boundary path through these views, that is against the partition's own paths behind its pins, so the
 budgets bind the partition's sign-off and the chip is held to what the views report.
@@ -179,7 +179,7 @@ bist the views therefore read those two pins about 1.4 ns pessimistic at the slo
 
 The 125 MHz grade has views of its own, written in the same way from sign-off's extraction of the grade's
 final partition (``build/swcore_125/views``, packed by ``make handoff-125``). Its partition and chip trees are
-built by the same stages, so the insertion delays differ from release 1.2's by the placement alone:
+built by the same stages, so the insertion delays differ from the release's by the placement alone:
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,5 @@ Hand-off views
 
 The chip level reads the partition's LEF and Liberty views, never its netlist, and the flat timing of the two
 levels together uses both netlists and both SPEF files. The final chip layout was built on the views of the
-partition's final layout, written from sign-off's parasitics of that layout. In release 1.2 the chip's ECO reads
-the views of the partition's ECO layout, written again from sign-off's parasitics of that layout, one corner a
-session. The files
+partition's final layout, written from sign-off's parasitics of that layout, one corner a session. The files
 that leave the project are listed in the Hand-off notes.

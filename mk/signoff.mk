@@ -46,7 +46,8 @@ SIGNOFF_SCRIPTS := eco1-check-gates eco1-check-gates-fault eco1-scan-shift eco1-
 	flat-timing view-match fill-coupling check-utilization check-keepout check-ir-sum check-current-density eco1-xcheck \
 	board-timing doc-figures eco1-enable-timing eco1-enable-timing-fault eco1-gate-toggles eco1-gate-toggles-fault \
 	sim-repair-fault sim-word-bound sim-word-bound-fault
-SIGNOFF_CHECK_ENV := VIEW_MATCH_UNLOADED=test_mode
+SIGNOFF_CHECK_ENV := CHECK_CHIP_DEF=build/bombarral/final.def CHECK_PARTITION_DEF=build/swcore/final.def \
+	VIEW_MATCH_UNLOADED=test_mode
 
 .PHONY: signoff-scripts
 signoff-scripts: ## the project's own checks on the final layouts and the whole sign-off runs
