@@ -344,10 +344,9 @@ by their make target.
      - CI was estimated at 19.1 minutes on a quiet machine, and the grade's lock, design and bench checks add
        about 190 s before its early sign-off, placement and equivalence.
      - minor
-     - Release 1.1's checks whose inputs are frozen move from CI to ``make signoff``; the grade's checks join
-       CI.
-     - the CI time in the README: 40 minutes at ``fbcb57d`` beside a sign-off run's deck processes, so the aim
-       is not met
+     - The release's lint, bench, coverage, mutants, placement and early sign-off stay in CI with the grade's
+       design and bench checks; the grade's placement, equivalence and early sign-off move to ``make signoff``.
+     - the CI time in the README: 31 minutes at ``d62504e`` beside a whole sign-off run, so the aim is not met
    * - V1
      - All eight ports receive 73-byte frames under a bulk permutation, each port's first frame from the same
        ``clk_ref`` edge. The buffer manager's pending flag rose a cycle after the word buffer loaded, so the write

@@ -2,11 +2,10 @@ Hand-off notes
 ==============
 
 The hand-off package holds the layouts, netlists, parasitics, constraints and views of both levels of
-Bombarral-PBS, the chip ``bombarral`` and its partition ``swcore``, at release 1.2: ECO 1 on release 1.1, in which
-every clock gate takes ``scan_en`` on its test enable. ``make handoff`` gathers it from the ECO layouts and the
-last whole sign-off run of each ECO level (``swcore_eco1``, ``bombarral_eco1``) into ``build/handoff/``, and writes
-``manifest.sha256`` with the SHA-256 of every file. The target stops if a sign-off parasitics file or the routed
-read latency is missing.
+Bombarral-PBS, the chip ``bombarral`` and its partition ``swcore``, at release 1.3. ``make handoff`` gathers it
+from the final layouts and the last whole sign-off run of each level (``swcore``, ``bombarral``) into
+``build/handoff/``, and writes ``manifest.sha256`` with the SHA-256 of every file. The target stops if a sign-off
+parasitics file or the routed read latency is missing.
 
 .. list-table::
    :header-rows: 1
@@ -14,14 +13,13 @@ read latency is missing.
    * - Item
      - Value
    * - run
-     - release 1.2 (runs/release_05.rst): ``make signoff THREADS=8 TOOL_THREADS=7 SIGNOFF_FLAGS=--record``
-       from a fresh clone, then ``make handoff`` and the release runs of both ECO levels
+     - release 1.3 (runs/release_09.rst): both levels laid out and signed off in the project's build folder,
+       then ``make handoff`` @@HANDOFF_RUN@@
    * - commit
-     - ``2994534``
+     - ``@@BUILD@@``
    * - sign-off
-     - SIGNOFF PASS in the whole runs ``swcore_eco1_signoff_01`` and ``bombarral_eco1_signoff_01``
-       (``build/signoff/swcore_eco1`` and ``build/signoff/bombarral_eco1``), and in the release runs
-       ``swcore_eco1_release_01`` and ``bombarral_eco1_release_01``
+     - SIGNOFF PASS in the whole runs ``swcore_signoff_10`` and ``bombarral_signoff_08``
+       (``build/signoff/swcore`` and ``build/signoff/bombarral``)@@HANDOFF_RELEASE@@
 
 Package
 -------
@@ -36,19 +34,19 @@ Package
    * - ``bombarral/final.gds``
      - chip layout with seal ring, the partition's layout, metal, Activ and GatPoly fill
      -
-     - ``make bombarral-eco1-gds``
+     - ``make bombarral-gds``
    * - ``bombarral/final.def``
      - chip placement and routing, fill cells included, metal fill not
      -
-     - ``make bombarral-eco1``
+     - ``make bombarral-eco``
    * - ``bombarral/final.v``
      - routed chip netlist, ``swcore`` and the pads as cells
      -
-     - ``make bombarral-eco1``
+     - ``make bombarral-eco``
    * - ``bombarral/final_<corner>.spef``
      - sign-off's extracted parasitics of the chip level
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
-     - ``make signoff-chip-eco1``
+     - ``make signoff-chip``
    * - ``bombarral/bombarral_func.sdc``, ``bombarral_shift.sdc``, ``bombarral_bist.sdc``
      - chip constraints
      - ``func``, ``shift``, ``bist``
@@ -68,24 +66,24 @@ Package
    * - ``swcore/final.gds``
      - partition layout with the kit's cell and SRAM layouts
      -
-     - ``make swcore-eco1-gds``
+     - ``make swcore-gds``
    * - ``swcore/final.v``
      - routed partition netlist, the SRAMs as cells
      -
-     - ``make swcore-eco1``
+     - ``make swcore-eco``
    * - ``swcore/swcore.lef``
      - abstract: outline, signal pins on Metal2 to Metal5, TopMetal1 supply pins, blockages
      -
-     - ``make swcore-eco1-views``
+     - ``make swcore-views``
    * - ``swcore/swcore_slow.lib``, ``swcore_typ.lib``, ``swcore_fast.lib``
-     - timing views of the partition's ECO layout, written from sign-off's parasitics of that layout
+     - timing views of the partition's final layout, written from sign-off's parasitics of that layout
      - slow, typical, fast
-     - ``make swcore-eco1-views``
+     - ``make swcore-views``
    * - ``swcore/final_<corner>.spef``
      - sign-off's extracted parasitics of the partition
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
-     - ``make signoff-swcore-eco1``
-   * - ``swcore/swcore_common.sdc``, ``swcore_eco1_func.sdc``, ``swcore_eco1_shift.sdc``, ``swcore_eco1_bist.sdc``
+     - ``make signoff-swcore``
+   * - ``swcore/swcore_common.sdc``, ``swcore_func.sdc``, ``swcore_shift.sdc``, ``swcore_bist.sdc``
      - partition constraints and port budgets, without a case analysis on ``test_mode``, which has no load
      - ``func``, ``shift``, ``bist``
      - none (source)
@@ -102,22 +100,22 @@ its port budgets.
 What no check saw
 -----------------
 
-Both levels pass their whole sign-off and their release runs. The following lie outside every check:
+Both levels pass their whole sign-off@@HANDOFF_RELEASE2@@. The following lie outside every check:
 
 * Coupling to the metal fill, in sign-off. The fill is added to the GDS only, after the final DEF is written, and
   sign-off extracts its parasitics from the DEF, so no sign-off figure counts the fill's capacitance. ``make
   fill-coupling``, one of the project's checks in ``make signoff``, estimates it from the final GDS as grounded
   capacitance to the fill beside and above and below each wire, an upper bound, and requires flat timing of both
   levels with it to keep positive slack in func, shift and bist at the slow, fast and typical corners. In this
-  run the worst setup with the fill is +0.283 ns (func and bist, slow corner), and no end under 0.2 ns of hold
-  loses more than 23.3 ps (runs/release_05.rst). No extraction tool of the project has measured the fill.
+  build the worst setup with the fill is +0.335 ns (func and bist, slow corner), and no end under 0.2 ns of hold
+  loses more than 18.2 ps (runs/release_09.rst). No extraction tool of the project has measured the fill.
 * The partition's views lump each pin's inner wire, so at the chip level they read a pin's slack up to 0.02 ns
   away from flat timing of both netlists, either way (``make view-match``). The chip's last ECO gives the
   partition's clock pin that much more hold uncertainty, and flat timing of both levels is one of the checks.
 * The pad cells' inside. DRC and LVS take the kit's pad, corner, filler and bond pad cells as black boxes (and
   the partition, which its own run checks). The 1,013 markers inside them where a bond pad meets its I/O cell
   (rules ``Pad.fR_M2`` to ``Pad.fR_M5``, ``Pad.fR_TM1`` and ``Pad.fR_TM2``) are not counted (run
-  ``bombarral_eco1_signoff_01``).
+  ``bombarral_signoff_08``, @@PADMARKERS@@).
 * The I/O supplies in the IR drop. The static IR drop is fed at the four VDD and four VSS pads, does not analyse
   ``IOVDD`` and ``IOVSS``, and leaves out the pads' own current.
 * The package. The I/O supply noise of the Switching estimate rests on an assumed QFN-88 lead geometry and

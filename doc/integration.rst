@@ -45,7 +45,7 @@ into its mouth.
      - ports 6 and 7, ``clk_core`` at (1,862.40, 2,147.04), ``reg_*``, ``bist_*``
 
 The figures are read from the final DEFs of both levels by ``make doc-partition-pins`` (run
-``bombarral_signoff_07`` for the chip, ``swcore_signoff_08`` for the partition). A span runs from the first to
+``bombarral_signoff_08`` for the chip, ``swcore_signoff_10`` for the partition). A span runs from the first to
 the last pin centre of the mouth, and the 1,549 signal pins are all on Metal5 or below. The supply pins are the
 TopMetal1 straps over the whole partition (section Power).
 
@@ -118,7 +118,7 @@ Clocks
 
 ``clk_core`` enters at the middle of the north row. The chip tree feeds the partition's clock pin in its north
 mouth and the chip's own core registers, and it is balanced to the partition's insertion delay, which the
-partition's slow timing view gives as 1.657 ns, that of its latest register. ``clk_ref`` and ``spi_sck`` never
+partition's slow timing view gives as that of its latest register, 1.662 ns. ``clk_ref`` and ``spi_sck`` never
 enter the partition. In the shift mode the chip's test clock multiplexers clock the ``clk_ref`` and ``spi_sck``
 registers from ``clk_core``.
 
@@ -134,40 +134,38 @@ earliest and latest:
      - Fast (ns)
    * - ``clk_core``, partition clock pin ``u_swcore/clk_core``
      - 1
-     - 3.845
-     - 1.635
+     - 3.730
+     - 1.581
    * - ``clk_core``, inside the partition from its pin to its registers
-     - 6,739
-     - 1.472 (1.397 to 1.657)
-     - 0.660 (0.622 to 0.778)
+     - 6,731
+     - 1.574 (1.460 to 1.662)
+     - 0.684 (0.633 to 0.724)
    * - ``clk_core``, inside the partition from its pin to the SRAM clock pins
      - 16
-     - 0.691 (0.680 to 0.699)
-     - 0.332 (0.321 to 0.343)
+     - 0.912 (0.898 to 0.924)
+     - 0.423 (0.417 to 0.430)
    * - ``clk_core``, chip registers
      - 7,662
-     - 5.422 (4.958 to 5.791)
-     - 2.300 (2.087 to 2.469)
+     - 5.305 (4.831 to 5.624)
+     - 2.247 (2.039 to 2.399)
    * - ``clk_core``, interrupt register on the early trunk
      - 1
-     - 1.978
-     - 0.831
+     - 1.941
+     - 0.818
    * - ``clk_ref``, chip registers
      - 939
-     - 4.146 (3.774 to 4.457)
-     - 1.731 (1.576 to 1.860)
+     - 4.002 (3.598 to 4.259)
+     - 1.680 (1.512 to 1.792)
 
 The figures come from ``make doc-clock-insertion``, which reads the final database of each level with the
-kit's Liberty of one corner in each session and sign-off's parasitics of run ``bombarral_signoff_07`` (chip)
-and run ``swcore_signoff_08`` (partition). The chip's means agree with the clock arrivals that sign-off reports
-in its own run to 1 ps. Inside the partition the tree is timed from an ideal edge at its pin.
+kit's Liberty of one corner in each session and sign-off's parasitics of run ``bombarral_signoff_08`` (chip)
+and run ``swcore_signoff_10`` (partition). Inside the partition the tree is timed from an ideal edge at its pin.
 
-The clock stage balanced the tree on estimated wires, where the chip's registers came 1.701 ns after the
-partition's pin. On sign-off's parasitics they come 1.577 ns after it at the slow corner, 0.080 ns short of the
-view's insertion delay. The partition's registers, 1.472 ns after the pin on average, are therefore 0.105 ns
-earlier than the mean of the chip's registers at the slow corner and 0.005 ns earlier at the fast one, and the
-views carry that skew into the chip's timing of every boundary path. The interrupt register is clocked 3.4 ns
-ahead of the others at the slow corner (Chip floorplan, section Clocks).
+On sign-off's parasitics the chip's registers come 1.575 ns after the partition's pin at the slow corner and
+0.666 ns at the fast one. The partition's registers, 1.574 ns and 0.684 ns after the pin on average, are
+therefore level with the mean of the chip's registers at the slow corner and 0.018 ns later at the fast one,
+and the views carry that skew into the chip's timing of every boundary path. The interrupt register is clocked
+3.4 ns ahead of the others at the slow corner (Chip floorplan, section Clocks).
 
 The partition's views are written from sign-off's extraction of its final layout, one corner a session, so the
 chip's sign-off reads each partition pin as flat timing of both netlists does, within 0.02 ns either way

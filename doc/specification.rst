@@ -419,9 +419,9 @@ into its register each lose 0.51 ns. Board timing of the RMII, SPI and scan pins
 ``spi_sck`` and the shift clock and is unchanged. Hold, IR drop and grid current do not depend on the period,
 and dynamic power grows about 6%.
 
-The grade is held to the release's die and to the same 53% utilization and cell ceilings. Its final layout
-fills 52.57% of the core less the keep-out (release 1.2: 52.84%), and the partition's synthesis gives 23,366
-logic cells of the 24,000 allowed (run record release_08).
+The grade is held to the release's die and to the same 53% utilization and cell ceilings. Before the repair
+its final layout filled 52.57% of the core less the keep-out, and the partition's synthesis gave 23,366 logic
+cells of the 24,000 allowed (run record release_08).
 
 The grade's flow runs the release's stage scripts as they are. Each stage is started by
 ``flow/grade125/run.tcl`` with the level's settings file (``flow/swcore_125/settings.tcl``,

@@ -412,3 +412,30 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.57% flat
+   * - `swcore_signoff_09 <release_09.rst>`_
+     - swcore
+     - release 1.3, build of 87883d8 before the bench fold, whole sign-off with record, FAIL: design check, 14 bench runs (at most 12); every other check passed
+     - +0.572
+     - 0.000
+     - +0.085
+     - -
+     - 0 markers, LVS clean
+     - 1.421 mm square
+   * - `swcore_signoff_10 <release_09.rst>`_
+     - swcore
+     - release 1.3, build of 87883d8, whole sign-off with record, PASS
+     - +0.572
+     - 0.000
+     - +0.085
+     - 205 tracks over the cut, 0 router markers
+     - 0 markers, LVS clean
+     - 1.421 mm square
+   * - `bombarral_signoff_08 <release_09.rst>`_
+     - bombarral
+     - release 1.3, build of 87883d8, whole sign-off with record, PASS; every own check passes
+     - +0.607
+     - 0.000
+     - +0.061
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.69% flat

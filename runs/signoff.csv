@@ -2,20 +2,20 @@ name,figure,value
 bombarral,bench_priority_lost,0
 bombarral,bench_read_latency_cycles,6
 bombarral,bench_throughput_pct,100
-bombarral,cell_area_um2,957617
+bombarral,cell_area_um2,963731
 bombarral,core_area_um2,4.83019e+06
 bombarral,die_area_um2,8.2944e+06
 bombarral,excepted_endpoints,11108
 bombarral,exceptions,15
-bombarral,hold_slack_ns,0.059715
+bombarral,hold_slack_ns,0.060826
 bombarral,max_delays_ns,107
 bombarral,multicycles,3
 bombarral,period_ns,8.51
-bombarral,power_mw,70.7823
-bombarral,setup_slack_ns,0.363785
-bombarral,synth_cells,31947
-bombarral,timed_endpoints,76960
-bombarral,wire_length_um,2.9639e+06
+bombarral,power_mw,70.2003
+bombarral,setup_slack_ns,0.607235
+bombarral,synth_cells,32048
+bombarral,timed_endpoints,77176
+bombarral,wire_length_um,2.99469e+06
 bombarral_125,bench_priority_lost,0
 bombarral_125,bench_read_latency_cycles,6
 bombarral_125,bench_throughput_pct,100
@@ -53,18 +53,18 @@ bombarral_eco1,wire_length_um,2.96209e+06
 swcore,bench_priority_lost,0
 swcore,bench_read_latency_cycles,6
 swcore,bench_throughput_pct,100
-swcore,cell_area_um2,712718
+swcore,cell_area_um2,699399
 swcore,core_area_um2,2.00658e+06
 swcore,die_area_um2,2.02004e+06
 swcore,excepted_endpoints,0
-swcore,exceptions,5
-swcore,hold_slack_ns,0.09739
+swcore,exceptions,2
+swcore,hold_slack_ns,0.084734
 swcore,period_ns,8.51
-swcore,power_mw,27.3098
-swcore,setup_slack_ns,0.411681
-swcore,synth_cells,24230
-swcore,timed_endpoints,59458
-swcore,wire_length_um,3.6656e+06
+swcore,power_mw,27.1548
+swcore,setup_slack_ns,0.572036
+swcore,synth_cells,24145
+swcore,timed_endpoints,59723
+swcore,wire_length_um,3.60212e+06
 swcore_125,bench_priority_lost,0
 swcore_125,bench_read_latency_cycles,6
 swcore_125,bench_throughput_pct,100
