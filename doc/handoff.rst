@@ -14,12 +14,13 @@ parasitics file or the routed read latency is missing.
      - Value
    * - run
      - release 1.3 (runs/release_09.rst): both levels laid out and signed off in the project's build folder,
-       then ``make handoff`` @@HANDOFF_RUN@@
+       then ``make handoff`` (26 files and the manifest)
    * - commit
-     - ``@@BUILD@@``
+     - ``87883d8``
    * - sign-off
      - SIGNOFF PASS in the whole runs ``swcore_signoff_10`` and ``bombarral_signoff_08``
-       (``build/signoff/swcore`` and ``build/signoff/bombarral``)@@HANDOFF_RELEASE@@
+       (``build/signoff/swcore`` and ``build/signoff/bombarral``), and in the release runs
+       ``swcore_release_04`` and ``bombarral_release_03``
 
 Package
 -------
@@ -100,7 +101,7 @@ its port budgets.
 What no check saw
 -----------------
 
-Both levels pass their whole sign-off@@HANDOFF_RELEASE2@@. The following lie outside every check:
+Both levels pass their whole sign-off and their release runs. The following lie outside every check:
 
 * Coupling to the metal fill, in sign-off. The fill is added to the GDS only, after the final DEF is written, and
   sign-off extracts its parasitics from the DEF, so no sign-off figure counts the fill's capacitance. ``make
@@ -115,7 +116,7 @@ Both levels pass their whole sign-off@@HANDOFF_RELEASE2@@. The following lie out
 * The pad cells' inside. DRC and LVS take the kit's pad, corner, filler and bond pad cells as black boxes (and
   the partition, which its own run checks). The 1,013 markers inside them where a bond pad meets its I/O cell
   (rules ``Pad.fR_M2`` to ``Pad.fR_M5``, ``Pad.fR_TM1`` and ``Pad.fR_TM2``) are not counted (run
-  ``bombarral_signoff_08``, @@PADMARKERS@@).
+  ``bombarral_signoff_08``).
 * The I/O supplies in the IR drop. The static IR drop is fed at the four VDD and four VSS pads, does not analyse
   ``IOVDD`` and ``IOVSS``, and leaves out the pads' own current.
 * The package. The I/O supply noise of the Switching estimate rests on an assumed QFN-88 lead geometry and

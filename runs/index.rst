@@ -439,3 +439,21 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.69% flat
+   * - `swcore_release_04 <release_09.rst>`_
+     - swcore
+     - release 1.3, build of 87883d8, release run (--release), PASS, nothing open
+     - +0.572
+     - 0.000
+     - +0.085
+     - -
+     - 0 markers, LVS clean
+     - 1.421 mm square
+   * - `bombarral_release_03 <release_09.rst>`_
+     - bombarral
+     - release 1.3, build of 87883d8, release run (--release), PASS, nothing open
+     - +0.607
+     - 0.000
+     - +0.061
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.69% flat

@@ -139,6 +139,15 @@ The flow's own timing report of the routed chip reads the ``irq`` output at -1.0
 +1.077 ns at the slow corner; the clock path to the interrupt register is the same in both. The cause of the
 flow's figure was not looked for.
 
+.. code-block:: text
+
+   signoff run signoff/swcore.toml --release (swcore_release_04)
+   SIGNOFF PASS swcore: 30 passed; not applicable: frozen, rebuilt, levels, goals
+
+   signoff run signoff/bombarral.toml --release (bombarral_release_03)
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS bombarral: 32 passed; not applicable: frozen, rebuilt
+
 Own checks
 ----------
 
@@ -176,8 +185,10 @@ What was not run
 
 * ``make signoff`` from a fresh clone with an empty build folder was not run. The layouts were made in the
   project's own build folder, where each stage was redone when its inputs' content changed.
-* The release runs were run on the same build after the whole runs, each into a folder of its own
-  (``build/signoff/swcore.release``, ``build/signoff/bombarral.release``): @@RELEASE_RUNS@@
+* The release runs ran on the same build after the whole runs, each into a folder of its own
+  (``build/signoff/swcore.release``, ``build/signoff/bombarral.release``): they
+  were run. ``swcore_release_04`` gave SIGNOFF PASS with 30 checks passed and ``bombarral_release_03`` SIGNOFF
+  PASS with 32, nothing open, the recorded figures compared.
 * The 125 MHz grade was laid out on the same build, but its whole runs, own checks and release runs were not
   run. Sign-off's slack and electrical checks alone read +0.310 / +0.076 ns at its partition and +0.231 /
   +0.071 ns at its chip.
