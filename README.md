@@ -180,7 +180,8 @@ Open, and listed in the design review where it came from a finding:
   from the project's build folder at commit `87883d8`.
 - Release 2.0 on the repaired RTL: the whole runs of `swcore_125` and `bombarral_125`, the grade's own checks,
   both `--release` runs and `make handoff-125` have not been run. `make signoff` from a fresh clone, which builds
-  and signs off both products, has not been run since the repair.
+  and signs off both products, has not been run since the repair. The integration notes still give the grade's insertion
+  delays of its first layout, before the repair.
 - CI took 31 minutes at `d62504e` beside a whole sign-off run and the own checks; it was not timed on an idle
   machine, and the 20-minute aim (design review, row G5) is not met.
 - The bank write bound is derived by reasoning (Specification, section Repair) and checked over the bench's
