@@ -457,3 +457,21 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.69% flat
+   * - `swcore_125_signoff_03 <release_09.rst>`_
+     - swcore_125
+     - 125 MHz grade on the repaired RTL, build of 87883d8, whole sign-off with record, PASS
+     - +0.310
+     - 0.000
+     - +0.076
+     - 147 tracks over the cut, 0 router markers
+     - 0 markers, LVS clean
+     - 1.421 mm square
+   * - `swcore_125_release_01 <release_09.rst>`_
+     - swcore_125
+     - 125 MHz grade on the repaired RTL, build of 87883d8, release run (--release), PASS, nothing open
+     - +0.310
+     - 0.000
+     - +0.076
+     - -
+     - 0 markers, LVS clean
+     - 1.421 mm square

@@ -189,8 +189,11 @@ What was not run
   (``build/signoff/swcore.release``, ``build/signoff/bombarral.release``): they
   were run. ``swcore_release_04`` gave SIGNOFF PASS with 30 checks passed and ``bombarral_release_03`` SIGNOFF
   PASS with 32, nothing open, the recorded figures compared.
-* The 125 MHz grade was laid out on the same build, but its whole runs, own checks and release runs were not
-  run. Sign-off's slack and electrical checks alone read +0.310 / +0.076 ns at its partition and +0.231 /
-  +0.071 ns at its chip.
+* The 125 MHz grade was laid out on the same build. Its partition's whole run gave SIGNOFF PASS
+  (swcore_125_signoff_03: +0.310 / +0.076 ns, 23,341 logic cells of 24,000, lines 98.345 % and branches
+  97.626 %, mutants 86.7 % and 70 %), and its release run
+  ``swcore_125_release_01`` gave SIGNOFF PASS with 30 checks passed and nothing open. The chip's whole run, the grade's own checks, the chip's release
+  run and ``make handoff-125`` were not run; sign-off's slack and electrical checks alone read +0.231 / +0.071 ns
+  at the chip.
 * The chip's setup round of the grade was not changed to hold the clock network; on this build it left no clock
   buffer without a load.

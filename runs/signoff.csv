@@ -68,18 +68,18 @@ swcore,wire_length_um,3.60212e+06
 swcore_125,bench_priority_lost,0
 swcore_125,bench_read_latency_cycles,6
 swcore_125,bench_throughput_pct,100
-swcore_125,cell_area_um2,705279
+swcore_125,cell_area_um2,710085
 swcore_125,core_area_um2,2.00658e+06
 swcore_125,die_area_um2,2.02004e+06
 swcore_125,excepted_endpoints,0
 swcore_125,exceptions,2
-swcore_125,hold_slack_ns,0.095474
+swcore_125,hold_slack_ns,0.075632
 swcore_125,period_ns,8
-swcore_125,power_mw,28.7143
-swcore_125,setup_slack_ns,0.175881
-swcore_125,synth_cells,24295
-swcore_125,timed_endpoints,59803
-swcore_125,wire_length_um,3.50362e+06
+swcore_125,power_mw,28.9685
+swcore_125,setup_slack_ns,0.309636
+swcore_125,synth_cells,24270
+swcore_125,timed_endpoints,59723
+swcore_125,wire_length_um,3.52747e+06
 swcore_eco1,bench_priority_lost,0
 swcore_eco1,bench_read_latency_cycles,6
 swcore_eco1,bench_throughput_pct,100

@@ -100,9 +100,11 @@ release's stage scripts through `flow/grade125/run.tcl` with the level's setting
 sign-off's parasitics follows the last ECO of each level.
 
 On the repaired RTL, both grade levels are laid out on the same build as release 1.3. The design and bench checks
-of both grade configurations pass in CI (the twelve bench runs at 8.0 ns), and sign-off's slack and electrical
-checks alone read +0.310 / +0.076 ns at the partition and +0.231 / +0.071 ns at the chip. These are not sign-off:
-the grade's whole runs, own checks, release runs and `make handoff-125` on the repaired RTL have not been run.
+of both grade configurations pass in CI (the twelve bench runs at 8.0 ns). The partition's whole run gives SIGNOFF
+PASS (run swcore_125_signoff_03: setup +0.310 ns, hold +0.076 ns, 23,341 logic cells), and its release run passes
+with nothing open (swcore_125_release_01). For the chip, sign-off's
+slack and electrical checks alone read +0.231 / +0.071 ns, which is not sign-off: the chip's whole run, the
+grade's own checks, the chip's release run and `make handoff-125` on the repaired RTL have not been run.
 Before the repair, on a build of commit `dba6b41`, both grade levels gave SIGNOFF PASS (runs/release_08.rst).
 
 ## Release 1.2
@@ -178,8 +180,9 @@ bound. Each of these checks has been seen to fail on a bad input by its fault ta
 Open, and listed in the design review where it came from a finding:
 - Release 1.3: `make signoff` from a fresh clone with an empty build folder has not been run; the figures come
   from the project's build folder at commit `87883d8`.
-- Release 2.0 on the repaired RTL: the whole runs of `swcore_125` and `bombarral_125`, the grade's own checks,
-  both `--release` runs and `make handoff-125` have not been run. `make signoff` from a fresh clone, which builds
+- Release 2.0 on the repaired RTL: the whole run of `bombarral_125`, the grade's own checks, the chip's
+  `--release` run and `make handoff-125` have not been run (`swcore_125` gives SIGNOFF PASS, run
+  swcore_125_signoff_03, and its release run passes with nothing open, swcore_125_release_01). `make signoff` from a fresh clone, which builds
   and signs off both products, has not been run since the repair. The integration notes still give the grade's insertion
   delays of its first layout, before the repair.
 - CI took 31 minutes at `d62504e` beside a whole sign-off run and the own checks; it was not timed on an idle
