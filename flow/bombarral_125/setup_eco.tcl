@@ -37,9 +37,12 @@ proc net_pins {} {
   return $pins
 }
 
-# sizing aims 0.1 ns ahead for the nets that the round moves; each buffer costs area against the 53%, so
-# buffering aims only at met
-set setup_margin 0.1
+# The chip's metal fill, taken as grounded, costs the long nets of the ring up to 0.37 ns at the slow corner
+# (make grade125-fill-coupling): the worst is the merge of the latency clear into port 3's latency maximum,
+# which the placement fenced with the control unit, so its path runs from port 3 to the north ring and back.
+# Sizing and buffering therefore aim 0.4 ns ahead; 16 endpoints of the chip lie under that on sign-off's
+# parasitics, so the buffers cost little of the area left under the 53%
+set setup_margin 0.4
 set fill_hold_margin 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
@@ -50,7 +53,7 @@ if {$setup < $setup_margin} {
   set before [net_pins]
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $fill_hold_margin -hold_missed_only -skip_size_down
   detailed_placement
   check_placement
