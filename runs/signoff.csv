@@ -19,20 +19,20 @@ bombarral,wire_length_um,2.99469e+06
 bombarral_125,bench_priority_lost,0
 bombarral_125,bench_read_latency_cycles,6
 bombarral_125,bench_throughput_pct,100
-bombarral_125,cell_area_um2,957613
+bombarral_125,cell_area_um2,961157
 bombarral_125,core_area_um2,4.83019e+06
 bombarral_125,die_area_um2,8.2944e+06
 bombarral_125,excepted_endpoints,11108
 bombarral_125,exceptions,15
-bombarral_125,hold_slack_ns,0.070801
+bombarral_125,hold_slack_ns,0.063875
 bombarral_125,max_delays_ns,106
 bombarral_125,multicycles,3
 bombarral_125,period_ns,8
-bombarral_125,power_mw,71.8467
-bombarral_125,setup_slack_ns,0.231051
+bombarral_125,power_mw,71.8562
+bombarral_125,setup_slack_ns,0.529581
 bombarral_125,synth_cells,31753
 bombarral_125,timed_endpoints,77176
-bombarral_125,wire_length_um,2.98553e+06
+bombarral_125,wire_length_um,2.99115e+06
 bombarral_eco1,bench_priority_lost,0
 bombarral_eco1,bench_read_latency_cycles,6
 bombarral_eco1,bench_throughput_pct,100
