@@ -6,8 +6,8 @@ floorplan, timing budgets across the boundary and the corners, the clock and pow
 hazards. Findings R1 to R11 come from that review and A to E from a second review of the same kind; F to J were
 found later, in the models, the bench and sign-off's runs, K to O in a review of the closing runs, P and Q in the
 clean rebuilds, R to U in the work on release 1.1, E1 to E4 in a review of ECO 1 (release 1.2) before its
-work began, G1 to G5 in a review of the 125 MHz grade (release 2.0) before its work began, and V1 to V3 in the repair of
-release 1.2's RTL at the chip's pins (release 1.3). Bench runs are named by their ``+test`` name and flow runs
+work began, G1 to G5 in a review of the 125 MHz grade (release 2.0) before its work began, V1 to V3 in the repair of
+release 1.2's RTL at the chip's pins (release 1.3), and V4 in the grade's own checks on the repaired RTL. Bench runs are named by their ``+test`` name and flow runs
 by their make target.
 
 .. list-table::
@@ -380,3 +380,15 @@ by their make target.
        before.
      - ``errors``, which ends with GOOSE and sampled-value runts of 14 and 15 bytes; it fails on the RTL before
        the repair (``make sim-repair-fault``); both levels' whole runs
+   * - V4
+     - On the grade's repaired chip the metal fill, taken as grounded, cost port 3's latency maximum 0.36 ns and
+       left it at -0.115 ns. The chip placement's fence rule had put the NOR that merges the broadcast latency
+       clear into port 3's compare in the control fence: in the rule's first round its clear input counted by
+       its driver in the control unit while its port 3 input came from a cell that no unit owned yet, so the
+       path ran from the south-east of the ring to the north ring and back.
+     - minor
+     - The grade chip's setup round on sign-off's parasitics aims 0.4 ns ahead in sizing and buffering, above
+       the fill's largest loss at the chip (0.37 ns). The fence rule, a release stage script, is unchanged:
+       release 1.3's chip passes the fill check with it.
+     - ``make grade125-fill-coupling`` on the grade's final layouts, -0.115 ns before and +0.331 ns after (run
+       record release_10); sign-off's whole run of ``bombarral_125``

@@ -186,28 +186,30 @@ built by the same stages, so the insertion delays differ from the release's by t
      - Slow (ns)
      - Fast (ns)
    * - ``clk_core``, partition clock pin ``u_swcore/clk_core``
-     - 3.732
-     - 1.582
+     - 3.648
+     - 1.550
    * - ``clk_core``, inside the partition from its pin to its registers
-     - 1.550 (1.450 to 1.628)
-     - 0.686 (0.637 to 0.726)
+     - 1.615 (1.549 to 1.692)
+     - 0.717 (0.685 to 0.765)
    * - ``clk_core``, inside the partition from its pin to the SRAM clock pins
-     - 0.662 (0.650 to 0.680)
-     - 0.308 (0.303 to 0.313)
+     - 0.667 (0.654 to 0.675)
+     - 0.318 (0.313 to 0.325)
    * - ``clk_core``, chip registers
-     - 5.279 (4.822 to 5.610)
-     - 2.237 (2.030 to 2.393)
+     - 5.304 (4.868 to 5.648)
+     - 2.248 (2.048 to 2.405)
    * - ``clk_core``, interrupt register on the early trunk
-     - 1.941
-     - 0.817
+     - 1.979
+     - 0.828
    * - ``clk_ref``, chip registers
-     - 4.011 (3.599 to 4.315)
-     - 1.681 (1.515 to 1.807)
+     - 4.017 (3.615 to 4.321)
+     - 1.686 (1.518 to 1.800)
 
-The figures come from ``make grade125-doc-figures`` on the grade's first layout (run record release_07). The way
-SRAMs' clock pins lead the partition's registers by 0.888 ns at the slow corner on sign-off's parasitics, where
-the clock stage aimed at 0.85 ns on its own estimate. The grade's partition view gives its insertion delay as
-1.628 ns, and the chip's registers come 1.666 ns after the partition's pin on the clock stage's estimate.
+The figures come from ``make grade125-doc-figures`` on the grade's final layouts with sign-off's parasitics of
+runs ``bombarral_125_signoff_04`` and ``swcore_125_signoff_03`` (run record release_10). The way SRAMs' clock
+pins lead the partition's registers by 0.948 ns at the slow corner on sign-off's parasitics, where the clock
+stage aimed at 0.85 ns on its own estimate. The grade's partition view gives its insertion delay as that of its
+latest register, 1.692 ns, and on sign-off's parasitics the chip's registers come 1.656 ns after the partition's
+pin at the slow corner and 0.698 ns at the fast one.
 
 Resets
 ------

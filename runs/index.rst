@@ -475,3 +475,30 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, LVS clean
      - 1.421 mm square
+   * - `bombarral_125_signoff_03 <release_10.rst>`_
+     - bombarral_125
+     - 125 MHz grade on the repaired RTL, build of 87883d8, whole sign-off with record, PASS; the grade's fill check then failed (-0.115 ns)
+     - +0.231
+     - 0.000
+     - +0.071
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.79% flat
+   * - `bombarral_125_signoff_04 <release_10.rst>`_
+     - bombarral_125
+     - 125 MHz grade on the repaired RTL, chip's last ECO made again at 85b8040 (setup round 0.4 ns ahead), whole sign-off with record, PASS; fill coupling passes
+     - +0.530
+     - 0.000
+     - +0.064
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.86% flat
+   * - `bombarral_125_release_01 <release_10.rst>`_
+     - bombarral_125
+     - 125 MHz grade on the repaired RTL, layout of bombarral_125_signoff_04, release run (--release), PASS, nothing open
+     - +0.530
+     - 0.000
+     - +0.064
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.86% flat

@@ -3,8 +3,8 @@ design = "designs/bombarral_125.json"
 # the chip's decks run on a filled 2.88 mm die, several times the partition's area
 patience = 3
 
-# Release 2.0, the 125 MHz grade of the chip: release 1.2's RTL with the time base's step at 8.0 ns, laid out anew
-# with clk_core at 8.0 ns in func and bist, on release 1.2's die, pad map, keep-out and supply pads
+# Release 2.0, the 125 MHz grade of the chip: the release's RTL with the time base's step at 8.0 ns, laid out
+# with clk_core at 8.0 ns in func and bist, on the release's die, pad map, keep-out and supply pads
 
 # the layout judged: final, or routed for the parasitics and timing that the last ECO repairs on
 [vars]
@@ -79,8 +79,8 @@ report = "build/signoff/swcore_125/report.json"
 name = ["u_pad_rmii_txd_*.u_cell/pad", "u_pad_rmii_tx_en_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
 reason = "the board's 10 pF on each output pad exceeds the 16 mA pad's Liberty max_capacitance of about 2.1 pF, while its delay and transition tables reach 15 pF"
 
-# the interrupt register is clocked off the clk_core trunk ahead of the balanced taps, 2.8 ns before the other
-# registers at the slow corner in release 1.2, since from the pad the balanced insertion delay and the pad into 10 pF exceed the period
+# the interrupt register is clocked off the clk_core trunk ahead of the balanced taps, about 3.3 ns before the
+# other registers at the slow corner, since from the pad the balanced insertion delay and the pad into 10 pF exceed the period
 [[timing.offset]]
 name = ["u_regs.irq$_*"]
 reason = "clocked early so that irq, timed from the clk_core pad into the board's 10 pF, meets the core period"
@@ -213,7 +213,7 @@ to = ["scan_out"]
 modes = ["func", "bist"]
 reason = "the last flop of each scan chain, an RMII receive or SPI register since the chains end beside the scan_out pads, drives its scan_out pad, which the board leaves unread outside scan test"
 
-# release 1.2's time base step in the grade's RTL, against the grade's model and clock, must fail the bench
+# the release's time base step in the grade's RTL, against the grade's model and clock, must fail the bench
 [[fault]]
 patch = "tests/cases/g125_release_step.patch"
 build = "make grade125-src"

@@ -1,8 +1,8 @@
 include = "signoff/swcore_125.limits.toml"
 design = "designs/swcore_125.json"
 
-# Release 2.0, the 125 MHz grade of the partition: release 1.2's RTL with the time base's step at 8.0 ns, laid out
-# anew with clk_core at 8.0 ns in func and bist
+# Release 2.0, the 125 MHz grade of the partition: the release's RTL with the time base's step at 8.0 ns, laid
+# out with clk_core at 8.0 ns in func and bist
 
 # the layout judged: final, or eco for the parasitics and timing that the last ECO repairs on
 [vars]
@@ -67,9 +67,9 @@ reason = "the two scan chains are stitched by location after placement, so the R
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "release 1.2's RTL takes every clock gate's test enable from scan_en, so nothing inside the partition reads its test_mode pin, which the chip's pin map keeps"
+reason = "the RTL takes every clock gate's test enable from scan_en, so nothing inside the partition reads its test_mode pin, which the chip's pin map keeps"
 
-# release 1.2's time base step in the grade's RTL, against the grade's model and clock, must fail the bench
+# the release's time base step in the grade's RTL, against the grade's model and clock, must fail the bench
 [[fault]]
 patch = "tests/cases/g125_release_step.patch"
 build = "make grade125-src"

@@ -15,8 +15,9 @@ looked up by its FCS bytes), laid out anew from the RTL at both levels. On a bui
 give SIGNOFF PASS (runs swcore_signoff_10 and bombarral_signoff_08), both release runs pass with nothing open,
 and every project check passes (runs/release_09.rst). The outline and pad map are those frozen with the RTL at commit `9b7eb09`: a 2.88 mm square
 die (Chip floorplan, section Outline; Pad map). Release 2.0, the 125 MHz grade of the same chip, carries the same
-repair; both its levels are laid out on the repaired RTL, and its whole runs are still to come (section Release
-2.0).
+repair: on the same build, with the grade chip's last ECO made again at commit `85b8040`, both its levels give
+SIGNOFF PASS (runs swcore_125_signoff_03 and bombarral_125_signoff_04), both its release runs pass with nothing
+open, and every project check of the grade passes (section Release 2.0; runs/release_10.rst).
 
 ## Targets and results
 
@@ -99,13 +100,35 @@ model's step and period with it, so the repair of release 1.3 is in the grade to
 release's stage scripts through `flow/grade125/run.tcl` with the level's settings file, and a setup round on
 sign-off's parasitics follows the last ECO of each level.
 
-On the repaired RTL, both grade levels are laid out on the same build as release 1.3. The design and bench checks
-of both grade configurations pass in CI (the twelve bench runs at 8.0 ns). The partition's whole run gives SIGNOFF
-PASS (run swcore_125_signoff_03: setup +0.310 ns, hold +0.076 ns, 23,341 logic cells), and its release run passes
-with nothing open (swcore_125_release_01). For the chip, sign-off's
-slack and electrical checks alone read +0.231 / +0.071 ns, which is not sign-off: the chip's whole run, the
-grade's own checks, the chip's release run and `make handoff-125` on the repaired RTL have not been run.
-Before the repair, on a build of commit `dba6b41`, both grade levels gave SIGNOFF PASS (runs/release_08.rst).
+On the repaired RTL, both grade levels are laid out on the same build as release 1.3 (runs/release_09.rst),
+and the grade chip's last ECO and GDS were made again at commit `85b8040` (runs/release_10.rst): the grade's fill
+check had failed on the first chip layout (-0.115 ns at port 3's latency maximum, whose clear merge the placement
+had fenced with the control unit), so the chip's setup round on sign-off's parasitics now aims 0.4 ns ahead
+(design review, row V4). The design and bench checks of both grade configurations pass in CI (the twelve bench
+runs at 8.0 ns).
+
+| Figure | Release 2.0 | Run or check |
+| --- | --- | --- |
+| Sign-off | SIGNOFF PASS at both levels; release runs PASS, nothing open | swcore_125_signoff_03, bombarral_125_signoff_04, swcore_125_release_01, bombarral_125_release_01 |
+| Core clock 8.0 ns, func and bist (shift at 25 MHz), slow and fast corners | partition +0.310 / +0.076 ns; chip +0.530 / +0.064 ns; flat across both levels +0.323 / +0.069 ns | swcore_125_signoff_03, bombarral_125_signoff_04, `make grade125-flat-timing` |
+| The same with the metal fill's coupling (estimate, fill grounded) | +0.331 / +0.083 ns, typical corner included | `make grade125-fill-coupling` |
+| Partition views against flat timing | within 0.02 ns at every partition pin in func, shift and bist | `make grade125-view-match` |
+| RMII output valid after the `clk_ref` pad edge, 10 pF (at most 12 ns) | 9.822 ns (held 3.258 ns) | `make grade125-board-timing` |
+| RMII input set-up and hold at the `clk_ref` pad (4 ns and 2 ns) | 1.736 ns and 0.421 ns needed | `make grade125-board-timing` |
+| MISO valid after falling SCK, 10 pF (at most 40 ns) | 11.593 ns | `make grade125-board-timing` |
+| Scan ports in shift (30 ns) | scan_in 3.573 ns, scan_en 14.305 ns, scan_out valid 11.836 ns | `make grade125-board-timing` |
+| Bank-read latency (at most 6 cycles) | 6 on the routed netlists of both levels | `make grade125-gate-latency-routed` |
+| Partition logic cells (24,000 at synthesis) | 23,341 | swcore_125_signoff_03 |
+| Outline (53%) | 52.86% of the core less the keep-out | `make grade125-check-utilization` |
+| Static IR drop (3% summed) | 0.520% (VDD) summed at the partition's pins; chip 0.467% | bombarral_125_signoff_04, `make grade125-check-ir-sum` |
+| Grid DC current density | worst 0.36 of the limit (chip), 0.20 (partition) | `make grade125-check-current-density` |
+| Scan | 7,726 and 7,728 flops, a pattern shifted through both intact, capture cycle | `make grade125-scan-shift` |
+| `scan_en` at the gates' test enables in shift | partition gates +18.721 / +0.394 ns, chip gates +18.630 / +1.063 ns | `make grade125-enable-timing` |
+| DRC (density included) and LVS | both levels clean (chip: 863 rules with density) | swcore_125_signoff_03, bombarral_125_signoff_04 |
+| Coverage and mutants | chip run: lines 98.4%, branches 97.5%, mutants 90% and 95% in control | bombarral_125_signoff_04 |
+
+`make handoff-125` built the grade's 26 files into build/handoff_125. Before the repair, on a build of commit
+`dba6b41`, both grade levels gave SIGNOFF PASS (runs/release_08.rst).
 
 ## Release 1.2
 
@@ -169,8 +192,9 @@ were run (runs/release_04.rst). The RTL, outline and pad map are those of releas
 
 Closed: the specification, interface and budgets (doc/), the cell protocol and link pipeline model-checked in
 Murphi, the full RTL at size with ECO 1's change and the repair of release 1.3, the testbench with its patches and
-the reference model, both levels of release 1.3 through sign-off with SIGNOFF PASS, and the project's own checks on
-release 1.3's layouts: the gates' test enables traced to `scan_en`, the scan shift simulation with its capture
+the reference model, both levels of release 1.3 and of release 2.0 (the 125 MHz grade) through sign-off with
+SIGNOFF PASS and their release runs, the hand-off packages of both, and the project's own checks on the layouts of
+both: the gates' test enables traced to `scan_en`, the scan shift simulation with its capture
 cycle, the routed read latency, flat timing across both levels in every mode and corner, the partition views' match
 to flat timing, flat timing with the metal fill's coupling, utilization, the keep-out, the summed IR drop, the
 grid's current density, the four-state run, the board timing table, `scan_en` at the gates' test enables in
@@ -179,12 +203,14 @@ bound. Each of these checks has been seen to fail on a bad input by its fault ta
 
 Open, and listed in the design review where it came from a finding:
 - Release 1.3: `make signoff` from a fresh clone with an empty build folder has not been run; the figures come
-  from the project's build folder at commit `87883d8`.
-- Release 2.0 on the repaired RTL: the whole run of `bombarral_125`, the grade's own checks, the chip's
-  `--release` run and `make handoff-125` have not been run (`swcore_125` gives SIGNOFF PASS, run
-  swcore_125_signoff_03, and its release run passes with nothing open, swcore_125_release_01). `make signoff` from a fresh clone, which builds
-  and signs off both products, has not been run since the repair. The integration notes still give the grade's insertion
-  delays of its first layout, before the repair.
+  from the project's build folder at commit `87883d8`. A fresh clone rebuilt the final DEF and netlists of all four
+  levels of both products line for line (runs/release_10.rst).
+- Release 2.0: `make signoff` from a fresh clone has not been run; the figures come from the project's build
+  folder (commit `87883d8`, the grade chip's last stages at `85b8040`).
+- The chip placement's fence rule joins a cell between units in rounds, and a cell whose only known neighbour in
+  the first round is a wide net's driver joins that driver's unit before its other side is known (design review,
+  row V4). The grade's chip meets the fill check by its setup round's margin; the rule itself, a release stage
+  script, is unchanged.
 - CI took 31 minutes at `d62504e` beside a whole sign-off run and the own checks; it was not timed on an idle
   machine, and the 20-minute aim (design review, row G5) is not met.
 - The bank write bound is derived by reasoning (Specification, section Repair) and checked over the bench's
@@ -192,8 +218,8 @@ Open, and listed in the design review where it came from a finding:
 - The flow's own timing reports of both chips read the `irq` output 1.0 ns (release) and 1.6 ns (grade) short
   after detailed routing, where sign-off reads it +1.077 ns at the slow corner. The cause was not looked for.
 - 125 MHz grade: the chip's last setup round may change the clock tree. On the build of `dba6b41` it left two
-  clock buffers without loads; on the repaired build it left none. Holding the clock network with
-  `set_dont_touch` during that round has not been done.
+  clock buffers without loads; on the repaired build, in both of its rounds, it left none. Holding the clock
+  network with `set_dont_touch` during that round has not been done.
 - 125 MHz grade: the locked four-state bench clocks `clk_core` at 8.51 ns, so `make grade125-xcheck` runs the
   grade's RTL at the release's period.
 - The metal fill's coupling is an estimate of the project's, with the fill taken as grounded. No extraction
