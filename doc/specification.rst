@@ -419,13 +419,14 @@ into its register each lose 0.51 ns. Board timing of the RMII, SPI and scan pins
 ``spi_sck`` and the shift clock and is unchanged. Hold, IR drop and grid current do not depend on the period,
 and dynamic power grows about 6%.
 
-The grade is held to the release's die and to the same 53% utilization and cell ceilings. Before the repair
-its final layout filled 52.57% of the core less the keep-out, and the partition's synthesis gave 23,366 logic
-cells of the 24,000 allowed (run record release_08).
+The grade is held to the release's die and to the same 53% utilization and cell ceilings. On the repaired RTL
+its final layout fills 52.86% of the core less the keep-out, and the partition's synthesis gives 23,341 logic
+cells of the 24,000 allowed (run records release_09 and release_10).
 
 The grade's flow runs the release's stage scripts as they are. Each stage is started by
 ``flow/grade125/run.tcl`` with the level's settings file (``flow/swcore_125/settings.tcl``,
 ``flow/bombarral_125/settings.tcl``), which holds the grade's value wherever a stage sets the release's: the
 period, the SRAM clock lead, the chip's constraint files and the clock stage's number of balancing rounds. One
 stage is the grade's own: a last setup round on sign-off's parasitics follows the release's last ECO at both
-levels. The constraints are in ``constraints/grade125``.
+levels. Since the metal fill, taken as grounded, costs long nets up to 0.22 ns in the partition and 0.37 ns on
+the chip's ring, the round aims 0.25 ns ahead at the partition and 0.4 ns at the chip. The constraints are in ``constraints/grade125``.

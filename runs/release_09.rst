@@ -194,6 +194,6 @@ What was not run
   97.626 %, mutants 86.7 % and 70 %), and its release run
   ``swcore_125_release_01`` gave SIGNOFF PASS with 30 checks passed and nothing open. The chip's whole run, the grade's own checks, the chip's release
   run and ``make handoff-125`` were not run; sign-off's slack and electrical checks alone read +0.231 / +0.071 ns
-  at the chip.
+  at the chip. Run record release_10 covers them.
 * The chip's setup round of the grade was not changed to hold the clock network; on this build it left no clock
   buffer without a load.

@@ -216,7 +216,9 @@ Open, and listed in the design review where it came from a finding:
 - The bank write bound is derived by reasoning (Specification, section Repair) and checked over the bench's
   traffic by `make sim-word-bound`; no formal proof covers it.
 - The flow's own timing reports of both chips read the `irq` output 1.0 ns (release) and 1.6 ns (grade) short
-  after detailed routing, where sign-off reads it +1.077 ns at the slow corner. The cause was not looked for.
+  after detailed routing, where sign-off reads it +1.077 ns at the slow corner. In the release's report the
+  interrupt register's clock arrives 3.934 ns after the `clk_core` pad, where sign-off's parasitics give 1.941 ns
+  (Integration, section Clocks), and the pad drives 11.62 pF; the clock path was not traced further.
 - 125 MHz grade: the chip's last setup round may change the clock tree. On the build of `dba6b41` it left two
   clock buffers without loads; on the repaired build, in both of its rounds, it left none. Holding the clock
   network with `set_dont_touch` during that round has not been done.
