@@ -27,10 +27,10 @@ signoff-early-swcore: $(BUILD)/swcore/placed.def ## constraints and taps of the 
 signoff-early-chip: $(BUILD)/bombarral/placed.def swcore-views ## constraints and taps of the placed chip
 	$(SIGNOFF) run signoff/bombarral.toml --early build/bombarral/placed.def --out build/signoff/bombarral.early
 
-signoff-swcore: $(BUILD)/swcore/final.gds $(BUILD)/swcore/views/swcore_slow.lib ## whole sign-off of the partition, after its layout
+signoff-swcore: $(BUILD)/swcore/final.gds $(BUILD)/swcore/views/swcore_slow.lib $(SRC)/patched ## whole sign-off of the partition, after its layout
 	$(SIGNOFF) run signoff/swcore.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-chip: $(BUILD)/bombarral/final.gds ## whole sign-off of the chip, after its layout and the partition's
+signoff-chip: $(BUILD)/bombarral/final.gds $(SRC)/patched ## whole sign-off of the chip, after its layout and the partition's
 	$(SIGNOFF) run signoff/bombarral.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-function-chip-125: $(G125_SRC)/patched ## design and bench checks of the chip's 125 MHz grade, on its patched RTL and bench
@@ -53,10 +53,10 @@ SIGNOFF_CHECK_ENV := CHECK_CHIP_DEF=build/bombarral/final.def CHECK_PARTITION_DE
 signoff-scripts: ## the project's own checks on the final layouts and the whole sign-off runs
 	$(SIGNOFF_CHECK_ENV) scripts/run_steps.sh $(SIGNOFF_SCRIPTS)
 
-signoff-swcore-125: $(BUILD)/swcore_125/final.gds $(BUILD)/swcore_125/views/swcore_slow.lib ## whole sign-off of the 125 MHz grade's partition
+signoff-swcore-125: $(BUILD)/swcore_125/final.gds $(BUILD)/swcore_125/views/swcore_slow.lib $(G125_SRC)/patched ## whole sign-off of the 125 MHz grade's partition
 	$(SIGNOFF) run signoff/swcore_125.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-chip-125: $(BUILD)/bombarral_125/final.gds ## whole sign-off of the 125 MHz grade's chip, after the partition's
+signoff-chip-125: $(BUILD)/bombarral_125/final.gds $(G125_SRC)/patched ## whole sign-off of the 125 MHz grade's chip, after the partition's
 	$(SIGNOFF) run signoff/bombarral_125.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-swcore-125 signoff-chip-125 signoff-release signoff-grade125
