@@ -502,3 +502,30 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.86% flat
+   * - `swcore_signoff_11 <release_10.rst>`_
+     - swcore
+     - release 1.3, fresh clone of 85b8040, make signoff-release, FAIL: design check, build/src missing (the whole-run targets did not depend on it)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.421 mm square
+   * - `swcore_signoff_12 <release_10.rst>`_
+     - swcore
+     - release 1.3, fresh clone brought to 8004892, make signoff-release, whole sign-off, record compared, PASS
+     - +0.572
+     - 0.000
+     - +0.085
+     - -
+     - 0 markers, LVS clean
+     - 1.421 mm square
+   * - `bombarral_signoff_09 <release_10.rst>`_
+     - bombarral
+     - release 1.3, fresh clone brought to 8004892, make signoff-release, whole sign-off, record compared, PASS
+     - +0.607
+     - 0.000
+     - +0.061
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.69% flat

@@ -6,7 +6,7 @@ step. Both grade levels were laid out on the repaired RTL with release 1.3's bui
 and the partition was signed off there (swcore_125_signoff_03, swcore_125_release_01). This record covers the
 grade's chip: its whole runs, one change to its last ECO that the project's fill check called for, its release
 run, the grade's own checks and ``make handoff-125``. It also records a fresh clone that rebuilt the layouts of
-both products.
+both products and signed off release 1.3 again.
 
 The build is the project's build folder of release_09 (``TOOL_THREADS=7``), in which the grade chip's last two
 stages (the ECO on sign-off's parasitics and the grade's setup round) and its GDS, seal ring and fill were made
@@ -163,13 +163,47 @@ after it was brought to ``85b8040``, ``make bombarral-125-gds`` made the grade c
 final DEF and netlist of the four levels equals the project build folder's, line for line once the DEF's header
 is set aside; the GDS files differ in their time stamps.
 
-RESULT_CLEAN_PLACEHOLDER
+In the same clone, ``make signoff-release`` (no ``--record``, so sign-off compares the figures with
+runs/signoff.csv) found the layouts up to date and started the partition's whole run, which failed
+(swcore_signoff_11):
+
+.. code-block:: text
+
+   FAIL  design       2 of 4 items passed
+         fail files: 15 named files do not exist: build/src/rtl/common/bombarral_pkg.sv, ...
+   SIGNOFF FAIL swcore (not signed off): 19 passed; failed: design, bench, coverage, mutants, gatesim, rtl,
+                macros, power, ir, faults, record
+
+The design files name the patched copy of the sources in ``build/src``, which the bench targets make, but the
+layouts read ``rtl/`` and the whole-run targets did not depend on the copy; the project's build folder had it
+from earlier bench runs. The whole-run targets of both products now depend on their copy (commit ``8004892``),
+and the clone, brought to that commit, ran ``make signoff-release`` again:
+
+.. code-block:: text
+
+   swcore, whole run, record compared (swcore_signoff_12)
+   PASS  slack        63 of 63 items passed        setup +0.572 ns, hold +0.085 ns
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS swcore: 30 passed; not applicable: frozen, rebuilt, levels, goals
+
+   bombarral, whole run, record compared (bombarral_signoff_09)
+   PASS  slack        69 of 69 items passed        setup +0.607 ns, hold +0.061 ns
+   PASS  drc          3 of 3 items passed, 3210 s
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS bombarral: 32 passed; not applicable: frozen, rebuilt
+
+Every figure of both runs equals that of swcore_signoff_10 and bombarral_signoff_08 (coverage 98.345 % and
+97.626 % at the partition, 98.411 % and 97.463 % at the chip; mutants 86.7 % and 70 %, 86.7 % and 95 %). The
+own checks that followed in the same command were stopped, to end the session between runs, after the first
+five had passed (eco1-check-gates and its fault, eco1-scan-shift and its fault, gate-latency-routed); the rest
+ran on the identical layouts in the project's build folder (run record release_09).
 
 What was not run
 ----------------
 
-* ``make signoff`` from a fresh clone was not run for either product. The grade's whole runs were not repeated
-  in the fresh clone.
+* ``make signoff`` as one command from a fresh clone was not run. In the fresh clone, release 1.3's whole runs
+  passed (``make signoff-release``, stopped in its own checks); the grade's whole runs and own checks were not
+  repeated there.
 * The chip placement's fence rule was not changed (design review, row V4); the grade's chip passes the fill check
   by its setup round's margin.
 * The grade's configurations ``signoff/swcore_125.toml`` and ``signoff/bombarral_125.toml`` had their comments and

@@ -67,7 +67,10 @@ from the mended RTL (Specification, section Repair; design review, rows V1 to V3
 tree of commit `87883d8`, laid out stage by stage in the project's own build folder with `TOOL_THREADS=7`, then
 signed off by both whole runs with `--record`, the own checks (`make signoff-scripts`), `make handoff`,
 `signoff run signoff/swcore.toml --release` and `signoff run signoff/bombarral.toml --release`
-(runs/release_09.rst); a clean `make signoff` from a fresh clone has not been run. What changed:
+(runs/release_09.rst). From a fresh clone with an empty build folder, `make signoff-release` rebuilt both
+layouts line for line and both whole runs gave SIGNOFF PASS with every recorded figure equal (swcore_signoff_12,
+bombarral_signoff_09, after a fix of the whole-run targets' sources, commit `8004892`; runs/release_10.rst).
+What changed:
 
 - `swcore`: the buffer manager's pending flag rises at the edge that loads the port's word buffer, so the bank
   write arbiter has eight grant cycles for eight ports. Before, with all eight ports delivering a word in the
@@ -202,10 +205,10 @@ shift, the gates' toggles in the bench, the repair's bench cases on the RTL befo
 bound. Each of these checks has been seen to fail on a bad input by its fault target. signoff/pending holds no row.
 
 Open, and listed in the design review where it came from a finding:
-- Release 1.3: `make signoff` from a fresh clone with an empty build folder has not been run; the figures come
-  from the project's build folder at commit `87883d8`. A fresh clone rebuilt the final DEF and netlists of all four
-  levels of both products line for line (runs/release_10.rst).
-- Release 2.0: `make signoff` from a fresh clone has not been run; the figures come from the project's build
+- `make signoff` as one command from a fresh clone has not been run. A fresh clone rebuilt the final DEF and
+  netlists of all four levels of both products line for line, and release 1.3's whole runs passed there with
+  every recorded figure equal (runs/release_10.rst); its own checks were stopped after five of them, and the
+  grade's whole runs and own checks were not repeated there. Release 2.0's figures come from the project's build
   folder (commit `87883d8`, the grade chip's last stages at `85b8040`).
 - The chip placement's fence rule joins a cell between units in rounds, and a cell whose only known neighbour in
   the first round is a wide net's driver joins that driver's unit before its other side is known (design review,
