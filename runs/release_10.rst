@@ -194,7 +194,7 @@ and the clone, brought to that commit, ran ``make signoff-release`` again:
 
 Every figure of both runs equals that of swcore_signoff_10 and bombarral_signoff_08 (coverage 98.345 % and
 97.626 % at the partition, 98.411 % and 97.463 % at the chip; mutants 86.7 % and 70 %, 86.7 % and 95 %). The
-own checks that followed in the same command were stopped, to end the session between runs, after the first
+own checks that followed in the same command were stopped for time after the first
 five had passed (eco1-check-gates and its fault, eco1-scan-shift and its fault, gate-latency-routed); the rest
 ran on the identical layouts in the project's build folder (run record release_09).
 
