@@ -192,7 +192,8 @@ and the clone, brought to that commit, ran ``make signoff-release`` again:
    PASS  record       19 of 19 items passed
    SIGNOFF PASS bombarral: 32 passed; not applicable: frozen, rebuilt
 
-Every figure of both runs equals that of swcore_signoff_10 and bombarral_signoff_08 (coverage 98.345 % and
+Every figure of both runs' reports (94 and 110) equals that of swcore_signoff_10 and bombarral_signoff_08 but
+the bench's wall-clock time (coverage 98.345 % and
 97.626 % at the partition, 98.411 % and 97.463 % at the chip; mutants 86.7 % and 70 %, 86.7 % and 95 %). The
 own checks that followed in the same command were stopped for time after the first
 five had passed (eco1-check-gates and its fault, eco1-scan-shift and its fault, gate-latency-routed); the rest
