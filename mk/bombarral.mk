@@ -222,10 +222,10 @@ $(BOMBARRAL_BUILD)/routed.def: $(BOMBARRAL_BUILD)/detail.odb $(BOMBARRAL_BUILD)/
 # run is expected to fail its slack check; its parasitics and timing tables must be there
 BOMBARRAL_SIGNOFF_ROUTED := $(BOMBARRAL_BUILD)/routed_signoff
 $(BOMBARRAL_SIGNOFF_ROUTED)/report.json: $(BOMBARRAL_BUILD)/routed.def $(ROOT)/signoff/bombarral.toml $(BOMBARRAL_PARTITION_LIB)
-	@echo "bombarral: sign-off's parasitics and timing of the routed layout"
+	@echo "bombarral: sign-off's parasitics and timing of the routed layout, which the last ECO repairs on; a slack miss here is not the verdict"
 	cd $(ROOT) && $(SIGNOFF) run signoff/bombarral.toml -D layout=routed --only parasitics,slack -j $(THREADS) \
 	  --out $(BOMBARRAL_SIGNOFF_ROUTED) > $(BOMBARRAL_BUILD)/routed_signoff.log 2>&1; \
-	  grep -E '^(PASS|FAIL|ERROR)' $(BOMBARRAL_BUILD)/routed_signoff.log
+	  grep -E '^(PASS|FAIL|ERROR)' $(BOMBARRAL_BUILD)/routed_signoff.log | sed 's/^/  before the last ECO: /'
 	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  test -s $(BOMBARRAL_SIGNOFF_ROUTED)/parasitics/$$corner.spef -a -s $(BOMBARRAL_SIGNOFF_ROUTED)/timing/shift/$$corner/sta.tsv \
 	    || { echo "no sign-off parasitics or shift timing at $$corner in $(BOMBARRAL_SIGNOFF_ROUTED)"; rm -f $@; exit 1; }; \

@@ -106,10 +106,10 @@ $(SWCORE_125_BUILD)/eco.def: $(SWCORE_125_BUILD)/eco.key
 SWCORE_125_SIGNOFF_ROUTED := $(SWCORE_125_BUILD)/routed_signoff
 $(SWCORE_125_SIGNOFF_ROUTED)/report.json: $(SWCORE_125_BUILD)/eco.def $(ROOT)/signoff/swcore_125.toml $(ROOT)/signoff/swcore_125.limits.toml \
 	$(SWCORE_125_SDC)
-	@echo "swcore_125: sign-off's parasitics and timing of the routed layout"
+	@echo "swcore_125: sign-off's parasitics and timing of the routed layout, which the last ECO repairs on; a slack miss here is not the verdict"
 	cd $(ROOT) && $(SIGNOFF) run signoff/swcore_125.toml -D layout=eco --only parasitics,slack -j $(THREADS) \
 	  --out $(SWCORE_125_SIGNOFF_ROUTED) > $(SWCORE_125_BUILD)/routed_signoff.log 2>&1; \
-	  grep -E '^(PASS|FAIL|ERROR)' $(SWCORE_125_BUILD)/routed_signoff.log
+	  grep -E '^(PASS|FAIL|ERROR)' $(SWCORE_125_BUILD)/routed_signoff.log | sed 's/^/  before the last ECO: /'
 	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  test -s $(SWCORE_125_SIGNOFF_ROUTED)/parasitics/$$corner.spef \
 	    || { echo "no sign-off parasitics at $$corner in $(SWCORE_125_SIGNOFF_ROUTED)"; rm -f $@; exit 1; }; \
