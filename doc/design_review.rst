@@ -339,9 +339,9 @@ by their make target.
        ECO 1 stayed as released while release 1.2 was the release. Release 1.3 lays the release out anew from
        ``rtl/``, and release 1.1's build and ECO 1 run at ``2994534``.
      - ``git diff`` against ``2994534`` for release 2.0's first build (run record release_08); since release 1.3
-       both products' sign-off in the same ``make signoff``; from a fresh clone, release 1.3's ``make
-       signoff-release`` passed its whole runs (run record release_10), and ``make signoff`` as one command has
-       not been run
+       both products' sign-off in the same ``make signoff``; from a fresh clone of ``2845586``, ``make signoff``
+       as one command passed, with both products' four whole runs, own checks and the grade's placement checks
+       (run record release_11)
    * - G5
      - CI was estimated at 19.1 minutes on a quiet machine, and the grade's lock, design and bench checks add
        about 190 s before its early sign-off, placement and equivalence.

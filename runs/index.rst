@@ -529,3 +529,39 @@ wires unless the record says otherwise. A dash means the run did not reach that 
      - -
      - 0 markers, DRC with density and LVS clean
      - 2.88 mm die, 52.69% flat
+   * - `swcore_signoff_13 <release_11.rst>`_
+     - swcore
+     - release 1.3, fresh clone of 2845586, make signoff as one command, whole sign-off with record, PASS
+     - +0.572
+     - 0.000
+     - +0.085
+     - -
+     - 0 markers, LVS clean
+     - 1.421 mm square
+   * - `bombarral_signoff_10 <release_11.rst>`_
+     - bombarral
+     - release 1.3, fresh clone of 2845586, make signoff as one command, whole sign-off with record, PASS
+     - +0.607
+     - 0.000
+     - +0.061
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.69% flat
+   * - `swcore_125_signoff_04 <release_11.rst>`_
+     - swcore_125
+     - 125 MHz grade, fresh clone of 2845586, make signoff as one command, whole sign-off with record, PASS
+     - +0.310
+     - 0.000
+     - +0.076
+     - -
+     - 0 markers, LVS clean
+     - 1.421 mm square
+   * - `bombarral_125_signoff_05 <release_11.rst>`_
+     - bombarral_125
+     - 125 MHz grade, fresh clone of 2845586, make signoff as one command, whole sign-off with record, PASS
+     - +0.530
+     - 0.000
+     - +0.064
+     - -
+     - 0 markers, DRC with density and LVS clean
+     - 2.88 mm die, 52.86% flat

@@ -17,13 +17,17 @@ and every project check passes (runs/release_09.rst). The outline and pad map ar
 die (Chip floorplan, section Outline; Pad map). Release 2.0, the 125 MHz grade of the same chip, carries the same
 repair: on the same build, with the grade chip's last ECO made again at commit `85b8040`, both its levels give
 SIGNOFF PASS (runs swcore_125_signoff_03 and bombarral_125_signoff_04), both its release runs pass with nothing
-open, and every project check of the grade passes (section Release 2.0; runs/release_10.rst).
+open, and every project check of the grade passes (section Release 2.0; runs/release_10.rst). From a fresh clone
+of commit `2845586` with an empty build folder, `make signoff` built and signed off both products as one command
+(exit 0 after 275 minutes): all four whole runs gave SIGNOFF PASS with every recorded figure unchanged, and
+every own check of both products and the grade's placement checks passed (runs/release_11.rst).
 
 ## Targets and results
 
 Release 1.3's figures come from the whole runs swcore_signoff_10 and bombarral_signoff_08 on a build of commit
 `87883d8`, and from the project's own checks on the same layouts (`make signoff-scripts`); runs/release_09.rst
-records them. All are at the slow and fast corners with sign-off's extraction and 5% derates unless the row says
+records them. `make signoff` from a fresh clone of `2845586` gave the same figures on identical layouts
+(swcore_signoff_13, bombarral_signoff_10; runs/release_11.rst). All are at the slow and fast corners with sign-off's extraction and 5% derates unless the row says
 otherwise. runs/index.rst lists every run; release 1.2's figures are in runs/release_05.rst.
 
 | Target | Specification | Release 1.3 | Run or check |
@@ -108,7 +112,8 @@ and the grade chip's last ECO and GDS were made again at commit `85b8040` (runs/
 check had failed on the first chip layout (-0.115 ns at port 3's latency maximum, whose clear merge the placement
 had fenced with the control unit), so the chip's setup round on sign-off's parasitics now aims 0.4 ns ahead
 (design review, row V4). The design and bench checks of both grade configurations pass in CI (the twelve bench
-runs at 8.0 ns).
+runs at 8.0 ns). `make signoff` from a fresh clone of `2845586` gave the same figures on identical layouts
+(swcore_125_signoff_04, bombarral_125_signoff_05; runs/release_11.rst).
 
 | Figure | Release 2.0 | Run or check |
 | --- | --- | --- |
@@ -203,13 +208,11 @@ to flat timing, flat timing with the metal fill's coupling, utilization, the kee
 grid's current density, the four-state run, the board timing table, `scan_en` at the gates' test enables in
 shift, the gates' toggles in the bench, the repair's bench cases on the RTL before the repair, and the bank write
 bound. Each of these checks has been seen to fail on a bad input by its fault target. signoff/pending holds no row.
+`make signoff` as one command from a fresh clone of `2845586` passed (runs/release_11.rst), with the final DEF
+and netlists of all four levels equal to the project build folder's and every recorded figure unchanged; the
+release runs (`--release`) and the hand-off packages were not repeated on that build.
 
 Open, and listed in the design review where it came from a finding:
-- `make signoff` as one command from a fresh clone has not been run. A fresh clone rebuilt the final DEF and
-  netlists of all four levels of both products line for line, and release 1.3's whole runs passed there with
-  every recorded figure equal (runs/release_10.rst); its own checks were stopped after five of them, and the
-  grade's whole runs and own checks were not repeated there. Release 2.0's figures come from the project's build
-  folder (commit `87883d8`, the grade chip's last stages at `85b8040`).
 - The chip placement's fence rule joins a cell between units in rounds, and a cell whose only known neighbour in
   the first round is a wide net's driver joins that driver's unit before its other side is known (design review,
   row V4). The grade's chip meets the fill check by its setup round's margin; the rule itself, a release stage
@@ -266,8 +269,11 @@ chip's placement with the partition's layout and views 256 s, and the BIST fault
 whole sign-off of `swcore` and then of `bombarral`, and the project's own checks, `make signoff-scripts`), then the
 125 MHz grade (`make signoff-grade125`: both grade levels to GDS, the whole sign-off of `swcore_125` and then of
 `bombarral_125`, and the own checks on the grade's layouts, `make signoff-scripts-125`), then the grade's
-placement, equivalence and early sign-off (`make signoff-release-checks`). `SIGNOFF_FLAGS` passes `--record` or
-`--release` to every whole run. `make handoff` gathers the release's GDS, netlists, sign-off parasitics,
+placement, equivalence and early sign-off (`make signoff-release-checks`), the chip's early run on the placement
+that the grade's layout made against the partition's final views. `SIGNOFF_FLAGS` passes `--record` or
+`--release` to every whole run. Each level's layout runs sign-off's parasitics and slack on its routed layout
+for the last ECO, which repairs on them; make prints those lines marked `before the last ECO`, and a chip's slack
+misses there are expected: the whole run is the verdict. `make handoff` gathers the release's GDS, netlists, sign-off parasitics,
 constraints, abstract and timing views, the pad map and the routed read latency, and `make handoff-125` the same of
 the grade's layouts into build/handoff_125. Other targets: `make eco1-sim` (the bench runs), `make sim-word-bound`,
 `make swcore-place`, `make swcore-125-place`, `make bombarral-125-gds`, `make grade125-sim`, `make board-timing`,
