@@ -24,9 +24,9 @@ The last step's two failures
   ``check_floorplan.fail`` and a closing line that the grade's floorplan check has not written since it counts
   the scan flops' enables apart from the clock gates' (commit ``75f8290``, in which the target also left CI). It
   now reads the turned folder's ``check_floorplan.log`` and asks for the bank's orientation among its FAIL
-  lines. On the turned folder of the project's build the old rule still fails and the new one passes; on a copy
-  of the grade's partition with no bank turned, the floorplan check passes and the target's first branch
-  reports "the grade's floorplan check passed a turned bank".
+  lines. On the turned folder of the project's build the old rule still fails and the new one passes; on the
+  grade's partition with no bank turned (placed anew in a scratch folder), the floorplan check passes and the
+  target's first branch, run by hand, reports "the grade's floorplan check passed a turned bank".
 * ``signoff-early-chip-125`` always copied the grade partition's trial views (from its placed database) into
   ``build/swcore_125/views`` before it placed the chip, and that copy refuses to overwrite the final layout's
   views, which ``make signoff`` has made by then. It now takes the chip placement that the grade's layout made
